@@ -1,0 +1,511 @@
+.. ===========================================================================
+.. specification.rst : plumbago-sse solver block datasheet
+.. ===========================================================================
+
+###########################################
+plumbago-sse switched state-space solver
+###########################################
+
+1. Function
+===========
+
+plumbago-sse computes the switched state-space model of a resonant or dual
+active bridge converter in real time, for a hardware-in-the-loop emulator.
+The plant steps every 1 us. Gate edges arrive as timestamped events and split
+each step into sub-intervals, each in one switch mode. For a sub-interval of
+length h in switch mode m, the six-element state x is advanced exactly by the
+exponential integrator, in incremental form:
+
+.. code-block:: text
+
+   z    = Vinv(m) x                  projection onto the six modes
+   dz_k = D_k (z_k + c_k)            complex mode k
+   dz_k = D_k z_k + F_k b_k          real mode k
+   x'   = x + Re( V(m) dz )          rebuild, added to the 32-bit state
+
+with D_k = exp(lambda_k h) - 1 and F_k = h phi1(sigma_k h), where
+phi1(a) = (exp(a) - 1) / a and phi1(0) = 1. For a mode with
+dz_k/dt = lambda_k z_k + b_k the forced steady state is -b_k / lambda_k. A
+complex mode is loaded with c_k = b_k / lambda_k, the negated steady state, so
+that a state at rest (z_k = -c_k) does not move. A real mode is loaded with its
+input gain b_k, which keeps lambda_k = 0 (a lossless inductor) representable.
+
+The block holds up to 32 switch modes of six states each. The host loads V,
+Vinv, lambda and c or b of every switch mode into shadow memories over
+AXI4-Lite and swaps them in at a step boundary, so that the emulator can move
+to a new operating point without a gap.
+
+The design has two levels. The solver partition (module ``solver``, instance
+``u_solver``) holds all that sits on the switched rail VDD_SW. The top level
+(module ``plumbago``) holds the always-on logic on VDD and integrates the
+partition. Section 6 lists the contents of each.
+
+2. Number formats
+=================
+
+2.1 Conventions
+---------------
+
+All values are two's complement unless marked unsigned. A floating value is a
+pair (m, e) with a 16-bit signed mantissa m and a signed exponent e, and stands
+for m * 2^e. The real and imaginary parts of a complex value carry exponents
+of their own. ``>>>`` is an arithmetic shift right, which rounds toward minus
+infinity. Every operation below is exact unless this section names a shift,
+a clamp or a rounding.
+
+The following operations are used throughout.
+
+``term(m, s)``
+   Shift of an integer m by s places, clamped to the accumulator's term range.
+   For m = 0 the result is 0. For s >= 0 it is m * 2^min(s, 45). For s < 0 it
+   is m >>> min(-s, 63). The result is then clamped to the range
+   -2^44 to 2^44 - 1.
+
+``norm(v, E)``
+   Normalization of an exact integer v standing for v * 2^E to a floating value
+   (m, e). The shift n is the smallest n >= 0 for which
+   -2^15 <= v >>> n <= 2^15 - 1. With n = 0, m = v. With n > 0,
+   m = (v + 2^(n-1)) >>> n, clamped to 2^15 - 1 where the rounding carries out
+   of range. In both cases e = E + n. For v = 0 the result is (0, E).
+
+``sat32(v)``
+   v clamped to -2^31 to 2^31 - 1.
+
+2.2 Host-loaded values
+----------------------
+
+The following table gives the stored form of every value that the host loads.
+T is the plant step of 1 us. Exponents are 8-bit signed fields, and the host
+keeps them within -64 to 63.
+
+======================  ===========================  ===========================
+Value                   Stored as                    Meaning
+======================  ===========================  ===========================
+Vinv(m) row r, entry i  re, im mantissas, eI         Vinv[r][i] = (re + j im) 2^eI
+V(m) row r, entry k     re, im mantissas, eV         V[r][k] = (re + j im) 2^eV
+sigma_k                 mantissa, es                 sigma_k T = m 2^es
+omega_k                 mantissa, eo                 omega_k T / (2 pi) = m 2^eo
+c_k (complex mode)      re, im mantissas, eg         c_k = (re + j im) 2^eg
+b_k (real mode)         re, im mantissas, eg         b_k T = (re + j im) 2^eg
+======================  ===========================  ===========================
+
+eI and eV are shared by one row of Vinv and one row of V of one switch mode.
+omega is in turns per step, so one turn per step is 1 MHz. sigma_k must be
+zero or negative. A positive sigma_k is taken as zero. For a real mode omega
+is ignored and the imaginary parts of its row of Vinv, its column of V and b
+must be zero. The conjugate modes of a complex pair are loaded as two modes.
+
+2.3 State and samples
+---------------------
+
+Each state x_i is a 32-bit signed integer in units that the host chooses. A
+state saturates at its range. The 16-bit sample of state i is
+``sat16((x_i + 2^15) >>> 16)``, the upper half rounded to nearest.
+
+3. Solver arithmetic
+====================
+
+This section fixes every bit of the solver's results. The reference model
+follows it, and the RTL must give exactly the same states.
+
+3.1 Sub-interval length
+-----------------------
+
+A sub-interval's length is dt in units of 2^-16 T, an unsigned 17-bit integer
+from 1 to 65536. h = dt 2^-16 T.
+
+3.2 Exponential unit
+--------------------
+
+For each of the six modes k of switch mode m, the exponential unit forms D_k
+and F_k from sigma, omega and dt. All fixed-point values below are integers
+in units of 2^-30 unless stated otherwise.
+
+Decay. With P = sigma_m * dt (a signed 33-bit product), the decay argument is
+``NA = min(max(-P * 2^(es + 14), 0), 511 * 2^24)``, with the shift taken as
+floor. NA is -sigma_k h in units of 2^-30, clamped to 511/64.
+
+Exponential table. Word j of the exponential table holds two unsigned 16-bit
+fields: UE[j] = round((1 - exp(-j/64)) 2^16) in bits 31:16 and
+UP[j] = round((1 - phi1(-j/64)) 2^16) in bits 15:0, for j = 0 to 511, each
+clamped to 65535. With i0 = NA >> 24, dF = NA mod 2^24 and i1 = min(i0 + 1, 511),
+the unit reads words i0 and i1.
+
+Nearest point and correction of the exponential. If dF >= 2^23, j = i1 and
+d = dF - 2^24; otherwise j = i0 and d = dF.
+
+.. code-block:: text
+
+   A   = UE[j] * 2^14 + (((2^16 - UE[j]) * d) >>> 16)     1 - exp(-sigma h)
+   EA  = 2^30 - A                                        exp(sigma h)
+
+Interpolation of phi1.
+
+.. code-block:: text
+
+   PHI = 2^30 - (UP[i0] * 2^14 + (((UP[i1] - UP[i0]) * dF) >>> 10))
+
+Half angle. With Q = omega_m * dt (signed 33-bit), the half angle in units of
+2^-32 turn is ``PH = (Q * 2^(eo + 15)) mod 2^32``, with a negative shift taken
+as floor. PH is 0 for a real mode.
+
+Sine-cosine table. Word j holds SIN[j] = round(sin(2 pi j / 512) 2^30) in bits
+63:32 and COS[j] = round(cos(2 pi j / 512) 2^30) in bits 31:0, both signed.
+The unit reads word ``j = ((PH + 2^22) >> 23) mod 512`` and forms the residual
+``DT = ((PH + 2^22) mod 2^23) - 2^22`` in units of 2^-32 turn and the residual
+angle ``DR = (DT * K) >>> 30`` with K = 1686629713 (2 pi 2^28, rounded).
+
+Second-order correction of the half angle. Both derivatives come from the same
+word.
+
+.. code-block:: text
+
+   D2 = (DR * DR) >>> 31                                 DR^2 / 2
+   S  = SIN[j] + ((COS[j] * DR) >>> 30) - ((SIN[j] * D2) >>> 30)
+   C  = COS[j] - ((SIN[j] * DR) >>> 30) - ((COS[j] * D2) >>> 30)
+   S2 = (S * S) >>> 29                                   2 sin^2(theta/2)
+   SC = (S * C) >>> 29                                   sin(theta)
+
+The stored half angle keeps the magnitude of 1 + D within about delta^4 of
+exp(sigma h) for a residual delta, so a lossless mode neither grows nor decays
+over a long run.
+
+Results. D and F are normalized to floating values.
+
+.. code-block:: text
+
+   DRE = -A - ((S2 * EA) >>> 30)            Re D
+   DIM = (SC * EA) >>> 30                   Im D
+   (Dre_m, Dre_e) = norm(DRE, -30)
+   (Dim_m, Dim_e) = norm(DIM, -30)
+   (F_m, F_e)     = norm(PHI * dt, -46)     h phi1(sigma h) / T
+
+The unit also passes the mode's gain mantissas, eg and real flag to the lane.
+
+3.3 Lane
+--------
+
+Lane r serves state row r and mode r. It uses row r of Vinv and row r of V
+from its coefficient bank of the sub-interval's tag, and D, F and the gain of
+mode r from the exponential unit. Every accumulation is the exact sum of its
+terms in a 48-bit accumulator.
+
+Block normalization (state hub). ex is the smallest n from 0 to 16 for which
+every x_i >>> n lies in -2^15 to 2^15 - 1, and xm_i = x_i >>> ex. The
+hub broadcasts xm_0 to xm_5 and ex.
+
+Projection. With Ep = eI + ex, the two accumulators are
+
+.. code-block:: text
+
+   ZRE = pre_re + sum_i  Vinv_re[r][i] * xm_i
+   ZIM = pre_im + sum_i  Vinv_im[r][i] * xm_i
+   pre_re = term(c_re_m, eg - Ep),  pre_im = term(c_im_m, eg - Ep)   complex mode
+   pre_re = pre_im = 0                                                real mode
+   (zre_m, zre_e) = norm(ZRE, Ep)
+   (zim_m, zim_e) = norm(ZIM, Ep)
+
+Scaling. The four products and their exponents are
+
+.. code-block:: text
+
+   complex mode                              real mode
+   p1 = Dre_m * zre_m   e1 = Dre_e + zre_e   p1 = Dre_m * zre_m   e1 = Dre_e + zre_e
+   p2 = -Dim_m * zim_m  e2 = Dim_e + zim_e   p2 = F_m * b_re_m    e2 = F_e + eg
+   p3 = Dre_m * zim_m   e3 = Dre_e + zim_e   p3 = 0               e3 = e1
+   p4 = Dim_m * zre_m   e4 = Dim_e + zre_e   p4 = 0               e4 = e1
+
+With Es = max(e1, e2, e3, e4) - 14,
+
+.. code-block:: text
+
+   DZRE = term(p1, e1 - Es) + term(p2, e2 - Es)
+   DZIM = term(p3, e3 - Es) + term(p4, e4 - Es)
+   (dzre_m, dzre_e) = norm(DZRE, Es)
+   (dzim_m, dzim_e) = norm(DZIM, Es)
+
+The lane broadcasts its dz to all lanes.
+
+Rebuild. The accumulator starts from the 32-bit state and adds the real part
+of row r of V times dz, term by term, at the state's own scale.
+
+.. code-block:: text
+
+   X = x_r + sum_k [ term(V_re[r][k] * dzre_m[k],  eV + dzre_e[k])
+                   + term(-V_im[r][k] * dzim_m[k], eV + dzim_e[k]) ]
+   x_r' = sat32(X)
+
+Exponent sums are formed at 10 bits and cannot overflow for exponents within
+the range of section 2.2.
+
+3.4 Accuracy
+------------
+
+The reference model also integrates the converter's circuit equations in
+double precision. The test cases of the testbench bound the difference between
+the two; tests/cases/README.rst gives the bound of each case and the run that
+measured it.
+
+4. Sequencing
+=============
+
+4.1 Edge events
+---------------
+
+The edge port takes one 32-bit event per transfer.
+
+======  =========  =====================================================
+Bits    Field      Meaning
+======  =========  =====================================================
+15:0    time       Edge time as a fraction of the step, in 2^-16 T
+20:16   mode       Switch mode that holds from the edge on
+30:21   reserved   Ignored
+31      end        1: end of the step. time and mode are ignored
+======  =========  =====================================================
+
+The sequencer keeps the mode in force and the time of the last edge in the
+step (0 at a step's start). An edge event with time t ends the current
+sub-interval at t and changes the mode. An end event ends the current
+sub-interval at 65536 and starts the next step, at time 0, in the mode in
+force. A sub-interval runs from the previous edge to the event's time in the
+mode in force before the event.
+
+The following cases have a defined outcome.
+
+* An edge at time 0, or at the same time as the previous edge, gives a
+  sub-interval of zero length, which is not run. Only the mode changes.
+* An edge earlier than the previous edge of the step is taken at the previous
+  edge's time, and sets the sticky ORDER_ERROR status bit.
+* A step may hold any number of edges. Each adds a sub-interval, and a step
+  with more than three sub-intervals takes longer than 120 core cycles.
+* The edge FIFO holds eight events. edge_ready is low while it is full, while
+  RUN is clear, and while the solver is in reset or isolated.
+* The mode after reset is 0.
+
+4.2 Issue
+---------
+
+A sub-interval is issued as soon as the event that ends it has arrived. The
+exponential unit computes D and F of the next sub-interval while the lanes run
+the current one, and hands them over when the lanes start it. The lanes start a
+sub-interval once its D and F are ready and the previous state write is done,
+so that queued sub-intervals run back to back. The last sub-interval of a step
+starts only while the solver's sample output is empty, so a sample that the
+receiver has not taken by then stalls the solver and, once the FIFO is full,
+the edge port. The sticky SAMPLE_STALL status bit records such a stall.
+
+4.3 Operating-point swap
+------------------------
+
+Every sub-interval carries a tag that selects bank A or B of the coefficient
+and eigen banks. The tag is chosen when a step's first sub-interval enters the
+exponential unit: a pending swap toggles the active bank then. The exponential
+unit and the lanes both use the tag that the sub-interval carries, so no
+sub-interval mixes two operating points.
+
+A swap stays pending (SWAP_PENDING set) from the host's request until the last
+state write that carries the old tag. During that time both banks are in use,
+and a host access to a shadow window is refused with SLVERR. A swap requested
+while the solver is stopped and idle takes effect at once.
+
+4.4 Schedule
+------------
+
+At six lanes a sub-interval takes 39 core cycles on each lane.
+
+=================================================================  ======
+Step                                                               Cycles
+=================================================================  ======
+Block normalization and broadcast of the state mantissas             2
+Projection, 12 products                                              12
+Drain and normalization of z                                         2
+Scaling, 4 products                                                  4
+Drain and normalization of dz                                        3
+Broadcast of dz to all lanes                                         1
+Rebuild, 12 products                                                 12
+Drain                                                                2
+Saturation and state write                                           1
+Total                                                                39
+=================================================================  ======
+
+Coefficient reads do not depend on data and are issued two cycles ahead of use,
+which hides the memory latency. The throughput figure is the longest time in
+core cycles between two consecutive state writes of back-to-back
+sub-intervals, and must not exceed 40. At NUM_LANES = 3 each lane serves rows
+r and r + 3 in turn, a sub-interval takes at most 76 cycles, and the step is
+2 us.
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+All sixteen macros sit in the solver, each behind a wrapper that registers
+every input and captures every output bit in a register at the macro's pin
+edge. A read therefore returns its data two cycles after the request. A_DLY is
+tied to 1.
+
+=====================  ===============================  =====  ===============
+Memory                 Macro                            Count  Instances
+=====================  ===============================  =====  ===============
+Coefficient bank       RM_IHPSG13_1P_512x32_c2_bm_bist  12     u_coef_a0..a5,
+                                                               u_coef_b0..b5
+Eigen bank             RM_IHPSG13_1P_512x64_c2_bm_bist  2      u_eigen_a,
+                                                               u_eigen_b
+Exponential table      RM_IHPSG13_1P_512x32_c2_bm_bist  1      u_exp_table
+Sine-cosine table      RM_IHPSG13_1P_512x64_c2_bm_bist  1      u_sincos_table
+=====================  ===============================  =====  ===============
+
+5.2 Word layouts
+----------------
+
+A bank address is {mode[4:0], entry[3:0]}. The coefficient bank of row r
+holds, for each switch mode:
+
+======  ===================================  ==========================
+Entry   Bits 31:16                           Bits 15:0
+======  ===================================  ==========================
+0-5     Vinv_re[r][entry]                    Vinv_im[r][entry]
+6-11    V_re[r][entry-6]                     V_im[r][entry-6]
+12      zero                                 eV in 15:8, eI in 7:0
+13-15   unused
+======  ===================================  ==========================
+
+The eigen bank holds, for each switch mode:
+
+======  ==============================================================
+Entry   Contents (64 bits)
+======  ==============================================================
+0-5     mode k = entry: sigma in 63:48, omega in 47:32, gain re in 31:16,
+        gain im in 15:0
+8-13    mode k = entry - 8: es in 7:0, eo in 15:8, eg in 23:16, real flag
+        in bit 24, other bits zero
+6, 7,   unused
+14, 15
+======  ==============================================================
+
+Six modes' three exponents do not fit one 64-bit word, so each mode has an
+exponent word of its own.
+
+The exponential table and the sine-cosine table hold the words of section 3.2
+at address j.
+
+5.3 Use
+-------
+
+One bank of each pair is active and is read by the lanes or the exponential
+unit, as the sub-interval's tag selects. The other is the shadow and is
+written and read by the host. Both tables are written and read by the host
+only while the solver is stopped and idle. A 32-bit host write to a 64-bit
+macro writes one half through the bit mask.
+
+6. Clocks, resets and power
+===========================
+
+6.1 Clocks
+----------
+
+=========  ========  ==============================================
+Clock      Period    Use
+=========  ========  ==============================================
+clk        8.333 ns  Core clock, 120 MHz
+axi_clk    16.667 ns AXI4-Lite port, divided from clk outside and in
+                     phase with it
+=========  ========  ==============================================
+
+clk feeds the always-on registers and, through the power controller's clock
+gate, u_solver. axi_clk feeds only the AXI slave and its staging registers.
+Every host access is transferred to clk at plumbago, so the solver has one
+clock. Transfers between the two clocks rely on their fixed phase and use no
+synchronizer. Scan shift runs at 20 MHz on both clock ports.
+
+6.2 Resets
+----------
+
+rst_n resets the clk domain and axi_rst_n the axi_clk domain. Each is asserted
+asynchronously and released through a two-stage synchronizer in its domain.
+
+* rst_n alone: every clk register at plumbago is reset and the solver is held
+  in reset. The power controller returns to OFF, which asserts isolation and
+  drops rail_req. The AXI slave keeps running: while the core reset is seen,
+  AWREADY, WREADY and ARREADY stay low, and an access that was accepted before
+  the reset and not yet completed receives SLVERR.
+* axi_rst_n alone: the AXI slave is reset and drops every valid and ready. An
+  access that the clk side has already taken is completed there, and its
+  response is dropped. The clk domain, the solver and the sample port keep
+  running.
+
+The handshake registers between the two clocks are reset by either reset, so
+that neither side sees a stale request after the other's reset.
+
+6.3 Power sequencing
+--------------------
+
+The power controller runs on clk at plumbago and drives isolation, the solver
+reset, the solver clock gate and rail_req. rail_good is asynchronous and
+passes a two-stage synchronizer.
+
+Power-up starts when the host sets POWER_CTRL.ON, and only after the
+synchronized rail_good has been seen low. The controller raises rail_req,
+waits until rail_good has stayed high for 64 consecutive cycles, opens the
+solver clock with the reset still held, releases the solver reset 4 cycles
+later, and releases isolation 4 cycles after that.
+
+Power-down starts when the host clears POWER_CTRL.ON. The controller asserts
+isolation, then the solver reset, then closes the solver clock gate, and only
+then drops rail_req, one cycle apart.
+
+If the synchronized rail_good falls while rail_req is high and the controller
+is past its ramp wait, isolation, the solver reset and the clock gate close in
+the same cycle, rail_req drops, FAULT.RAIL_LOST is set and POWER_CTRL.ON is
+cleared. A high pulse on rail_good shorter than the 64-cycle wait restarts the
+wait.
+
+The tables and the state are lost with the rail. The tables are also invalid
+after memory BIST. STATUS.TABLES_VALID records whether the host has reloaded
+them, and RUN cannot be set while it is clear.
+
+6.4 Isolation and the sample register
+-------------------------------------
+
+Every signal that leaves the solver is clamped at plumbago by an AND gate
+(clamp to 0) behind a wrapper, enabled by isolation. edge_valid into the
+solver is gated by the same isolation signal, so both sides of the edge
+handshake see it closed.
+
+The sample register at plumbago takes a sample from the solver whenever it is
+empty, and offers it on the sample port until it is taken. When isolation
+asserts, a sample that is still offered stays until it is taken. The register
+then loads an all-zero sample, offers it once, and holds zero with
+sample_valid low until isolation is released. The controller under test thus
+sees a de-energized converter.
+
+7. Test
+=======
+
+Scan is full. The always-on chain sits at plumbago and the switched chains
+inside the solver, and no chain leaves its domain. test_mode forces every
+clock gate on, bypasses the reset synchronizers, keeps isolation released and
+the solver clock open, takes the solver reset from rst_n alone and holds
+rail_req high.
+
+The memory BIST runs March C- over all sixteen macros through their BIST
+ports, in seven groups of about three 512x32 equivalents each, so that its
+power stays below the workload's. It takes about 36,000 core cycles.
+A_MEN and A_BIST_MEN are held low for a cycle on each side of every change of
+A_BIST_EN. BIST is started by CTRL.BIST_START, which is refused with SLVERR
+while the solver is running or busy. BIST_RESULT gives a fail bit for each
+macro, and STATUS.TABLES_VALID is cleared, since BIST overwrites the tables.
+
+=====  ========================================================
+Group  Macros
+=====  ========================================================
+0      u_coef_a0, u_coef_a1, u_coef_a2
+1      u_coef_a3, u_coef_a4, u_coef_a5
+2      u_coef_b0, u_coef_b1, u_coef_b2
+3      u_coef_b3, u_coef_b4, u_coef_b5
+4      u_eigen_a, u_exp_table
+5      u_eigen_b
+6      u_sincos_table
+=====  ========================================================

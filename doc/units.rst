@@ -1,0 +1,207 @@
+.. ===========================================================================
+.. units.rst : units, internal interfaces and pipeline
+.. ===========================================================================
+
+######################
+plumbago-sse units
+######################
+
+1. Hierarchy
+============
+
+The RTL is SystemVerilog in rtl/, one module per file. Shared constants are in
+the package ``plumbago_pkg`` (rtl/plumbago_pkg.sv).
+
+========================  ===================  =================================
+Instance                  Module               Function
+========================  ===================  =================================
+plumbago                  plumbago             Top level, always-on domain
+ u_axi                    axi_slave            AXI4-Lite slave on axi_clk
+ u_bridge                 host_bridge          Transfer to clk, address decode,
+                                               always-on registers
+ u_power                  power_ctrl           Power sequencing and fault latch
+ u_sample                 sample_reg           Sample register
+ u_rst_core, u_rst_axi,   reset_sync           Reset synchronizers
+ u_rst_link_core,
+ u_rst_link_axi
+ u_rail_sync              sync_2ff             rail_good synchronizer
+ u_cg_solver              clock_gate           Solver clock gate
+ u_iso_*                  iso_and              Isolation clamps (AND to 0)
+ u_solver                 solver               Switched domain
+  u_seq                   sequencer            Edge FIFO and sub-interval issue
+   u_fifo                 edge_fifo            8 x 32 edge FIFO
+  u_exp                   exp_unit             D and F for each mode
+  u_loop                  lane_ctrl            39-cycle schedule, coefficient
+                                               reads
+  u_lane0 .. u_lane5      lane                 Multiply-accumulate lanes
+  u_hub                   state_hub            States, block normalization,
+                                               sample output
+  u_bank                  bank_ctrl            Host port, registers, bank
+                                               selection, macro ports
+  u_bist                  mem_bist             March C- memory BIST
+  u_coef_a0 .. u_coef_a5  sram_512x32          Coefficient banks A
+  u_coef_b0 .. u_coef_b5  sram_512x32          Coefficient banks B
+  u_eigen_a, u_eigen_b    sram_512x64          Eigen banks
+  u_exp_table             sram_512x32          Exponential table
+  u_sincos_table          sram_512x64          Sine-cosine table
+  u_cg_lane0 .. 5         clock_gate           Lane clock gates
+========================  ===================  =================================
+
+Every SRAM wrapper holds its macro as ``u_macro`` and its own clock gate as
+``u_cg``. Every clock gate wrapper holds one sg13g2_slgcp_1, whose SCE pin is
+test_mode. Every synchronizer wrapper holds two flip-flops.
+
+2. Common wrappers
+==================
+
+``clock_gate``: ports clk, enable, test_mode, gclk. gclk = clk while enable
+(latched while clk is low) or test_mode is high.
+
+``sync_2ff``: parameter RESET_VALUE; ports clk, rst_n, d, q. Two flip-flops
+named stage1 and stage2.
+
+``reset_sync``: ports clk, rst_n_in, test_mode, rst_n_out. Asserts
+asynchronously, releases after two clk edges. In test_mode rst_n_out follows
+rst_n_in directly.
+
+``iso_and``: parameter WIDTH; ports iso, d, q. q = d & ~iso for each bit.
+
+``sram_512x32`` and ``sram_512x64``: ports clk, test_mode, functional port
+(req, we, addr[8:0], wdata, wmask for the 64-bit wrapper only, rdata), BIST
+port (bist_en, bist_men, bist_wen, bist_ren, bist_addr[8:0], bist_din,
+bist_bm), and rdata. Every input goes into a register inside the wrapper;
+the registered values drive the macro. A_DOUT is captured in a register on
+the next clock edge, so rdata holds the word read two cycles after req. rdata
+keeps its value until the next read. The 32-bit macro's A_BM is tied to all
+ones, since every functional write is a full word. A_DLY is tied to 1.
+
+3. Solver units
+===============
+
+3.1 Sequencer (u_seq)
+---------------------
+
+=================  ===  =====  ==============================================
+Port               Dir  Width  Description
+=================  ===  =====  ==============================================
+edge_valid/ready   .    1      Edge port
+edge_data          in   32     Edge event
+run                in   1      CTRL.RUN
+fifo_level         out  4      Events in the FIFO
+order_error        out  1      One-cycle pulse: an edge was out of order
+desc_valid         out  1      Sub-interval descriptor valid
+desc_ready         in   1      Exponential unit takes it
+desc_mode          out  5      Switch mode
+desc_dt            out  17     Length, 1 to 65536
+desc_last          out  1      Last sub-interval of the step
+desc_first         out  1      First sub-interval of the step
+=================  ===  =====  ==============================================
+
+edge_ready = FIFO not full and run. The sequencer pops events only while run
+is set, and forms descriptors as section 4.1 of the specification says.
+Zero-length sub-intervals are dropped. desc_first is set for the first
+descriptor after an end event and for the first after reset.
+
+3.2 Exponential unit (u_exp)
+----------------------------
+
+=================  ===  =====  ==============================================
+Port               Dir  Width  Description
+=================  ===  =====  ==============================================
+desc_*             in   .      Descriptor from the sequencer, with desc_ready
+                               out
+desc_tag           in   1      Bank tag, decided by u_bank at the handshake
+eig_req            out  1      Eigen bank read (active bank of desc_tag)
+eig_addr           out  9      {mode, entry}
+eig_tag            out  1      Bank to read
+eig_rdata          in   64     Word, two cycles after eig_req
+exp_req, exp_addr  out  1, 9   Exponential table read
+exp_rdata          in   32     Two cycles after exp_req
+sc_req, sc_addr    out  1, 9   Sine-cosine table read
+sc_rdata           in   64     Two cycles after sc_req
+ex_valid           out  1      Results of the next sub-interval are complete
+ex_start           in   1      u_loop starts that sub-interval; results are
+                               taken in this cycle
+ex_mode, ex_tag,   out  .      The sub-interval's mode, tag, last flag
+ex_last
+ex_dre_m[k],       out  16,10  Re D of mode k: mantissa, exponent
+ex_dre_e[k]
+ex_dim_m[k],       out  16,10  Im D of mode k
+ex_dim_e[k]
+ex_f_m[k],         out  16,10  F of mode k
+ex_f_e[k]
+ex_g_re[k],        out  16,16  Gain mantissas of mode k
+ex_g_im[k]
+ex_g_e[k]          out  8      Gain exponent of mode k
+ex_real[k]         out  1      Mode k is real
+busy               out  1      A descriptor is held
+=================  ===  =====  ==============================================
+
+Per-mode outputs are flattened buses, mode k in slice k. The unit takes a new
+descriptor only after ex_start has taken the previous results, and must have
+ex_valid within 38 cycles of taking a descriptor, so that back-to-back
+sub-intervals do not wait.
+
+3.3 Lane control, lanes and state hub (u_loop, u_laneN, u_hub)
+--------------------------------------------------------------
+
+u_loop runs the 39-cycle schedule of section 4.4 of the specification. It
+starts a sub-interval when ex_valid is set and the previous state write is
+done, and, for a last sub-interval, while the hub's sample output is empty. It
+issues coefficient reads (one {mode, entry} address to all rows of the
+sub-interval's tag), steps the lanes and the hub through their phases and
+reports to u_bank:
+
+=================  ===  =====  ==============================================
+Port               Dir  Width  Description
+=================  ===  =====  ==============================================
+coef_req           out  1      Read of all six coefficient banks of coef_tag
+coef_addr          out  9      {mode, entry}
+coef_tag           out  1      Tag of the sub-interval in the lanes
+coef_rdata[r]      in   32     Row r's word, two cycles after coef_req
+state_write        out  1      One-cycle pulse: the states were written
+write_tag          out  1      Tag of that sub-interval
+write_last         out  1      It was the last of its step
+lanes_busy         out  1      A sub-interval is in the lanes
+sample_stall       out  1      Pulse: a last sub-interval waited for the
+                               sample output
+loop_max           out  16     LOOP_MAX register
+loop_clear         in   1      Clears loop_max
+lane_enable[r]     out  1      Clock gate enable of lane r
+=================  ===  =====  ==============================================
+
+The hub holds the six states, forms the block normalization, broadcasts
+mantissas, collects the lanes' results at the state write, and loads the
+sample output after the last state write of a step. It takes host state
+writes and reads from u_bank (state_we, state_index, state_wdata,
+state_rdata). The hub's sample output is the solver's sample port.
+
+The division of work between u_loop, the lanes and the hub, and their own
+ports, belong to their RTL.
+
+3.4 Bank control (u_bank)
+-------------------------
+
+u_bank decodes host accesses, holds the solver registers (CTRL, STATUS,
+BIST_RESULT, STEP_COUNT, LOOP_MAX, SUBINTERVAL_COUNT, the state window), runs
+the swap state machine and connects each macro wrapper's functional port to
+its user.
+
+* Coefficient bank b of row r: u_loop while b = coef_tag, else the host.
+* Eigen bank b: u_exp while b = the exponential unit's tag, else the host.
+* Tables: u_exp unless the solver is stopped, then the host.
+
+The swap state machine holds the active tag. A host SWAP sets it pending. When
+a descriptor with desc_first is taken by u_exp, a pending swap toggles the
+tag that desc_tag gives from then on and enters a closing state. The closing
+state ends when no sub-interval with the old tag remains in the lanes. With
+the solver stopped and idle the toggle is immediate. SWAP_PENDING is set in
+both states.
+
+3.5 Memory BIST (u_bist)
+------------------------
+
+u_bist drives the BIST port of every wrapper and reads its rdata. It runs March
+C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) with the data
+backgrounds all zeros and all ones across the group's macros in parallel, group
+by group. Ports: start (pulse), busy, done, fail[15:0], and the wrapper ports.

@@ -1,0 +1,59 @@
+# plumbago: top level, always-on domain and integration of the solver partition
+kind = "block"
+kit  = "ihp-sg13g2"
+
+# Planned own cells of this level are about 2,000; the bar is twice that.
+cells = 4000
+
+[limits]
+# 2% per rail at 1.25 times the peak workload's power is 1.6% at the workload's
+# power. This level's share; the solver partition holds the other 1.0%.
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "Metal5"
+
+[timing]
+
+# Clocks by mode
+[[timing.clock]]
+name           = "clk"
+modes          = ["func", "standby"]
+period_ns      = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name           = "axi_clk"
+modes          = ["func", "standby"]
+period_ns      = 16.667
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+# Port budgets, as fractions of each port's clock period
+[[timing.port]]
+name       = "edge_*"
+modes      = ["func"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = "sample_*"
+modes      = ["func", "standby"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "s_axi_*"
+modes      = ["func", "standby"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# Throughput: longest time between state writes of back-to-back sub-intervals
+[[goal]]
+figure = "bench_sub_interval_cycles"
+max    = 40
