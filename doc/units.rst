@@ -31,11 +31,13 @@ plumbago                  plumbago             Top level, always-on domain
   u_seq                   sequencer            Edge FIFO and sub-interval issue
    u_fifo                 edge_fifo            8 x 32 edge FIFO
   u_exp                   exp_unit             D and F for each mode
-  u_loop                  lane_ctrl            39-cycle schedule, coefficient
+  u_array                 lane_array           Lanes, schedule and states
+   u_loop                 lane_ctrl            39-cycle schedule, coefficient
                                                reads
-  u_lane0 .. u_lane5      lane                 Multiply-accumulate lanes
-  u_hub                   state_hub            States, block normalization,
+   u_lane0 .. u_lane5     lane                 Multiply-accumulate lanes
+   u_hub                  state_hub            States, block normalization,
                                                sample output
+   u_cg_lane0 .. 5        clock_gate           Lane clock gates
   u_bank                  bank_ctrl            Host port, registers, bank
                                                selection, macro ports
   u_bist                  mem_bist             March C- memory BIST
@@ -44,7 +46,6 @@ plumbago                  plumbago             Top level, always-on domain
   u_eigen_a, u_eigen_b    sram_512x64          Eigen banks
   u_exp_table             sram_512x32          Exponential table
   u_sincos_table          sram_512x64          Sine-cosine table
-  u_cg_lane0 .. 5         clock_gate           Lane clock gates
 ========================  ===================  =================================
 
 Every SRAM wrapper holds its macro as ``u_macro`` and its own clock gate as
@@ -142,7 +143,7 @@ descriptor only after ex_start has taken the previous results, and must have
 ex_valid within 38 cycles of taking a descriptor, so that back-to-back
 sub-intervals do not wait.
 
-3.3 Lane control, lanes and state hub (u_loop, u_laneN, u_hub)
+3.3 Lane array (u_array: u_loop, u_laneN, u_hub)
 --------------------------------------------------------------
 
 u_loop runs the 39-cycle schedule of section 4.4 of the specification. It
@@ -150,7 +151,7 @@ starts a sub-interval when ex_valid is set and the previous state write is
 done, and, for a last sub-interval, while the hub's sample output is empty. It
 issues coefficient reads (one {mode, entry} address to all rows of the
 sub-interval's tag), steps the lanes and the hub through their phases and
-reports to u_bank:
+reports to u_bank. The ports of lane_array are:
 
 =================  ===  =====  ==============================================
 Port               Dir  Width  Description
@@ -167,14 +168,19 @@ sample_stall       out  1      Pulse: a last sub-interval waited for the
                                sample output
 loop_max           out  16     LOOP_MAX register
 loop_clear         in   1      Clears loop_max
-lane_enable[r]     out  1      Clock gate enable of lane r
+state_we           in   1      Host write of one state (solver stopped)
+state_index        in   3      State to write
+state_wdata        in   32     Value
+state_all          out  192    The six states, state i in bits 32i+31:32i
+sample_*           .    .      The solver's sample port
 =================  ===  =====  ==============================================
+
+lane_array also takes the ex_* results and ex_valid from u_exp and drives
+ex_start, and has the solver's sample port and clk, rst_n and test_mode.
 
 The hub holds the six states, forms the block normalization, broadcasts
 mantissas, collects the lanes' results at the state write, and loads the
-sample output after the last state write of a step. It takes host state
-writes and reads from u_bank (state_we, state_index, state_wdata,
-state_rdata). The hub's sample output is the solver's sample port.
+sample output after the last state write of a step. The hub's sample output is the solver's sample port.
 
 The division of work between u_loop, the lanes and the hub, and their own
 ports, belong to their RTL.
