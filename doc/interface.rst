@@ -124,8 +124,9 @@ the first cycle after either reset ends is taken normally.
 3.3 Solver accesses
 -------------------
 
-An access to a solver address (0x0100 and up) is refused with SLVERR while the
-solver is isolated or in reset. It is not passed to the solver.
+An access to a mapped solver address (0x0100 and up) is refused with SLVERR
+while the solver is isolated or in reset. It is not passed to the solver. An
+unmapped address gives DECERR in every state.
 
 4. Address map
 ==============

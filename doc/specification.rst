@@ -38,7 +38,7 @@ to a new operating point without a gap.
 The design has two levels. The solver partition (module ``solver``, instance
 ``u_solver``) holds all that sits on the switched rail VDD_SW. The top level
 (module ``plumbago``) holds the always-on logic on VDD and integrates the
-partition. Section 6 lists the contents of each.
+partition. Section 6 lists the contents of each, and the units document lists the hierarchy.
 
 2. Number formats
 =================
@@ -68,14 +68,14 @@ The following operations are used throughout.
    m = (v + 2^(n-1)) >>> n, clamped to 2^15 - 1 where the rounding carries out
    of range. In both cases e = E + n. For v = 0 the result is (0, E).
 
-``sat32(v)``
-   v clamped to -2^31 to 2^31 - 1.
+``sat32(v)``, ``sat16(v)``
+   v clamped to -2^31 to 2^31 - 1, or to -2^15 to 2^15 - 1.
 
 2.2 Host-loaded values
 ----------------------
 
 The following table gives the stored form of every value that the host loads.
-T is the plant step of 1 us. Exponents are 8-bit signed fields, and the host
+T is the plant step, 1 us at six lanes and 2 us at three. Exponents are 8-bit signed fields, and the host
 keeps them within -64 to 63.
 
 ======================  ===========================  ===========================
@@ -188,7 +188,7 @@ The unit also passes the mode's gain mantissas, eg and real flag to the lane.
 Lane r serves state row r and mode r. It uses row r of Vinv and row r of V
 from its coefficient bank of the sub-interval's tag, and D, F and the gain of
 mode r from the exponential unit. Every accumulation is the exact sum of its
-terms in a 48-bit accumulator.
+terms in a 50-bit accumulator, wide enough for thirteen terms of the clamped range.
 
 Block normalization (state hub). ex is the smallest n from 0 to 16 for which
 every x_i >>> n lies in -2^15 to 2^15 - 1, and xm_i = x_i >>> ex. The
@@ -243,7 +243,7 @@ the range of section 2.2.
 
 The reference model also integrates the converter's circuit equations in
 double precision. The test cases of the testbench bound the difference between
-the two; tests/cases/README.rst gives the bound of each case and the run that
+the two. The test case notes give the bound of each case and the run that
 measured it.
 
 4. Sequencing

@@ -67,14 +67,16 @@ rst_n_in directly.
 
 ``iso_and``: parameter WIDTH; ports iso, d, q. q = d & ~iso for each bit.
 
-``sram_512x32`` and ``sram_512x64``: ports clk, test_mode, functional port
-(req, we, addr[8:0], wdata, wmask for the 64-bit wrapper only, rdata), BIST
-port (bist_en, bist_men, bist_wen, bist_ren, bist_addr[8:0], bist_din,
+``sram_512x32`` and ``sram_512x64``: ports clk, rst_n, test_mode, functional
+port (req, we, addr[8:0], wdata, wmask for the 64-bit wrapper only, rdata),
+BIST port (bist_en, bist_men, bist_wen, bist_ren, bist_addr[8:0], bist_din,
 bist_bm), and rdata. Every input goes into a register inside the wrapper;
-the registered values drive the macro. A_DOUT is captured in a register on
-the next clock edge, so rdata holds the word read two cycles after req. rdata
-keeps its value until the next read. The 32-bit macro's A_BM is tied to all
-ones, since every functional write is a full word. A_DLY is tied to 1.
+the registered values drive the macro. rst_n clears the enables. A_DOUT is
+captured in a register on the next clock edge. A request in cycle t reaches
+the macro in cycle t + 1, and rdata holds the word from cycle t + 3 on, two
+cycles after the macro request. rdata keeps its value until the next read.
+The 32-bit macro's A_BM is tied to all ones, since every functional write is
+a full word. A_DLY is tied to 1.
 
 3. Solver units
 ===============
@@ -115,11 +117,11 @@ desc_tag           in   1      Bank tag, decided by u_bank at the handshake
 eig_req            out  1      Eigen bank read (active bank of desc_tag)
 eig_addr           out  9      {mode, entry}
 eig_tag            out  1      Bank to read
-eig_rdata          in   64     Word, two cycles after eig_req
+eig_rdata          in   64     Word, three cycles after eig_req
 exp_req, exp_addr  out  1, 9   Exponential table read
-exp_rdata          in   32     Two cycles after exp_req
+exp_rdata          in   32     Three cycles after exp_req
 sc_req, sc_addr    out  1, 9   Sine-cosine table read
-sc_rdata           in   64     Two cycles after sc_req
+sc_rdata           in   64     Three cycles after sc_req
 ex_valid           out  1      Results of the next sub-interval are complete
 ex_start           in   1      u_loop starts that sub-interval; results are
                                taken in this cycle
@@ -159,7 +161,7 @@ Port               Dir  Width  Description
 coef_req           out  1      Read of all six coefficient banks of coef_tag
 coef_addr          out  9      {mode, entry}
 coef_tag           out  1      Tag of the sub-interval in the lanes
-coef_rdata[r]      in   32     Row r's word, two cycles after coef_req
+coef_rdata[r]      in   32     Row r's word, three cycles after coef_req
 state_write        out  1      One-cycle pulse: the states were written
 write_tag          out  1      Tag of that sub-interval
 write_last         out  1      It was the last of its step

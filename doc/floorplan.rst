@@ -1,0 +1,441 @@
+.. ===========================================================================
+.. floorplan.rst : die, regions, pins, power grid and clock budget
+.. ===========================================================================
+
+######################
+plumbago-sse floorplan
+######################
+
+1. Die
+======
+
+plumbago is one rectangle of about 1.6:1. The solver partition fills its
+north-west corner and the always-on rows form an L along the south edge and up
+the east edge. The size of the die follows from the macro area, the cell area
+and a flat utilization of 52%.
+
+1.1 Macros
+----------
+
+The sixteen macros make up about two thirds of what is placed. The following
+table gives their sizes from the SIZE statements of the kit's LEF views of the
+two macros, which agree with the area lines of the kit's SRAM datasheets.
+
+===============================  =====  ================  ============  ========
+Macro                            Count  Size (um)         Area (um2)    Total
+                                                                        (mm2)
+===============================  =====  ================  ============  ========
+RM_IHPSG13_1P_512x32_c2_bm_bist  13     416.64 x 191.34    79,719.90    1.0364
+RM_IHPSG13_1P_512x64_c2_bm_bist  3      784.48 x 191.34   150,102.40    0.4503
+All macros                       16                                     1.4867
+===============================  =====  ================  ============  ========
+
+Every signal pin of both macros lies on Metal2 along one long edge (y = 0 in
+the LEF), 188 pins on the 512x32 (156 inputs, 32 outputs) and 348 on the
+512x64 (284 inputs, 64 outputs). The supply pins VDD, VDDARRAY and VSS are
+vertical Metal4 stripes. The LEFs obstruct Metal1 to Metal4 over the whole
+macro, so Metal5 is the only signal layer that crosses a macro.
+
+1.2 Cells
+---------
+
+The cell area is the plan's estimate of about 0.68 mm2 for about 32,000
+instances, or 21 um2 per instance on average. The following table spreads it
+over the units by their planned cell counts. Every figure in it is an
+estimate, and the first synthesis replaces it.
+
+=========================  ========  ======  =========
+Unit                       Level     Cells   Area
+                                             (mm2)
+=========================  ========  ======  =========
+Sequencer                  solver     1,200  0.026
+Lanes (6)                  solver    18,000  0.383
+Exponential unit           solver     7,000  0.149
+State hub                  solver     1,500  0.032
+Bank control               solver     1,000  0.021
+Memory BIST                solver     1,500  0.032
+AXI slave and registers    plumbago   1,200  0.026
+Always-on core logic       plumbago     800  0.017
+Total                                32,200  0.684
+=========================  ========  ======  =========
+
+The unit estimates do not name the SRAM wrappers' own registers. Each wrapper
+registers every macro input and captures every output bit (section 2 of the
+units document), which is 152 registers for a 512x32 wrapper and 344 for a
+512x64 wrapper, 3,008 in all. As scan flip-flops (sg13g2_sdfrbpq_1, 63.5 um2
+in the kit's standard-cell Liberty) they take about 0.19 mm2. If the estimates
+do not hold them, the cell area is about 0.87 mm2 and the die at 52% grows to
+about 2,690 x 1,680 um.
+
+1.3 Die size and utilization
+----------------------------
+
+The 52% is a flat figure, which counts the cells of both levels and the 16
+macros over the die's core area. With 0.68 mm2 of cells and 1.487 mm2 of
+macros the core needs about 4.17 mm2, which at 1.6:1 is about 2,580 x 1,615
+um. The first estimate of the die, 2,600 x 1,620 um (4.21 mm2), rounds this
+up. The first synthesis replaces the cell estimate, and the die is resized to
+keep 52%.
+
+The per-level figures follow from the flat one. They are computed from both
+placed levels by the flat utilization script and are recorded, not targeted.
+
+2. Regions
+==========
+
+2.1 Arrangement
+---------------
+
+The partition is placed with its west and north edges on the core's, so that
+the always-on L lies to its south and east. The following sketch shows the
+order of the macros, north at the top. Both macros have their pins on the
+south edge in R0, so MX turns them to the north, and each pair faces its
+channel.
+
+.. code-block:: text
+
+   +-----------------------+-----------------------------------------+------+
+   | u_exp_table      R0   | u_coef_b3    u_coef_b4    u_coef_b5  R0 |      |
+   |   channel 2           |   lanes 3, 4, 5                         |      |
+   | u_sincos_table   MX   | u_coef_a3    u_coef_a4    u_coef_a5  MX |      |
+   | u_eigen_b        R0   |   state hub                             | east |
+   |   channel 1           | u_coef_b0    u_coef_b1    u_coef_b2  R0 | rows |
+   | u_eigen_a        MX   |   lanes 0, 1, 2                         |      |
+   | sequencer             | u_coef_a0    u_coef_a1    u_coef_a2  MX |      |
+   +------------------------------ clk ------------------------------+      |
+   | south rows: AXI slave, bridge, power controller, clamps                |
+   +------------------------------------------------------------------------+
+
+2.2 West column
+---------------
+
+The west column holds the sequencer and the exponential unit. Eigen bank A
+faces eigen bank B across channel 1, and the sine-cosine table faces the
+exponential table across channel 2. The exponential unit reads the active
+eigen bank first and the two tables after it, so its first stages sit in
+channel 1 and its table stages in channel 2. The sequencer sits in the
+column's south-west corner, next to the partition's edge pins.
+
+2.3 East region
+---------------
+
+The east region holds the lanes in two bands of three. In each band the A
+banks of three state rows face the B banks of the same rows across a channel
+that holds those three lanes, and each lane sits under its own pair. The state
+hub lies between the two bands, where the backs of two macro rows meet, and
+reaches both lane channels through the gaps in those rows. The samples leave
+the hub eastward toward the sample register in the east rows.
+
+The two west channels lie at about the heights of the two lane channels. The
+exponential unit's results for modes 0 to 2 and for modes 3 to 5 (119 wires a
+mode) therefore reach their lanes by mostly horizontal routes.
+
+2.4 Estimated sizes
+-------------------
+
+The following table sizes the regions from the cell estimate of section 1.2,
+at an assumed placement density of 60% in the channels. All figures are
+estimates. The layout settings hold the channel heights and gap widths, and
+section 8 will hold the placed sizes.
+
+=========================  ===============  =================================
+Item                       Estimate         Basis
+=========================  ===============  =================================
+Lane channel height        about 200 to     Three lanes (0.19 mm2 of cells)
+                           250 um           over the width of three banks
+                                            and their gaps
+West channels, together    about 370 um     Sequencer and exponential unit
+                                            (0.17 mm2) over 784 um
+Hub routing per band       about 245 um of  About 510 wires on Metal2 and
+                           gap width        Metal4 (0.48 um pitch) at half
+                                            the tracks, shared by the bank
+                                            gaps, the column gap and the
+                                            row's east end
+Partition                  about            Four macro rows with their
+                           2,300 x 1,300    channels in each region, bank
+                           um               control and BIST near their
+                                            macros
+Always-on L                about 300 um     The rest of the die. It holds
+                           east, 320 um     about 0.04 mm2 of cells, so its
+                           south            rows are sparse
+=========================  ===============  =================================
+
+The hub wires per band are the six state mantissas and their exponent (101),
+the other band's dz (156 in and 156 out) and the three written states (96).
+
+3. Pins
+=======
+
+Pins are placed as the data flows. The following table gives the die's pins
+by edge, counted from the port table of the interface document.
+
+======  =====  ==============================================================
+Edge    Pins   Ports
+======  =====  ==============================================================
+West      34   edge_valid, edge_ready, edge_data
+East      98   sample_valid, sample_ready, sample_data
+South    147   clk, rst_n, axi_clk, axi_rst_n, the ``s_axi_`` channels (114),
+               rail_req, rail_good, fault_irq, test_mode, scan_en, scan_in,
+               scan_out
+North      0   Supply taps only (section 4)
+======  =====  ==============================================================
+
+The ``edge_`` pins are placed on the west edge at the south end of the
+partition, beside the sequencer. edge_valid passes its isolation gate and
+edge_ready its clamp in the always-on rows just south of the partition. The
+``sample_`` pins are placed on the east edge, and clk on the south edge
+straight under the solver clock gate.
+
+The partition has 240 signal pins. The ``edge_`` pins (34) are on its west
+edge next to the sequencer, the ``sample_`` pins (98) on its east edge at the
+height of the hub, and all others (108) on its south edge, with clk at the
+middle.
+
+4. Power grid
+=============
+
+Signals use Metal1 to Metal5 at both levels. The grid uses the layers below,
+whose directions, pitches and sheet resistances are those of the kit's
+technology LEF.
+
+==========  ==========  ========  ==========  ====================================
+Layer       Direction   Pitch     Sheet       Use in the grid
+                        (um)      (ohm/sq)
+==========  ==========  ========  ==========  ====================================
+Metal1      horizontal  0.42      0.135       Cell rails at the 3.78 um row pitch,
+                                              both levels
+Metal4      vertical    0.48      0.103       SRAM supply pins (macro views)
+Metal5      horizontal  0.42      0.103       Solver straps, crossing the SRAM
+                                              pins
+TopMetal1   vertical    3.28      0.021       Solver straps, which are the
+                                              partition's supply pins, and
+                                              plumbago straps in the always-on
+                                              rows
+TopMetal2   horizontal  4.00      0.0145      plumbago straps of VDD, VDD_SW and
+                                              VSS across the whole die
+==========  ==========  ========  ==========  ====================================
+
+Inside the solver, VDD_SW feeds both VDD and VDDARRAY of every macro, and VSS
+feeds its VSS. Of the 36 VDD stripes of a 512x32 macro, 32 stop 38.8 um from
+the pin edge, and the VDDARRAY stripes start 45.5 um from it. The 512x64 is
+alike, with 64 of its 68 VDD stripes stopping at 38.8 um. Every macro
+therefore needs a VDD_SW Metal5 strap within 38.8 um of its pin edge, besides
+the straps over its array, which a strap pitch below about 37 um over the
+macros gives at any offset. Because Metal5 is also the only signal layer over
+a macro, the strap pitch over the macro rows decides how many Metal5 tracks
+are left there.
+
+plumbago joins its TopMetal2 straps to the partition's TopMetal1 pins and to
+its own TopMetal1 straps in the always-on rows, where VDD and VSS feed the
+cells. Each of the three rails is fed on its northernmost and its southernmost
+TopMetal2 strap, at five taps spread along the die on each, thirty taps in
+all. Their positions are recorded in section 8.
+
+5. IR drop budget
+=================
+
+The limit is 2% per rail at 1.25 times the peak workload's power. Static drop
+scales with current, so this is 1.6% at the workload's own power, which is the
+power that the workload run's activity gives. The drop of a rail is the sum of
+the drop at plumbago, from the taps to the partition's TopMetal1 pins and to
+the always-on cells, and the drop inside the solver, from those pins to its
+cells. The following table shares the limit between the two levels.
+
+=======================================  =======  =======
+Budget                                   Share    At 1.2 V
+=======================================  =======  =======
+Limit at 1.25 times the workload power   2.0%     24.0 mV
+The same at the workload's power         1.6%     19.2 mV
+Inside the solver                        1.0%     12.0 mV
+At plumbago                              0.6%      7.2 mV
+=======================================  =======  =======
+
+The IR script reports each rail of each level against its share. Memory BIST
+runs in groups so that its power stays below the workload's (section 7 of the
+specification), and the same grid then holds during BIST. The chip's own drop
+up to the taps is outside this budget.
+
+6. Clocks
+=========
+
+6.1 Insertion delay
+-------------------
+
+Insertion delay from either clock port to every register and macro clock pin
+is at most 3.0 ns at every corner, measured flat. A level's own sign-off
+counts only its own registers, so the limit is split between the levels as
+follows.
+
+=============================================  ==========
+Path                                           Budget
+=============================================  ==========
+clk port to the u_solver clk pin               0.8 ns
+u_solver clk pin to every register and macro   2.2 ns
+clk port to the always-on registers            3.0 ns
+axi_clk port to the AXI slave and its          3.0 ns
+staging registers
+=============================================  ==========
+
+The clk port, the solver clock gate (u_cg_solver) and the partition's clock
+pin are placed together at the middle of the partition's south edge, with the
+port on the die's south edge below them. The 0.8 ns covers the port's buffer,
+the wire across the south arm (about 300 um, estimate) and the clock gate.
+Inside the solver the tree branches at the lane clock gates and at the clock
+gate of every SRAM wrapper.
+
+axi_clk feeds only the AXI slave and its staging registers in the south rows.
+Transfers between axi_clk and clk rely on their fixed phase, so the two trees
+are balanced to the same arrival at the bridge, and the crossing paths see
+only ordinary skew.
+
+6.2 Macro clock advance
+-----------------------
+
+Every macro is clocked about 0.6 ns ahead of the registers that drive and
+capture it. The advance is built by delaying the register branches rather than
+by hurrying the macro branches, so the registers set the 2.2 ns inside the
+solver and the macro clock pins arrive near 1.6 ns. The advance serves both
+the read path and the macros' input hold (section 7). It is made of buffers
+and shrinks with them at the fast corner to about half (the kit's sg13g2_buf_8
+at 0.097 ns input transition and 187 fF takes 0.241 ns at the slow corner and
+0.119 ns at the fast corner).
+
+7. SRAM timing
+==============
+
+7.1 Kit figures
+---------------
+
+The following table gives the figures used below. Macro figures come from the
+kit's Liberty of each macro at the corner named, read at 0.107 ns clock and
+data transition and, for A_DOUT, 10 fF of load. They match the kit's SRAM
+datasheets where those give them. Hold and setup are the worse of rise and
+fall over the pins named.
+
+=======================================  ========  ========  ==================
+Figure                                   512x32    512x64    Corner
+=======================================  ========  ========  ==================
+A_CLK to A_DOUT                          6.45 ns   6.48 ns   slow_1p08V_125C
+A_CLK to A_DOUT                          2.36 ns   2.37 ns   fast_1p32V_m55C
+A_DOUT max_capacitance                   64 fF     64 fF     all
+A_CLK max_transition                     0.595 ns  0.595 ns  slow_1p08V_125C
+A_CLK max_transition                     0.38 ns   0.38 ns   fast_1p32V_m55C
+A_CLK minimum pulse width                0.4 ns    0.4 ns    slow_1p08V_125C
+Hold of A_DIN and A_BM                   0.85 ns   0.99 ns   slow_1p08V_125C
+Hold of A_ADDR                           0.85 ns   0.85 ns   slow_1p08V_125C
+Hold of A_DIN and A_BM                   0.32 ns   0.37 ns   fast_1p32V_m55C
+Hold of A_ADDR                           0.34 ns   0.34 ns   fast_1p32V_m55C
+Setup of A_MEN (worst control pin)       0.45 ns   0.45 ns   slow_1p08V_125C
+=======================================  ========  ========  ==================
+
+The capture and driving registers are scan flip-flops. The following figures
+of sg13g2_sdfrbpq_1 come from the kit's standard-cell Liberty.
+
+==========================================  ===============  ===============
+Figure                                      slow_1p08V_125C  fast_1p32V_m40C
+==========================================  ===============  ===============
+D setup, smallest table point               0.34 ns          0.13 ns
+CLK to Q at 0.097 ns transition and 23 fF   0.44 ns          0.20 ns
+==========================================  ===============  ===============
+
+Note that the kit characterizes the macros' fast corner at -55 C and the
+standard cells' at -40 C, and the fast-corner analysis uses the two together.
+
+A_BIST_EN has no timing arc in the macros' Liberty. The rule of no access in
+the cycle before and after its change is kept by the BIST's sequence
+(section 7 of the specification) and checked by the bist run.
+
+7.2 Read path
+-------------
+
+A read is captured at the macro's pin edge on the next clock edge. The
+following table derives the margin at the slow corner with a period of
+8.333 ns, 250 ps of setup uncertainty and 5% late derate on the macro's
+clock-to-output arc.
+
+=============================================  ==========  ==========
+Item                                           512x32      512x64
+=============================================  ==========  ==========
+Period                                          8.333 ns    8.333 ns
+Setup uncertainty                              -0.250      -0.250
+A_CLK to A_DOUT, 5% late derate                -6.773      -6.804
+Capture flop setup                             -0.342      -0.342
+Left at a common clock                          0.968 ns    0.937 ns
+Macro clock advance                            +0.600      +0.600
+Left with the advance                           1.568 ns    1.537 ns
+=============================================  ==========  ==========
+
+What is left pays for the wire from A_DOUT to the capture flop, slew, and the
+derate on the unshared part of the two clock paths, which costs about 0.05 ns
+for every 0.5 ns of unshared path. At a common clock that leaves about 0.9 ns,
+and with the advance about 1.5 ns.
+
+7.3 Input hold
+--------------
+
+Every macro input is driven from a register inside its wrapper. The following
+table derives the hold at the slow corner, where the macros' hold is largest,
+with 50 ps of hold uncertainty and 5% early derate on the driving flop.
+
+=============================================  ==========  ==========
+Item                                           512x32      512x64
+=============================================  ==========  ==========
+Driving flop CLK to Q, 5% early derate          0.413 ns    0.413 ns
+Worst input hold (A_DIN, A_BM, A_ADDR)         -0.849      -0.990
+Hold uncertainty                               -0.050      -0.050
+Slack at a common clock                        -0.486 ns   -0.627 ns
+Macro clock advance                            +0.600      +0.600
+Slack with the advance                         +0.114 ns   -0.027 ns
+=============================================  ==========  ==========
+
+The control inputs (A_MEN, A_WEN, A_REN) need about 0.4 ns and nearly meet
+hold at a common clock, but the data and address inputs, most of the roughly
+2,800 inputs of the sixteen macros, would miss it by about 0.5 to 0.6 ns.
+With the advance the 512x32 inputs meet it with about 0.1 ns to spare, and the
+512x64 data inputs are left about 30 ps short before wire delay, which hold
+repair covers. At the fast corner the slack at a common clock is about
+-0.23 ns and the advance is about 0.3 ns. Setup into the macros gives up the
+0.6 ns and still leaves about 6.5 ns for the wire (A_MEN setup 0.45 ns, CLK
+to Q 0.46 ns late-derated), since each input comes straight from its
+register.
+
+8. As built
+===========
+
+The sections below receive the measured figures of the placed and routed
+design. Nothing has been built yet.
+
+8.1 Die and core
+----------------
+
+Not yet built.
+
+8.2 Partition and macro placement
+---------------------------------
+
+Not yet built.
+
+8.3 Pin positions
+-----------------
+
+Not yet built.
+
+8.4 Grid and tap positions
+--------------------------
+
+Not yet built.
+
+8.5 Insertion delay by corner
+-----------------------------
+
+Not yet built.
+
+8.6 IR drop by rail
+-------------------
+
+Not yet built.
+
+8.7 Utilization
+---------------
+
+Not yet built.
