@@ -99,10 +99,11 @@ cycle with sample_valid and sample_ready both high.
 -------------
 
 The slave handles one access at a time. A write is accepted once both its
-address and its data have arrived, in either order or together. If a write
-and a read are both waiting, the write goes first. Every access is carried to
-the clk domain and completed there before its response is given. A write
-whose strobes are not all set is refused with SLVERR and changes nothing.
+address and its data have arrived, in either order or together. A write is
+waiting once both are valid, and if a write and a read are both waiting, the
+write goes first. Every access is carried to the clk domain and completed
+there before its response is given. A write whose strobes are not all set is
+refused with SLVERR and changes nothing.
 
 =========  ===================================================================
 Response   Cases
@@ -112,6 +113,9 @@ SLVERR     The access was refused (sections 3.3 and 4), nothing changed and a
            read returns zero
 DECERR     No register or memory at the address, and a read returns zero
 =========  ===================================================================
+
+An address with no register or memory gets DECERR whatever its strobes and
+the state of the solver.
 
 3.2 Resets
 ----------
@@ -172,6 +176,8 @@ Offset   Name          Access  Fields
 0x010    IRQ_ENABLE    RW      bit 0: fault_irq follows FAULT.RAIL_LOST
 =======  ============  ======  ==================================================
 
+A write to ID or POWER_STATUS changes nothing and gets OKAY.
+
 4.3 Solver registers
 --------------------
 
@@ -210,8 +216,8 @@ The following writes are refused with SLVERR and change nothing.
 
 * CTRL with RUN set while TABLES_VALID is clear (TABLES_LOADED in the same
   write counts first).
-* CTRL with BIST_START while RUN is set, a sub-interval is in flight, or BIST
-  runs.
+* CTRL with BIST_START while RUN is set or written 1, a sub-interval is in
+  flight, or BIST runs.
 * Any CTRL write while BIST runs.
 * STATE0 to STATE5 while the solver is not stopped.
 
@@ -230,6 +236,8 @@ Host writes a shadow window at a step boundary     Written to the shadow of the
 with no swap pending                               tag in force. No sub-interval
                                                    reads it
 SWAP written again while a swap is pending         No effect, OKAY
+RUN cleared while a swap is pending                The swap takes effect once no
+                                                   sub-interval is in flight
 Table write or read while running or busy          SLVERR
 Solver access while off or in reset                SLVERR, not passed on
 BIST_START while stepping                          SLVERR, BIST does not start

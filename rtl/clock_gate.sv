@@ -1,0 +1,19 @@
+// ===========================================================================
+// clock_gate.sv : integrated clock gate wrapper
+// ===========================================================================
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_icg (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_mode),
+    .GCLK (gclk)
+  );
+
+endmodule
