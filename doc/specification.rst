@@ -94,6 +94,12 @@ omega is in turns per step, so one turn per step is 1 MHz. sigma_k must be
 zero or negative. A positive sigma_k is taken as zero. For a real mode omega
 is ignored and the imaginary parts of its row of Vinv, its column of V and b
 must be zero. The conjugate modes of a complex pair are loaded as two modes.
+For a complex mode k, the magnitudes of the c_re and c_im mantissas times
+2^(eg - eI), with eI of row k, must stay below 2^44. A larger value is clamped
+in the projection's preset (section 3.3) while the states are small. For a
+real mode, sigma_k T must not be below -511/64. F is formed from the clamped
+decay argument of section 3.2, so a faster real mode would settle away from
+-b_k / lambda_k.
 
 2.3 State and samples
 ---------------------
@@ -144,6 +150,11 @@ Interpolation of phi1.
 .. code-block:: text
 
    PHI = 2^30 - (UP[i0] * 2^14 + (((UP[i1] - UP[i0]) * dF) >>> 10))
+
+For a real mode, A is formed from PHI instead, as ``A = (NA * PHI) >>> 30``,
+and EA = 2^30 - A as before. D and F then share one value of phi1, so that a
+real mode settles exactly at its steady state -b_k / lambda_k. The first-order
+correction of UE would leave that steady state in error by about sigma_k h / 2.
 
 Half angle. With Q = omega_m * dt (signed 33-bit), the half angle in units of
 2^-32 turn is ``PH = (Q * 2^(eo + 15)) mod 2^32``, with a negative shift taken

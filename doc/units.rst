@@ -203,8 +203,13 @@ The swap state machine holds the active tag. A host SWAP sets it pending. When
 a descriptor with desc_first is taken by u_exp, a pending swap toggles the
 tag that desc_tag gives from then on and enters a closing state. The closing
 state ends when no sub-interval with the old tag remains in the lanes. With
-the solver stopped and idle the toggle is immediate. SWAP_PENDING is set in
-both states.
+the solver stopped and idle the toggle is immediate, both for a new request
+and for one that is still pending when the solver stops. SWAP_PENDING is set
+in both states.
+
+u_bank counts, for each tag, the descriptors taken by u_exp less the state
+writes carrying that tag. A sub-interval is in flight while either count is
+nonzero or desc_valid is set, and this is the BUSY bit of STATUS.
 
 3.5 Memory BIST (u_bist)
 ------------------------
