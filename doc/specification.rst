@@ -417,13 +417,15 @@ macro writes one half through the bit mask.
 6.1 Clocks
 ----------
 
-=========  ========  ==============================================
-Clock      Period    Use
-=========  ========  ==============================================
-clk        8.333 ns  Core clock, 120 MHz
-axi_clk    16.667 ns AXI4-Lite port, divided from clk outside and in
-                     phase with it
-=========  ========  ==============================================
+The two functional clocks are listed in the following table.
+
+=========  =========  ==============================================
+Clock      Period     Use
+=========  =========  ==============================================
+clk        8.333 ns   Core clock, 120 MHz
+axi_clk    16.667 ns  AXI4-Lite port, divided from clk outside and in
+                      phase with it
+=========  =========  ==============================================
 
 clk feeds the always-on registers and, through the power controller's clock
 gate, u_solver. axi_clk feeds only the AXI slave and its staging registers.
