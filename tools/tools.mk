@@ -1,0 +1,36 @@
+# ===========================================================================
+# tools.mk : tools of the flow and their command lines
+# ===========================================================================
+
+SYNTHESIS_TOOL   ?= gatesyn
+LAYOUT_TOOL      ?= laypnr
+EQUIVALENCE_TOOL ?= eqcheck
+SIMULATOR_TOOL   ?= poppy
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# $(call synthesize,TOP,FILES,SDC,BOXES,KEEP,OUT)
+synthesize = mkdir -p $(6) && \
+	{ SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_BOXES="$(4)" \
+	SYNTH_KEEP="$(5)" SYNTH_OUT=$(6) SYNTH_THREADS=$(THREADS) \
+	$(SYNTHESIS_TOOL) tools/synth.tcl > $(6)/synthesis.log 2>&1 || \
+	{ tail -20 $(6)/synthesis.log; false; }; }
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# $(call lay_out,ENVIRONMENT,SCRIPT,LOG)
+lay_out = mkdir -p $(dir $(3)) && \
+	{ $(1) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1 || \
+	{ grep -E 'ERROR|Error|FLOW-ERROR' $(3) | tail -20; false; }; }
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# $(call prove,TOP,FILES,NETLIST,STAGES,FOLDER)
+prove = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
+	tools/equivalence.sh $(1) "$(2)" $(3) $(4) $(5)
