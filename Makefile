@@ -1,0 +1,177 @@
+# ===========================================================================
+# Makefile : synthesis, layout and checks of plumbago and its solver
+# ===========================================================================
+
+include tools/tools.mk
+
+THREADS ?= 8
+BUILD   ?= build
+PYTHON  ?= python3
+STAMP   := $(PYTHON) scripts/stamp.py
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all ci ci-flow synth floorplan place equivalence early checks picture
+.PHONY: solver-synth solver-floorplan solver-scan solver-grid solver-place
+.PHONY: solver-abstract solver-picture solver-equivalence solver-check solver-early
+.PHONY: plumbago-synth plumbago-floorplan plumbago-scan plumbago-grid plumbago-place
+.PHONY: plumbago-early floorplan-check-test unit-counts clean
+
+all: place
+
+synth:       solver-synth plumbago-synth
+floorplan:   solver-floorplan plumbago-floorplan
+place:       solver-place plumbago-place
+equivalence: solver-equivalence
+early:       solver-early plumbago-early
+checks:      solver-check floorplan-check-test
+picture:     solver-picture
+
+ci-flow: solver-place solver-check
+
+ci: ci-flow solver-equivalence floorplan-check-test early
+
+# ---------------------------------------------------------------------------
+# Stage runner
+# ---------------------------------------------------------------------------
+
+# A stage runs when the content of its inputs or settings differs from its
+# stamp, or a result is missing, never on file dates alone.
+# $(call stage,STAMP,INPUTS,SETTINGS,OUTPUTS,COMMAND)
+define stage
+	@if ! $(STAMP) check $(1) $(addprefix --value ,$(3)) $(addprefix --output ,$(4)) $(2); then \
+		echo "== $(1)" && ( $(5) ) && $(STAMP) write $(1) $(addprefix --value ,$(3)) $(2); fi
+endef
+
+settings_of = $(shell sed -n 's/^\([A-Z_0-9]*\) *= *\(.*\)$$/\1=\2/p' $(1))
+
+# ---------------------------------------------------------------------------
+# Solver partition
+# ---------------------------------------------------------------------------
+
+SOLVER          := $(BUILD)/solver
+SOLVER_FILES    := $(shell $(PYTHON) scripts/design_files.py designs/solver.json files)
+SOLVER_SETTINGS := $(call settings_of,flow/solver.mk)
+SOLVER_NETLIST  := $(SOLVER)/synth/solver.v
+SOLVER_ENV      := env $(SOLVER_SETTINGS) FLOW_BUILD=$(SOLVER) FLOW_THREADS=$(THREADS) \
+	FLOW_NETLIST=$(SOLVER_NETLIST) FLOW_BLOCKS=
+FLOW_SCRIPTS    := flow/kit.tcl flow/checks.tcl
+
+solver-synth:
+	$(call stage,$(SOLVER)/synth/stamp,$(SOLVER_FILES) constraints/solver_func.sdc tools/synth.tcl,,$(SOLVER_NETLIST),\
+		$(call synthesize,solver,$(SOLVER_FILES),constraints/solver_func.sdc,,,$(SOLVER)/synth))
+
+solver-floorplan: solver-synth
+	$(call stage,$(SOLVER)/1_floorplan.stamp,$(SOLVER)/synth/stamp flow/solver/floorplan.tcl $(FLOW_SCRIPTS) constraints/solver_func.sdc,\
+		$(filter FLOW_% FLOOR_%,$(SOLVER_SETTINGS)),$(SOLVER)/1_floorplan.odb,\
+		$(call lay_out,$(SOLVER_ENV),flow/solver/floorplan.tcl,$(SOLVER)/logs/1_floorplan.log))
+
+solver-scan: solver-floorplan
+	$(call stage,$(SOLVER)/2_scan.stamp,$(SOLVER)/1_floorplan.stamp flow/scan.tcl $(FLOW_SCRIPTS),,$(SOLVER)/2_scan.odb,\
+		$(call lay_out,$(SOLVER_ENV),flow/scan.tcl,$(SOLVER)/logs/2_scan.log))
+
+solver-grid: solver-scan
+	$(call stage,$(SOLVER)/3_grid.stamp,$(SOLVER)/2_scan.stamp flow/solver/grid.tcl $(FLOW_SCRIPTS),\
+		$(filter GRID_%,$(SOLVER_SETTINGS)),$(SOLVER)/3_grid.odb,\
+		$(call lay_out,$(SOLVER_ENV),flow/solver/grid.tcl,$(SOLVER)/logs/3_grid.log))
+
+solver-place: solver-grid
+	$(call stage,$(SOLVER)/4_place.stamp,$(SOLVER)/3_grid.stamp flow/place.tcl $(FLOW_SCRIPTS),\
+		$(filter PLACE_%,$(SOLVER_SETTINGS)),$(SOLVER)/4_place.odb $(SOLVER)/4_place.v,\
+		$(call lay_out,$(SOLVER_ENV),flow/place.tcl,$(SOLVER)/logs/4_place.log))
+
+SOLVER_VIEWS := $(SOLVER)/views/solver.lef $(foreach corner,slow typical fast,$(SOLVER)/views/solver_$(corner).lib)
+
+solver-abstract: solver-place
+	$(call stage,$(SOLVER)/views.stamp,$(SOLVER)/4_place.stamp flow/abstract.tcl $(FLOW_SCRIPTS) constraints/solver_func.sdc,,$(SOLVER_VIEWS),\
+		$(call lay_out,$(SOLVER_ENV) FLOW_CORNER=slow,flow/abstract.tcl,$(SOLVER)/logs/views_slow.log) && \
+		$(call lay_out,$(SOLVER_ENV) FLOW_CORNER=typical,flow/abstract.tcl,$(SOLVER)/logs/views_typical.log) && \
+		$(call lay_out,$(SOLVER_ENV) FLOW_CORNER=fast,flow/abstract.tcl,$(SOLVER)/logs/views_fast.log))
+
+solver-picture: solver-place
+	$(call stage,$(SOLVER)/picture.stamp,$(SOLVER)/4_place.stamp flow/picture.tcl,,$(SOLVER)/place.png,\
+		PICTURE_DEF=$(SOLVER)/4_place.def PICTURE_PNG=$(SOLVER)/place.png PICTURE_LEFS= \
+		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(SOLVER)/logs/picture.log 2>&1)
+
+solver-equivalence: solver-place
+	$(call stage,$(SOLVER)/equivalence.stamp,$(SOLVER)/4_place.stamp $(SOLVER_FILES) tools/equivalence.sh,,,\
+		$(call prove,solver,$(SOLVER_FILES),$(SOLVER)/4_place.v,$(SOLVER)/synth/stages,$(SOLVER)/equivalence))
+
+solver-check: solver-place
+	$(PYTHON) scripts/check_floorplan.py --level solver --def $(SOLVER)/4_place.def \
+		--settings flow/solver.mk
+
+solver-early: solver-place
+	signoff run signoff/solver.toml --early $(SOLVER)/4_place.def --out $(BUILD)/flow/early_solver
+
+# ---------------------------------------------------------------------------
+# Top level
+# ---------------------------------------------------------------------------
+
+TOP          := $(BUILD)/plumbago
+TOP_FILES    := $(shell $(PYTHON) scripts/design_files.py design.json files)
+TOP_SETTINGS := $(call settings_of,flow/plumbago.mk)
+TOP_NETLIST  := $(TOP)/synth/plumbago.v
+
+# The solver is a box at this level and is read for its ports alone.
+TOP_SYNTH_FILES := $(filter-out $(filter-out rtl/plumbago_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/solver.sv,$(SOLVER_FILES)),$(TOP_FILES))
+TOP_ENV      := env $(TOP_SETTINGS) FLOW_BUILD=$(TOP) FLOW_THREADS=$(THREADS) \
+	FLOW_NETLIST=$(TOP_NETLIST) FLOW_BLOCKS=$(SOLVER)/views/solver
+
+plumbago-synth:
+	$(call stage,$(TOP)/synth/stamp,$(TOP_SYNTH_FILES) constraints/plumbago_func.sdc tools/synth.tcl,,$(TOP_NETLIST),\
+		$(call synthesize,plumbago,$(TOP_SYNTH_FILES),constraints/plumbago_func.sdc,solver,,$(TOP)/synth))
+
+plumbago-floorplan: plumbago-synth solver-abstract
+	$(call stage,$(TOP)/1_floorplan.stamp,$(TOP)/synth/stamp $(SOLVER)/views.stamp flow/plumbago/floorplan.tcl $(FLOW_SCRIPTS) constraints/plumbago_func.sdc,\
+		$(filter FLOW_% FLOOR_%,$(TOP_SETTINGS)),$(TOP)/1_floorplan.odb,\
+		$(call lay_out,$(TOP_ENV),flow/plumbago/floorplan.tcl,$(TOP)/logs/1_floorplan.log))
+
+plumbago-scan: plumbago-floorplan
+	$(call stage,$(TOP)/2_scan.stamp,$(TOP)/1_floorplan.stamp flow/scan.tcl $(FLOW_SCRIPTS),,$(TOP)/2_scan.odb,\
+		$(call lay_out,$(TOP_ENV),flow/scan.tcl,$(TOP)/logs/2_scan.log))
+
+plumbago-grid: plumbago-scan
+	$(call stage,$(TOP)/3_grid.stamp,$(TOP)/2_scan.stamp flow/plumbago/grid.tcl $(FLOW_SCRIPTS),\
+		$(filter GRID_%,$(TOP_SETTINGS)),$(TOP)/3_grid.odb,\
+		$(call lay_out,$(TOP_ENV),flow/plumbago/grid.tcl,$(TOP)/logs/3_grid.log))
+
+plumbago-place: plumbago-grid
+	$(call stage,$(TOP)/4_place.stamp,$(TOP)/3_grid.stamp flow/place.tcl $(FLOW_SCRIPTS),\
+		$(filter PLACE_%,$(TOP_SETTINGS)),$(TOP)/4_place.odb,\
+		$(call lay_out,$(TOP_ENV),flow/place.tcl,$(TOP)/logs/4_place.log))
+
+plumbago-early: plumbago-synth solver-abstract
+	signoff run signoff/plumbago.toml --early $(TOP_NETLIST) --out $(BUILD)/flow/early_plumbago
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# The floorplan check must refuse a layout with one macro turned away from
+# its channel.
+floorplan-check-test: solver-place
+	$(PYTHON) scripts/check_floorplan.py --self-test --level solver --def $(SOLVER)/4_place.def \
+		--settings flow/solver.mk
+
+# Cell counts by unit, from syntheses that keep the unit modules
+SOLVER_UNITS := sequencer edge_fifo exp_unit lane lane_ctrl state_hub lane_array bank_ctrl mem_bist \
+	sram_512x32 sram_512x64
+TOP_UNITS    := axi_slave host_bridge power_ctrl sample_reg reset_sync sync_2ff iso_and
+
+unit-counts:
+	$(call stage,$(SOLVER)/units/stamp,$(SOLVER_FILES) constraints/solver_func.sdc tools/synth.tcl,,$(SOLVER)/units/cells.rpt,\
+		$(call synthesize,solver,$(SOLVER_FILES),constraints/solver_func.sdc,,$(SOLVER_UNITS),$(SOLVER)/units))
+	$(call stage,$(TOP)/units/stamp,$(TOP_SYNTH_FILES) constraints/plumbago_func.sdc tools/synth.tcl,,$(TOP)/units/cells.rpt,\
+		$(call synthesize,plumbago,$(TOP_SYNTH_FILES),constraints/plumbago_func.sdc,solver,$(TOP_UNITS),$(TOP)/units))
+	$(PYTHON) scripts/unit_counts.py $(SOLVER)/units/cells.rpt $(TOP)/units/cells.rpt
+
+clean:
+	rm -rf $(SOLVER) $(TOP) $(BUILD)/flow
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing, finish and views
+# ---------------------------------------------------------------------------
+
+include flow/backend.mk

@@ -1,0 +1,92 @@
+# ===========================================================================
+# solver_func.sdc : solver partition, functional mode
+# ===========================================================================
+
+set core_period 8.333
+
+# ---------------------------------------------------------------------------
+# Clock
+# ---------------------------------------------------------------------------
+
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+
+# Functional mode holds test_mode and scan_en low, which lets the lane and
+# bank clock gates close and takes the scan multiplexers out of every path.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Drivers and loads
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# The edge and scan ports pass plumbago without a register, so their share
+# there is the chip budget of 45% and 5% (0.42 ns) for the port buffer, the
+# isolation clamp and the short wire between the partition and the die edge.
+set passing_share 0.50
+
+# The sample and host ports meet registers of plumbago on the same clock.
+# plumbago keeps 30% of the period for clock to output or setup of its
+# register (0.45 ns at the slow corner), the clamp (0.2 ns), up to 1.2 mm of
+# buffered wire (1.3 ns) and its share of the uncertainty.
+set plumbago_share 0.30
+
+# Edge port
+set edge_inputs [get_ports {edge_valid edge_data[*]}]
+set_input_delay  {*}$core -max [expr {$passing_share * $core_period}] $edge_inputs
+set_input_delay  {*}$core -min 0.0 $edge_inputs
+set_output_delay {*}$core -max [expr {$passing_share * $core_period}] [get_ports edge_ready]
+set_output_delay {*}$core -min 0.0 [get_ports edge_ready]
+
+# Sample port
+set sample_outputs [get_ports {sample_valid sample_data[*]}]
+set_input_delay  {*}$core -max [expr {$plumbago_share * $core_period}] [get_ports sample_ready]
+set_input_delay  {*}$core -min 0.0 [get_ports sample_ready]
+set_output_delay {*}$core -max [expr {$plumbago_share * $core_period}] $sample_outputs
+set_output_delay {*}$core -min 0.0 $sample_outputs
+
+# Host port
+set host_inputs  [get_ports {host_valid host_write host_addr[*] host_wdata[*]}]
+set host_outputs [get_ports {host_done host_rdata[*] host_error}]
+set_input_delay  {*}$core -max [expr {$plumbago_share * $core_period}] $host_inputs
+set_input_delay  {*}$core -min 0.0 $host_inputs
+set_output_delay {*}$core -max [expr {$plumbago_share * $core_period}] $host_outputs
+set_output_delay {*}$core -min 0.0 $host_outputs
+
+# Scan port
+set_input_delay  {*}$core -max [expr {$passing_share * $core_period}] [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max [expr {$passing_share * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# ---------------------------------------------------------------------------
+# Reset
+# ---------------------------------------------------------------------------
+
+# rst_n is released by a clk register of plumbago but reaches every register
+# here, so its tree is bounded to one period from the pin instead of being
+# timed as a port budget.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# Assertion is asynchronous and the release is bounded above, so no hold check.
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,38 @@
+# ===========================================================================
+# plumbago.mk : layout settings of the top level
+# ===========================================================================
+
+FLOW_TOP        = plumbago
+FLOW_SUPPLIES   = VDD,VDD_SW,VSS
+FLOW_SDC        = constraints/plumbago_func.sdc
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Die of about 1.6:1 and die to core margin
+FLOOR_DIE_WIDTH  = 2900.0
+FLOOR_DIE_HEIGHT = 1810.0
+FLOOR_MARGIN     = 10.0
+
+# Space between the solver partition and the always-on rows
+FLOOR_HALO       = 10.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+GRID_TM2_WIDTH   = 4.0
+GRID_TM2_PITCH   = 60.0
+GRID_TM1_WIDTH   = 2.2
+GRID_TM1_PITCH   = 25.2
+GRID_TAPS        = 5
+GRID_TAP_WIDTH   = 20.0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+ROUTE_LAYERS     = Metal2-Metal5
+PLACE_DENSITY    = 0.60
+PLACE_SEED       = 1

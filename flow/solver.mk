@@ -1,0 +1,46 @@
+# ===========================================================================
+# solver.mk : layout settings of the solver partition
+# ===========================================================================
+
+FLOW_TOP        = solver
+FLOW_SUPPLIES   = VDD_SW,VSS
+FLOW_SDC        = constraints/solver_func.sdc
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Die to core on every side, and core edge to macro (edge rows and halo)
+FLOOR_MARGIN    = 10.0
+FLOOR_EDGE      = 20.0
+
+# Heights of the channels between macro rows, and widths of the gaps
+FLOOR_SEQUENCER = 150.0
+FLOOR_EIGEN     = 250.0
+FLOOR_TABLES    = 250.0
+FLOOR_BACKS     = 20.0
+FLOOR_LANES     = 330.0
+FLOOR_HUB       = 194.0
+FLOOR_COLUMN    = 300.0
+FLOOR_BANK_GAP  = 195.0
+
+# Keep-out around every macro, and the width under which a gap is closed
+FLOOR_HALO      = 10.0
+FLOOR_NARROW    = 30.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+GRID_TM1_WIDTH  = 2.2
+GRID_TM1_PITCH  = 25.2
+GRID_M5_WIDTH   = 1.8
+GRID_MACRO_M5_PITCH = 20.0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+ROUTE_LAYERS    = Metal2-Metal5
+PLACE_DENSITY   = 0.62
+PLACE_SEED      = 1

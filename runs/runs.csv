@@ -1,0 +1,13 @@
+record,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+first_synthesis,solver,synthesis,-1.636,-611.248,,,,1022813,70287,flat; slack before layout repair; synthesis estimate met with 0.03 ns
+first_synthesis,plumbago,synthesis,2.739,0.000,,,,22405,1189,solver as a box
+plan_floorplan,solver,place,,,,,,,,stopped: cells need 101.6% of the rows in a 2234 x 1349 um partition
+sized_floorplan,solver,place,0.345,0.000,-0.760,0.0991,,1201508,77149,partition 2784 x 1682 um; platform SRAM Liberty put buffers on 512x64 read data
+sram_liberty,solver,place,0.428,0.000,-0.759,0.0990,,1202933,77184,kit SRAM Liberty; hold is SRAM input hold before the clock tree
+sized_floorplan,plumbago,place,0.734,0.000,0.287,0.0995,,27682,1307,die 2900 x 1810 um; flat utilization 52.7%
+sram_liberty,plumbago,place,0.530,0.000,0.285,0.0992,,27695,1307,partition views rewritten from the new placement
+backend-clock-tree,solver,cts,0.775,0.000,0.100,,,1270508,81594,tree with inverters and two chain stages; SRAM advance 0.60-0.72 ns at the slow corner; hold at the fast corner
+backend-solver-route,solver,global route,0.446,0.000,0.100,6301,,1275262,82246,after repair; overflow in tracks over the adjusted capacity; no gcell edge without a free track
+backend-solver-route,solver,route,0.443,0.000,0.059,6301,0,1275278,82249,extracted with capacitance x1.12 slow and x0.88 fast; setup margin 0.3 ns; port buffers
+backend-plumbago,plumbago,cts,0.517,0.000,0.100,,,31509,1724,axi_clk balanced to clk by 15 buffers at its port; partition by its routed views
+backend-plumbago,plumbago,route,0.587,0.000,0.080,727,0,33024,1954,272 gcell edges without a free track at the partition's west pins; detailed route clean

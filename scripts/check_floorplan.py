@@ -1,0 +1,473 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# check_floorplan.py : placed layout against the floorplan and scan targets
+# ===========================================================================
+
+import argparse
+import os
+import re
+import sys
+import tempfile
+from pathlib import Path
+
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lef"
+MACROS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+FLAT_UTILIZATION = (47.0, 57.0)
+CHAIN_SPREAD = 0.10
+
+# Ports by die edge at each level; the first pattern that matches holds.
+PIN_SIDES = {
+    "solver": [
+        (r"edge_", "west"),
+        (r"sample_", "east"),
+        (r"", "south"),
+    ],
+    "plumbago": [
+        (r"edge_", "west"),
+        (r"sample_", "east"),
+        (r"", "south"),
+    ],
+}
+
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+def read_lef(path, masters):
+    """Sizes of every MACRO, and the signal pin boxes of blocks."""
+    name, pin, use, boxes = None, None, None, []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            name = words[1]
+            masters[name] = {"size": (0.0, 0.0), "pins": [], "block": False}
+        elif name and words[0] == "CLASS" and words[1] == "BLOCK":
+            masters[name]["block"] = True
+        elif name and words[0] == "SIZE":
+            masters[name]["size"] = (float(words[1]), float(words[3]))
+        elif name and words[0] == "PIN":
+            pin, use, boxes = words[1], "SIGNAL", []
+        elif pin and words[0] == "USE":
+            use = words[1]
+        elif pin and words[0] == "RECT":
+            boxes.append(tuple(float(value) for value in words[1:5]))
+        elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+            if use == "SIGNAL":
+                masters[name]["pins"] += boxes
+            pin = None
+
+
+def pin_side(master):
+    """The edge of an unturned master that holds its signal pins."""
+    width, height = master["size"]
+    boxes = master["pins"]
+    gaps = {
+        "south": max(box[3] for box in boxes),
+        "north": height - min(box[1] for box in boxes),
+        "west": max(box[2] for box in boxes),
+        "east": width - min(box[0] for box in boxes),
+    }
+    return min(gaps, key=gaps.get)
+
+
+TURNS = {
+    "N": {"south": "south", "north": "north", "west": "west", "east": "east"},
+    "FS": {"south": "north", "north": "south", "west": "west", "east": "east"},
+    "FN": {"south": "south", "north": "north", "west": "east", "east": "west"},
+    "S": {"south": "north", "north": "south", "west": "east", "east": "west"},
+}
+
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+def read_def(path):
+    text = Path(path).read_text()
+    layout = {"units": 1000.0, "components": {}, "pins": {}, "rows": [], "blockages": [], "nets": {}}
+    layout["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    scale = layout["units"]
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    layout["die"] = tuple(int(value) / scale for value in die.groups())
+
+    for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        site, x, y, count, _, step, _ = row.groups()
+        layout["rows"].append((int(x) / scale, int(y) / scale, (int(x) + int(count) * int(step)) / scale))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        found = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if not found:
+            continue
+        name, master = found.groups()
+        name = name.replace("\\", "")
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", entry)
+        layout["components"][name] = {
+            "master": master,
+            "status": place.group(1) if place else None,
+            "at": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": tuple(int(value) / scale for value in halo.groups()) if halo else None,
+        }
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        found = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        special = re.search(r"\+\s+SPECIAL", entry) or re.search(r"\+\s+USE\s+(POWER|GROUND)", entry)
+        if found and place:
+            layout["pins"][found.group(1).replace("\\", "")] = {
+                "at": (int(place.group(1)) / scale, int(place.group(2)) / scale),
+                "layer": layer.group(1) if layer else None,
+                "supply": bool(special),
+            }
+
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if "PLACEMENT" in entry and rect:
+                box = tuple(int(value) / scale for value in rect.groups())
+                layout["blockages"].append((box, "SOFT" in entry))
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            found = re.search(r"-\s+(\S+)", entry)
+            if not found:
+                continue
+            terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+            layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
+            layout["nets"][found.group(1).replace("\\", "")] = {
+                "terms": [(inst.replace("\\", ""), pin) for inst, pin in terms],
+                "layers": layers,
+            }
+    return layout
+
+
+def settings_of(path):
+    values = {}
+    for line in open(path):
+        found = re.match(r"^([A-Z_0-9]+)\s*=\s*(.*?)\s*$", line)
+        if found:
+            values[found.group(1)] = found.group(2)
+    return values
+
+
+def box_of(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["at"]
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failed = []
+
+    def item(self, name, good, text):
+        print(f"{'pass' if good else 'FAIL'}  {name:<14} {text}")
+        if not good:
+            self.failed.append(name)
+
+
+def contents(layout, masters):
+    """Cell and macro area of a level, with a hardened partition left out."""
+    cells = macros = 0.0
+    for component in layout["components"].values():
+        master = masters[component["master"]]
+        width, height = master["size"]
+        if component["master"] == "solver":
+            continue
+        if master["block"]:
+            macros += width * height
+        elif not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            cells += width * height
+    return cells, macros
+
+
+def core_area(layout, settings):
+    x0, y0, x1, y1 = layout["die"]
+    margin = float(settings["FLOOR_MARGIN"])
+    return (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
+
+
+def check_utilization(report, solver, top, masters, plan):
+    """The flat figure: the cells of both levels and the macros over the die core."""
+    low, high = FLAT_UTILIZATION
+    cells, macros = (0.0, 0.0)
+    words = []
+    if solver:
+        layout, settings = solver
+        cells, macros = contents(layout, masters)
+        words.append(f"solver level {100 * (cells + macros) / core_area(layout, settings):.1f}%")
+    if not solver:
+        report.item("utilization", False, "the flat figure needs the placed solver (--solver-def)")
+        return
+    if top:
+        layout, settings = top
+        top_cells, _ = contents(layout, masters)
+        cells += top_cells
+        core = core_area(layout, settings)
+        basis = "flat"
+    else:
+        # Without a placed top level the solver's contents are held against
+        # the planned die, which leaves out the top's own cells (about 0.5%).
+        margin = float(plan["FLOOR_MARGIN"])
+        core = (float(plan["FLOOR_DIE_WIDTH"]) - 2 * margin) * (float(plan["FLOOR_DIE_HEIGHT"]) - 2 * margin)
+        basis = "flat over the planned die, without the top's cells,"
+    flat = 100.0 * (cells + macros) / core
+    report.item("utilization", low <= flat <= high,
+                f"{basis} {flat:.1f}% (want {low:g} to {high:g}), {', '.join(words)}, "
+                f"cells {cells / 1e6:.3f} mm2, macros {macros / 1e6:.3f} mm2")
+
+
+def check_keepouts(report, layout, masters, settings):
+    halo = float(settings["FLOOR_HALO"])
+    narrow = float(settings.get("FLOOR_NARROW", 0))
+    blocks = {name: one for name, one in layout["components"].items() if masters[one["master"]]["block"]}
+    faults = []
+    for name, one in blocks.items():
+        if one["status"] not in ("FIXED", "COVER"):
+            faults.append(f"{name} is not fixed")
+        if one["halo"] is None or min(one["halo"]) < halo - 1e-6:
+            faults.append(f"{name} has no halo of {halo:g} um")
+        x0, y0, x1, y1 = box_of(one, masters)
+        keep = (x0 - halo, y0 - halo, x1 + halo, y1 + halo)
+        for row in layout["rows"]:
+            if row[0] < keep[2] and keep[0] < row[2] and keep[1] < row[1] + 1e-6 < keep[3]:
+                faults.append(f"a row at y {row[1]:g} runs into the keep-out of {name}")
+                break
+    names = sorted(blocks)
+    for index, name in enumerate(names):
+        a = box_of(blocks[name], masters)
+        for other in names[index + 1:]:
+            b = box_of(blocks[other], masters)
+            across = max(b[1] - a[3], a[1] - b[3]) if min(a[2], b[2]) > max(a[0], b[0]) else None
+            along = max(b[0] - a[2], a[0] - b[2]) if min(a[3], b[3]) > max(a[1], b[1]) else None
+            gap = across if across is not None else along
+            if gap is None or gap <= 0 or gap >= narrow:
+                continue
+            if across is not None:
+                box = (max(a[0], b[0]), min(a[3], b[3]) if b[1] > a[3] else min(a[1], b[1]), min(a[2], b[2]), max(a[1], b[1]))
+            else:
+                box = (min(a[2], b[2]), max(a[1], b[1]), max(a[0], b[0]), min(a[3], b[3]))
+            covered = any(not soft and blockage[0] <= box[0] + 1e-6 and blockage[2] >= box[2] - 1e-6
+                          and blockage[1] <= box[1] + 1e-6 and blockage[3] >= box[3] - 1e-6
+                          for blockage, soft in layout["blockages"])
+            if not covered:
+                faults.append(f"the {gap:.1f} um gap between {name} and {other} has no blockage")
+    report.item("keep-outs", not faults, "; ".join(faults[:4]) or
+                f"{len(blocks)} macros fixed with halos of {halo:g} um, no rows under them, "
+                f"{len(layout['blockages'])} placement blockages")
+
+
+def check_pins(report, layout, level, masters):
+    x0, y0, x1, y1 = layout["die"]
+    faults, counts = [], {}
+    for name, pin in layout["pins"].items():
+        if pin["supply"]:
+            continue
+        x, y = pin["at"]
+        edges = {"west": abs(x - x0), "east": abs(x1 - x), "south": abs(y - y0), "north": abs(y1 - y)}
+        side = min(edges, key=edges.get)
+        wanted = next(side for pattern, side in PIN_SIDES[level] if re.match(pattern, name))
+        counts[wanted] = counts.get(wanted, 0) + 1
+        if side != wanted:
+            faults.append(f"{name} on the {side} edge, not the {wanted}")
+    # At the top level clk enters under the middle of the partition's south edge.
+    clock = layout["pins"].get("clk")
+    left, right = x0, x1
+    if level == "plumbago" and "u_solver" in layout["components"]:
+        left, _, right, _ = box_of(layout["components"]["u_solver"], masters)
+    middle = (left + right) / 2
+    if clock is None:
+        faults.append("no clk pin")
+    elif abs(clock["at"][0] - middle) > 0.02 * (right - left):
+        faults.append(f"clk at x {clock['at'][0]:.1f}, not near the middle {middle:.1f} of the south edge")
+    report.item("pins", not faults, "; ".join(faults[:4]) or
+                ", ".join(f"{count} {side}" for side, count in sorted(counts.items())) + ", clk at the middle of the south edge")
+
+
+def check_orientation(report, layout, masters, settings):
+    """Every SRAM's pin edge faces a channel: free space at least twice the narrow gap deep."""
+    x0, y0, x1, y1 = layout["die"]
+    margin = float(settings["FLOOR_MARGIN"])
+    core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
+    depth = 2 * float(settings.get("FLOOR_NARROW", 30.0))
+    srams = {name: one for name, one in layout["components"].items() if one["master"] in MACROS}
+    blocks = {name: box_of(one, masters) for name, one in layout["components"].items() if masters[one["master"]]["block"]}
+    faults = []
+    for name, one in sorted(srams.items()):
+        side = TURNS[one["orient"]][pin_side(masters[one["master"]])]
+        bx0, by0, bx1, by1 = blocks[name]
+        strip = {"south": (bx0, by0 - depth, bx1, by0), "north": (bx0, by1, bx1, by1 + depth),
+                 "west": (bx0 - depth, by0, bx0, by1), "east": (bx1, by0, bx1 + depth, by1)}[side]
+        inside = strip[0] >= core[0] and strip[1] >= core[1] and strip[2] <= core[2] and strip[3] <= core[3]
+        blocked = [other for other, box in blocks.items() if other != name and overlap(strip, box)]
+        if not inside or blocked:
+            faults.append(f"{name} ({one['orient']}) has its pins on the {side} edge, facing "
+                          + (blocked[0] if blocked else "the core edge"))
+    report.item("orientation", not faults, "; ".join(faults[:4]) or
+                f"{len(srams)} SRAMs face a channel at least {depth:g} um deep with their pin edge")
+
+
+def check_partition(report, layout, masters, settings):
+    """The solver partition fills the north-west corner of the top level."""
+    x0, y0, x1, y1 = layout["die"]
+    margin = float(settings["FLOOR_MARGIN"])
+    reach = margin + float(settings["FLOOR_HALO"])
+    solver = layout["components"].get("u_solver")
+    if solver is None or solver["at"] is None:
+        report.item("partition", False, "no placed u_solver")
+        return
+    bx0, by0, bx1, by1 = box_of(solver, masters)
+    good = bx0 - x0 <= reach and y1 - by1 <= reach
+    report.item("partition", good, f"u_solver spans ({bx0:.1f}, {by0:.1f}) to ({bx1:.1f}, {by1:.1f}) "
+                                   f"in a die of {x1 - x0:.1f} x {y1 - y0:.1f} um")
+
+
+def check_layers(report, layout, settings):
+    faults = []
+    low, high = settings.get("ROUTE_LAYERS", "Metal1-Metal5").split("-")
+    if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS:
+        faults.append(f"ROUTE_LAYERS {low}-{high} leaves Metal1 to Metal5")
+    for name, pin in layout["pins"].items():
+        if not pin["supply"] and pin["layer"] not in SIGNAL_LAYERS:
+            faults.append(f"pin {name} on {pin['layer']}")
+    for name, net in layout["nets"].items():
+        if net["layers"] - set(SIGNAL_LAYERS):
+            faults.append(f"net {name} on {', '.join(sorted(net['layers'] - set(SIGNAL_LAYERS)))}")
+    report.item("layers", not faults, "; ".join(faults[:4]) or f"signals set to {low}-{high}, pins and wires on Metal1 to Metal5")
+
+
+def check_scan(report, layout):
+    flops = {name for name, one in layout["components"].items() if re.match(r"sg13g2_s?df", one["master"])}
+    plain = sorted(name for name in flops if not layout["components"][name]["master"].startswith("sg13g2_sdf"))
+    if plain:
+        report.item("scan", False, f"{len(plain)} flops have no scan input, such as {plain[0]}")
+        return
+    driver, reader = {}, {}
+    for net in layout["nets"].values():
+        for inst, pin in net["terms"]:
+            if pin == "SCD":
+                reader.setdefault(id(net), []).append(inst)
+        outputs = [inst for inst, pin in net["terms"] if pin in ("Q", "Q_N") and inst in flops]
+        for inst, pin in net["terms"]:
+            if pin == "SCD" and outputs:
+                driver[inst] = outputs[0]
+    if not reader:
+        report.item("scan", True, f"{len(flops)} scan flops; the chains are not stitched yet")
+        return
+    following = {source: sink for sink, source in driver.items()}
+    heads = [inst for inst in flops if inst not in driver and any(
+        inst in net_readers for net_readers in reader.values())]
+    lengths = []
+    for head in heads:
+        length, inst = 1, head
+        while inst in following and length <= len(flops):
+            inst, length = following[inst], length + 1
+        lengths.append(length)
+    spread = (max(lengths) - min(lengths)) / max(lengths) if lengths else 1.0
+    linked = sum(lengths)
+    good = lengths and spread <= CHAIN_SPREAD and linked == len(flops)
+    report.item("scan", good, f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops "
+                              f"(spread {100 * spread:.1f}%), {linked} of {len(flops)} flops linked")
+
+
+# ---------------------------------------------------------------------------
+# Run
+# ---------------------------------------------------------------------------
+
+def run(options, def_path):
+    masters = {}
+    read_lef(PLATFORM / "sg13g2_stdcell.lef", masters)
+    for macro in MACROS:
+        own = PLATFORM / f"{macro}.lef"
+        read_lef(own if own.is_file() else KIT / "sg13g2_sram" / "lef" / f"{macro}.lef", masters)
+    for lef in options.lef:
+        read_lef(lef, masters)
+    settings = settings_of(options.settings)
+    layout = read_def(def_path)
+    plan = settings_of(options.top_settings)
+    if options.level == "solver":
+        solver = (layout, settings)
+        top = (read_def(options.top_def), plan) if options.top_def else None
+    else:
+        top = (layout, settings)
+        solver = (read_def(options.solver_def), settings_of(options.solver_settings)) if options.solver_def else None
+
+    report = Report()
+    print(f"{options.level}: {def_path}")
+    check_utilization(report, solver, top, masters, plan)
+    check_keepouts(report, layout, masters, settings)
+    check_pins(report, layout, options.level, masters)
+    if any(one["master"] in MACROS for one in layout["components"].values()):
+        check_orientation(report, layout, masters, settings)
+    if options.level == "plumbago":
+        check_partition(report, layout, masters, settings)
+    check_layers(report, layout, settings)
+    check_scan(report, layout)
+    return report
+
+
+def self_test(options):
+    """A copy of the layout with one SRAM turned over must fail the orientation check."""
+    text = Path(options.def_path).read_text()
+    found = re.search(r"(-\s+\\?(u_coef_a0\S*u_macro)\s+\S+.*?\+\s+(?:FIXED|PLACED)\s+\([^)]*\)\s+)(\S+)", text, re.S)
+    if not found:
+        print("self-test: no u_coef_a0 macro in the layout")
+        return 1
+    flipped = {"N": "FS", "FS": "N", "S": "FN", "FN": "S"}[found.group(3)]
+    with tempfile.TemporaryDirectory() as folder:
+        bad = Path(folder) / "flipped.def"
+        bad.write_text(text[:found.start(3)] + flipped + text[found.end(3):])
+        report = run(options, bad)
+    if "orientation" in report.failed:
+        print(f"self-test: {found.group(2)} turned to {flipped} was refused, as it must be")
+        return 0
+    print(f"self-test: {found.group(2)} turned to {flipped} was not refused")
+    return 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan and scan targets.")
+    parser.add_argument("--level", choices=sorted(PIN_SIDES), required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True, help="the level's flow settings (flow/LEVEL.mk)")
+    parser.add_argument("--top-def", help="the placed top level, for the flat utilization")
+    parser.add_argument("--top-settings", default="flow/plumbago.mk")
+    parser.add_argument("--solver-def", help="the placed solver, for the flat utilization at the top level")
+    parser.add_argument("--solver-settings", default="flow/solver.mk")
+    parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition's abstract")
+    parser.add_argument("--self-test", action="store_true", help="check that a flipped macro is refused")
+    options = parser.parse_args()
+
+    if options.self_test:
+        return self_test(options)
+    report = run(options, options.def_path)
+    if report.failed:
+        print(f"{len(report.failed)} checks failed: {', '.join(report.failed)}")
+        return 1
+    print("all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
