@@ -193,6 +193,10 @@ Results. D and F are normalized to floating values.
 
 The unit also passes the mode's gain mantissas, eg and real flag to the lane.
 
+These results hold for any contents of the exponential table. The unit's word
+widths are sized for the sine-cosine table given above, and a real mode takes
+S = 0 from SIN[0] = 0, so D is undefined for other contents of that table.
+
 3.3 Lane
 --------
 
@@ -339,7 +343,7 @@ Saturation and state write                                           1
 Total                                                                39
 =================================================================  ======
 
-Coefficient reads do not depend on data and are issued two cycles ahead of use,
+Coefficient reads do not depend on data and are issued three cycles ahead of use,
 which hides the memory latency. The throughput figure is the longest time in
 core cycles between two consecutive state writes of back-to-back
 sub-intervals, and must not exceed 40. At NUM_LANES = 3 each lane serves rows
