@@ -125,9 +125,8 @@ check_placement
 # Global route
 # ---------------------------------------------------------------------------
 
-# Capacity is cut most on Metal2, which the pins crowd, and least above
-# Metal3. On this kit that takes the detailed route under half the time of
-# a flat cut.
+# Capacity is cut most on Metal2, which the cell pins crowd, and least above
+# Metal3, where the long wires go.
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 foreach adjustment [split $::env(ROUTE_ADJUSTMENTS) ,] {
     lassign [split $adjustment :] layer share

@@ -16,13 +16,8 @@ macro on the chain so that it leads its registers by at least 0.6 ns at the
 slow corner (section 6.2 of the floorplan document). The first tree, with one
 chain stage and the tree builder's own choice of cells, met the advance but
 put the registers at a mean of 2.165 ns at the slow corner, against the
-2.2 ns that the partition may take. The builder kept to buffers alone and
-said what that cost:
-
-.. code-block:: text
-
-   [INFO CTS-0934] Sign-off wants the ways from a clock to its registers alike, so the tree keeps to the families of sg13g2_buf_1. -buf_list names other cells.
-   [WARNING CTS-0946] These families add 18 % to the latency of the tree.
+2.2 ns that the partition may take. The tree builder had kept to one family
+of buffers, and its log put the cost of that at 18% of the tree's latency.
 
 With inverters allowed the registers came 0.48 ns earlier, but one chain
 stage then left most SRAMs 0.48 to 0.50 ns ahead. A second stage brought

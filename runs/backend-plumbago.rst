@@ -14,7 +14,8 @@ the insertion delay of its routed timing view, so it delays the always-on clk
 registers to meet the partition's own registers. It balances each clock on its
 own, however, and left axi_clk at its short tree. The two clocks come from one
 source in phase and must meet at the bridge (section 6.1 of the floorplan
-document), but after the tree they stood 1.8 ns apart at the slow corner:
+document), but after the tree they stood 1.8 ns apart at the slow corner
+(``reports/cts_latency.rpt``):
 
 .. code-block:: text
 
@@ -29,7 +30,8 @@ Hold repair then added 241 cells.
 
 After the tree, a clock whose registers come out earlier than the latest
 clock's is delayed at its port by sg13g2_buf_4 cells, one at a time, until
-the gap at the slow corner is under half a buffer. axi_clk took 15 of them.
+the gap at the slow corner is under half a buffer. The stage's log gives the
+outcome:
 
 .. code-block:: text
 
@@ -39,8 +41,8 @@ the gap at the slow corner is under half a buffer. axi_clk took 15 of them.
 ==========
 
 The following table gives the tree stage on the placed plumbago, against the
-routed views of the partition, before and after the balance. Figures are
-estimates from the placement.
+views of the partition's second routed database, before and after the
+balance. Figures are estimates from the placement.
 
 =====================================  ==============  ==============
 Figure                                 Not balanced    Balanced
@@ -54,36 +56,39 @@ Hold cells added                       241             32
 Design area (um2)                      4,717,866       4,715,283
 =====================================  ==============  ==============
 
-The partition's clock pin is reached in 0.365 ns, against the 0.8 ns from the
-clk port that the floorplan allows.
+Against the views of the third routed database, which the partition now
+hands over, axi_clk took 14 buffers and the whole stage gave the following
+figures.
 
-The global route left 272 gcell edges with no free track, all along the
-partition's west edge, where the die's edge pins and the partition's edge
-pins lie about 10 um apart at different heights:
+=====================================  ==============
+Figure                                 Value
+=====================================  ==============
+clk registers, mean, slow / fast (ns)  2.176 / 0.958
+axi_clk registers, slow / fast (ns)    2.200 / 0.932
+u_solver clk pin, slow / fast (ns)     0.383 / 0.161
+Setup WNS / TNS, slow, routed (ns)     +0.173 / 0.000
+Hold WNS, slow, routed (ns)            +0.252
+Setup WNS, fast, routed (ns)           +3.029
+Hold WNS, fast, routed (ns)            +0.089
+Overflow over adjusted capacity        707 tracks
+Router violations                      0
+Detailed route, 4 threads              40.6 s
+Diodes beside the partition's loads    144
+=====================================  ==============
 
-.. code-block:: text
+The partition's clock pin is reached in 0.383 ns, against the 0.8 ns from the
+clk port that the floorplan allows. The merged GDS holds the partition's
+routed layout under the cell solver.
 
-   [INFO GRT-9011] Tightest area (14.4, 115.2) (43.2, 144.0) um: 241% of what detailed routing can fill; 0.1% of the die is above 100%.
-
-The adjustments made no difference there (271 edges at 0.1 on every layer).
-The detailed route found its way through the die's margin, so the stage no
-longer stops on such edges and reports them instead. The routed top gave the
-following figures, against the partition's Liberty views.
-
-=================================  ==============
-Figure                             Routed
-=================================  ==============
-Setup WNS / TNS, slow (ns)         +0.587 / 0.000
-Hold WNS, slow (ns)                +0.222
-Setup WNS, fast (ns)               +3.073
-Hold WNS, fast (ns)                +0.080
-Overflow over adjusted capacity    727 tracks
-Router violations                  0
-Detailed route, 4 threads          59.5 s
-Diodes at the partition's outputs  144
-=================================  ==============
-
-The merged GDS holds the partition's routed layout under the cell solver.
+All of the global route's overflow lies along the partition's west edge (x
+under 51 um, y from 94 to 281 um), where the die's edge pins and the
+partition's edge pins stand about 10 um apart at different heights. The
+congestion report lists 189 gcell edges there, 134 of them with no capacity at
+all, and no other adjustment of the layers changed that (0.1 on every layer
+still left 434 tracks in a trial). The detailed route found its way through
+the die's margin in this run, but an earlier run against the third database's
+views, before the partition's routed repair, ended with 76 violations in the
+same strip.
 
 4. Not checked
 ==============

@@ -6,8 +6,11 @@ sized_floorplan,solver,place,0.345,0.000,-0.760,0.0991,,1201508,77149,partition 
 sram_liberty,solver,place,0.428,0.000,-0.759,0.0990,,1202933,77184,kit SRAM Liberty; hold is SRAM input hold before the clock tree
 sized_floorplan,plumbago,place,0.734,0.000,0.287,0.0995,,27682,1307,die 2900 x 1810 um; flat utilization 52.7%
 sram_liberty,plumbago,place,0.530,0.000,0.285,0.0992,,27695,1307,partition views rewritten from the new placement
-backend-clock-tree,solver,cts,0.775,0.000,0.100,,,1270508,81594,tree with inverters and two chain stages; SRAM advance 0.60-0.72 ns at the slow corner; hold at the fast corner
-backend-solver-route,solver,global route,0.446,0.000,0.100,6301,,1275262,82246,after repair; overflow in tracks over the adjusted capacity; no gcell edge without a free track
-backend-solver-route,solver,route,0.443,0.000,0.059,6301,0,1275278,82249,extracted with capacitance x1.12 slow and x0.88 fast; setup margin 0.3 ns; port buffers
-backend-plumbago,plumbago,cts,0.517,0.000,0.100,,,31509,1724,axi_clk balanced to clk by 15 buffers at its port; partition by its routed views
-backend-plumbago,plumbago,route,0.587,0.000,0.080,727,0,33024,1954,272 gcell edges without a free track at the partition's west pins; detailed route clean
+backend-clock-tree,solver,cts,0.775,0.000,0.100,,,1270508,81594,second placed database; tree with inverters and two chain stages; SRAM advance 0.60-0.72 ns at the slow corner; hold at the fast corner
+backend-solver-route,solver,global route,0.446,0.000,0.100,6301,,1275262,82246,second placed database; after repair; overflow in tracks over the adjusted capacity
+backend-solver-route,solver,route,0.443,0.000,0.059,6301,0,1275278,82249,second placed database; extracted with capacitance x1.12 slow and x0.88 fast; setup margin 0.3 ns; port buffers
+backend-plumbago,plumbago,cts,0.517,0.000,0.100,,,31509,1724,axi_clk balanced to clk by 15 buffers at its port; partition by the views of its second routed database
+backend-plumbago,plumbago,route,0.587,0.000,0.080,727,0,33024,1954,partition by the views of its second routed database; overflow at the partition's west pins; detailed route clean
+backend-solver-route,solver,route,-0.329,-1.855,0.062,2024,0,1267616,,third placed database; before the repair on the routed layout
+backend-solver-route,solver,route repair,0.375,0.000,0.124,2024,0,1274130,82177,third placed database; one round of repair on the extracted layout
+backend-plumbago,plumbago,route,0.173,0.000,0.089,707,0,33067,1985,partition by the views of its third routed database; all overflow at the partition's west pins
