@@ -79,7 +79,8 @@
   "model": "model/solver_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "solver"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
