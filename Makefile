@@ -30,7 +30,33 @@ picture:     solver-picture
 
 ci-flow: solver-place solver-check
 
-ci: ci-flow solver-equivalence floorplan-check-test early
+ci: function model-check ci-flow solver-equivalence floorplan-check-test early xprop
+
+# ---------------------------------------------------------------------------
+# Function: testbench, mutants, model
+# ---------------------------------------------------------------------------
+
+.PHONY: function model-check xprop isolation bist-sim
+
+# The testbench and the mutants, judged by the sign-off command
+function:
+	signoff run signoff/plumbago.toml --only lock,design,bench,mutants --out $(BUILD)/ci/plumbago_function
+	signoff run signoff/solver.toml --only lock,design --out $(BUILD)/ci/solver_design
+
+# The reference model against its committed cases and the double-precision reference
+model-check:
+	$(PYTHON) tests/model/check_model.py
+
+# Own simulations: no control output unknown after reset, the solver forced
+# unknown behind its clamps, memory BIST over the sixteen macros
+xprop:
+	tests/xprop/run.sh
+
+isolation:
+	tests/isolation/run.sh
+
+bist-sim:
+	tests/bist_netlist/run.sh
 
 # ---------------------------------------------------------------------------
 # Stage runner
@@ -143,7 +169,7 @@ plumbago-place: plumbago-grid
 		$(call lay_out,$(TOP_ENV),flow/place.tcl,$(TOP)/logs/4_place.log))
 
 plumbago-early: plumbago-synth solver-abstract
-	signoff run signoff/plumbago.toml --early $(TOP_NETLIST) --out $(BUILD)/flow/early_plumbago
+	signoff run signoff/plumbago.toml --early $(TOP_NETLIST) -D solver_views=$(SOLVER)/views --out $(BUILD)/flow/early_plumbago
 
 # ---------------------------------------------------------------------------
 # Own checks
