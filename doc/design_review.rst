@@ -20,13 +20,15 @@ requirement was eased.
 
 The following table lists the findings. Runs are those of the top-level
 testbench, selected with +test=NAME. The model check compares the reference
-model with its double-precision reference over the cases in tests/cases.
+model with its double-precision reference over the cases in tests/cases. The
+isolation check simulates plumbago with the solver's outputs forced unknown
+while the rail is off. Run records are named as in the run table.
 
-===  ==================================  ========  ==================================  ==================  =======
+===  ==================================  ========  ==================================  ==================  ========================
 ID   Failing case                        Severity  Fix in the design                   Covered by          Status
-===  ==================================  ========  ==================================  ==================  =======
-R1   The state was rebuilt from 16-bit   serious   Incremental form x' = x + Re(V      modes (real modes   planned
-     mantissas every sub-interval. A 1             dz). The rebuild accumulator        with tau 1 ms and
+===  ==================================  ========  ==================================  ==================  ========================
+R1   The state was rebuilt from 16-bit   serious   Incremental form x' = x + Re(V      modes (real modes   modes and model check
+     mantissas every sub-interval. A 1             dz). The rebuild accumulator        with tau 1 ms and   pass
      mF capacitor on 10 ohm (tau 10 ms)            starts from the 32-bit state and    10 ms), model
      at h = 1/3 us moves by 3.3e-5 of              adds every term at the state's own  check
      (g - z) per sub-interval, which               scale (specification, sections 1
@@ -36,38 +38,38 @@ R1   The state was rebuilt from 16-bit   serious   Incremental form x' = x + Re(
      off identity by 1e-4 also moved
      the eigenvalues by hundreds per
      second.
-R2   From rest (x = 0) with 400 V        serious   Each lane normalizes its dz_k       modes (start from   planned
-     across 20 uH the forced term is               under an exponent of its own and    zero state with a
+R2   From rest (x = 0) with 400 V        serious   Each lane normalizes its dz_k       modes (start from   modes and model check
+     across 20 uH the forced term is               under an exponent of its own and    zero state with a   pass
      about 25 times what the block                 broadcasts both. The rebuild        large forced
      exponent of z can hold, so dz                 shifts each product by that         term), model check
      clips and the inductor current                exponent. The extra cycle makes
      ramps at the wrong rate.                      the schedule 39 cycles
                                                    (specification, sections 3.3 and
                                                    4.4).
-R3   f = (1 - E) g has no g for a        serious   D = exp(lambda h) - 1 is formed     modes (lambda = 0   planned
-     lossless inductor (lambda = 0). At            directly from the exp(a) - 1 table  and -1000/s at h =
+R3   f = (1 - E) g has no g for a        serious   D = exp(lambda h) - 1 is formed     modes (lambda = 0   modes and model check
+     lossless inductor (lambda = 0). At            directly from the exp(a) - 1 table  and -1000/s at h =  pass
      lambda = -1000/s and h = 50 ns,               and the half-angle sine and         50 ns and 1/3 us),
      1 - E is 5e-5 and is formed by                cosine. Real modes use F = h        model check
      cancellation, so f is off by up to            phi1(sigma h) with their input
      15% once in every switching                   gain b loaded in place of the
      period.                                       steady state (specification,
                                                    sections 3.2 and 3.3).
-R4   With the next step's events         serious   Every sub-interval carries one      swap (events        planned
-     queued, the exponential unit                  bank tag that both the exponential  queued ahead and
-     formed the new step's first D and             unit and the lanes use. When the    in real time),
+R4   With the next step's events         serious   Every sub-interval carries one      swap (events        swap, swap
+     queued, the exponential unit                  bank tag that both the exponential  queued ahead and    +feed=realtime and model
+     formed the new step's first D and             unit and the lanes use. When the    in real time),      check pass
      f from the old eigen bank while               tag is sampled is settled by S2     model check
      the lanes changed coefficient                 (specification, section 4.3).
      banks at the step boundary. That
      sub-interval ran the new V and
      Vinv with the old lambda and g.
-R5   The clamps hold the solver's        serious   On isolation the sample register    power (standby      planned
-     sample valid and data at zero, so             offers one all-zero sample and      entry with and
-     the always-on sample register                 then holds zero with sample_valid   without a pending
+R5   The clamps hold the solver's        serious   On isolation the sample register    power (standby      power and the isolation
+     sample valid and data at zero, so             offers one all-zero sample and      entry with and      check pass on RTL. Open
+     the always-on sample register                 then holds zero with sample_valid   without a pending   on the final netlist
      never loads again and keeps                   low until isolation is released.    sample), also on
      offering the last live sample (say            S5 refines the case of a sample     the final netlist
      400 V and 12 A) through the whole             still offered (specification,       with the solver
      of standby.                                   section 6.4).                       forced unknown
-R6   rail_good was not watched once the  serious   A synchronized rail_good that       power (rail lost    planned
+R6   rail_good was not watched once the  serious   A synchronized rail_good that       power (rail lost    power passes
      solver was on. A rail that                    falls while on asserts isolation    while stepping,
      collapses while stepping leaves               and the solver reset in the same    off and on within
      isolation and reset released, and             cycle, closes the clock, drops      a few cycles,
@@ -76,15 +78,15 @@ R6   rail_good was not watched once the  serious   A synchronized rail_good that
      glitch seen high on two clock                 low, then needs it high for 64
      edges (17 ns), released the reset             consecutive cycles (specification,
      on a falling rail.                            section 6.3).
-R7   The power controller's flops are    serious   In test_mode the solver reset       scan shift          planned
-     in the always-on chain. A 0                   follows rst_n alone, rail_req is    simulation through
+R7   The power controller's flops are    serious   In test_mode the solver reset       scan shift          Open. No scan shift
+     in the always-on chain. A 0                   follows rst_n alone, rail_req is    simulation through  simulation exists yet
      shifted through them asserted the             held high, isolation stays          every chain, with
      solver reset and cleared every                released and the solver clock gate  a pattern that
      switched chain mid-shift, and                 stays open (specification, section  toggles every
      rail_req toggled at up to 10 MHz              7).                                 power controller
      with the 20 MHz shift clock.                                                      flop
-R8   March C- on all sixteen macros at   serious   BIST runs in seven groups of about  bist (start         planned
-     once draws about 84 mW at the slow            three 512x32 equivalents (about     refused while
+R8   March C- on all sixteen macros at   serious   BIST runs in seven groups of about  bist (start         bist passes. IR script
+     once draws about 84 mW at the slow            three 512x32 equivalents (about     refused while       open
      corner and 107 mW at typical (the             36,000 cycles), starts only while   stepping), IR
      kit's SRAM datasheets, 120 MHz),              the solver is stopped, holds A_MEN  script (BIST power
      against a planned workload of                 and A_BIST_MEN low around every     below the
@@ -97,7 +99,7 @@ R8   March C- on all sixteen macros at   serious   BIST runs in seven groups of 
      against the macros' rule of no
      access in the cycle before and
      after a change of A_BIST_EN.
-R9   A staged host write sat on axi_clk  serious   Every host access is moved to clk   axi (back-to-back   planned
+R9   A staged host write sat on axi_clk  serious   Every host access is moved to clk   axi (back-to-back   axi passes
      at the top while bank control in              at plumbago and reaches the solver  write bursts to
      the solver ran on clk, with no                as a one-cycle host_valid, so the   every shadow
      phase defined at the boundary. A              solver has one clock                window, read back,
@@ -105,8 +107,8 @@ R9   A staged host write sat on axi_clk  serious   Every host access is moved to
      (16.667 ns) was seen on two clk               interface, section 2).              once)
      edges and the word was written
      twice.
-R10  With events arriving in real time   minor     A sub-interval is issued as soon    workload (prints    planned
-     a step waited for its end event,              as the event that ends it has       the figure)
+R10  With events arriving in real time   minor     A sub-interval is issued as soon    workload (prints    workload passes at 39
+     a step waited for its end event,              as the event that ends it has       the figure)         cycles
      so the gap between state writes               arrived, and the workload queues
      across a step boundary was                    events ahead so that sub-intervals
      158 - 114 = 44 cycles and the                 run back to back. The figure is
@@ -115,37 +117,37 @@ R10  With events arriving in real time   minor     A sub-interval is issued as s
                                                    run, read from LOOP_MAX
                                                    (specification, sections 4.2 and
                                                    4.4).
-R11  The 40-cycle bar applied at every   minor     NUM_LANES is 6 or 3 only, with 40   workload at the     planned
-     lane count. At three lanes the                cycles and a 1 us step at six       built size
+R11  The 40-cycle bar applied at every   minor     NUM_LANES is 6 or 3 only, with 40   workload at the     workload passes at six
+     lane count. At three lanes the                cycles and a 1 us step at six       built size          lanes, 39 cycles
      accepted 76-cycle schedule failed             lanes and 76 cycles and a 2 us
      it, and four or five lanes serve              step at three (specification,
      two rows on some lanes and are no             section 4.4).
      faster than three.
-R12  The SRAM read margin is about 0.9   minor     Every macro is clocked about 0.6    placed and routed   planned
-     ns, not 1.1 ns, once the scan                 ns ahead of the registers that      timing of the read
-     flop's 0.34 ns setup and the                  drive and capture it, and every     and input paths at
-     derate on unshared clock are                  macro input is registered inside    both corners,
-     counted. The macros' inputs need              the solver (floorplan, sections 6   recorded in runs/
-     about 0.9 ns of hold at the slow              and 7).
+R12  The SRAM read margin is about 0.9   minor     Every macro is clocked about 0.6    placed and routed   Met at both corners on
+     ns, not 1.1 ns, once the scan                 ns ahead of the registers that      timing of the read  the routed solver
+     flop's 0.34 ns setup and the                  drive and capture it, and every     and input paths at  (run records
+     derate on unshared clock are                  macro input is registered inside    both corners,       backend-clock-tree and
+     counted. The macros' inputs need              the solver (floorplan, sections 6   recorded in runs/   backend-solver-route).
+     about 0.9 ns of hold at the slow              and 7).                                                 Sign-off open
      corner, and with a common clock
      their data and address pins, most
      of roughly 2,800 inputs, would
      miss it by up to about 0.6 ns.
-R13  Each level's sign-off counts only   minor     0.8 ns from the clk port to the     flat timing script  planned
-     its own registers, so a solver                u_solver pin and 2.2 ns inside the  (insertion delay
+R13  Each level's sign-off counts only   minor     0.8 ns from the clk port to the     flat timing script  Open. No flat timing
+     its own registers, so a solver                u_solver pin and 2.2 ns inside the  (insertion delay    script exists yet
      that meets 3.0 ns on its own can              solver, with the port, the solver   of both clocks at
      reach about 3.8 ns from the clk               clock gate and the partition's      every corner)
      port.                                         clock pin together at the middle
                                                    of the partition's south edge
                                                    (floorplan, section 6).
-R14  No level could report the 52%       minor     52% is the flat figure, the cells   flat utilization    planned
-     target. The partition alone is                of both levels and the 16 macros    script, in CI
-     about 76% and the top, with the               over the die's core area, computed
-     partition counted as a macro,                 from both placed levels. The
+R14  No level could report the 52%       minor     52% is the flat figure, the cells   flat utilization    52.7% flat (run record
+     target. The partition alone is                of both levels and the 16 macros    script, in CI       sized_floorplan). CI
+     about 76% and the top, with the               over the die's core area, computed                      computes it from the
+     partition counted as a macro,                 from both placed levels. The                            placed solver alone
      about 69%.                                    per-level figures are recorded,
                                                    not targeted (floorplan, section
                                                    1).
-===  ==================================  ========  ==================================  ==================  =======
+===  ==================================  ========  ==================================  ==================  ========================
 
 2. Second review
 ================
@@ -153,16 +155,16 @@ R14  No level could report the 52%       minor     52% is the flat figure, the c
 A second review of the fixed plan worked six further cases through it. The
 specification settles each of them as the following table shows.
 
-===  ==================================  ========  ==================================  ==================  =======
+===  ==================================  ========  ==================================  ==================  ========================
 ID   Failing case                        Severity  Fix in the design                   Covered by          Status
-===  ==================================  ========  ==================================  ==================  =======
-S1   With f = D g and g the forced       serious   The host loads c = b / lambda, the  model check (the    planned
-     steady state z*, a complex mode               negated steady state, and the lane  model against
+===  ==================================  ========  ==================================  ==================  ========================
+S1   With f = D g and g the forced       serious   The host loads c = b / lambda, the  model check (the    model check and modes
+     steady state z*, a complex mode               negated steady state, and the lane  model against       pass
      resting at z* moves by 2 D z*                 forms dz = D (z + c) with c preset  direct numerical
      every sub-interval and settles at             into the projection accumulator     integration of the
      -z*. The exact update is z' = z +             (specification, sections 1, 2.2     circuit
      D (z - z*).                                   and 3.3).                           equations), modes
-S2   The bank tag was chosen when the    serious   The tag is sampled when the step's  swap                planned
+S2   The bank tag was chosen when the    serious   The tag is sampled when the step's  swap                swap passes
      lanes issued a step's first                   first sub-interval enters the
      sub-interval. The exponential unit            exponential unit. SWAP_PENDING
      had already read the old eigen                stays set, and host access to the
@@ -171,7 +173,7 @@ S2   The bank tag was chosen when the    serious   The tag is sampled when the s
      paired the new V and Vinv with the            that carries the old tag
      old lambda and c.                             (specification, section 4.3, and
                                                    interface, section 5).
-S3   edge_ready was clamped during       serious   edge_valid into the solver is       power (power-up     planned
+S3   edge_ready was clamped during       serious   edge_valid into the solver is       power (power-up     power and edges pass
      isolation but the solver still saw            gated by the same isolation         with an event held
      edge_valid. In the four cycles                signal, so both sides of the edge   on the edge port),
      between the solver reset's release            handshake see it closed             edges
@@ -181,7 +183,7 @@ S3   edge_ready was clamped during       serious   edge_valid into the solver is
      the source saw no transfer, so the
      event entered the FIFO several
      times.
-S4   An AXI write taken just before      serious   While the core reset is seen,       axi, resets (each   planned
+S4   An AXI write taken just before      serious   While the core reset is seen,       axi, resets (each   axi and resets pass
      rst_n asserted never got its                  AWREADY, WREADY and ARREADY are     reset alone in
      response, and the master waited               low, and an access taken before it  mid-traffic, and
      for BVALID without end. With the              completes with SLVERR. Solver       an access in the
@@ -190,15 +192,15 @@ S4   An AXI write taken just before      serious   While the core reset is seen,
      host_done is clamped low, and hung            isolated or in reset, and are not
      the same way.                                 passed on (interface, sections 3.2
                                                    and 3.3).
-S5   Isolation asserted while the        serious   A sample already offered stays      power (isolation    planned
+S5   Isolation asserted while the        serious   A sample already offered stays      power (isolation    power passes
      receiver held sample_ready low.               until it is taken. One all-zero     with sample_ready
      The register replaced the offered             sample follows, and the register    held low)
      sample with zeros under a high                then holds zero with sample_valid
      sample_valid, so the last live                low (specification, section 6.4,
      sample was lost and the data                  and interface, section 5).
      changed before any transfer.
-S6   A stored 2 sin^2 table with linear  serious   The table holds sine and cosine of  lossless (long run  planned
-     correction leaves an error of up              the half angle. Both are corrected  of an undamped
+S6   A stored 2 sin^2 table with linear  serious   The table holds sine and cosine of  lossless (long run  lossless and model
+     correction leaves an error of up              the half angle. Both are corrected  of an undamped      check pass
      to 7.5e-5 in the magnitude of 1 +             to second order from the same       mode), model check
      D at the largest residual (half a             word, and 2 sin^2 and 2 sin cos
      table step, pi/512 rad). A                    are formed from the corrected
@@ -206,11 +208,19 @@ S6   A stored 2 sin^2 table with linear  serious   The table holds sine and cosi
      every step grows by up to about               1 + D within about delta^4 of
      25% per millisecond at three                  exp(sigma h) (specification,
      sub-intervals per step.                       section 3.2).
-===  ==================================  ========  ==================================  ==================  =======
+===  ==================================  ========  ==================================  ==================  ========================
 
 3. Closing a finding
 ====================
 
 A serious finding is closed only when its own test exists and passes. A minor
-finding is closed by the run or script named for it. The status column reads
-planned until the test lands, and no test has landed yet.
+finding is closed by the run or script named for it. The status column gives
+the state of each finding on the current RTL and layout.
+
+Every testbench run passes on the RTL, and so do the model check and the
+isolation check. The serious findings R1 to R4, R6, R9 and S1 to S6 are
+therefore closed. R5 stays open until the isolation check passes on the final
+netlist, R7 until a scan shift simulation exists, and R8 until the IR script
+reports the BIST power. Of the minor findings, R10 to R12 are closed and R13
+waits for the flat timing script. R14 is measured on both placed levels but
+not yet checked flat in CI.

@@ -42,7 +42,7 @@ macro, so Metal5 is the only signal layer that crosses a macro.
 The cell area is the plan's estimate of about 0.68 mm2 for about 32,000
 instances, or 21 um2 per instance on average. The following table spreads it
 over the units by their planned cell counts. Every figure in it is an
-estimate, and the first synthesis replaces it.
+estimate, which the first synthesis replaced (section 8.7).
 
 =========================  ========  ======  =========
 Unit                       Level     Cells   Area
@@ -74,8 +74,8 @@ The 52% is a flat figure, which counts the cells of both levels and the 16
 macros over the die's core area. With 0.68 mm2 of cells and 1.487 mm2 of
 macros the core needs about 4.17 mm2, which at 1.6:1 is about 2,580 x 1,615
 um. The first estimate of the die, 2,600 x 1,620 um (4.21 mm2), rounds this
-up. The first synthesis replaces the cell estimate, and the die is resized to
-keep 52%.
+up. The first synthesis replaced the cell estimate, and the die was resized to
+keep 52% (section 8.1).
 
 The per-level figures follow from the flat one. They are computed from both
 placed levels by the flat utilization script and are recorded, not targeted.
@@ -135,8 +135,8 @@ mode) therefore reach their lanes by mostly horizontal routes.
 
 The following table sizes the regions from the cell estimate of section 1.2,
 at an assumed placement density of 60% in the channels. All figures are
-estimates. The layout settings hold the channel heights and gap widths, and
-section 8 will hold the placed sizes.
+estimates of the plan, and the built sizes of section 8.2 replace them. The
+layout settings hold the channel heights and gap widths.
 
 =========================  ===============  =================================
 Item                       Estimate         Basis
@@ -229,7 +229,7 @@ plumbago joins its TopMetal2 straps to the partition's TopMetal1 pins and to
 its own TopMetal1 straps in the always-on rows, where VDD and VSS feed the
 cells. Each of the three rails is fed on its northernmost and its southernmost
 TopMetal2 strap, at five taps spread along the die on each, thirty taps in
-all. Their positions are recorded in section 8.
+all. Section 8.4 is to record their positions.
 
 5. IR drop budget
 =================
@@ -279,7 +279,8 @@ staging registers
 The clk port, the solver clock gate (u_cg_solver) and the partition's clock
 pin are placed together at the middle of the partition's south edge, with the
 port on the die's south edge below them. The 0.8 ns covers the port's buffer,
-the wire across the south arm (about 300 um, estimate) and the clock gate.
+the wire across the south arm (about 300 um in the plan, a strip of 100 um as
+built) and the clock gate.
 Inside the solver the tree branches at the lane clock gates and at the clock
 gate of every SRAM wrapper.
 
@@ -298,7 +299,7 @@ solver and the macro clock pins arrive near 1.6 ns. The advance serves both
 the read path and the macros' input hold (section 7). It is made of buffers
 and shrinks with them at the fast corner to about half (the kit's sg13g2_buf_8
 at 0.097 ns input transition and 187 fF takes 0.241 ns at the slow corner and
-0.119 ns at the fast corner).
+0.119 ns at the fast corner). Section 8.5 gives the advance as built.
 
 7. SRAM timing
 ==============
@@ -402,40 +403,145 @@ register.
 8. As built
 ===========
 
-The sections below receive the measured figures of the placed and routed
-design. Nothing has been built yet.
+The sections below give the measured figures of the placed and routed design.
+Each figure names the run record it comes from, and run records are named as
+in the run table. Where a figure replaces an estimate of the plan, the section
+says so. Neither level is signed off yet.
 
 8.1 Die and core
 ----------------
 
-Not yet built.
+The die is 2,900 x 1,810 um (run record sized_floorplan), which replaces the
+first estimate of 2,600 x 1,620 um in section 1.3. The first floorplan, sized
+for 0.68 mm2 of cells, stopped placement at once, since the cells needed
+101.6% of the rows left between the macros. The die was grown at the same
+ratio of 1.6 to hold 1.23 mm2 of cells and 1.49 mm2 of macros at 52%, or
+5.2 mm2 of core. The always-on rows keep a strip of 100 um along the south
+edge and 80 um along the east edge, in place of the L of about 320 um and
+300 um in section 2.4.
 
 8.2 Partition and macro placement
 ---------------------------------
 
-Not yet built.
+The partition is 2,784 x 1,682 um and its core 2,764 x 1,659 um (run record
+sized_floorplan), in place of the estimate of about 2,300 x 1,300 um. It keeps
+the north-west corner, and the macro arrangement of section 2.1 is unchanged.
+The following table gives the channels as built, each measured between macro
+edges, with a 10 um halo on each side that holds no rows.
+
+=====================================  ==========  ==========================
+Channel                                Built (um)  Holds
+=====================================  ==========  ==========================
+Sequencer, south-west corner           150         u_seq, edge port
+Eigen A to eigen B                     342         u_exp, eigen wrappers
+Sine-cosine to exponential table       342         u_exp, table wrappers
+West column to east region (upright)   300         u_exp, u_bank
+Lanes 0-2 and lanes 3-5 (each)         330         u_laneN, coef wrappers
+State hub, between the bands           194         u_hub, u_loop, u_bist
+Gaps between banks of a row            195         hub to lane wiring
+=====================================  ==========  ==========================
+
+These replace the estimates of section 2.4. Each lane channel holds 1,640 x
+310 um of rows. The west channels are set to 250 um each and take 92 um more
+each to match the height that the east region needs.
 
 8.3 Pin positions
 -----------------
 
-Not yet built.
+The pin positions are not yet recorded. The routing of plumbago (run record
+backend-plumbago) found all of its global-route overflow along the partition's
+west edge, where the die's edge pins and the partition's edge pins stand about
+10 um apart at different heights. Placing the die's edge pins at the heights of
+the partition's would let them route on short straight wires.
 
 8.4 Grid and tap positions
 --------------------------
 
-Not yet built.
+Open. No run has recorded the strap and tap positions yet.
 
 8.5 Insertion delay by corner
 -----------------------------
 
-Not yet built.
+The following table gives the clock arrival inside the solver, from its clk
+pin, on the routed partition with extracted parasitics, as the mean of early
+and late arrival. The register and SRAM clock ranges come from run record
+backend-solver-route, and the register means and the SRAM advance from run
+record backend-clock-tree.
+
+=========  ==============  ========  ==============  ==============
+Corner     Registers (ns)  Mean      SRAM clocks     SRAM advance
+                           (ns)      (ns)            (ns)
+=========  ==============  ========  ==============  ==============
+slow       1.507 - 1.737   1.621     0.938 - 1.126   0.596 - 0.772
+typical    0.944 - 1.095   1.016     0.586 - 0.721   0.370 - 0.469
+fast       0.634 - 0.740   0.682     0.391 - 0.493   0.244 - 0.301
+=========  ==============  ========  ==============  ==============
+
+The registers stay within the partition's 2.2 ns. The advance replaces the
+planned 0.6 ns at the slow corner and about half of it at the fast corner
+(section 6.2). u_coef_b0 ends 4 ps short of 0.6 ns at the slow corner, since
+its tap moves in steps of one chain buffer. The stage reads these latencies
+about 0.16 ns lower than sign-off did on the first routed layout.
+
+The following table gives the arrivals at plumbago from the clock ports
+(run record backend-plumbago), against the views of the routed partition.
+
+=====================================  =========  =========  ==========
+Sinks                                  Slow (ns)  Fast (ns)  Budget
+=====================================  =========  =========  ==========
+u_solver clk pin, from the clk port    0.383      0.161      0.8 ns
+Always-on clk registers, mean          2.176      0.958      3.0 ns
+axi_clk registers                      2.200      0.932      3.0 ns
+=====================================  =========  =========  ==========
+
+axi_clk is balanced to clk by 14 sg13g2_buf_4 at its port. Insertion delay
+measured flat, from either port to every register and macro clock pin, is
+still open, since the flat timing script does not exist yet.
 
 8.6 IR drop by rail
 -------------------
 
-Not yet built.
+Open. The IR script does not exist yet, so no rail has been measured.
 
 8.7 Utilization
 ---------------
 
-Not yet built.
+The following table gives the utilization and the cell counts of the placed
+and routed levels. The synthesized counts replace the estimate of section 1.2,
+which was 32,200 cells and 0.68 mm2.
+
+=============================================  =====================  ====================
+Figure                                         Value                  Run record
+=============================================  =====================  ====================
+Solver cells, synthesized                      70,287, 1.023 mm2      first_synthesis
+plumbago cells, synthesized                    1,189, 0.022 mm2       first_synthesis
+Cells over rows, before placement              40.2%                  sized_floorplan
+Solver cells, placed                           77,149, 1.202 mm2      sized_floorplan
+Partition utilization, placed                  58.8%                  sized_floorplan
+Flat utilization, both levels placed           52.7%                  sized_floorplan
+Solver cells, routed and repaired              82,177, 1.274 mm2      backend-solver-route
+plumbago cells, routed                         1,985, 0.033 mm2       backend-plumbago
+=============================================  =====================  ====================
+
+The flat figure counts the cells of both levels and the 16 macros over the
+die's core area. It has not been computed again since the clock tree, hold
+repair and routing added cells.
+
+8.8 Routed timing
+-----------------
+
+The following table gives the worst slack of each routed level, from the
+extracted layout. Both levels routed with no router violations.
+
+=========  =============  =============  =============  =============  ====================
+Level      Setup, slow    Hold, slow     Setup, fast    Hold, fast     Run record
+           (ns)           (ns)           (ns)           (ns)
+=========  =============  =============  =============  =============  ====================
+solver     +0.375         +0.353         +2.885         +0.124         backend-solver-route
+plumbago   +0.173         +0.252         +3.029         +0.089         backend-plumbago
+=========  =============  =============  =============  =============  ====================
+
+The solver figures follow one round of repair on the routed layout, and TNS
+is 0 at both levels. plumbago is timed against the partition's views, not
+flat. Sign-off has judged only the first routed layout of the solver, before
+the port buffers and the setup margin, and neither level has had DRC or LVS.

@@ -15,31 +15,45 @@ samples leave on its east edge, and the host configures it over AXI4-Lite on
 its south edge. The solver and its sixteen SRAM macros sit on a switched rail
 that the board removes in standby, while the AXI port, the registers, the
 fault latch and the sample register stay on the always-on rail. The die is
-first estimated at 2,600 x 1,620 um (section 1.3 of the floorplan).
+2,900 x 1,810 um as placed (section 8.1 of the floorplan).
 
 2. Hand-off views
 =================
 
-The block is handed over in the views below. None of them has been built yet.
+The block is handed over in the views below. Both levels are routed, and
+``make solver-finish``, ``make solver-views`` and ``make plumbago-finish``
+build the views that exist. None of them is signed off yet.
 
-==========  ===============================================  ==================
+==========  ===============================================  ========================
 View        Contents                                         Status
-==========  ===============================================  ==================
-GDS         Layout of both levels, merged with the kit's     not yet built
-            SRAM macros
-LEF         Abstract: outline, signal pins, TopMetal2        not yet built
-            supply taps, obstructions
-Liberty     Timing model of the routed block at              not yet built
-            slow_1p08V_125C, typ_1p20V_25C and
-            fast_1p32V_m40C
-Netlist     Final netlist of both levels, with scan          not yet built
-SPEF        Extracted parasitics, one file per corner        not yet built
-SDC         Constraints of the modes func, shift and         not yet built
-            standby
-UPF         The two supplies, the switched domain and its    not yet built
+==========  ===============================================  ========================
+GDS         Layout of both levels, merged with the kit's     Built for the solver and
+            SRAM macros                                      for plumbago with the
+                                                             solver merged. DRC and
+                                                             LVS not run
+DEF         Routed layout of each level                      Built for both levels
+LEF         Abstract: outline, signal pins, TopMetal2        Built for the solver.
+            supply taps, obstructions                        Not yet built for
+                                                             plumbago
+Liberty     Timing model of the routed block at              Built for the solver at
+            slow_1p08V_125C, typ_1p20V_25C and               all three corners. Not
+            fast_1p32V_m40C                                  yet built for plumbago
+Netlist     Final netlist of both levels, with scan          Built for the solver,
+                                                             with scan flops but no
+                                                             stitched chains. Not yet
+                                                             built for plumbago
+SPEF        Extracted parasitics, one file per corner        Built for the solver at
+                                                             all three corners. Not
+                                                             yet built for plumbago
+SDC         Constraints of the modes func, shift and         Written for plumbago in
+            standby                                          all three modes and for
+                                                             the solver in func and
+                                                             shift. The solver's
+                                                             routed SDC is built
+UPF         The two supplies, the switched domain and its    Written
             isolation
-IR figures  Static drop of each rail at each level           not yet built
-==========  ===============================================  ==================
+IR figures  Static drop of each rail at each level           Open, no IR script yet
+==========  ===============================================  ========================
 
 The timing model counts its arcs from the clk and axi_clk ports, so it
 includes the block's insertion delay. The kit characterizes the macros' fast
@@ -66,8 +80,8 @@ VSS      0 V      Both, as one ground                 never
 =======  =======  ==================================  =========================
 
 Each rail is fed at five TopMetal2 taps on the north edge and five on the
-south edge, thirty taps in all. Their positions are not yet built and will be
-listed in section 8.4 of the floorplan. The block's grid covers its whole
+south edge, thirty taps in all. Their positions are not yet recorded, and
+section 8.4 of the floorplan is to list them. The block's grid covers its whole
 area on TopMetal1 and TopMetal2, so no chip routing over it is planned.
 
 The block's IR limit is 2% per rail at 1.25 times the peak workload's power,
@@ -94,13 +108,15 @@ Transfers between axi_clk and clk use no synchronizer and rely on the fixed
 phase. The block is timed with the two clocks aligned at its ports, so any
 offset between them at the ports comes out of the slack of the crossing
 paths inside. The chip must keep that offset within the slack that the
-block's sign-off reports, which is not yet built. The chip's constraints must
+block's sign-off reports. Sign-off has not run yet, and section 8.8 of the
+floorplan gives the routed slack of each level. The chip's constraints must
 declare axi_clk as a clock generated from clk, divided by 2.
 
 Insertion delay from either port to every register and macro clock pin is
 limited as section 6.1 of the floorplan gives, so that the chip can balance
-the block against the edge-capture and DAC-serializer neighbors. The measured
-insertion of each clock at each corner is not yet built.
+the block against the edge-capture and DAC-serializer neighbors. Section 8.5 of the
+floorplan gives the insertion measured on each level. The flat measurement is
+still open.
 
 In shift mode both clock ports run at 20 MHz, so the chip must bypass its
 divider in shift or drive axi_clk from the tester.
@@ -233,38 +249,43 @@ section 7 of the specification gives, so VDD_SW must be supplied in shift.
 The block has twelve scan chains, scan_in[n] to scan_out[n] for chain n.
 Chain 0 is the always-on chain at plumbago, and chains 1 to 11 run through the
 solver, so no chain leaves its supply domain. The chains are balanced within
-10% in length. Their lengths are not yet built.
+10% in length. The chains are not yet stitched, so their lengths are still
+open.
 
 9.3 Memory BIST
 ---------------
 
 The memory BIST is started and read over AXI (CTRL.BIST_START and
-BIST_RESULT). It runs only while the solver is stopped, takes about 36,000
-core cycles (about 300 us) and leaves the tables invalid (section 7 of the
-specification).
+BIST_RESULT). It runs only while the solver is stopped, takes about 300 us and
+leaves the tables invalid. Section 7 of the specification gives its exact
+length.
 
-10. Not yet delivered
+10. State of delivery
 =====================
 
-The following table lists what the chip team cannot take yet.
+The following table gives what the chip team can take now and what is still
+open.
 
-===========================================  ===================
+===========================================  ==================================
 Item                                         Status
-===========================================  ===================
-RTL                                          not yet complete
-Reference model and top-level testbench      not yet built
-Constraints of the three modes               not yet built
-Synthesis, floorplan, grid, placement,       not yet built
+===========================================  ==================================
+RTL                                          Complete. Every testbench run
+                                             passes
+Reference model and top-level testbench      Built and passing
+Constraints of the three modes               Written
+Synthesis, floorplan, grid, placement,       Built. Both levels are routed
 clock tree and routing scripts
-Every view of section 2                      not yet built
-IR figures of each rail                      not yet built
-Power at the workload and during BIST        not yet built
-Insertion delay of each clock at each        not yet built
-corner
-Pin and tap positions                        not yet built
-Scan chain lengths                           not yet built
-Netlist simulation with the solver forced    not yet built
-unknown
-Memory BIST on the final netlist             not yet built
-Sign-off of either level                     not yet built
-===========================================  ===================
+Views of section 2                           Solver views and both layouts
+                                             built, see section 2
+IR figures of each rail                      Open
+Power at the workload and during BIST        Open
+Insertion delay of each clock at each        Measured on each level. Flat
+corner                                       measurement open
+Pin and tap positions                        Open
+Scan chain lengths                           Open, chains not yet stitched
+Netlist simulation with the solver forced    Passes on the RTL. Open on the
+unknown                                      final netlist
+Memory BIST on the final netlist             Passes on the RTL. Open on the
+                                             final netlist
+Sign-off of either level                     Open
+===========================================  ==================================

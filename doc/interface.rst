@@ -209,6 +209,13 @@ Offset   Name                Access  Fields
 4 i                                  only while the solver is stopped
 =======  ==================  ======  ===========================================
 
+BUSY is set while a sub-interval is in flight, from its issue by the sequencer
+until its state write, and so also while a last sub-interval waits for the
+sample output. Every field of these registers reads 0 after the solver reset,
+which every power-up and every core reset apply, so ACTIVE_BANK selects bank
+A, STEP_COUNT, SUBINTERVAL_COUNT, SWAP_STEP and LOOP_MAX start from 0 and the
+six states are zero.
+
 4.4 Refused writes
 ------------------
 

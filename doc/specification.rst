@@ -448,10 +448,13 @@ asynchronously and released through a two-stage synchronizer in its domain.
   drops rail_req. The AXI slave keeps running: while the core reset is seen,
   AWREADY, WREADY and ARREADY stay low, and an access that was accepted before
   the reset and not yet completed receives SLVERR.
-* axi_rst_n alone: the AXI slave is reset and drops every valid and ready. An
-  access that the clk side has already taken is completed there, and its
-  response is dropped. The clk domain, the solver and the sample port keep
-  running.
+* axi_rst_n alone: the AXI slave is reset and drops every valid and ready.
+  The clk side takes an access at the first clk edge after the AXI handshake
+  that accepts it, or later if a solver access cut off by an earlier
+  axi_rst_n is still running. An access taken before axi_rst_n asserts is
+  completed on clk and its response is dropped, and an access not yet taken
+  is dropped without effect. The clk domain, the solver and the sample port
+  keep running.
 
 The handshake registers between the two clocks are reset by either reset, so
 that neither side sees a stale request after the other's reset.
@@ -474,10 +477,11 @@ isolation, then the solver reset, then closes the solver clock gate, and only
 then drops rail_req, one cycle apart.
 
 If the synchronized rail_good falls while rail_req is high and the controller
-is past its ramp wait, isolation, the solver reset and the clock gate close in
-the same cycle, rail_req drops, FAULT.RAIL_LOST is set and POWER_CTRL.ON is
-cleared. A high pulse on rail_good shorter than the 64-cycle wait restarts the
-wait.
+is past its ramp wait, isolation and the solver reset assert, the clock gate
+closes, rail_req drops, FAULT.RAIL_LOST is set and POWER_CTRL.ON is cleared,
+all on the same clock edge. The controller returns to OFF on that edge too and
+stays there until the host sets POWER_CTRL.ON again. A high pulse on rail_good
+shorter than the 64-cycle wait restarts the wait.
 
 The tables and the state are lost with the rail. The tables are also invalid
 after memory BIST. STATUS.TABLES_VALID records whether the host has reloaded
@@ -498,6 +502,11 @@ then loads an all-zero sample, offers it once, and holds zero with
 sample_valid low until isolation is released. The controller under test thus
 sees a de-energized converter.
 
+rst_n clears the sample register at once, so a sample still offered is lost.
+No zero sample follows, because the register leaves reset with isolation
+asserted, and sample_valid stays low until the solver's first sample after
+the next power-up.
+
 7. Test
 =======
 
@@ -509,7 +518,11 @@ rail_req high.
 
 The memory BIST runs March C- over all sixteen macros through their BIST
 ports, in seven groups of about three 512x32 equivalents each, so that its
-power stays below the workload's. It takes about 36,000 core cycles.
+power stays below the workload's. Each group takes 2 cycles to enter, 5,120
+cycles of March C- and 2 cycles to leave, and the last reads drain in 3 more,
+so the BIST engine is busy for 35,871 core cycles. STATUS.BIST_BUSY is set
+one cycle longer, since it also covers the cycle that passes the start to the
+engine.
 A_MEN and A_BIST_MEN are held low for a cycle on each side of every change of
 A_BIST_EN. BIST is started by CTRL.BIST_START, which is refused with SLVERR
 while the solver is running or busy. BIST_RESULT gives a fail bit for each
