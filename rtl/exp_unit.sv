@@ -234,14 +234,15 @@ module exp_unit (
   logic signed [63:0] wide_sum;
   logic signed [31:0] sine_a;
   logic signed [17:0] sine_b;
-  logic signed [63:0] sine_addend;
+  logic signed [33:0] sine_addend;
   logic signed [63:0] sine_sum;
 
   exp_multiplier #(
-    .A_WIDTH   (25),
-    .B_WIDTH   (18),
-    .LOW_WIDTH (9),
-    .SUM_WIDTH (48)
+    .A_WIDTH      (25),
+    .B_WIDTH      (18),
+    .LOW_WIDTH    (9),
+    .SUM_WIDTH    (48),
+    .ADDEND_WIDTH (48)
   ) u_mul_front (
     .clk    (clk),
     .a      (front_a),
@@ -251,10 +252,11 @@ module exp_unit (
   );
 
   exp_multiplier #(
-    .A_WIDTH   (32),
-    .B_WIDTH   (34),
-    .LOW_WIDTH (17),
-    .SUM_WIDTH (66)
+    .A_WIDTH      (32),
+    .B_WIDTH      (34),
+    .LOW_WIDTH    (17),
+    .SUM_WIDTH    (66),
+    .ADDEND_WIDTH (66)
   ) u_mul_main (
     .clk    (clk),
     .a      (main_a),
@@ -264,23 +266,27 @@ module exp_unit (
   );
 
   exp_multiplier #(
-    .A_WIDTH   (32),
-    .B_WIDTH   (32),
-    .LOW_WIDTH (16),
-    .SUM_WIDTH (64)
+    .A_WIDTH      (32),
+    .B_WIDTH      (32),
+    .LOW_WIDTH    (16),
+    .SUM_WIDTH    (64),
+    .USE_ADDEND   (1'b0),
+    .ADDEND_WIDTH (1)
   ) u_mul_wide (
     .clk    (clk),
     .a      (wide_a),
     .b      (wide_b),
-    .addend (64'sd0),
+    .addend (1'b0),
     .sum    (wide_sum)
   );
 
   exp_multiplier #(
-    .A_WIDTH   (32),
-    .B_WIDTH   (18),
-    .LOW_WIDTH (9),
-    .SUM_WIDTH (64)
+    .A_WIDTH      (32),
+    .B_WIDTH      (18),
+    .LOW_WIDTH    (9),
+    .SUM_WIDTH    (64),
+    .ADDEND_WIDTH (34),
+    .ADDEND_SHIFT (30)
   ) u_mul_sine (
     .clk    (clk),
     .a      (sine_a),
@@ -460,6 +466,7 @@ module exp_unit (
   logic signed [31:0] nc_q [2];
   logic signed [31:0] sc_q;
   logic signed [31:0] ea_q;
+  logic signed [65:0] dre_addend_q;
   logic signed [31:0] nphi_q;
 
   always_ff @(posedge clk) begin
@@ -472,6 +479,9 @@ module exp_unit (
       ns_q[3] <= ns_q[2];
       sc_q    <= sc_value;
       ea_q    <= ea_value;
+      // The DRE addend of a complex mode is formed here, a step ahead of its
+      // use, because its carry chains leave no time for the operand mux.
+      dre_addend_q <= 66'(ea_value) - (66'(ea_value) <<< 30) + 66'sd1073741823 - (66'sd1 <<< 60);
     end
     if (odd_load) begin
       d2_q    <= d2_value;
@@ -522,15 +532,16 @@ module exp_unit (
   assign ns_cdr_sum = -(34'(sin_late) + 34'(cdr_value));
   assign sdr_nc_sum = 34'(sdr_value) - 34'(cos_late);
 
-  // Q, -P, EA, -PHI
+  // Q, -P, EA, -PHI. Omega goes to the side that is not recoded, because it
+  // comes straight from the eigen bank.
   always_comb begin
     if (front_odd_q && !front_late_q) begin
-      front_a      = 25'($signed({1'b0, dt_q}));
-      front_b      = 18'($signed(eig_rdata[47:32]));
+      front_a      = 25'($signed(eig_rdata[47:32]));
+      front_b      = $signed({1'b0, dt_q});
       front_addend = '0;
     end else if (!front_late_q) begin
-      front_a      = 25'(dt_negative_q);
-      front_b      = 18'(sigma_q[2]);
+      front_a      = 25'(sigma_q[2]);
+      front_b      = dt_negative_q;
       front_addend = '0;
     end else if (!front_odd_q) begin
       front_a      = 25'($signed(fraction_ea));
@@ -564,7 +575,7 @@ module exp_unit (
     end else begin
       main_a      = ea_q;
       main_b      = 34'($signed(s2_offset));
-      main_addend = 66'(ea_q) - (66'(ea_q) <<< 30) + 66'sd1073741823 - (66'sd1 <<< 60);
+      main_addend = dre_addend_q;
     end
   end
 
@@ -585,16 +596,16 @@ module exp_unit (
     end
   end
 
-  // -S, -C, F
+  // -S, -C, F. The addend is placed at bit 30.
   always_comb begin
     if (sine_odd_q) begin
       sine_a      = cos_late;
       sine_b      = 18'($signed({1'b0, d2_q}));
-      sine_addend = 64'(sdr_nc_sum) <<< 30;
+      sine_addend = sdr_nc_sum;
     end else if (!sine_late_q) begin
       sine_a      = sin_late;
       sine_b      = 18'($signed({1'b0, d2_q}));
-      sine_addend = 64'(ns_cdr_sum) <<< 30;
+      sine_addend = ns_cdr_sum;
     end else begin
       sine_a      = nphi_q;
       sine_b      = dt_negative_q;

@@ -5,7 +5,10 @@
 """Writes descriptors, eigen words, tables and the model's results for the
 exponential unit testbench.
 
-usage: gen_vectors.py OUT_DIR [--seed N] [--count N] [--exp-table spec|random]
+usage: gen_vectors.py OUT_DIR [--seed N] [--count N] [--exp-table spec|random|edges]
+
+With edges the table words that a descriptor reads are rewritten so that the
+floors of A and PHI fall on their edges.
 """
 
 import argparse
