@@ -1,0 +1,23 @@
+# ===========================================================================
+# check.tcl : one stop check of the flow on one input
+# ===========================================================================
+
+source flow/kit.tcl
+source flow/checks.tcl
+
+load_stage $::env(FLOW_CHECKS_STAGE)
+
+set check $::env(FLOW_CHECKS_CHECK)
+switch $check {
+    read_constraints  { read_constraints $::env(FLOW_SDC) }
+    check_constrained {
+        read_constraints $::env(FLOW_SDC)
+        check_constrained
+    }
+    check_macros      { check_macros }
+    check_supplies    { check_supplies [split $::env(FLOW_SUPPLIES) ,] }
+    default           { error "no stop check $check" }
+}
+
+# Reached only when the check lets the input through
+puts "checked: $check"
