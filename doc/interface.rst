@@ -123,7 +123,9 @@ the state of the solver.
 While axi_rst_n is low all AXI outputs are low. While the core reset is seen
 in the AXI domain, AWREADY, WREADY and ARREADY are low, and an access that was
 taken before the core reset and not completed receives SLVERR. An access in
-the first cycle after either reset ends is taken normally.
+the first cycle after either reset ends is taken normally. After axi_rst_n
+rises, its synchronizer holds the slave for two rising edges of axi_clk, and
+the ready of an access already waiting rises at the third.
 
 3.3 Solver accesses
 -------------------
@@ -215,6 +217,11 @@ sample output. Every field of these registers reads 0 after the solver reset,
 which every power-up and every core reset apply, so ACTIVE_BANK selects bank
 A, STEP_COUNT, SUBINTERVAL_COUNT, SWAP_STEP and LOOP_MAX start from 0 and the
 six states are zero.
+
+SWAP_STEP keeps the value of the previous swap while a swap is pending, and a
+swap that takes effect while the solver is stopped sets it to STEP_COUNT. Memory
+BIST keeps its engine busy for 35,871 core cycles, as section 7 of the
+specification counts them, and STATUS.BIST_BUSY is set for one cycle more.
 
 4.4 Refused writes
 ------------------

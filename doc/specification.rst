@@ -500,7 +500,9 @@ empty, and offers it on the sample port until it is taken. When isolation
 asserts, a sample that is still offered stays until it is taken. The register
 then loads an all-zero sample, offers it once, and holds zero with
 sample_valid low until isolation is released. The controller under test thus
-sees a de-energized converter.
+sees a de-energized converter. If isolation is released while the sample is
+still offered, the zero sample still follows it, ahead of the solver's next
+sample.
 
 rst_n clears the sample register at once, so a sample still offered is lost.
 No zero sample follows, because the register leaves reset with isolation

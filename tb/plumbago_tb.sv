@@ -68,7 +68,8 @@ module plumbago_tb;
   localparam int LOOP_LIMIT   = (LANES == 6) ? 40 : 76;
   localparam int STEP_CYCLES  = (LANES == 6) ? 120 : 240;
   localparam int RAMP_CYCLES  = 64 + 4 + 4;
-  localparam int BIST_CYCLES  = 36000;
+  localparam int BIST_CYCLES  = 35871;
+  localparam int BIST_SLACK   = 40;
   localparam int MAX_WRITES   = 16384;
   localparam int MAX_EVENTS   = 32768;
   localparam int MAX_STEPS    = 8192;
@@ -983,6 +984,17 @@ module plumbago_tb;
     read_status(later);
     if (later[ST_ACTIVE_BANK] == earlier[ST_ACTIVE_BANK] || later[ST_SWAP_PENDING])
       fail($sformatf("swap while stopped: STATUS 0x%08h before, 0x%08h after", earlier, later));
+    check_swap_step("swap while stopped");
+  endtask
+
+  // The next step to run is the first with the new bank
+  task automatic check_swap_step(string what);
+    logic [31:0] steps;
+    logic [31:0] swap_step;
+    reg_read(REG_STEP_COUNT, steps);
+    reg_read(REG_SWAP_STEP, swap_step);
+    if (swap_step !== steps)
+      fail($sformatf("%s: SWAP_STEP %0d, STEP_COUNT %0d", what, swap_step, steps));
   endtask
 
   task automatic write_states(logic [191:0] states);
@@ -1121,13 +1133,18 @@ module plumbago_tb;
   // complex modes whose state starts at rest (z = -c), so they must not move.
   // Lanes 3 to 5 are lossless real modes with b T = 2^16, so each
   // sub-interval adds exactly dt and each step adds 65536 to the state,
-  // as long as every sub-interval of 32768 or more is even.
-  localparam int DIAG_REST [3] = '{12000 * 256, -9000 * 256, 15000 * 256};
+  // as long as every sub-interval of 32768 or more is even. Switch mode 2,
+  // where it is loaded, turns lanes 3 to 5 into complex modes with sigma,
+  // omega and c all zero, so D = 0 and those states hold.
+  // The rest states mix ones and zeros over the bits that reach the
+  // broadcast mantissas, so a bit lost on the way moves a lane off rest.
+  localparam int DIAG_REST [3] = '{12346 * 256, -9086 * 256, 15034 * 256};
   localparam int DIAG_RAMP [3] = '{-768000, -512000, -256000};
   localparam int DIAG_OMEGA[3] = '{7864, 18350, 28836};
 
   logic [191:0] diag_start    = '0;
   int           diag_sample0  = 0;
+  int           diag_held[$];
 
   function automatic logic [31:0] diag_coef(int row, int entry);
     if (entry < 6)   return (entry == row) ? 32'h4000_0000 : 32'h0;
@@ -1136,9 +1153,9 @@ module plumbago_tb;
     return 32'h0;
   endfunction
 
-  task automatic write_diag_point();
+  task automatic write_diag_point(bit with_hold = 0);
     logic [15:0] gain;
-    for (int mode = 0; mode < 2; mode++) begin
+    for (int mode = 0; mode < (with_hold ? 3 : 2); mode++) begin
       for (int row = 0; row < 6; row++)
         for (int entry = 0; entry < 13; entry++)
           reg_write(coef_addr(row, mode, entry), diag_coef(row, entry), OKAY, "(diagonal point)");
@@ -1148,6 +1165,10 @@ module plumbago_tb;
           reg_write(eigen_addr(mode, k, 0), {gain, 16'h0}, OKAY, "(diagonal point)");
           reg_write(eigen_addr(mode, k, 1), {16'hC000, 16'(DIAG_OMEGA[k])}, OKAY, "(diagonal point)");
           reg_write(eigen_addr(mode, 8 + k, 0), {7'b0, 1'b0, 8'd8, 8'hEE, 8'hF1}, OKAY, "(diagonal point)");
+        end else if (mode == 2) begin
+          reg_write(eigen_addr(mode, k, 0), 32'h0, OKAY, "(diagonal point)");
+          reg_write(eigen_addr(mode, k, 1), 32'h0, OKAY, "(diagonal point)");
+          reg_write(eigen_addr(mode, 8 + k, 0), 32'h0, OKAY, "(diagonal point)");
         end else begin
           reg_write(eigen_addr(mode, k, 0), {16'd1, 16'h0}, OKAY, "(diagonal point)");
           reg_write(eigen_addr(mode, k, 1), 32'h0, OKAY, "(diagonal point)");
@@ -1158,15 +1179,19 @@ module plumbago_tb;
     end
   endtask
 
+  // A step that push_diag_steps did not write runs in modes 0 and 1 alone.
   function automatic logic [191:0] diag_state(int steps);
     logic [191:0] states = diag_start;
-    for (int r = 3; r < 6; r++) states[32*r +: 32] = diag_start[32*r +: 32] + 32'(65536 * steps);
+    int           ramp   = 0;
+    for (int s = 0; s < steps; s++) ramp += 65536 - ((s < diag_held.size()) ? diag_held[s] : 0);
+    for (int r = 3; r < 6; r++) states[32*r +: 32] = diag_start[32*r +: 32] + 32'(ramp);
     return states;
   endfunction
 
-  task automatic diag_begin();
-    write_diag_point();
+  task automatic diag_begin(bit with_hold = 0);
+    write_diag_point(with_hold);
     swap_in();
+    diag_held.delete();
     for (int r = 0; r < 3; r++) diag_start[32*r +: 32] = DIAG_REST[r];
     for (int r = 3; r < 6; r++) diag_start[32*r +: 32] = DIAG_RAMP[r - 3];
     write_states(diag_start);
@@ -1178,13 +1203,15 @@ module plumbago_tb;
   endfunction
 
   // Steps of modes 0 and 1: 0 end events only, 1 a mix of edge patterns,
-  // 2 five edges in every step
+  // 2 five edges in every step, 3 modes 0 and 1 each followed by mode 2
   task automatic push_diag_steps(int steps, int style, longint not_before = 0);
     int times[5];
     int kind;
     int swap;
+    int held;
     for (int s = 0; s < steps; s++) begin
-      kind = (style == 0) ? 0 : (style == 2) ? 5 : int'(rand32() % 6);
+      kind = (style == 0) ? 0 : (style == 2) ? 5 : (style == 3) ? 6 : int'(rand32() % 6);
+      held = 0;
       for (int i = 0; i < 5; i++) times[i] = even_time();
       for (int i = 1; i < 5; i++)
         for (int j = i; j > 0 && times[j] < times[j-1]; j--) begin
@@ -1209,9 +1236,17 @@ module plumbago_tb;
           push_event(ev_edge(times[1], 0), not_before);
         end
         5: for (int i = 0; i < 5; i++) push_event(ev_edge(times[i], i % 2), not_before);
+        6: begin
+          push_event(ev_edge(times[0], 2), not_before);
+          push_event(ev_edge(times[1], 1), not_before);
+          push_event(ev_edge(times[2], 2), not_before);
+          push_event(ev_edge(times[3], 0), not_before);
+          held = (times[1] - times[0]) + (times[3] - times[2]);
+        end
         default: ;
       endcase
       push_event(ev_end(), not_before);
+      diag_held.push_back(held);
     end
   endtask
 
@@ -1445,6 +1480,13 @@ module plumbago_tb;
     bready_ctl = 1;
     count = r_count + 1;
     start_read(probe);
+    for (int edges = 1; edges <= 3; edges++) begin
+      axi_tick();
+      #(2.0 * settle_ns);
+      if (s_axi_arready !== (edges == 3))
+        fail($sformatf("ARREADY %b at axi_clk edge %0d after axi_rst_n rose, expected high from edge 3",
+                       s_axi_arready, edges));
+    end
     wait_r(count, data, resp);
     if (resp !== OKAY || data !== 32'hA5A5_0002)
       fail($sformatf("read in the first cycle after axi_rst_n: %s 0x%08h, expected OKAY 0xA5A50002",
@@ -1594,6 +1636,45 @@ module plumbago_tb;
   // Run: swap
   // =========================================================================
 
+  // Both banks hold the diagonal point. SWAP_STEP is read back to back from
+  // the request on, so that some reads fall while the old bank's last
+  // sub-interval is still in the lanes.
+  task automatic swap_while_stepping();
+    logic [31:0] previous;
+    logic [31:0] requested;
+    logic [31:0] value;
+    logic [31:0] taken;
+    logic [31:0] status;
+    logic [31:0] steps;
+    int          polls = 0;
+    diag_begin();
+    write_diag_point();
+    reg_read(REG_SWAP_STEP, previous);
+    go();
+    push_diag_steps(12, 1);
+    wait_samples(diag_sample0 + 2, 4000, "steps before the swap");
+    reg_read(REG_STEP_COUNT, requested);
+    ctrl_write(CTRL_RUN | CTRL_SWAP, OKAY, "(swap while stepping)");
+    do begin
+      reg_read(REG_SWAP_STEP, taken);
+      if (++polls > 400) begin
+        fail("SWAP_STEP unchanged 400 reads after a swap while stepping");
+        break;
+      end
+    end while (taken == previous);
+    read_status(status);
+    if (status[ST_SWAP_PENDING])
+      fail($sformatf("SWAP_STEP changed to %0d while the swap was pending", taken));
+    reg_read(REG_SWAP_STEP, value);
+    reg_read(REG_STEP_COUNT, steps);
+    note($sformatf("swap while stepping: requested at step %0d, SWAP_STEP %0d, now at %0d", requested,
+                   taken, steps));
+    if (value !== taken || taken < requested + 1 || taken > steps)
+      fail($sformatf("SWAP_STEP read %0d, then %0d, for a swap requested at step %0d, read back at %0d",
+                     taken, value, requested, steps));
+    diag_finish(0, "swap while stepping");
+  endtask
+
   // Both banks hold the diagonal point, so the results do not depend on
   // when the swap lands.
   task automatic swap_while_stopping();
@@ -1617,6 +1698,7 @@ module plumbago_tb;
     end while (status[ST_SWAP_PENDING] || status[ST_BUSY]);
     if (status[ST_ACTIVE_BANK] == active0[ST_ACTIVE_BANK] || status[ST_RUN])
       fail($sformatf("STATUS 0x%08h after a swap pending when RUN was cleared, from 0x%08h", status, active0));
+    check_swap_step("swap pending while RUN was cleared");
     ctrl_write(CTRL_RUN, OKAY, "(RUN again)");
     diag_finish(0, "swap pending while RUN was cleared");
   endtask
@@ -1662,7 +1744,9 @@ module plumbago_tb;
     write_all("(swap point B)");
 
     case_go(paced);
-    trigger = (swap_base > 0) ? swap_base - 1 : 0;
+    // Queued events land the swap at k = 0, and events in real time, with a
+    // later request, at k > 0.
+    trigger = paced ? swap_base + 2 : (swap_base > 0) ? swap_base - 1 : 0;
     wait_samples(base_sample + trigger, 4000 + 600 * trigger, "swap");
     ctrl_write(CTRL_RUN | CTRL_SWAP, OKAY, "(swap while running)");
     ctrl_write(CTRL_RUN | CTRL_SWAP, OKAY, "(swap again while pending)");
@@ -1696,7 +1780,10 @@ module plumbago_tb;
       fail($sformatf("STATUS 0x%08h after one swap from 0x%08h: a second SWAP while pending must do nothing",
                      status, active0));
     expect_read(probe_addr, probe_data, '1, "(shadow word refused while the swap was pending)");
-    if (!paced) swap_while_stopping();
+    if (!paced) begin
+      swap_while_stepping();
+      swap_while_stopping();
+    end
   endtask
 
   // =========================================================================
@@ -1739,11 +1826,19 @@ module plumbago_tb;
     case_full("slow");
     case_full("startup");
     case_full("zero");
-    diag_begin();
+    diag_begin(1);
     go();
     push_diag_steps(6, 0);
     diag_finish(0, "complex modes at rest");
+
+    // Each real sub-interval of lanes 3 to 5 runs next to a complex one
+    go();
+    push_diag_steps(16, 3);
+    diag_finish(0, "real and held modes in turn");
     diag_direction();
+
+    // Last, since its operating point rewrites the exponential table
+    case_full("table");
   endtask
 
   // =========================================================================
@@ -2033,6 +2128,34 @@ module plumbago_tb;
     diag_finish(0, "edge held through power-up");
     if (edges_taken != first + 1)
       fail($sformatf("edge held through power-up taken %0d times", edges_taken - first));
+
+    // A sample held through standby and the next power-up is still followed
+    // by the zero sample, and then by every new sample
+    diag_begin();
+    hold_sample(held);
+    power_off();
+    power_on();
+    if (!sample_valid || sample_data !== held) fail("held sample lost across standby and power-up");
+    load_min_tables();
+    diag_begin();
+    go();
+    push_diag_steps(4, 1);
+    clk_wait(800);
+    first = got_sample.size();
+    sample_ready_ctl = 1;
+    wait_samples(first + 6, 4000, "held sample after power-up");
+    if (got_sample.size() >= first + 6) begin
+      if (got_sample[first] !== held || got_sample[first + 1] !== '0)
+        fail($sformatf("after power-up with a sample held: %h then %h, expected the held %h then zero",
+                       got_sample[first], got_sample[first + 1], held));
+      for (int i = 0; i < 4; i++)
+        if (got_sample[first + 2 + i] !== sample_from_states(diag_state(i + 1)))
+          fail($sformatf("after power-up with a sample held: step %0d sample %h, expected %h", i,
+                         got_sample[first + 2 + i], sample_from_states(diag_state(i + 1))));
+    end
+    ctrl_write(32'h0, OKAY, "(stop)");
+    wait_idle();
+    check_states(diag_state(4), "after power-up with a sample held");
     power_off();
   endtask
 
@@ -2081,19 +2204,24 @@ module plumbago_tb;
     reg_write(WIN_SINCOS, 32'h1, SLVERR, "(sine-cosine table while BIST runs)");
     reg_write(coef_addr(2, 3, 4), 32'h1, SLVERR, "(coefficient shadow while BIST runs)");
     reg_read(eigen_addr(1, 2, 1), value, SLVERR, "(eigen shadow while BIST runs)");
+
+    // The count runs from the start's response to the response of the first
+    // read that sees BIST_DONE, so it can only exceed the engine's time, by
+    // the two access latencies and at most one poll.
     polls = 0;
+    while (cycle < started + BIST_CYCLES - 300) @(negedge clk);
     do begin
-      if (cycle < started + BIST_CYCLES * 8 / 10) clk_wait(1000);
       read_status(status);
-      if (++polls > 4000) begin
+      if (++polls > 400) begin
         fail("BIST_DONE not set");
         break;
       end
     end while (!status[ST_BIST_DONE]);
     done_at = cycle;
-    note($sformatf("BIST took %0d cycles", done_at - started));
-    if (done_at - started < BIST_CYCLES * 85 / 100 || done_at - started > BIST_CYCLES * 115 / 100)
-      fail($sformatf("BIST took %0d cycles, expected about %0d", done_at - started, BIST_CYCLES));
+    note($sformatf("BIST done %0d cycles after the BIST_START response", done_at - started));
+    if (done_at - started < BIST_CYCLES || done_at - started > BIST_CYCLES + BIST_SLACK)
+      fail($sformatf("BIST done %0d cycles after BIST_START, expected %0d to %0d", done_at - started,
+                     BIST_CYCLES, BIST_CYCLES + BIST_SLACK));
     if (status[ST_BIST_BUSY] || status[ST_BIST_FAIL] || status[ST_TABLES_VALID])
       fail($sformatf("STATUS 0x%08h after BIST: expected BIST_DONE alone, TABLES_VALID clear", status));
     expect_read(REG_BIST_RESULT, 32'h0, 32'h0000_FFFF, "(BIST_RESULT)");

@@ -13,7 +13,7 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from reference import ImageReference, OperatingPoint, Reference, run_model  # noqa: E402
+from reference import ImageReference, OperatingPoint, Reference, quantize, run_model  # noqa: E402
 from solver_model import STEP_TICKS, Solver, split_events  # noqa: E402
 from tables import make_exp_table, make_sincos_table  # noqa: E402
 
@@ -445,6 +445,79 @@ def make_cases():
 
 
 # ---------------------------------------------------------------------------
+# Table case
+# ---------------------------------------------------------------------------
+
+# Six uncoupled real modes run against an exponential table whose phi1 field
+# is near zero, so that F = PHI dt 2^-46 comes down to 2^-32 in sub-intervals
+# of a few ticks. The gains are large enough for a change in the last place
+# of F to reach the states.
+TABLE_SIGMAS = (-7.9, -3.1, -1.05, -0.3, -0.047, -0.0011)
+TABLE_GAINS = (30000, -25000, 20000, -15000, 12000, 9000)
+TABLE_GAIN_EXPONENT = 33
+TABLE_X0 = (1 << 28, -(1 << 28), 1 << 27, -(1 << 29), 1 << 26, 0)
+TABLE_STEPS = 60
+
+
+def small_phi_table():
+    """The exponential table with UP[j] = 65535 - 3 j."""
+    return [(word >> 16) << 16 | (65535 - 3 * j) for j, word in enumerate(make_exp_table())]
+
+
+def table_case_writes():
+    """The table, then V = Vinv = I in switch modes 0 to 2, with gains of
+    either sign in modes 0 and 1 and none in mode 2."""
+    writes = [(0x2000 + 4 * j, word) for j, word in enumerate(small_phi_table())]
+    for mode in range(3):
+        for r in range(6):
+            for entry in range(13):
+                word = 0x4000 << 16 if entry < 12 and entry % 6 == r else 0
+                if entry == 12:
+                    word = 0xF2F2
+                writes.append((0x4000 + r * 0x800 + 4 * (mode * 16 + entry), word))
+        for k, sigma in enumerate(TABLE_SIGMAS):
+            (sigma_m,), es = quantize([sigma])
+            gain = (TABLE_GAINS[k], -TABLE_GAINS[k], 0)[mode]
+            value = (sigma_m & 0xFFFF) << 48 | (gain & 0xFFFF) << 16
+            exponents = (es & 0xFF) | (TABLE_GAIN_EXPONENT & 0xFF) << 16 | 1 << 24
+            for entry, word in ((k, value), (8 + k, exponents)):
+                base = 0x1000 + 8 * (mode * 16 + entry)
+                writes.append((base, word & 0xFFFFFFFF))
+                writes.append((base + 4, word >> 32))
+    return writes
+
+
+def table_events(steps=TABLE_STEPS):
+    """Mode 2, then three to eight sub-intervals of 1 to 519 ticks in modes
+    0 and 1 in turn, then mode 2 to the end of the step."""
+    events = [edge(0, 2)]
+    for n in range(steps):
+        time = (7919 * n) % 40000
+        mode = n % 2
+        for i in range(4 + n % 6):
+            time += 1 + (97 * n + 389 * i + 31 * n * i) % 519
+            events.append(edge(time, 2 if i == 3 + n % 6 else mode))
+            mode ^= 1
+        events.append(END)
+    return events
+
+
+def run_table_case(exp_table, sincos_table):
+    solver = Solver(exp_table, sincos_table)
+    writes = table_case_writes()
+    for addr, data in writes:
+        solver.axi_write(addr, data)
+    solver.swap(immediate=True)
+    for i, value in enumerate(TABLE_X0):
+        solver.set_state(i, value)
+    events = table_events()
+    solver.run_events(events)
+    if solver.saturations:
+        raise ValueError("table: a state saturated")
+    return writes, events, solver
+
+
+# ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
 
@@ -533,19 +606,27 @@ def write_case(directory, case, points, x0, runs):
     write_hex(os.path.join(directory, "init.hex"), 8, x0)
     write_hex(os.path.join(directory, "events.hex"), 8, case.events)
     if case.modes_b is None:
-        solver = runs[0]
-        write_hex(os.path.join(directory, "samples.hex"), 24,
-                  [sample_word(s) for s in solver.samples])
-        write_hex(os.path.join(directory, "states.hex"), 48,
-                  [state_word(s) for s in solver.step_states])
+        write_results(directory, runs[0])
         return
     write_hex(os.path.join(directory, "axi_b.hex"), 12, axi_values(points[1].axi_writes()))
     write_hex(os.path.join(directory, "swap_base.hex"), 8, [case.swap_base])
     for k, solver in enumerate(runs):
-        write_hex(os.path.join(directory, "samples_%d.hex" % k), 24,
-                  [sample_word(s) for s in solver.samples])
-        write_hex(os.path.join(directory, "states_%d.hex" % k), 48,
-                  [state_word(s) for s in solver.step_states])
+        write_results(directory, solver, "_%d" % k)
+
+
+def write_results(directory, solver, suffix=""):
+    write_hex(os.path.join(directory, "samples%s.hex" % suffix), 24,
+              [sample_word(s) for s in solver.samples])
+    write_hex(os.path.join(directory, "states%s.hex" % suffix), 48,
+              [state_word(s) for s in solver.step_states])
+
+
+def write_table_case(directory, writes, events, solver):
+    os.makedirs(directory, exist_ok=True)
+    write_hex(os.path.join(directory, "axi.hex"), 12, axi_values(writes))
+    write_hex(os.path.join(directory, "init.hex"), 8, TABLE_X0)
+    write_hex(os.path.join(directory, "events.hex"), 8, events)
+    write_results(directory, solver)
 
 
 def generate(out_dir, perturb_exp=None, only=None, verbose=True):
@@ -569,6 +650,13 @@ def generate(out_dir, perturb_exp=None, only=None, verbose=True):
             print("%-10s %5d steps  circuit %8.3f (bound %3d)  image %7.3f (bound %3d)"
                   % (case.name, len(runs[0].samples), circuit_error, case.circuit_bound,
                      image_error, case.image_bound))
+
+    # The table case has no circuit behind it, and so no bounds.
+    if not only or "table" in only:
+        writes, events, solver = run_table_case(exp_table, sincos_table)
+        write_table_case(os.path.join(out_dir, "table"), writes, events, solver)
+        if verbose:
+            print("%-10s %5d steps  model only" % ("table", len(solver.samples)))
     return errors
 
 
