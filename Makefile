@@ -16,7 +16,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 .PHONY: solver-synth solver-floorplan solver-scan solver-grid solver-place
 .PHONY: solver-abstract solver-picture solver-equivalence solver-check solver-early
 .PHONY: plumbago-synth plumbago-floorplan plumbago-scan plumbago-grid plumbago-place
-.PHONY: plumbago-early floorplan-check-test unit-counts clean
+.PHONY: plumbago-early floorplan-check-test flow-checks-test unit-counts clean
 
 all: place
 
@@ -103,7 +103,7 @@ solver-grid: solver-scan
 		$(call lay_out,$(SOLVER_ENV),flow/solver/grid.tcl,$(SOLVER)/logs/3_grid.log))
 
 solver-place: solver-grid
-	$(call stage,$(SOLVER)/4_place.stamp,$(SOLVER)/3_grid.stamp flow/place.tcl $(FLOW_SCRIPTS),\
+	$(call stage,$(SOLVER)/4_place.stamp,$(SOLVER)/3_grid.stamp flow/place.tcl flow/stitch.tcl $(FLOW_SCRIPTS),\
 		$(filter PLACE_%,$(SOLVER_SETTINGS)),$(SOLVER)/4_place.odb $(SOLVER)/4_place.v,\
 		$(call lay_out,$(SOLVER_ENV),flow/place.tcl,$(SOLVER)/logs/4_place.log))
 
@@ -164,7 +164,7 @@ plumbago-grid: plumbago-scan
 		$(call lay_out,$(TOP_ENV),flow/plumbago/grid.tcl,$(TOP)/logs/3_grid.log))
 
 plumbago-place: plumbago-grid
-	$(call stage,$(TOP)/4_place.stamp,$(TOP)/3_grid.stamp flow/place.tcl $(FLOW_SCRIPTS),\
+	$(call stage,$(TOP)/4_place.stamp,$(TOP)/3_grid.stamp flow/place.tcl flow/stitch.tcl $(FLOW_SCRIPTS),\
 		$(filter PLACE_%,$(TOP_SETTINGS)),$(TOP)/4_place.odb,\
 		$(call lay_out,$(TOP_ENV),flow/place.tcl,$(TOP)/logs/4_place.log))
 
@@ -181,6 +181,28 @@ floorplan-check-test: solver-place
 	$(PYTHON) scripts/check_floorplan.py --self-test --level solver --def $(SOLVER)/4_place.def \
 		--settings flow/solver.mk
 
+# Scan: the shift through every chain of the stitched netlists, at the
+# solver's ports and at the chip's, and the balance of all twelve chains
+# across both levels
+.PHONY: scan-sim scan-sim-test chain-check
+
+scan-sim: solver-place plumbago-place
+	tests/scan/run.sh --solver $(SOLVER)/4_place.v --top $(TOP)/4_place.v
+
+# The shift must fail on copies with one link broken
+scan-sim-test: solver-place plumbago-place
+	! tests/scan/run.sh --solver $(SOLVER)/4_place.v --top $(TOP)/4_place.v --bad
+
+chain-check: solver-place plumbago-place
+	$(PYTHON) scripts/check_floorplan.py --level plumbago --def $(TOP)/4_place.def --settings flow/plumbago.mk \
+		--solver-def $(SOLVER)/4_place.def --lef $(SOLVER)/views/solver.lef
+
+# Each stop check of the flow must refuse a spoiled copy of the solver's
+# constraints or placed database, and pass the real ones. It reads the placed
+# database as it stands, without running the flow up to it.
+flow-checks-test:
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" THREADS=$(THREADS) tests/flow_checks/run.sh
+
 # Cell counts by unit, from syntheses that keep the unit modules
 SOLVER_UNITS := sequencer edge_fifo exp_unit lane lane_ctrl state_hub lane_array bank_ctrl mem_bist \
 	sram_512x32 sram_512x64
@@ -195,6 +217,45 @@ unit-counts:
 
 clean:
 	rm -rf $(SOLVER) $(TOP) $(BUILD)/flow
+
+# ---------------------------------------------------------------------------
+# Flat timing and IR summation across both levels
+# ---------------------------------------------------------------------------
+
+.PHONY: flat-timing ir-sum
+
+# BAD=1 runs either check on a spoiled input, which must fail.
+FLAT_DIR     = $(BUILD)/flat$(if $(BAD),/bad)
+FLAT_CORNERS = slow fast
+FLAT_MODES   = func shift standby
+FLAT_ENV     = env FLOW_BUILD=$(FLAT_DIR) FLOW_THREADS=$(THREADS) FLOW_BLOCKS= \
+	FLAT_TOP_NETLIST=$(TOP)/6_route.v FLAT_TOP_PARASITICS=$(TOP)/6_route \
+	FLAT_SOLVER_NETLIST=$(SOLVER_FINAL)/solver.v FLAT_SOLVER_PARASITICS=$(SOLVER_FINAL)/solver \
+	FLAT_SDC_STEM=constraints/plumbago FLAT_MODES="$(FLAT_MODES)" FLAT_CAP_SCALE=$(if $(BAD),4,1) \
+	FLAT_INSERTION_NS=3.0 FLAT_SOLVER_PIN_NS=0.8 FLAT_SOLVER_INSIDE_NS=2.2
+
+# One session a corner, each timing every mode. A corner whose session
+# fails leaves no summary, which fails the whole.
+flat-timing:
+	@rm -rf $(addprefix $(FLAT_DIR)/,$(FLAT_CORNERS)) $(FLAT_DIR)/flat_timing.rpt
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+		$(call lay_out,$(FLAT_ENV) FLOW_CORNER=$$corner,flow/flat_timing.tcl,$(FLAT_DIR)/logs/$$corner.log) || status=1; \
+	done; \
+	cat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner)/summary.txt) > $(FLAT_DIR)/flat_timing.rpt 2>/dev/null; \
+	cat $(FLAT_DIR)/flat_timing.rpt; \
+	lines=$$(grep -c PASS $(FLAT_DIR)/flat_timing.rpt); \
+	if [ $$status -ne 0 ] || [ "$$lines" -ne $(words $(foreach c,$(FLAT_CORNERS),$(FLAT_MODES))) ]; then \
+		echo "FLAT TIMING FAIL"; exit 1; fi; \
+	echo "FLAT TIMING PASS"
+
+# Each level's sign-off run, with its power and ir groups. IR_SOLVER may
+# name a folder of a partial run instead.
+IR_SOLVER   ?= $(BUILD)/signoff/solver
+IR_PLUMBAGO ?= $(BUILD)/signoff/plumbago
+
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py --solver $(IR_SOLVER) --plumbago $(IR_PLUMBAGO) $(if $(BAD),--bad)
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing, finish and views

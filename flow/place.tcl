@@ -22,6 +22,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2
 global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+source flow/stitch.tcl
+
 # High fan-out nets (scan_en, test_mode, rst_n) and long wires get buffers,
 # late paths are sized, then the cells are legalized.
 estimate_parasitics -placement

@@ -13,7 +13,7 @@ set db    [ord::get_db]
 
 # Each twin keeps D, CLK, RESET_B, Q and Q_N, and adds SCD and SCE. SCE goes
 # to scan_en now, so that placed timing sees the scan multiplexer. SCD is left
-# open until the chains are stitched by location after placement.
+# open until stitch.tcl chains the flops by location after global placement.
 set twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

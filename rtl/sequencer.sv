@@ -51,10 +51,8 @@ module sequencer (
   // Event decode
   // ===========================================================================
 
-  logic [4:0]  current_mode_q;
-  logic [15:0] time_q;
-  logic        first_q;
   logic        valid_q;
+  logic [15:0] time_q;
   logic        end_event;
   logic [15:0] event_time;
   logic        late;
@@ -74,6 +72,8 @@ module sequencer (
   // Mode, time of the last edge and descriptor
   // ===========================================================================
 
+  logic [4:0]  current_mode_q;
+  logic        first_q;
   logic [4:0]  desc_mode_q;
   logic [16:0] desc_dt_q;
   logic        desc_last_q;

@@ -37,7 +37,7 @@ PIN_SIDES = {
 # ---------------------------------------------------------------------------
 
 def read_lef(path, masters):
-    """Sizes of every MACRO, and the signal pin boxes of blocks."""
+    """Sizes of every MACRO, the signal pin boxes of blocks and the output pins."""
     name, pin, use, boxes = None, None, None, []
     for line in open(path):
         words = line.split()
@@ -45,7 +45,9 @@ def read_lef(path, masters):
             continue
         if words[0] == "MACRO":
             name = words[1]
-            masters[name] = {"size": (0.0, 0.0), "pins": [], "block": False}
+            masters[name] = {"size": (0.0, 0.0), "pins": [], "block": False, "outputs": set()}
+        elif pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+            masters[name]["outputs"].add(pin)
         elif name and words[0] == "CLASS" and words[1] == "BLOCK":
             masters[name]["block"] = True
         elif name and words[0] == "SIZE":
@@ -180,9 +182,11 @@ def overlap(a, b):
 class Report:
     def __init__(self):
         self.failed = []
+        self.texts = {}
 
     def item(self, name, good, text):
         print(f"{'pass' if good else 'FAIL'}  {name:<14} {text}")
+        self.texts[name] = text
         if not good:
             self.failed.append(name)
 
@@ -357,38 +361,160 @@ def check_layers(report, layout, settings):
     report.item("layers", not faults, "; ".join(faults[:4]) or f"signals set to {low}-{high}, pins and wires on Metal1 to Metal5")
 
 
-def check_scan(report, layout):
+SCAN_PORT = re.compile(r"scan_(in|out)\[(\d+)\]$")
+REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate\w+)_\d+$")
+LOCKUP = "sg13g2_dllrq_1"
+MAX_FANOUT = 8
+
+
+def scan_links(layout):
+    """Net of each instance pin, and the loads of each net that carry scan data."""
+    pin_net, loads = {}, {}
+    for name, net in layout["nets"].items():
+        for inst, pin in net["terms"]:
+            pin_net[(inst, pin)] = name
+    for name, net in layout["nets"].items():
+        for inst, pin in net["terms"]:
+            master = layout["components"].get(inst, {}).get("master", "")
+            if inst == "PIN" and SCAN_PORT.match(pin) and pin.startswith("scan_out"):
+                loads.setdefault(name, []).append(("port", pin))
+            elif pin == "SCD" and master.startswith("sg13g2_sdf"):
+                loads.setdefault(name, []).append(("flop", inst))
+            elif pin == "D" and master == LOCKUP:
+                loads.setdefault(name, []).append(("lockup", inst))
+            elif pin == "A" and REPEATER.match(master):
+                loads.setdefault(name, []).append(("repeater", inst))
+            elif master and master not in ("sg13g2_antennanp",) and not master.startswith("sg13g2_") \
+                    and SCAN_PORT.match(pin) and pin.startswith("scan_in"):
+                loads.setdefault(name, []).append(("block", f"{inst}/{pin}"))
+    return pin_net, loads
+
+
+def next_in_chain(net, pin_net, loads, layout):
+    """Scan elements that a net reaches through buffers and inverters, and the inversions on the way."""
+    found, queue, seen = [], [(net, 0)], set()
+    while queue:
+        name, inverted = queue.pop()
+        if name in seen:
+            continue
+        seen.add(name)
+        for kind, target in loads.get(name, []):
+            if kind == "repeater":
+                master = layout["components"][target]["master"]
+                output = "Y" if "_inv_" in master else "X"
+                if (target, output) in pin_net:
+                    queue.append((pin_net[(target, output)], inverted + (output == "Y")))
+            else:
+                found.append((kind, target, inverted))
+    return found
+
+
+def trace_chains(layout):
+    """Each chain from its scan input port, as (index, flops, lockups, inversions, end)."""
+    pin_net, loads = scan_links(layout)
+    chains = []
+    for port, pin in layout["pins"].items():
+        found = SCAN_PORT.match(port)
+        if not found or found.group(1) != "in" or (("PIN", port) not in pin_net):
+            continue
+        index = int(found.group(2))
+        net, flops, lockups, inversions, end = pin_net[("PIN", port)], [], 0, 0, "open"
+        while True:
+            ahead = next_in_chain(net, pin_net, loads, layout)
+            if len(ahead) != 1:
+                end = "open" if not ahead else f"forks into {len(ahead)}"
+                break
+            kind, target, inverted = ahead[0]
+            inversions += inverted % 2
+            if kind in ("port", "block"):
+                end = target
+                break
+            if target in flops:
+                end = f"loops at {target}"
+                break
+            if kind == "flop":
+                flops.append(target)
+            else:
+                lockups += 1
+            net = pin_net.get((target, "Q"))
+            if net is None:
+                end = f"{target} drives nothing"
+                break
+        chains.append((index, flops, lockups, inversions, end))
+    return sorted(chains)
+
+
+def scan_enable_fanout(layout, masters):
+    """Largest fanout in the tree of buffers and inverters under scan_en, and its size."""
+    pin_net, _ = scan_links(layout)
+    if ("PIN", "scan_en") not in pin_net:
+        return 0, 0
+    queue, largest, repeaters = [pin_net[("PIN", "scan_en")]], 0, 0
+    while queue:
+        name = queue.pop()
+        sinks = [(inst, pin) for inst, pin in layout["nets"][name]["terms"] if inst != "PIN" and
+                 pin not in masters.get(layout["components"][inst]["master"], {}).get("outputs", ())]
+        largest = max(largest, len(sinks))
+        for inst, pin in sinks:
+            master = layout["components"][inst]["master"]
+            output = "Y" if "_inv_" in master else "X"
+            if pin == "A" and REPEATER.match(master) and (inst, output) in pin_net:
+                repeaters += 1
+                queue.append(pin_net[(inst, output)])
+    return largest, repeaters
+
+
+def chain_spread(lengths):
+    return (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths) else 1.0
+
+
+def check_scan(report, layout, masters, solver_layout=None):
     flops = {name for name, one in layout["components"].items() if re.match(r"sg13g2_s?df", one["master"])}
     plain = sorted(name for name in flops if not layout["components"][name]["master"].startswith("sg13g2_sdf"))
     if plain:
         report.item("scan", False, f"{len(plain)} flops have no scan input, such as {plain[0]}")
         return
-    driver, reader = {}, {}
-    for net in layout["nets"].values():
-        for inst, pin in net["terms"]:
-            if pin == "SCD":
-                reader.setdefault(id(net), []).append(inst)
-        outputs = [inst for inst, pin in net["terms"] if pin in ("Q", "Q_N") and inst in flops]
-        for inst, pin in net["terms"]:
-            if pin == "SCD" and outputs:
-                driver[inst] = outputs[0]
-    if not reader:
-        report.item("scan", True, f"{len(flops)} scan flops; the chains are not stitched yet")
+    chains = trace_chains(layout)
+    inner = {}
+    if solver_layout is not None:
+        inner = {index: flops for index, flops, _, _, _ in trace_chains(solver_layout)}
+    faults, lengths, linked = [], {}, set()
+    for index, members, lockups, inversions, end in chains:
+        block = re.match(r"(\S+)/scan_in\[(\d+)\]$", end)
+        if block and not members:
+            through = int(block.group(2))
+            text = f"through {block.group(1)} scan_in[{through}]"
+            if through in inner:
+                lengths[index] = len(inner[through])
+                text += f", {lengths[index]} flops there"
+            print(f"      chain {index:<3} {text}")
+            continue
+        lengths[index] = len(members)
+        linked.update(members)
+        print(f"      chain {index:<3} {len(members):5d} flops, {lockups} lockup latches, ends at {end}")
+        if end != f"scan_out[{index}]":
+            faults.append(f"chain {index} from scan_in[{index}] ends at {end}")
+        if inversions:
+            faults.append(f"chain {index} inverts its data on {inversions} links")
+    if not chains:
+        report.item("scan", not faults, f"{len(flops)} scan flops; no scan input port is connected")
         return
-    following = {source: sink for sink, source in driver.items()}
-    heads = [inst for inst in flops if inst not in driver and any(
-        inst in net_readers for net_readers in reader.values())]
-    lengths = []
-    for head in heads:
-        length, inst = 1, head
-        while inst in following and length <= len(flops):
-            inst, length = following[inst], length + 1
-        lengths.append(length)
-    spread = (max(lengths) - min(lengths)) / max(lengths) if lengths else 1.0
-    linked = sum(lengths)
-    good = lengths and spread <= CHAIN_SPREAD and linked == len(flops)
-    report.item("scan", good, f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops "
-                              f"(spread {100 * spread:.1f}%), {linked} of {len(flops)} flops linked")
+    missing = len(flops) - len(linked)
+    if missing:
+        faults.append(f"{missing} of {len(flops)} flops are on no chain")
+    spread = chain_spread(list(lengths.values()))
+    if spread > CHAIN_SPREAD:
+        longest = max(lengths, key=lengths.get)
+        shortest = min(lengths, key=lengths.get)
+        faults.append(f"chain {shortest} holds {lengths[shortest]} flops and chain {longest} {lengths[longest]}, "
+                      f"a spread of {100 * spread:.1f}% over the {100 * CHAIN_SPREAD:.0f}% allowed")
+    fanout, repeaters = scan_enable_fanout(layout, masters)
+    if fanout > MAX_FANOUT:
+        faults.append(f"scan_en drives {fanout} pins from one net, over {MAX_FANOUT}")
+    report.item("scan", not faults, "; ".join(faults[:4]) or
+                f"{len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops "
+                f"(spread {100 * spread:.1f}%), {len(linked)} of {len(flops)} flops here linked, "
+                f"scan_en through {repeaters} repeaters with fanout {fanout} at most")
 
 
 # ---------------------------------------------------------------------------
@@ -423,7 +549,7 @@ def run(options, def_path):
     if options.level == "plumbago":
         check_partition(report, layout, masters, settings)
     check_layers(report, layout, settings)
-    check_scan(report, layout)
+    check_scan(report, layout, masters, solver[0] if solver and options.level == "plumbago" else None)
     return report
 
 
@@ -441,8 +567,37 @@ def self_test(options):
         report = run(options, bad)
     if "orientation" in report.failed:
         print(f"self-test: {found.group(2)} turned to {flipped} was refused, as it must be")
-        return 0
+        return chain_self_test(options)
     print(f"self-test: {found.group(2)} turned to {flipped} was not refused")
+    return 1
+
+
+def chain_self_test(options):
+    """A quarter of one chain moved into another, all flops still linked, must fail the balance."""
+    layout = read_def(options.def_path)
+    masters = {}
+    read_lef(PLATFORM / "sg13g2_stdcell.lef", masters)
+    chains = [flops for _, flops, _, _, end in trace_chains(layout) if end.startswith("scan_out") and len(flops) >= 8]
+    if len(chains) < 2:
+        print("self-test: fewer than two stitched chains, so the chain balance is not tested")
+        return 1
+    into, source = chains[0], chains[1]
+    first = len(source) // 4
+    last = first + len(source) // 4 - 1
+    after = len(into) // 2
+    pin_net, _ = scan_links(layout)
+    moves = [((source[last + 1], "SCD"), pin_net[(source[first - 1], "Q")]),
+             ((source[first], "SCD"), pin_net[(into[after], "Q")]),
+             ((into[after + 1], "SCD"), pin_net[(source[last], "Q")])]
+    for term, net in moves:
+        layout["nets"][pin_net[term]]["terms"].remove(term)
+        layout["nets"][net]["terms"].append(term)
+    report = Report()
+    check_scan(report, layout, masters)
+    if "scan" in report.failed and "spread" in report.texts["scan"]:
+        print(f"self-test: {last - first + 1} flops moved from one chain into another were refused, as they must be")
+        return 0
+    print("self-test: a chain made longer than the others by a quarter was not refused")
     return 1
 
 
@@ -456,7 +611,8 @@ def main():
     parser.add_argument("--solver-def", help="the placed solver, for the flat utilization at the top level")
     parser.add_argument("--solver-settings", default="flow/solver.mk")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition's abstract")
-    parser.add_argument("--self-test", action="store_true", help="check that a flipped macro is refused")
+    parser.add_argument("--self-test", action="store_true",
+                        help="check that a flipped macro and a chain grown by a quarter are refused")
     options = parser.parse_args()
 
     if options.self_test:

@@ -9,7 +9,7 @@ design  = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
 [vars]
-solver_views = "build/solver/views"
+solver_views = "build/solver/final"
 
 [files]
 synth = "build/plumbago/synth/plumbago.v"
@@ -46,9 +46,22 @@ sdc  = ["constraints/plumbago_standby.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped for scan flops after the floorplan and chained by location after placement; the RTL ties chain 0 low"
+reason = "flops are swapped for scan flops after the floorplan and chain 0 is stitched by location after global placement, with a lockup latch; the RTL ties chain 0 low"
 
-# Asynchronous inputs
+# Lockup latch of chain 0
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "chain 0 passes from the clk flops to the axi_clk flops through a latch open while clk is low, which holds the last clk bit past the next rising edge; its reset is tied high and it reaches only a scan input"
+
+# Byte offset of the AXI addresses
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every access is a whole 32-bit word, since a write without all four strobes is refused (interface, section 3.1), so the slave takes the word address from bits 15:2 alone"
+
+# Asynchronous inputs. The shift mode needs no entry: the crossings check
+# does not search a mode that only shifts the chains.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rail_good"]
@@ -60,12 +73,6 @@ scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func", "standby"]
 reason = "asserted asynchronously and released by the reset synchronizers of each clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["rail_good", "rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and scan_en selects the scan input of the rail_good synchronizer"
 
 
 # Port budgets beyond the specification's
@@ -99,3 +106,28 @@ output_pct = [0, 40]
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
+
+# Power: feed points
+# Each rail is fed at its five north and five south TopMetal2 taps. The
+# pins that the grid leaves at both die edges of every strap are no feed.
+# scripts/ir_sum.py --write-sources computes them from the DEF.
+[power]
+sources.VDD = [
+    ["TopMetal2", 290.016, 21.340], ["TopMetal2", 290.016, 1761.340], ["TopMetal2", 870.048, 21.340],
+    ["TopMetal2", 870.048, 1761.340], ["TopMetal2", 1450.080, 21.340], ["TopMetal2", 1450.080, 1761.340],
+    ["TopMetal2", 2030.112, 21.340], ["TopMetal2", 2030.112, 1761.340], ["TopMetal2", 2610.144, 21.340],
+    ["TopMetal2", 2610.144, 1761.340],
+]
+sources.VDD_SW = [
+    ["TopMetal2", 290.016, 161.340], ["TopMetal2", 290.016, 1781.340], ["TopMetal2", 870.048, 161.340],
+    ["TopMetal2", 870.048, 1781.340], ["TopMetal2", 1450.080, 161.340], ["TopMetal2", 1450.080, 1781.340],
+    ["TopMetal2", 2030.112, 161.340], ["TopMetal2", 2030.112, 1781.340], ["TopMetal2", 2610.144, 161.340],
+    ["TopMetal2", 2610.144, 1781.340],
+]
+sources.VSS = [
+    ["TopMetal2", 290.016, 61.340], ["TopMetal2", 290.016, 1741.340], ["TopMetal2", 870.048, 61.340],
+    ["TopMetal2", 870.048, 1741.340], ["TopMetal2", 1450.080, 61.340], ["TopMetal2", 1450.080, 1741.340],
+    ["TopMetal2", 2030.112, 61.340], ["TopMetal2", 2030.112, 1741.340], ["TopMetal2", 2610.144, 61.340],
+    ["TopMetal2", 2610.144, 1741.340],
+]
+# End of feed points

@@ -59,7 +59,10 @@ pdngen -failed_via_report $build/grid_failed_vias.rpt
 set layer  [[ord::get_db_tech] findLayer TopMetal2]
 set die    [$block getDieArea]
 set taps   $::env(GRID_TAPS)
-set half   [expr {round($::env(GRID_TAP_WIDTH) * $dbu / 2)}]
+# Tap edges are snapped to the manufacturing grid, which the drawn pin
+# shapes must keep as the straps' centres do not.
+set grid   [[ord::get_db_tech] getManufacturingGrid]
+set half   [expr {$grid * round($::env(GRID_TAP_WIDTH) * $dbu / 2 / $grid)}]
 foreach name [list $always $switched $ground] {
     set net [$block findNet $name]
     set straps {}
@@ -81,7 +84,7 @@ foreach name [list $always $switched $ground] {
     foreach strap [list [lindex $straps 0] [lindex $straps end]] {
         lassign $strap low high
         for {set index 0} {$index < $taps} {incr index} {
-            set middle [expr {round([$die xMin] + ($index + 0.5) * [$die dx] / double($taps))}]
+            set middle [expr {$grid * round(([$die xMin] + ($index + 0.5) * [$die dx] / double($taps)) / $grid)}]
             set pin [odb::dbBPin_create $bterm]
             odb::dbBox_create $pin $layer [expr {$middle - $half}] $low [expr {$middle + $half}] $high
             $pin setPlacementStatus FIRM
