@@ -30,7 +30,38 @@ picture:     solver-picture
 
 ci-flow: solver-place solver-check
 
-ci: function model-check ci-flow solver-equivalence floorplan-check-test early xprop
+ci: function model-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop
+
+# ---------------------------------------------------------------------------
+# Sign-off: both levels to GDS, the sign-off command, the project's own checks
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff signoff-solver signoff-plumbago own-checks
+
+# Every step runs even after a failure, and the target fails at the end if
+# any of them failed, so one run gives every figure.
+signoff:
+	@status=0; \
+	$(MAKE) solver-finish solver-views plumbago-finish || status=1; \
+	$(MAKE) signoff-solver || status=1; \
+	$(MAKE) signoff-plumbago || status=1; \
+	$(MAKE) own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN: FAILURES ABOVE"; exit 1; fi; \
+	echo "SIGN-OFF RUN: ALL PASSED"
+
+signoff-solver:
+	signoff run signoff/solver.toml
+
+signoff-plumbago:
+	signoff run signoff/plumbago.toml
+
+# Own checks beside the sign-off command
+own-checks:
+	@status=0; \
+	for target in flat-timing ir-sum scan-sim chain-check solver-check xprop isolation-netlist bist-netlist; do \
+		$(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Function: testbench, mutants, model
@@ -40,7 +71,7 @@ ci: function model-check ci-flow solver-equivalence floorplan-check-test early x
 
 # The testbench and the mutants, judged by the sign-off command
 function:
-	signoff run signoff/plumbago.toml --only lock,design,bench,mutants --out $(BUILD)/ci/plumbago_function
+	signoff run signoff/plumbago.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/plumbago_function
 	signoff run signoff/solver.toml --only lock,design --out $(BUILD)/ci/solver_design
 
 # The reference model against its committed cases and the double-precision reference
@@ -200,7 +231,7 @@ chain-check: solver-place plumbago-place
 # Each stop check of the flow must refuse a spoiled copy of the solver's
 # constraints or placed database, and pass the real ones. It reads the placed
 # database as it stands, without running the flow up to it.
-flow-checks-test:
+flow-checks-test: solver-place
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" THREADS=$(THREADS) tests/flow_checks/run.sh
 
 # Cell counts by unit, from syntheses that keep the unit modules
@@ -262,3 +293,21 @@ ir-sum:
 # ---------------------------------------------------------------------------
 
 include flow/backend.mk
+
+# ---------------------------------------------------------------------------
+# Final netlists
+# ---------------------------------------------------------------------------
+
+# The exit criteria on the final netlists of both levels
+FINAL_NETLISTS := $(BUILD)/final_netlists.f
+
+$(FINAL_NETLISTS): $(SOLVER)/7_finish.stamp $(TOP)/7_finish.stamp
+	printf '%s\n' $(TOP)/6_route.v $(SOLVER_FINAL)/solver.v > $@
+
+.PHONY: isolation-netlist bist-netlist
+
+isolation-netlist: $(FINAL_NETLISTS)
+	tests/isolation/run.sh --netlist $(FINAL_NETLISTS)
+
+bist-netlist: $(FINAL_NETLISTS)
+	tests/bist_netlist/run.sh --netlist $(FINAL_NETLISTS)
