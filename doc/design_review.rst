@@ -78,15 +78,15 @@ R6   rail_good was not watched once the  serious   A synchronized rail_good that
      glitch seen high on two clock                 low, then needs it high for 64
      edges (17 ns), released the reset             consecutive cycles (specification,
      on a falling rail.                            section 6.3).
-R7   The power controller's flops are    serious   In test_mode the solver reset       scan shift          Open. No scan shift
-     in the always-on chain. A 0                   follows rst_n alone, rail_req is    simulation through  simulation exists yet
+R7   The power controller's flops are    serious   In test_mode the solver reset       scan shift          Passes on stitched 
+     in the always-on chain. A 0                   follows rst_n alone, rail_req is    simulation through  netlists (scan-sim)  
      shifted through them asserted the             held high, isolation stays          every chain, with
      solver reset and cleared every                released and the solver clock gate  a pattern that
      switched chain mid-shift, and                 stays open (specification, section  toggles every
      rail_req toggled at up to 10 MHz              7).                                 power controller
      with the 20 MHz shift clock.                                                      flop
-R8   March C- on all sixteen macros at   serious   BIST runs in seven groups of about  bist (start         bist passes. IR script
-     once draws about 84 mW at the slow            three 512x32 equivalents (about     refused while       open
+R8   March C- on all sixteen macros at   serious   BIST runs in seven groups of about  bist (start         bist passes. BIST 51.8
+     once draws about 84 mW at the slow            three 512x32 equivalents (about     refused while       mW, workload 80.3
      corner and 107 mW at typical (the             36,000 cycles), starts only while   stepping), IR
      kit's SRAM datasheets, 120 MHz),              the solver is stopped, holds A_MEN  script (BIST power
      against a planned workload of                 and A_BIST_MEN low around every     below the
@@ -133,8 +133,8 @@ R12  The SRAM read margin is about 0.9   minor     Every macro is clocked about 
      their data and address pins, most
      of roughly 2,800 inputs, would
      miss it by up to about 0.6 ns.
-R13  Each level's sign-off counts only   minor     0.8 ns from the clk port to the     flat timing script  Open. No flat timing
-     its own registers, so a solver                u_solver pin and 2.2 ns inside the  (insertion delay    script exists yet
+R13  Each level's sign-off counts only   minor     0.8 ns from the clk port to the     flat timing script  Met: 2.19 ns latest,
+     its own registers, so a solver                u_solver pin and 2.2 ns inside the  (insertion delay    0.38 ns to pin   
      that meets 3.0 ns on its own can              solver, with the port, the solver   of both clocks at
      reach about 3.8 ns from the clk               clock gate and the partition's      every corner)
      port.                                         clock pin together at the middle
@@ -219,8 +219,14 @@ the state of each finding on the current RTL and layout.
 
 Every testbench run passes on the RTL, and so do the model check and the
 isolation check. The serious findings R1 to R4, R6, R9 and S1 to S6 are
-therefore closed. R5 stays open until the isolation check passes on the final
-netlist, R7 until a scan shift simulation exists, and R8 until the IR script
-reports the BIST power. Of the minor findings, R10 to R12 are closed and R13
-waits for the flat timing script. R14 is measured on both placed levels but
-not yet checked flat in CI.
+therefore closed. R7 is closed by the scan shift simulation on the stitched
+netlists of both levels (make scan-sim), in which every power controller flop
+toggles while rail_req and the solver reset stay put. R8 is closed by the
+sign-off power run of the BIST (51.8 mW against the workload's 80.3 mW,
+signoff/solver_bist.toml) and by the IR summation (make ir-sum). R5 stays
+open: on the final netlists the clamps hold and the solver restarts, but the
+isolation run also finds scan_out unknown after power-up, because the chains
+end on flops without reset. Of the minor findings, R10 to R13 are closed (R13
+by make flat-timing: 2.19 ns latest insertion at the slow corner, 0.38 ns to
+the partition pin). R14 is measured on both placed levels but is checked flat
+in CI from the solver's placement alone.
