@@ -14,9 +14,9 @@ backend-plumbago,plumbago,route,0.587,0.000,0.080,727,0,33024,1954,partition by 
 backend-solver-route,solver,route,-0.329,-1.855,0.062,2024,0,1267616,,third placed database; before the repair on the routed layout
 backend-solver-route,solver,route repair,0.375,0.000,0.124,2024,0,1274130,82177,third placed database; one round of repair on the extracted layout
 backend-plumbago,plumbago,route,0.173,0.000,0.089,707,0,33067,1985,partition by the views of its third routed database; all overflow at the partition's west pins
-scan-chains,solver,place,0.535,0.000,-0.760,,,1209296,76642,same RTL without chains; hold is SRAM input hold before the clock tree
-scan-chains,solver,place,0.590,0.000,-0.718,,,1210780,76895,eleven chains of 825-826 flops stitched after global placement
-scan-chains,solver,route,0.643,0.000,0.059,4747,0,1275000,81269,same RTL without chains
-scan-chains,solver,route,0.157,0.000,0.054,5516,0,1275000,81942,eleven chains; worst path functional; shift hold into SCD 0.070 ns at sign-off
-scan-chains,plumbago,global route,0.180,0.000,0.101,704,,,,same RTL without chains; detailed route stopped at extraction on 12 shorts at the partition's west edge
-scan-chains,plumbago,route repair,-0.059,-0.059,0.125,710,0,,2084,chain 0 of 304 flops with one lockup latch; only miss u_solver/rst_n against the partition's reset tree
+scan-chains,solver,place,0.535,0.000,-0.760,,,1194946,76642,same RTL without chains; hold is SRAM input hold before the clock tree
+scan-chains,solver,place,0.590,0.000,-0.718,,,1196780,76895,eleven chains of 825-826 flops stitched after global placement
+scan-chains,solver,route,0.643,0.000,0.059,4747,0,1266224,81269,same RTL without chains
+scan-chains,solver,route,0.157,0.000,0.054,5516,0,1262819,81942,eleven chains; worst path functional; shift hold into SCD 0.070 ns at sign-off
+scan-chains,plumbago,global route,0.180,0.000,0.101,704,,32532,,same RTL without chains; detailed route stopped at extraction on 12 shorts at the partition's west edge
+scan-chains,plumbago,route repair,-0.059,-0.059,0.125,710,0,33844,2084,chain 0 of 304 flops with one lockup latch; only miss u_solver/rst_n against the partition's reset tree

@@ -2,9 +2,9 @@
 .. signoff-first.rst : first whole sign-off of both levels
 .. ===========================================================================
 
-################################
+#################################
 First whole sign-off, both levels
-################################
+#################################
 
 1. Run
 ======
@@ -56,7 +56,7 @@ Clock latency (ns)              1.789            2.181
 Clock skew (ns)                 0.253            0.151
 Placed cells                    82,177           1,985
 Power, workload (mW)            80.26            82.77 (all)
-Static IR drop                  0.033% (0.40 mV) 0.554% (6.64 mV)
+Static IR drop                  0.033%           0.554%
 Router violations               0                0
 DRC violations                  0                96
 ==============================  ===============  ===============
@@ -88,3 +88,41 @@ width to the manufacturing grid.
 The memory BIST power was not part of this run, since the power check runs
 the workload alone. The record check has no baseline until a run with
 --record is committed.
+
+5. Second run of the solver, chains stitched
+============================================
+
+After the chains were stitched (runs/scan-chains.rst) and the top's tap pins
+put on the grid, both levels were rebuilt from commit 2059aee and the solver
+was signed off again with ``signoff run signoff/solver.toml -j 10 --record``,
+which wrote the solver's rows of runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  constrained  19 of 19 items passed, 257 s
+   PASS  lvs          11 of 11 items passed, 858 s
+   PASS  drc          3 of 3 items passed, 2184 s
+   SIGNOFF PASS solver: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The following table gives the solver's figures of the two runs.
+
+==============================  ===============  ===============
+Figure                          First run        Second run
+==============================  ===============  ===============
+Setup slack, worst (ns)         +0.461           +0.249
+Hold slack, worst (ns)          +0.131           +0.069
+Clock latency (ns)              1.789            1.816
+Clock skew (ns)                 0.253            0.293
+Placed cells                    82,177           81,926
+Power, workload (mW)            80.26            63.00
+Static IR drop                  0.033%           0.030% (0.36 mV)
+DRC and router violations       0 and 0          0 and 0
+==============================  ===============  ===============
+
+The chains cost 0.21 ns of setup on the worst functional path, which lies
+between the lane controller's coefficient hold register and the partial
+products of lane 2. The workload's power fell from 80.3 to 63.0 mW between
+the runs. The testbench changed between them, and the cause of the drop was
+not analysed, so the IR summation of runs/ir.rst still rests on the first
+run's 80.3 mW.
