@@ -213,7 +213,7 @@ floorplan-check-test: solver-place
 		--settings flow/solver.mk
 
 # Scan: the shift through every chain of the stitched netlists, at the
-# solver's ports and at the chip's, and the balance of all twelve chains
+# solver's ports and at the chip's, and the balance of all 31 chains
 # across both levels
 .PHONY: scan-sim scan-sim-test chain-check
 

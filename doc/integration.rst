@@ -246,11 +246,13 @@ section 7 of the specification gives, so VDD_SW must be supplied in shift.
 9.2 Scan chains
 ---------------
 
-The block has twelve scan chains, scan_in[n] to scan_out[n] for chain n.
-Chain 0 is the always-on chain at plumbago, and chains 1 to 11 run through the
-solver, so no chain leaves its supply domain. The chains are balanced within
-10% in length. The chains are not yet stitched, so their lengths are still
-open.
+The block has 31 scan chains, scan_in[n] to scan_out[n] for chain n.
+Chain 0 is the always-on chain at plumbago, and chains 1 to 30 run through the
+solver, so no chain leaves its supply domain. The chain count is set so that
+the solver's switched flops, split 30 ways, come to the length of the
+always-on chain, and the chains are to be balanced within 10% in length.
+Each chain ends on a flop with a reset, so scan_out is known after reset
+with test_mode low. The lengths stand in the sign-off run's scan report.
 
 9.3 Memory BIST
 ---------------

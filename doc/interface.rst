@@ -50,11 +50,11 @@ rail_good              in   1      async     Switched rail is up
 fault_irq              out  1      clk       Fault interrupt, active high
 test_mode              in   1      static    Test mode
 scan_en                in   1      static    Scan shift enable
-scan_in                in   12     .         Scan chain inputs
-scan_out               out  12     .         Scan chain outputs
+scan_in                in   31     .         Scan chain inputs
+scan_out               out  31     .         Scan chain outputs
 =====================  ===  =====  ========  =====================================
 
-Scan chain 0 is the always-on chain at plumbago. Chains 1 to 11 run through
+Scan chain 0 is the always-on chain at plumbago. Chains 1 to 30 run through
 the solver. In functional mode test_mode and scan_en are low.
 
 2. Ports of the solver
@@ -83,8 +83,8 @@ host_rdata             out  32     Read data, valid with host_done
 host_error             out  1      Access refused, valid with host_done
 test_mode              in   1      Test mode
 scan_en                in   1      Scan shift enable
-scan_in                in   11     Scan chain inputs (chains 1 to 11)
-scan_out               out  11     Scan chain outputs
+scan_in                in   30     Scan chain inputs (chains 1 to 30)
+scan_out               out  30     Scan chain outputs
 =====================  ===  =====  =============================================
 
 plumbago sends a new host_valid only after the previous access's host_done.

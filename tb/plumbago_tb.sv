@@ -112,8 +112,8 @@ module plumbago_tb;
   logic        fault_irq;
   logic        test_mode;
   logic        scan_en;
-  logic [11:0] scan_in;
-  logic [11:0] scan_out;
+  logic [30:0] scan_in;
+  logic [30:0] scan_out;
 
   logic        rail_drop;
   logic        rail_glitch;

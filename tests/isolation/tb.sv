@@ -81,7 +81,7 @@ module isolation_tb;
         reported["clamp edge_ready"] = 1;
         fail($sformatf("edge_ready %b while the solver is isolated", edge_ready));
       end
-      if (scan_out[11:1] !== '0 && !reported.exists("clamp scan_out")) begin
+      if (scan_out[30:1] !== '0 && !reported.exists("clamp scan_out")) begin
         reported["clamp scan_out"] = 1;
         fail($sformatf("scan_out 0x%h while the solver is isolated", scan_out));
       end

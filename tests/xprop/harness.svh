@@ -91,8 +91,8 @@
   logic        fault_irq;
   logic        test_mode     = 1'b0;
   logic        scan_en       = 1'b0;
-  logic [11:0] scan_in       = '0;
-  logic [11:0] scan_out;
+  logic [30:0] scan_in       = '0;
+  logic [30:0] scan_out;
 
   plumbago dut (
     .clk           (clk),

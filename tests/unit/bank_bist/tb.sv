@@ -60,7 +60,7 @@ module tb;
   logic        edge_ready;
   logic        sample_valid;
   logic [95:0] sample_data;
-  logic [10:0] scan_out;
+  logic [29:0] scan_out;
 
   solver dut (
     .clk          (clk),
@@ -80,7 +80,7 @@ module tb;
     .host_error   (host_error),
     .test_mode    (test_mode),
     .scan_en      (1'b0),
-    .scan_in      (11'd0),
+    .scan_in      (30'd0),
     .scan_out     (scan_out)
   );
 
