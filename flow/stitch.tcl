@@ -187,6 +187,59 @@ proc nearest_walk {units x y backward} {
     expr {$backward ? [lreverse $order] : $order}
 }
 
+# A flop whose reset pin is driven, rather than tied off, is known after
+# reset; a chain ends on one, so that its scan output is never unknown once
+# reset is over.
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL"} { return 0 }
+    set net [$pin getNet]
+    expr {$net ne "NULL" && [source_kind $net] ni {tie none}}
+}
+
+# A reset flop can still turn unknown once reset is over, by loading data
+# from a macro or from a flop without reset. A chain ends on one whose data
+# input, up to the registers that feed it, comes from flops with reset, ports
+# and constants alone.
+proc fed_from_reset {net depth visited} {
+    upvar $visited seen
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} { return 1 }
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return 1 }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return 0 }
+    if {[$master isSequential]} { return [has_reset $inst] }
+    if {$depth == 0} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![fed_from_reset [$iterm getNet] [expr {$depth - 1}] seen]} { return 0 }
+    }
+    return 1
+}
+
+proc known_after_reset {inst} {
+    if {![has_reset $inst]} { return 0 }
+    set seen {}
+    fed_from_reset [[$inst findITerm D] getNet] 12 seen
+}
+
+# The unit of a domain with a reset flop last that lies nearest the scan
+# output, or an empty list if the stripe has none
+proc closing_unit {units domain x y} {
+    set near {}
+    foreach unit $units {
+        if {[lindex $unit 0] ne $domain} continue
+        lassign $unit - - - ux uy
+        lappend near [list [expr {abs($ux - $x) + abs($uy - $y)}] $unit]
+    }
+    foreach pair [lsort -real -index 0 $near] {
+        set unit [lindex $pair 1]
+        if {[known_after_reset [lindex $unit 5 end]]} { return $unit }
+    }
+    return {}
+}
+
 proc flop_count {units} {
     set count 0
     foreach unit $units { incr count [llength [lindex $unit 5]] }
@@ -224,6 +277,60 @@ set indices [lsort -command {apply {{a b} {
 }}} [dict keys $chains]]
 set stripes [cut_units $units [llength $indices] 1]
 
+# A stripe of datapath flops alone has no flop known after reset to end its chain
+# on. It takes the one nearest its scan output from another stripe that
+# keeps at least one more, in the domain of its last leg.
+proc last_domain {stripe} {
+    global periods
+    set present [lsort -unique [lmap unit $stripe { lindex $unit 0 }]]
+    set domain ""
+    foreach name $periods {
+        if {$name in $present} { set domain $name }
+    }
+    return $domain
+}
+
+proc reset_units {stripe domain} {
+    lmap unit $stripe {
+        if {[lindex $unit 0] ne $domain || ![known_after_reset [lindex $unit 5 end]]} continue
+        set unit
+    }
+}
+
+set stripe_of {}
+foreach index $indices stripe $stripes { dict set stripe_of $index $stripe }
+set borrowed 0
+foreach index $indices {
+    set stripe [dict get $stripe_of $index]
+    set domain [last_domain $stripe]
+    if {[llength [reset_units $stripe $domain]]} continue
+    lassign [port_center [dict get $chains $index out]] tail_x tail_y
+    set best {}
+    set least Inf
+    foreach donor $indices {
+        if {$donor == $index} continue
+        set offered [reset_units [dict get $stripe_of $donor] $domain]
+        if {[llength $offered] < 2} continue
+        foreach unit $offered {
+            lassign $unit - - - ux uy
+            set distance [expr {abs($ux - $tail_x) + abs($uy - $tail_y)}]
+            if {$distance < $least} {
+                set least $distance
+                set best [list $donor $unit]
+            }
+        }
+    }
+    if {![llength $best]} { flow_error "chain $index has no flop known after reset to end on, and no other chain can spare one" }
+    lassign $best donor unit
+    set donated [dict get $stripe_of $donor]
+    set found [lsearch -exact $donated $unit]
+    dict set stripe_of $donor [lreplace $donated $found $found]
+    dict lappend stripe_of $index $unit
+    incr borrowed
+}
+set stripes [lmap index $indices { dict get $stripe_of $index }]
+puts "stitch: $borrowed chains end on a flop with reset taken from a neighboring stripe"
+
 # Within a chain, each clock domain is one leg, the domain of the shortest
 # period first. With one domain the stripe is split into a west and an east
 # leg. The first leg walks out from the scan input, the last walks back from
@@ -244,13 +351,23 @@ foreach index $indices stripe $stripes {
         if {$head_x > $tail_x} { set parts [lreverse $parts] }
     }
 
+    # The chain closes on a flop with reset of the last leg's domain
+    set last [expr {[llength $parts] - 1}]
+    set closing [closing_unit $stripe [lindex $parts $last 0 0] $tail_x $tail_y]
+    if {![llength $closing]} { flow_error "chain $index has no flop known after reset to end on" }
+    set parts [lmap part $parts {
+        set found [lsearch -exact $part $closing]
+        expr {$found < 0 ? $part : [lreplace $part $found $found]}
+    }]
+
     set order {}
     set x $head_x
     set y $head_y
-    set last [expr {[llength $parts] - 1}]
     for {set number 0} {$number <= $last} {incr number} {
         if {$number == $last} {
-            set walk [nearest_walk [lindex $parts $number] $tail_x $tail_y 1]
+            lassign $closing - close_x close_y
+            set walk [nearest_walk [lindex $parts $number] $close_x $close_y 1]
+            lappend walk $closing
         } else {
             set walk [nearest_walk [lindex $parts $number] $x $y 0]
         }
