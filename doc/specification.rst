@@ -470,7 +470,10 @@ Power-up starts when the host sets POWER_CTRL.ON, and only after the
 synchronized rail_good has been seen low. The controller raises rail_req,
 waits until rail_good has stayed high for 64 consecutive cycles, opens the
 solver clock with the reset still held, releases the solver reset 4 cycles
-later, and releases isolation 4 cycles after that.
+later, and releases isolation 4 cycles after that. The solver reset passes a
+two-stage synchronizer of its own at plumbago, next to the solver's reset
+pin, so the solver leaves reset 2 cycles after the controller releases it and
+2 cycles before isolation is released. Its assertion is asynchronous.
 
 Power-down starts when the host clears POWER_CTRL.ON. The controller asserts
 isolation, then the solver reset, then closes the solver clock gate, and only

@@ -235,6 +235,8 @@ module plumbago
 
   logic                     solver_clk;
   logic                     solver_rst_n;
+  logic                     solver_rst_request_n;
+  logic                     solver_rst_sync_n;
   logic                     solver_edge_valid;
   logic                     solver_edge_ready;
   logic                     solver_sample_valid;
@@ -254,9 +256,22 @@ module plumbago
     .gclk      (solver_clk)
   );
 
+  // The solver's reset has a synchronizer of its own, placed at the
+  // partition's reset pin: its release is timed from one flop with a single
+  // load instead of from the core reset tree, and comes two clk cycles after
+  // the power controller's, still two cycles ahead of the isolation release.
   // The power controller's reset flop shifts in scan, so test_mode takes the
-  // solver reset from rst_n alone.
-  assign solver_rst_n = test_mode ? rst_n : (core_rst_n & ~power_solver_reset);
+  // solver reset and the reset of its synchronizer from rst_n alone.
+  assign solver_rst_request_n = core_rst_n & (~power_solver_reset | test_mode);
+
+  reset_sync u_rst_solver (
+    .clk       (clk),
+    .rst_n_in  (solver_rst_request_n),
+    .test_mode (test_mode),
+    .rst_n_out (solver_rst_sync_n)
+  );
+
+  assign solver_rst_n = test_mode ? rst_n : solver_rst_sync_n;
 
   solver u_solver (
     .clk          (solver_clk),
