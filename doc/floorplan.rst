@@ -10,8 +10,8 @@ plumbago-sse floorplan
 ======
 
 plumbago is one rectangle of about 1.6:1. The solver partition fills its
-north-west corner and the always-on rows form an L along the south edge and up
-the east edge. The size of the die follows from the macro area, the cell area
+north, 35 um of rows in from the west edge of the core, and the always-on rows
+run along the south edge and up the west and east edges. The size of the die follows from the macro area, the cell area
 and a flat utilization of 52%.
 
 1.1 Macros
@@ -86,8 +86,9 @@ placed levels by the flat utilization script and are recorded, not targeted.
 2.1 Arrangement
 ---------------
 
-The partition is placed with its west and north edges on the core's, so that
-the always-on L lies to its south and east. The following sketch shows the
+The partition is placed with its north edge on the core's and 35 um of
+always-on rows (FLOOR_WEST_ROWS) plus its halo to its west, so that the
+always-on rows lie to its south, west and east. The following sketch shows the
 order of the macros, north at the top. Both macros have their pins on the
 south edge in R0, so MX turns them to the north, and each pair faces its
 channel.
@@ -448,11 +449,17 @@ each to match the height that the east region needs.
 8.3 Pin positions
 -----------------
 
-The pin positions are not yet recorded. The routing of plumbago (run record
-backend-plumbago) found all of its global-route overflow along the partition's
-west edge, where the die's edge pins and the partition's edge pins stand about
-10 um apart at different heights. Placing the die's edge pins at the heights of
-the partition's would let them route on short straight wires.
+The routing of plumbago (run record backend-plumbago) found all of its
+global-route overflow along the partition's west edge, where the die's edge
+pins and the partition's edge pins stood 10 um apart at different heights and
+the edge_ port buffers had no rows nearer than the south strip. With 31 scan
+chains the detailed route of the same floorplan ended with 33 shorts and
+spacing faults there (run record west-rows). The partition now stands 45 um
+in from the core's west edge, which leaves 35 um of always-on rows beside it,
+and the die's edge_ pins are placed at the heights of the partition's edge_
+pins, 20 um wider on each side. The edge_ port buffers and the edge_valid gate
+sit in those rows, and the route has no overflow and no violation (run record
+west-rows). The east strip narrows from 86 um to 41 um of rows.
 
 8.4 Grid and tap positions
 --------------------------

@@ -18,6 +18,13 @@ FLOOR_MARGIN     = 10.0
 # Space between the solver partition and the always-on rows
 FLOOR_HALO       = 10.0
 
+# Always-on rows between the west core edge and the partition's halo, wide
+# enough to keep rows (35 um, over the 30 um that the row cut keeps). The
+# edge_ port buffers and the edge_valid gate stand there, between the die's
+# edge_ pins and the partition's, so that no edge_ net runs along the
+# partition to the south rows and back.
+FLOOR_WEST_ROWS  = 35.0
+
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------

@@ -333,16 +333,17 @@ def check_orientation(report, layout, masters, settings):
 
 
 def check_partition(report, layout, masters, settings):
-    """The solver partition fills the north-west corner of the top level."""
+    """The solver partition fills the north of the top level, the west rows in from the west."""
     x0, y0, x1, y1 = layout["die"]
     margin = float(settings["FLOOR_MARGIN"])
     reach = margin + float(settings["FLOOR_HALO"])
+    west = reach + float(settings.get("FLOOR_WEST_ROWS", 0.0)) + 0.5
     solver = layout["components"].get("u_solver")
     if solver is None or solver["at"] is None:
         report.item("partition", False, "no placed u_solver")
         return
     bx0, by0, bx1, by1 = box_of(solver, masters)
-    good = bx0 - x0 <= reach and y1 - by1 <= reach
+    good = bx0 - x0 <= west and y1 - by1 <= reach
     report.item("partition", good, f"u_solver spans ({bx0:.1f}, {by0:.1f}) to ({bx1:.1f}, {by1:.1f}) "
                                    f"in a die of {x1 - x0:.1f} x {y1 - y0:.1f} um")
 

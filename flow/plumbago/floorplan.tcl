@@ -44,14 +44,14 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # Solver partition
 # ---------------------------------------------------------------------------
 
-# The partition fills the north-west corner. The always-on rows form an L
-# along the south edge and up the east edge.
+# The partition fills the north of the core, FLOOR_WEST_ROWS in from its west
+# edge. The always-on rows run along the south edge and up both side edges.
 set solver [$block findInst u_solver]
 if {$solver eq "NULL"} { flow_error "no instance u_solver" }
 set solver_width  [expr {[[$solver getMaster] getWidth]  / double($dbu)}]
 set solver_height [expr {[[$solver getMaster] getHeight] / double($dbu)}]
 
-set solver_x $margin_x
+set solver_x [expr {$margin_x + [snap [expr {$::env(FLOOR_WEST_ROWS) + $::env(FLOOR_HALO)}] $site_width]}]
 set solver_y [expr {$margin_y + floor(($core_height - $solver_height) / $row_height) * $row_height}]
 place_macro -macro_name u_solver -location [list $solver_x $solver_y] -orientation R0 -exact
 $solver setPlacementStatus FIRM
@@ -83,8 +83,22 @@ place_inst -name u_cg_solver.u_icg -location [list $gate_x $gate_y] -status FIRM
 place_pin -pin_name clk -layer Metal4 -location [list [snap $clock_x 0.48] 0] \
     -pin_size {0.2 1.0} -force_to_die_boundary
 
-set edge_low  $solver_y
-set edge_high [expr {$solver_y + 250.0}]
+# The die's edge_ pins stand at the heights of the partition's, 20 um wider
+# on each side, so that each runs straight across the west rows.
+set edge_low  Inf
+set edge_high -Inf
+foreach iterm [$solver getITerms] {
+    if {![string match edge_* [[$iterm getMTerm] getName]]} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set edge_low  [expr {min($edge_low,  $solver_y + [$box yMin] / double($dbu))}]
+            set edge_high [expr {max($edge_high, $solver_y + [$box yMax] / double($dbu))}]
+        }
+    }
+}
+if {$edge_low == Inf} { flow_error "the partition has no edge_ pins" }
+set edge_low  [expr {max($margin_y, $edge_low - 20.0)}]
+set edge_high [expr {$edge_high + 20.0}]
 set_io_pin_constraint -pin_names [get_ports {edge_valid edge_ready edge_data[*]}] \
     -region left:$edge_low-$edge_high
 set_io_pin_constraint -pin_names [get_ports {sample_valid sample_ready sample_data[*]}] \
