@@ -1442,6 +1442,23 @@ module plumbago_tb;
     axi_rst_n = 1'b1;
   endtask
 
+  // The tick that sees a handshake comes half a clk cycle before axi_clk
+  // falls, so the third rising clk edge after it is the first one after the
+  // handshake edge, which takes the access. The reset is released before the
+  // next axi_clk edge, so that the slave restarts as early as it can.
+  task automatic axi_reset_after_take();
+    repeat (3) @(posedge clk);
+    #(settle_ns);
+    axi_rst_n = 1'b0;
+    aw_pend   = 0;
+    w_pend    = 0;
+    ar_pend   = 0;
+    b_open    = 0;
+    r_open    = 0;
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+  endtask
+
   task automatic wait_ticks_for(ref int counter, input int target, input string what);
     int waited = 0;
     while (counter < target) begin
@@ -1455,7 +1472,8 @@ module plumbago_tb;
   endtask
 
   task automatic axi_reset_tests();
-    logic [15:0] probe = coef_addr(0, 31, 15);
+    logic [15:0] probe       = coef_addr(0, 31, 15);
+    logic [15:0] eigen_probe = eigen_addr(31, 15, 0);
     logic [31:0] data;
     logic [1:0]  resp;
     int          count;
@@ -1514,6 +1532,26 @@ module plumbago_tb;
     repeat (20) axi_tick();
     if (r_count != count || b_open != 0) fail("stale response after axi_rst_n");
     expect_read(REG_ID, ID_VALUE, '1, "(ID after axi_rst_n)");
+
+    // D: shadow-bank write taken on clk when axi_rst_n asserts
+    count = aw_count + 1;
+    start_write(probe, 32'hA5A5_0004);
+    wait_ticks_for(aw_count, count, "shadow-bank write before axi_rst_n");
+    axi_reset_after_take();
+    count = b_count;
+    expect_read(probe, 32'hA5A5_0004, '1, "(shadow-bank write taken before axi_rst_n)");
+    if (b_count != count) fail("response of a shadow-bank write cut by axi_rst_n was not dropped");
+
+    // E: shadow-bank read taken on clk when axi_rst_n asserts
+    count = ar_count + 1;
+    start_read(probe);
+    wait_ticks_for(ar_count, count, "shadow-bank read before axi_rst_n");
+    axi_reset_after_take();
+    count = r_count;
+    reg_write(eigen_probe, 32'hA5A5_0005, OKAY, "(first access after a shadow-bank read cut by axi_rst_n)");
+    if (r_count != count) fail("response of a shadow-bank read cut by axi_rst_n was not dropped");
+    expect_read(eigen_probe, 32'hA5A5_0005, '1, "(eigen shadow after a shadow-bank read cut by axi_rst_n)");
+    expect_read(probe, 32'hA5A5_0004, '1, "(shadow-bank read cut by axi_rst_n)");
   endtask
 
   // Cuts the access in flight with rst_n just after the edge that accepts
@@ -1556,7 +1594,7 @@ module plumbago_tb;
     logic [31:0] status;
     int          target;
 
-    // D: read cut by rst_n while stepping, then a write held through the reset
+    // F: read cut by rst_n while stepping, then a write held through the reset
     go();
     for (int s = 0; s < 60; s++) push_event(ev_end());
     wait_samples(base_sample + 3, 4000, "steps before rst_n");
@@ -1588,7 +1626,7 @@ module plumbago_tb;
     reg_write(REG_CTRL, CTRL_LOADED, SLVERR, "(solver off after rst_n)");
     model_reset();
 
-    // E: POWER_CTRL write cut by rst_n must not run afterwards
+    // G: POWER_CTRL write cut by rst_n must not run afterwards
     cut_by_core_reset(1, REG_POWER_CTRL, 32'h1, "POWER_CTRL write");
     clk_wait(10);
     rst_n = 1'b1;
@@ -1596,7 +1634,7 @@ module plumbago_tb;
     expect_read(REG_POWER_CTRL, 32'h0, 32'h1, "(POWER_CTRL after a cut write)");
     if (rail_req) fail("rail_req high after a POWER_CTRL write cut by rst_n");
 
-    // F: solver write cut by rst_n
+    // H: solver write cut by rst_n
     power_on();
     cut_by_core_reset(1, REG_LOOP_MAX, 32'h0, "LOOP_MAX write");
     clk_wait(6);
