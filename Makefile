@@ -45,6 +45,7 @@ signoff:
 	$(MAKE) solver-finish solver-views plumbago-finish || status=1; \
 	$(MAKE) signoff-solver || status=1; \
 	$(MAKE) signoff-plumbago || status=1; \
+	$(MAKE) bist-power || status=1; \
 	$(MAKE) own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN: FAILURES ABOVE"; exit 1; fi; \
 	echo "SIGN-OFF RUN: ALL PASSED"
@@ -246,6 +247,12 @@ unit-counts:
 		$(call synthesize,plumbago,$(TOP_SYNTH_FILES),constraints/plumbago_func.sdc,solver,$(TOP_UNITS),$(TOP)/units))
 	$(PYTHON) scripts/unit_counts.py $(SOLVER)/units/cells.rpt $(TOP)/units/cells.rpt
 
+# Small layout pictures for the documents, from the finish stage's pictures
+.PHONY: doc-images
+doc-images: solver-finish plumbago-finish
+	convert $(SOLVER_FINAL)/solver.png -resize 640x -colors 64 doc/images/solver_routed.png
+	convert $(TOP)/final/plumbago.png -resize 640x -colors 64 doc/images/plumbago_routed.png
+
 clean:
 	rm -rf $(SOLVER) $(TOP) $(BUILD)/flow
 
@@ -284,9 +291,16 @@ flat-timing:
 # name a folder of a partial run instead.
 IR_SOLVER   ?= $(BUILD)/signoff/solver
 IR_PLUMBAGO ?= $(BUILD)/signoff/plumbago
+IR_BIST     ?= $(BUILD)/signoff/solver-bist
 
 ir-sum:
-	$(PYTHON) scripts/ir_sum.py --solver $(IR_SOLVER) --plumbago $(IR_PLUMBAGO) $(if $(BAD),--bad)
+	$(PYTHON) scripts/ir_sum.py --solver $(IR_SOLVER) --plumbago $(IR_PLUMBAGO) --bist $(IR_BIST) $(if $(BAD),--bad)
+
+# The solver's power with memory BIST as the workload, for the comparison
+# with the workload's power
+.PHONY: bist-power
+bist-power:
+	signoff run signoff/solver_bist.toml --only power --out $(IR_BIST)
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing, finish and views

@@ -421,6 +421,21 @@ ratio of 1.6 to hold 1.23 mm2 of cells and 1.49 mm2 of macros at 52%, or
 edge and 80 um along the east edge, in place of the L of about 320 um and
 300 um in section 2.4.
 
+The RTL freeze (specification, section 8) keeps this outline. The following
+table gives it as placed from the frozen RTL (run record second-pass).
+
+======================================  ======================================
+Figure                                  Value
+======================================  ======================================
+Die                                     2,900.2 x 1,810.6 um, 1.60:1
+Core                                    2,880.2 x 1,790.6 um, 10 um margin
+Solver partition                        2,784.5 x 1,682.1 um, at (55.2, 113.4)
+Always-on rows                          93 um south, 35 um west, 41 um east
+Flat utilization (cells and macros)     52.6%, 1.225 mm2 of cells and
+                                        1.487 mm2 of macros
+Partition utilization                   58.4%
+======================================  ======================================
+
 8.2 Partition and macro placement
 ---------------------------------
 
@@ -452,14 +467,14 @@ each to match the height that the east region needs.
 The routing of plumbago (run record backend-plumbago) found all of its
 global-route overflow along the partition's west edge, where the die's edge
 pins and the partition's edge pins stood 10 um apart at different heights and
-the edge_ port buffers had no rows nearer than the south strip. With 31 scan
+the ``edge_`` port buffers had no rows nearer than the south strip. With 31 scan
 chains the detailed route of the same floorplan ended with 33 shorts and
-spacing faults there (run record west-rows). The partition now stands 45 um
+spacing faults there (run record second-pass). The partition now stands 45 um
 in from the core's west edge, which leaves 35 um of always-on rows beside it,
-and the die's edge_ pins are placed at the heights of the partition's edge_
-pins, 20 um wider on each side. The edge_ port buffers and the edge_valid gate
+and the die's ``edge_`` pins are placed at the heights of the partition's
+``edge_`` pins, 20 um wider on each side. The ``edge_`` port buffers and the edge_valid gate
 sit in those rows, and the route has no overflow and no violation (run record
-west-rows). The east strip narrows from 86 um to 41 um of rows.
+second-pass). The east strip narrows from 86 um to 41 um of rows.
 
 8.4 Grid and tap positions
 --------------------------
@@ -526,6 +541,7 @@ Cells over rows, before placement              40.2%                  sized_floo
 Solver cells, placed                           77,149, 1.202 mm2      sized_floorplan
 Partition utilization, placed                  58.8%                  sized_floorplan
 Flat utilization, both levels placed           52.7%                  sized_floorplan
+Flat utilization, placed at RTL freeze         52.6%                  second-pass
 Solver cells, routed and repaired              82,177, 1.274 mm2      backend-solver-route
 plumbago cells, routed                         1,985, 0.033 mm2       backend-plumbago
 =============================================  =====================  ====================

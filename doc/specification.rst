@@ -515,8 +515,9 @@ the next power-up.
 7. Test
 =======
 
-Scan is full. The always-on chain sits at plumbago and the switched chains
-inside the solver, and no chain leaves its domain. test_mode forces every
+Scan is full. The always-on chain (chain 0) sits at plumbago and the 30
+switched chains inside the solver, and no chain leaves its domain. Each chain
+ends on a flop that is known after reset. test_mode forces every
 clock gate on, bypasses the reset synchronizers, keeps isolation released and
 the solver clock open, takes the solver reset from rst_n alone and holds
 rail_req high.
@@ -544,3 +545,12 @@ Group  Macros
 5      u_eigen_b
 6      u_sincos_table
 =====  ========================================================
+
+8. RTL freeze
+=============
+
+The RTL is frozen at commit 95d436a, the last commit that changes rtl/. It
+holds the 30 solver scan chains and the solver reset synchronizer that the
+first sign-off pass of both levels called for. From this commit on, an RTL
+change needs a reason from a sign-off report, a review finding or a failing
+test, and its commit names that reason.

@@ -20,3 +20,8 @@ scan-chains,solver,route,0.643,0.000,0.059,4747,0,1266224,81269,same RTL without
 scan-chains,solver,route,0.157,0.000,0.054,5516,0,1262819,81942,eleven chains; worst path functional; shift hold into SCD 0.070 ns at sign-off
 scan-chains,plumbago,global route,0.180,0.000,0.101,704,,32532,,same RTL without chains; detailed route stopped at extraction on 12 shorts at the partition's west edge
 scan-chains,plumbago,route repair,-0.059,-0.059,0.125,710,0,33844,2084,chain 0 of 304 flops with one lockup latch; only miss u_solver/rst_n against the partition's reset tree
+second-pass,plumbago,route,0.931,0.000,0.100,703,33,4717536,,31 scan ports; 10 um west gap without rows; detailed route stopped at extraction on 33 shorts and spacing faults
+second-pass,solver,route,0.530,0.000,0.045,5445,0,2757530,,30 chains ending on flops known after reset
+second-pass,plumbago,route,0.983,0.000,0.080,0,0,4717580,,35 um west rows; solver reset synchronizer
+second-pass,solver,sign-off,0.585,0.000,0.038,,0,,81918,SIGNOFF PASS
+second-pass,plumbago,sign-off,1.038,0.000,0.089,,0,,2049,SIGNOFF PASS

@@ -113,21 +113,21 @@ load_ff = 10
 # scripts/ir_sum.py --write-sources computes them from the DEF.
 [power]
 sources.VDD = [
-    ["TopMetal2", 290.016, 21.340], ["TopMetal2", 290.016, 1761.340], ["TopMetal2", 870.048, 21.340],
-    ["TopMetal2", 870.048, 1761.340], ["TopMetal2", 1450.080, 21.340], ["TopMetal2", 1450.080, 1761.340],
-    ["TopMetal2", 2030.112, 21.340], ["TopMetal2", 2030.112, 1761.340], ["TopMetal2", 2610.144, 21.340],
-    ["TopMetal2", 2610.144, 1761.340],
+    ["TopMetal2", 290.015, 21.340], ["TopMetal2", 290.015, 1761.340], ["TopMetal2", 870.050, 21.340],
+    ["TopMetal2", 870.050, 1761.340], ["TopMetal2", 1450.080, 21.340], ["TopMetal2", 1450.080, 1761.340],
+    ["TopMetal2", 2030.110, 21.340], ["TopMetal2", 2030.110, 1761.340], ["TopMetal2", 2610.145, 21.340],
+    ["TopMetal2", 2610.145, 1761.340],
 ]
 sources.VDD_SW = [
-    ["TopMetal2", 290.016, 161.340], ["TopMetal2", 290.016, 1781.340], ["TopMetal2", 870.048, 161.340],
-    ["TopMetal2", 870.048, 1781.340], ["TopMetal2", 1450.080, 161.340], ["TopMetal2", 1450.080, 1781.340],
-    ["TopMetal2", 2030.112, 161.340], ["TopMetal2", 2030.112, 1781.340], ["TopMetal2", 2610.144, 161.340],
-    ["TopMetal2", 2610.144, 1781.340],
+    ["TopMetal2", 290.015, 161.340], ["TopMetal2", 290.015, 1781.340], ["TopMetal2", 870.050, 161.340],
+    ["TopMetal2", 870.050, 1781.340], ["TopMetal2", 1450.080, 161.340], ["TopMetal2", 1450.080, 1781.340],
+    ["TopMetal2", 2030.110, 161.340], ["TopMetal2", 2030.110, 1781.340], ["TopMetal2", 2610.145, 161.340],
+    ["TopMetal2", 2610.145, 1781.340],
 ]
 sources.VSS = [
-    ["TopMetal2", 290.016, 61.340], ["TopMetal2", 290.016, 1741.340], ["TopMetal2", 870.048, 61.340],
-    ["TopMetal2", 870.048, 1741.340], ["TopMetal2", 1450.080, 61.340], ["TopMetal2", 1450.080, 1741.340],
-    ["TopMetal2", 2030.112, 61.340], ["TopMetal2", 2030.112, 1741.340], ["TopMetal2", 2610.144, 61.340],
-    ["TopMetal2", 2610.144, 1741.340],
+    ["TopMetal2", 290.015, 61.340], ["TopMetal2", 290.015, 1741.340], ["TopMetal2", 870.050, 61.340],
+    ["TopMetal2", 870.050, 1741.340], ["TopMetal2", 1450.080, 61.340], ["TopMetal2", 1450.080, 1741.340],
+    ["TopMetal2", 2030.110, 61.340], ["TopMetal2", 2030.110, 1741.340], ["TopMetal2", 2610.145, 61.340],
+    ["TopMetal2", 2610.145, 1741.340],
 ]
 # End of feed points
