@@ -63,8 +63,8 @@ R4   With the next step's events         serious   Every sub-interval carries on
      sub-interval ran the new V and
      Vinv with the old lambda and g.
 R5   The clamps hold the solver's        serious   On isolation the sample register    power (standby      power and the isolation
-     sample valid and data at zero, so             offers one all-zero sample and      entry with and      check pass on RTL. Open
-     the always-on sample register                 then holds zero with sample_valid   without a pending   on the final netlist
+     sample valid and data at zero, so             offers one all-zero sample and      entry with and      check pass on RTL and
+     the always-on sample register                 then holds zero with sample_valid   without a pending   on the final netlists
      never loads again and keeps                   low until isolation is released.    sample), also on
      offering the last live sample (say            S5 refines the case of a sample     the final netlist
      400 V and 12 A) through the whole             still offered (specification,       with the solver
@@ -128,7 +128,7 @@ R12  The SRAM read margin is about 0.9   minor     Every macro is clocked about 
      flop's 0.34 ns setup and the                  drive and capture it, and every     and input paths at  (run records
      derate on unshared clock are                  macro input is registered inside    both corners,       backend-clock-tree and
      counted. The macros' inputs need              the solver (floorplan, sections 6   recorded in runs/   backend-solver-route).
-     about 0.9 ns of hold at the slow              and 7).                                                 Sign-off open
+     about 0.9 ns of hold at the slow              and 7).                                                 Sign-off passes
      corner, and with a common clock
      their data and address pins, most
      of roughly 2,800 inputs, would
@@ -222,11 +222,10 @@ isolation check. The serious findings R1 to R4, R6, R9 and S1 to S6 are
 therefore closed. R7 is closed by the scan shift simulation on the stitched
 netlists of both levels (make scan-sim), in which every power controller flop
 toggles while rail_req and the solver reset stay put. R8 is closed by the
-sign-off power run of the BIST (51.8 mW against the workload's 80.3 mW,
-signoff/solver_bist.toml) and by the IR summation (make ir-sum). R5 stays
-open: on the final netlists the clamps hold and the solver restarts, but the
-isolation run also finds scan_out unknown after power-up, because the chains
-end on flops without reset. Of the minor findings, R10 to R13 are closed (R13
-by make flat-timing: 2.19 ns latest insertion at the slow corner, 0.38 ns to
-the partition pin). R14 is measured on both placed levels but is checked flat
+sign-off power run of the BIST (33.2 mW against the workload's 63.4 mW,
+make bist-power) and by the IR summation (make ir-sum). R5 is closed on the
+final netlists (make isolation-netlist), since each chain now ends on a flop
+that is known after reset (run record second-pass). Of the minor findings,
+R10 to R13 are closed (R13 by make flat-timing: 2.39 ns latest insertion at
+the slow corner, 0.31 ns to the partition pin, run record second-pass). R14 is measured on both placed levels but is checked flat
 in CI from the solver's placement alone.
