@@ -1858,6 +1858,60 @@ module plumbago_tb;
     end
   endtask
 
+  // Switch mode 3 holds lanes 0 to 2 (sigma, omega and c zero) and gives the
+  // real modes of lanes 3 to 5 a gain of +1, -1 and -1. Their states start
+  // near the ends of the range and saturate in the first step. The first sum
+  // of lane 5 lands less than 2^15 below -2^31, so its state saturates while
+  // the sum that rounds its sample does not.
+  localparam int          SAT_GAIN [3] = '{1, -1, -1};
+  localparam logic [31:0] SAT_START[3] = '{32'h7FFF_D8EF, 32'h8000_2710, 32'h8000_9C40};
+
+  function automatic logic [191:0] sat_step(logic [191:0] states);
+    longint value;
+    for (int r = 3; r < 6; r++) begin
+      value = longint'($signed(states[32*r +: 32])) + 64'sd65536 * SAT_GAIN[r - 3];
+      if (value > 64'sd2147483647)  value = 64'sd2147483647;
+      if (value < -64'sd2147483648) value = -64'sd2147483648;
+      states[32*r +: 32] = 32'(value);
+    end
+    return states;
+  endfunction
+
+  task automatic diag_saturation();
+    logic [191:0] states;
+    logic [95:0]  expected;
+    int           steps = 4;
+    for (int row = 0; row < 6; row++)
+      for (int entry = 0; entry < 13; entry++)
+        reg_write(coef_addr(row, 3, entry), diag_coef(row, entry), OKAY, "(saturation mode)");
+    for (int k = 0; k < 6; k++) begin
+      reg_write(eigen_addr(3, k, 0), (k < 3) ? 32'h0 : {16'(SAT_GAIN[k - 3]), 16'h0}, OKAY,
+                "(saturation mode)");
+      reg_write(eigen_addr(3, k, 1), 32'h0, OKAY, "(saturation mode)");
+      reg_write(eigen_addr(3, 8 + k, 0), (k < 3) ? 32'h0 : {7'b0, 1'b1, 8'd16, 8'h00, 8'h00}, OKAY,
+                "(saturation mode)");
+      reg_write(eigen_addr(3, 8 + k, 1), 32'h0, OKAY, "(saturation mode)");
+    end
+    swap_in();
+
+    for (int r = 0; r < 3; r++) states[32*r +: 32] = DIAG_REST[r];
+    for (int r = 3; r < 6; r++) states[32*r +: 32] = SAT_START[r - 3];
+    write_states(states);
+    go();
+    push_event(ev_edge(0, 3));
+    for (int s = 0; s < steps; s++) push_event(ev_end());
+    finish(0, "saturation");
+
+    for (int s = 0; s < steps && base_sample + s < got_sample.size(); s++) begin
+      states   = sat_step(states);
+      expected = sample_from_states(states);
+      if (got_sample[base_sample + s] !== expected)
+        fail($sformatf("saturation step %0d: sample %h, expected %h", s, got_sample[base_sample + s],
+                       expected));
+    end
+    check_states(states, "saturation final state");
+  endtask
+
   task automatic run_modes();
     bring_up();
     load_tables();
@@ -1874,6 +1928,7 @@ module plumbago_tb;
     push_diag_steps(16, 3);
     diag_finish(0, "real and held modes in turn");
     diag_direction();
+    diag_saturation();
 
     // Last, since its operating point rewrites the exponential table
     case_full("table");
