@@ -122,9 +122,13 @@ on the same solver layout (``make bist-power``).
 4. Mutant survivors
 ===================
 
-Four mutants survive at each level, within the bars. Two at plumbago were
-given a better test and still survive, for the reasons below. The others are
-listed by the sign-off report with their places.
+Four mutants survived at each level, within the bars. Solver mutant 23, the
+negative clamp of lane 4's rounded sample, is now caught by a directed
+saturation case in the modes run (commit 8762991): no generated case
+saturates a state, since the case generator stops on one. The others were
+given a better test where the specification defines a difference, and still
+survive for the reasons below. Plumbago mutants 92 and 101 (a read enable and
+a clock gate enable stuck at 1) change power alone.
 
 =======  ================================================  ====================================
 Mutant   Change                                            Why no test catches it
@@ -146,6 +150,15 @@ Mutant   Change                                            Why no test catches i
                                                            catch the mutant on a scratch copy
                                                            whose solver reads take one cycle
                                                            longer.
+13       lane 1 dim_f_e bit 0 inverted on the hold side    The bit flips on each lane clock
+         of its load mux (solver)                          edge without a capture, and it is
+                                                           read 16, 18 and 20 edges after the
+                                                           capture, always at its right value.
+91       u_sincos_table.men_q never reset (solver)         One idle macro cycle after a reset;
+                                                           every use of the read data follows
+                                                           a new read.
+99       BIST write enable high during reads (solver)      As mutant 8: the read writes back
+                                                           the expected word.
 =======  ================================================  ====================================
 
 5. Not checked
