@@ -79,7 +79,7 @@ Power, workload (mW)            63.40            65.23            63.0
 Static IR drop, own share       0.038%           0.456%           .
 DRC and router violations       0                0                0
 Line and branch coverage        99.1%, 97.8%     98.4%, 96.8%     .
-Mutants caught, all / control   28/30, 18/20     28/30, 18/20     27/30
+Mutants caught, all / control   29/30, 18/20     28/30, 18/20     27/30
 ==============================  ===============  ===============  =============
 
 Some lines from the two reports:
@@ -118,6 +118,22 @@ make bist-netlist           BIST_RESULT 0 on all sixteen macros, 35,882 cycles
 
 The BIST power comes from ``signoff run signoff/solver_bist.toml --only power``
 on the same solver layout (``make bist-power``).
+
+``make THREADS=8 signoff`` was then run on a clean checkout of commit 8762991,
+which adds the saturation case of section 4 to the testbench. It rebuilt both
+levels to GDS and gave the same layouts and figures as above, SIGNOFF PASS on
+the solver (29 checks, the record check now comparing with runs/signoff.csv)
+and on plumbago (31 checks), and a pass of every own check, in 55 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS solver: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS plumbago: 31 passed; not applicable: frozen, rebuilt, faults
+   FLAT TIMING PASS
+   sum VSS at 1.25 x power: 7.40 mV, 0.617%                   PASS
+   BIST 33.19 mW against the workload's 63.40 mW              PASS
+   IR SUM PASS
+   SIGN-OFF RUN: ALL PASSED
 
 4. Mutant survivors
 ===================
