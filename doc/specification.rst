@@ -549,8 +549,18 @@ Group  Macros
 8. RTL freeze
 =============
 
-The RTL is frozen at commit 95d436a, the last commit that changes rtl/. It
-holds the 30 solver scan chains and the solver reset synchronizer that the
-first sign-off pass of both levels called for. From this commit on, an RTL
-change needs a reason from a sign-off report, a review finding or a failing
-test, and its commit names that reason.
+The RTL was first frozen at commit 95d436a, which holds the 30 solver scan
+chains and the solver reset synchronizer that the first sign-off pass of both
+levels called for. Both levels were signed off there at six lanes.
+
+That pass placed 83,967 instances against the requirements' estimate of about
+32,000. The number of lanes is the requirements' sizing parameter, and three
+lanes is the legal value nearest that size, so the freeze was reopened for
+this finding alone and NUM_LANES is now 3. Lane l serves rows and modes l and
+l + 3, the exponential unit is rescheduled onto fewer multipliers for the
+longer loop, and the solver's scan chains are counted again from its new flop
+count. No function is removed.
+
+From the freeze that follows the three-lane sign-off, an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and its
+commit names that reason.

@@ -53,11 +53,9 @@ module lane_array
   output logic [NUM_STATES*16-1:0] sample_data
 );
 
-  // Lane l serves rows and modes l + LANES * q. At three lanes u_lane3 to
-  // u_lane5 stay idle with their clocks off, and synthesis removes them
-  // because nothing reads their outputs.
-  localparam int ROWS      = NUM_STATES / LANES;
-  localparam int INSTANCES = 6;
+  // Lane l serves rows and modes l + LANES * q. Only three and six lanes
+  // are legal. At three lanes the upper lanes are not built.
+  localparam int ROWS = NUM_STATES / LANES;
 
   // ===========================================================================
   // Shared controls
@@ -195,20 +193,20 @@ module lane_array
   // Lane inputs
   // ===========================================================================
 
-  logic [INSTANCES-1:0]                 lane_enable;
-  logic [INSTANCES-1:0]                 lane_clk;
-  logic [INSTANCES-1:0][ROWS-1:0][15:0] lane_dre_m;
-  logic [INSTANCES-1:0][ROWS-1:0][9:0]  lane_dre_e;
-  logic [INSTANCES-1:0][ROWS-1:0][15:0] lane_dim_m;
-  logic [INSTANCES-1:0][ROWS-1:0][9:0]  lane_dim_e;
-  logic [INSTANCES-1:0][ROWS-1:0][15:0] lane_f_m;
-  logic [INSTANCES-1:0][ROWS-1:0][9:0]  lane_f_e;
-  logic [INSTANCES-1:0][ROWS-1:0][15:0] lane_g_re;
-  logic [INSTANCES-1:0][ROWS-1:0][15:0] lane_g_im;
-  logic [INSTANCES-1:0][ROWS-1:0][7:0]  lane_g_e;
-  logic [INSTANCES-1:0][ROWS-1:0]       lane_real;
-  logic [INSTANCES-1:0][ROWS-1:0][31:0] lane_coef;
-  logic [INSTANCES-1:0][ROWS-1:0][31:0] lane_state;
+  logic [LANES-1:0]                 lane_enable;
+  logic [LANES-1:0]                 lane_clk;
+  logic [LANES-1:0][ROWS-1:0][15:0] lane_dre_m;
+  logic [LANES-1:0][ROWS-1:0][9:0]  lane_dre_e;
+  logic [LANES-1:0][ROWS-1:0][15:0] lane_dim_m;
+  logic [LANES-1:0][ROWS-1:0][9:0]  lane_dim_e;
+  logic [LANES-1:0][ROWS-1:0][15:0] lane_f_m;
+  logic [LANES-1:0][ROWS-1:0][9:0]  lane_f_e;
+  logic [LANES-1:0][ROWS-1:0][15:0] lane_g_re;
+  logic [LANES-1:0][ROWS-1:0][15:0] lane_g_im;
+  logic [LANES-1:0][ROWS-1:0][7:0]  lane_g_e;
+  logic [LANES-1:0][ROWS-1:0]       lane_real;
+  logic [LANES-1:0][ROWS-1:0][31:0] lane_coef;
+  logic [LANES-1:0][ROWS-1:0][31:0] lane_state;
 
   always_comb begin
     lane_enable = '0;
@@ -268,37 +266,41 @@ module lane_array
     .gclk      (lane_clk[2])
   );
 
-  clock_gate u_cg_lane3 (
-    .clk       (clk),
-    .enable    (lane_enable[3]),
-    .test_mode (test_mode),
-    .gclk      (lane_clk[3])
-  );
+  if (LANES == 6) begin : g_upper_gates
 
-  clock_gate u_cg_lane4 (
-    .clk       (clk),
-    .enable    (lane_enable[4]),
-    .test_mode (test_mode),
-    .gclk      (lane_clk[4])
-  );
+    clock_gate u_cg_lane3 (
+      .clk       (clk),
+      .enable    (lane_enable[3]),
+      .test_mode (test_mode),
+      .gclk      (lane_clk[3])
+    );
 
-  clock_gate u_cg_lane5 (
-    .clk       (clk),
-    .enable    (lane_enable[5]),
-    .test_mode (test_mode),
-    .gclk      (lane_clk[5])
-  );
+    clock_gate u_cg_lane4 (
+      .clk       (clk),
+      .enable    (lane_enable[4]),
+      .test_mode (test_mode),
+      .gclk      (lane_clk[4])
+    );
+
+    clock_gate u_cg_lane5 (
+      .clk       (clk),
+      .enable    (lane_enable[5]),
+      .test_mode (test_mode),
+      .gclk      (lane_clk[5])
+    );
+
+  end
 
   // ===========================================================================
   // Lanes
   // ===========================================================================
 
-  logic [INSTANCES-1:0][ROWS-1:0][15:0] lane_dz_re_m;
-  logic [INSTANCES-1:0][ROWS-1:0][9:0]  lane_dz_re_e;
-  logic [INSTANCES-1:0][ROWS-1:0][15:0] lane_dz_im_m;
-  logic [INSTANCES-1:0][ROWS-1:0][9:0]  lane_dz_im_e;
-  logic [INSTANCES-1:0][31:0]           lane_result;
-  logic [INSTANCES-1:0][15:0]           lane_sample;
+  logic [LANES-1:0][ROWS-1:0][15:0] lane_dz_re_m;
+  logic [LANES-1:0][ROWS-1:0][9:0]  lane_dz_re_e;
+  logic [LANES-1:0][ROWS-1:0][15:0] lane_dz_im_m;
+  logic [LANES-1:0][ROWS-1:0][9:0]  lane_dz_im_e;
+  logic [LANES-1:0][31:0]           lane_result;
+  logic [LANES-1:0][15:0]           lane_sample;
 
   lane #(
     .ROWS (ROWS)
@@ -375,80 +377,84 @@ module lane_array
     .*
   );
 
-  lane #(
-    .ROWS (ROWS)
-  ) u_lane3 (
-    .clk        (lane_clk[3]),
-    .ex_dre_m   (lane_dre_m[3]),
-    .ex_dre_e   (lane_dre_e[3]),
-    .ex_dim_m   (lane_dim_m[3]),
-    .ex_dim_e   (lane_dim_e[3]),
-    .ex_f_m     (lane_f_m[3]),
-    .ex_f_e     (lane_f_e[3]),
-    .ex_g_re    (lane_g_re[3]),
-    .ex_g_im    (lane_g_im[3]),
-    .ex_g_e     (lane_g_e[3]),
-    .ex_real    (lane_real[3]),
-    .coef_rdata (lane_coef[3]),
-    .state      (lane_state[3]),
-    .dz_re_m    (lane_dz_re_m[3]),
-    .dz_re_e    (lane_dz_re_e[3]),
-    .dz_im_m    (lane_dz_im_m[3]),
-    .dz_im_e    (lane_dz_im_e[3]),
-    .result     (lane_result[3]),
-    .sample     (lane_sample[3]),
-    .*
-  );
+  if (LANES == 6) begin : g_upper_lanes
 
-  lane #(
-    .ROWS (ROWS)
-  ) u_lane4 (
-    .clk        (lane_clk[4]),
-    .ex_dre_m   (lane_dre_m[4]),
-    .ex_dre_e   (lane_dre_e[4]),
-    .ex_dim_m   (lane_dim_m[4]),
-    .ex_dim_e   (lane_dim_e[4]),
-    .ex_f_m     (lane_f_m[4]),
-    .ex_f_e     (lane_f_e[4]),
-    .ex_g_re    (lane_g_re[4]),
-    .ex_g_im    (lane_g_im[4]),
-    .ex_g_e     (lane_g_e[4]),
-    .ex_real    (lane_real[4]),
-    .coef_rdata (lane_coef[4]),
-    .state      (lane_state[4]),
-    .dz_re_m    (lane_dz_re_m[4]),
-    .dz_re_e    (lane_dz_re_e[4]),
-    .dz_im_m    (lane_dz_im_m[4]),
-    .dz_im_e    (lane_dz_im_e[4]),
-    .result     (lane_result[4]),
-    .sample     (lane_sample[4]),
-    .*
-  );
+    lane #(
+      .ROWS (ROWS)
+    ) u_lane3 (
+      .clk        (lane_clk[3]),
+      .ex_dre_m   (lane_dre_m[3]),
+      .ex_dre_e   (lane_dre_e[3]),
+      .ex_dim_m   (lane_dim_m[3]),
+      .ex_dim_e   (lane_dim_e[3]),
+      .ex_f_m     (lane_f_m[3]),
+      .ex_f_e     (lane_f_e[3]),
+      .ex_g_re    (lane_g_re[3]),
+      .ex_g_im    (lane_g_im[3]),
+      .ex_g_e     (lane_g_e[3]),
+      .ex_real    (lane_real[3]),
+      .coef_rdata (lane_coef[3]),
+      .state      (lane_state[3]),
+      .dz_re_m    (lane_dz_re_m[3]),
+      .dz_re_e    (lane_dz_re_e[3]),
+      .dz_im_m    (lane_dz_im_m[3]),
+      .dz_im_e    (lane_dz_im_e[3]),
+      .result     (lane_result[3]),
+      .sample     (lane_sample[3]),
+      .*
+    );
 
-  lane #(
-    .ROWS (ROWS)
-  ) u_lane5 (
-    .clk        (lane_clk[5]),
-    .ex_dre_m   (lane_dre_m[5]),
-    .ex_dre_e   (lane_dre_e[5]),
-    .ex_dim_m   (lane_dim_m[5]),
-    .ex_dim_e   (lane_dim_e[5]),
-    .ex_f_m     (lane_f_m[5]),
-    .ex_f_e     (lane_f_e[5]),
-    .ex_g_re    (lane_g_re[5]),
-    .ex_g_im    (lane_g_im[5]),
-    .ex_g_e     (lane_g_e[5]),
-    .ex_real    (lane_real[5]),
-    .coef_rdata (lane_coef[5]),
-    .state      (lane_state[5]),
-    .dz_re_m    (lane_dz_re_m[5]),
-    .dz_re_e    (lane_dz_re_e[5]),
-    .dz_im_m    (lane_dz_im_m[5]),
-    .dz_im_e    (lane_dz_im_e[5]),
-    .result     (lane_result[5]),
-    .sample     (lane_sample[5]),
-    .*
-  );
+    lane #(
+      .ROWS (ROWS)
+    ) u_lane4 (
+      .clk        (lane_clk[4]),
+      .ex_dre_m   (lane_dre_m[4]),
+      .ex_dre_e   (lane_dre_e[4]),
+      .ex_dim_m   (lane_dim_m[4]),
+      .ex_dim_e   (lane_dim_e[4]),
+      .ex_f_m     (lane_f_m[4]),
+      .ex_f_e     (lane_f_e[4]),
+      .ex_g_re    (lane_g_re[4]),
+      .ex_g_im    (lane_g_im[4]),
+      .ex_g_e     (lane_g_e[4]),
+      .ex_real    (lane_real[4]),
+      .coef_rdata (lane_coef[4]),
+      .state      (lane_state[4]),
+      .dz_re_m    (lane_dz_re_m[4]),
+      .dz_re_e    (lane_dz_re_e[4]),
+      .dz_im_m    (lane_dz_im_m[4]),
+      .dz_im_e    (lane_dz_im_e[4]),
+      .result     (lane_result[4]),
+      .sample     (lane_sample[4]),
+      .*
+    );
+
+    lane #(
+      .ROWS (ROWS)
+    ) u_lane5 (
+      .clk        (lane_clk[5]),
+      .ex_dre_m   (lane_dre_m[5]),
+      .ex_dre_e   (lane_dre_e[5]),
+      .ex_dim_m   (lane_dim_m[5]),
+      .ex_dim_e   (lane_dim_e[5]),
+      .ex_f_m     (lane_f_m[5]),
+      .ex_f_e     (lane_f_e[5]),
+      .ex_g_re    (lane_g_re[5]),
+      .ex_g_im    (lane_g_im[5]),
+      .ex_g_e     (lane_g_e[5]),
+      .ex_real    (lane_real[5]),
+      .coef_rdata (lane_coef[5]),
+      .state      (lane_state[5]),
+      .dz_re_m    (lane_dz_re_m[5]),
+      .dz_re_e    (lane_dz_re_e[5]),
+      .dz_im_m    (lane_dz_im_m[5]),
+      .dz_im_e    (lane_dz_im_e[5]),
+      .result     (lane_result[5]),
+      .sample     (lane_sample[5]),
+      .*
+    );
+
+  end
 
   // ===========================================================================
   // Mode and row order for the hub

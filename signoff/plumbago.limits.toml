@@ -53,7 +53,14 @@ modes      = ["func", "standby"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
 
-# Throughput: longest time between state writes of back-to-back sub-intervals
+# Throughput: longest time between state writes of back-to-back sub-intervals,
+# at three lanes
 [[goal]]
 figure = "bench_sub_interval_cycles"
-max    = 40
+max    = 76
+
+# Outline: the die that 52% flat utilization gives at three lanes, with room
+# for the estimate's error
+[[goal]]
+figure = "die_area_um2"
+max    = 4950000
