@@ -59,7 +59,8 @@ signoff-plumbago:
 # Own checks beside the sign-off command
 own-checks:
 	@status=0; \
-	for target in flat-timing ir-sum scan-sim chain-check solver-check xprop isolation-netlist bist-netlist; do \
+	for target in flat-timing ir-sum scan-sim chain-check solver-check xprop isolation-netlist bist-netlist \
+		lef-check liberty-check upf-check; do \
 		$(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -254,7 +255,7 @@ doc-images: solver-finish plumbago-finish
 	convert $(TOP)/final/plumbago.png -resize 640x -colors 64 doc/images/plumbago_routed.png
 
 clean:
-	rm -rf $(SOLVER) $(TOP) $(BUILD)/flow
+	rm -rf $(SOLVER) $(TOP) $(BUILD)/flow $(VIEWS)
 
 # ---------------------------------------------------------------------------
 # Flat timing and IR summation across both levels
@@ -307,6 +308,7 @@ bist-power:
 # ---------------------------------------------------------------------------
 
 include flow/backend.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Final netlists
