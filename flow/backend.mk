@@ -28,7 +28,7 @@ HOLD_MARGIN          ?= 0.1
 HOLD_DELAY_CELLS     ?= sg13g2_dlygate4sd1_1,sg13g2_dlygate4sd2_1,sg13g2_dlygate4sd3_1
 
 # Routing
-ROUTE_ADJUSTMENTS    ?= Metal2:0.65,Metal3:0.5,Metal4:0.15,Metal5:0.15
+ROUTE_ADJUSTMENTS    ?= Metal2:0.3,Metal3:0.3,Metal4:0.0,Metal5:0.1
 ROUTE_ANTENNA_MARGIN ?= 20
 ROUTE_UNTIL          ?= detail
 

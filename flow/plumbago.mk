@@ -11,8 +11,8 @@ FLOW_SDC        = constraints/plumbago_func.sdc
 # ---------------------------------------------------------------------------
 
 # Die of about 1.6:1 and die to core margin
-FLOOR_DIE_WIDTH  = 2900.0
-FLOOR_DIE_HEIGHT = 1810.0
+FLOOR_DIE_WIDTH  = 2800.0
+FLOOR_DIE_HEIGHT = 1743.0
 FLOOR_MARGIN     = 10.0
 
 # Space between the solver partition and the always-on rows

@@ -125,8 +125,9 @@ check_placement
 # Global route
 # ---------------------------------------------------------------------------
 
-# Capacity is cut most on Metal2, which the cell pins crowd, and least above
-# Metal3, where the long wires go.
+# Metal2 and Metal3 keep 30% of their tracks for pin access and vias.
+# Metal4 holds no cell or macro pin and is left whole, since the vertical
+# routes through the solver's bank gaps need all of it.
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 foreach adjustment [split $::env(ROUTE_ADJUSTMENTS) ,] {
     lassign [split $adjustment :] layer share

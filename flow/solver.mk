@@ -19,10 +19,10 @@ FLOOR_SEQUENCER = 150.0
 FLOOR_EIGEN     = 250.0
 FLOOR_TABLES    = 250.0
 FLOOR_BACKS     = 20.0
-FLOOR_LANES     = 330.0
-FLOOR_HUB       = 194.0
-FLOOR_COLUMN    = 300.0
-FLOOR_BANK_GAP  = 195.0
+FLOOR_BAND      = 215.0
+FLOOR_MIDDLE    = 360.0
+FLOOR_COLUMN    = 250.0
+FLOOR_BANK_GAP  = 170.0
 
 # Keep-out around every macro, and the width under which a gap is closed
 FLOOR_HALO      = 10.0

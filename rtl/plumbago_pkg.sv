@@ -7,7 +7,7 @@ package plumbago_pkg;
   // Sizing
   localparam int NUM_LANES      = 3;
   localparam int NUM_STATES     = 6;
-  localparam int SOLVER_CHAINS  = 30;
+  localparam int SOLVER_CHAINS  = 27;
   localparam int TOP_CHAINS     = SOLVER_CHAINS + 1;
 
   // Host word address windows (byte address bits 15:2)

@@ -113,21 +113,21 @@ load_ff = 10
 # scripts/ir_sum.py --write-sources computes them from the DEF.
 [power]
 sources.VDD = [
-    ["TopMetal2", 290.015, 21.340], ["TopMetal2", 290.015, 1761.340], ["TopMetal2", 870.050, 21.340],
-    ["TopMetal2", 870.050, 1761.340], ["TopMetal2", 1450.080, 21.340], ["TopMetal2", 1450.080, 1761.340],
-    ["TopMetal2", 2030.110, 21.340], ["TopMetal2", 2030.110, 1761.340], ["TopMetal2", 2610.145, 21.340],
-    ["TopMetal2", 2610.145, 1761.340],
+    ["TopMetal2", 279.985, 21.340], ["TopMetal2", 279.985, 1701.340], ["TopMetal2", 839.950, 21.340],
+    ["TopMetal2", 839.950, 1701.340], ["TopMetal2", 1399.920, 21.340], ["TopMetal2", 1399.920, 1701.340],
+    ["TopMetal2", 1959.890, 21.340], ["TopMetal2", 1959.890, 1701.340], ["TopMetal2", 2519.855, 21.340],
+    ["TopMetal2", 2519.855, 1701.340],
 ]
 sources.VDD_SW = [
-    ["TopMetal2", 290.015, 161.340], ["TopMetal2", 290.015, 1781.340], ["TopMetal2", 870.050, 161.340],
-    ["TopMetal2", 870.050, 1781.340], ["TopMetal2", 1450.080, 161.340], ["TopMetal2", 1450.080, 1781.340],
-    ["TopMetal2", 2030.110, 161.340], ["TopMetal2", 2030.110, 1781.340], ["TopMetal2", 2610.145, 161.340],
-    ["TopMetal2", 2610.145, 1781.340],
+    ["TopMetal2", 279.985, 161.340], ["TopMetal2", 279.985, 1661.340], ["TopMetal2", 839.950, 161.340],
+    ["TopMetal2", 839.950, 1661.340], ["TopMetal2", 1399.920, 161.340], ["TopMetal2", 1399.920, 1661.340],
+    ["TopMetal2", 1959.890, 161.340], ["TopMetal2", 1959.890, 1661.340], ["TopMetal2", 2519.855, 161.340],
+    ["TopMetal2", 2519.855, 1661.340],
 ]
 sources.VSS = [
-    ["TopMetal2", 290.015, 61.340], ["TopMetal2", 290.015, 1741.340], ["TopMetal2", 870.050, 61.340],
-    ["TopMetal2", 870.050, 1741.340], ["TopMetal2", 1450.080, 61.340], ["TopMetal2", 1450.080, 1741.340],
-    ["TopMetal2", 2030.110, 61.340], ["TopMetal2", 2030.110, 1741.340], ["TopMetal2", 2610.145, 61.340],
-    ["TopMetal2", 2610.145, 1741.340],
+    ["TopMetal2", 279.985, 61.340], ["TopMetal2", 279.985, 1681.340], ["TopMetal2", 839.950, 61.340],
+    ["TopMetal2", 839.950, 1681.340], ["TopMetal2", 1399.920, 61.340], ["TopMetal2", 1399.920, 1681.340],
+    ["TopMetal2", 1959.890, 61.340], ["TopMetal2", 1959.890, 1681.340], ["TopMetal2", 2519.855, 61.340],
+    ["TopMetal2", 2519.855, 1681.340],
 ]
 # End of feed points

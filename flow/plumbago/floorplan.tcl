@@ -52,7 +52,7 @@ set solver_width  [expr {[[$solver getMaster] getWidth]  / double($dbu)}]
 set solver_height [expr {[[$solver getMaster] getHeight] / double($dbu)}]
 
 set solver_x [expr {$margin_x + [snap [expr {$::env(FLOOR_WEST_ROWS) + $::env(FLOOR_HALO)}] $site_width]}]
-set solver_y [expr {$margin_y + floor(($core_height - $solver_height) / $row_height) * $row_height}]
+set solver_y [expr {$margin_y + floor(($core_height - $solver_height) / $row_height + 1e-6) * $row_height}]
 place_macro -macro_name u_solver -location [list $solver_x $solver_y] -orientation R0 -exact
 $solver setPlacementStatus FIRM
 
@@ -72,7 +72,14 @@ if {$gate eq "NULL"} { flow_error "no solver clock gate u_cg_solver.u_icg" }
 set gate_x [snap [expr {$clock_x - [[$gate getMaster] getWidth] / 2.0 / $dbu}] $site_width]
 set gate_y [expr {$solver_y - $::env(FLOOR_HALO) - 2 * $row_height}]
 set gate_y [expr {$margin_y + [snap [expr {$gate_y - $margin_y}] $row_height]}]
-place_inst -name u_cg_solver.u_icg -location [list $gate_x $gate_y] -status FIRM
+
+# The gate takes its row's orientation, so that its rails meet the row's.
+set gate_orient ""
+foreach row [$block getRows] {
+    if {abs([lindex [$row getOrigin] 1] - round($gate_y * $dbu)) < 2} { set gate_orient [$row getOrient] }
+}
+if {$gate_orient eq ""} { flow_error "no row at y = $gate_y for the solver clock gate" }
+place_inst -name u_cg_solver.u_icg -location [list $gate_x $gate_y] -orientation $gate_orient -status FIRM
 
 # ---------------------------------------------------------------------------
 # Pins

@@ -103,9 +103,9 @@ set bank_gap $::env(FLOOR_BANK_GAP)
 set west_height [expr {$::env(FLOOR_SEQUENCER) + 4 * $macro_height + \
     $::env(FLOOR_EIGEN) + $::env(FLOOR_BACKS) + $::env(FLOOR_TABLES)}]
 
-# East region, from the south: A banks of rows 0-2, lanes 0-2, B banks,
-# state hub, A banks of rows 3-5, lanes 3-5, B banks.
-set east_height [expr {4 * $bank_height + 2 * $::env(FLOOR_LANES) + $::env(FLOOR_HUB)}]
+# East region, from the south: A banks of rows 0-2, their wrappers, B banks,
+# lanes and state hub, A banks of rows 3-5, their wrappers, B banks.
+set east_height [expr {4 * $bank_height + 2 * $::env(FLOOR_BAND) + $::env(FLOOR_MIDDLE)}]
 
 set inner_height [expr {max($west_height, $east_height)}]
 set core_width   [snap [expr {2 * $edge + $column_width + $::env(FLOOR_COLUMN) + \
@@ -155,15 +155,16 @@ put $sincos $x0 $y top
 set y [expr {$y + $macro_height + $tables_channel}]
 put $exptable $x0 $y bottom
 
-# Each lane sits between the A and B banks of its own row.
+# A and B banks of a row face each other across their band's channel. Lane
+# l stands between the bands in the column of rows l and l + 3.
 set east_x [expr {$x0 + $column_width + $::env(FLOOR_COLUMN)}]
 foreach band {0 1} {
-    set y [expr {$y0 + $band * (2 * $bank_height + $::env(FLOOR_LANES) + $::env(FLOOR_HUB))}]
+    set y [expr {$y0 + $band * (2 * $bank_height + $::env(FLOOR_BAND) + $::env(FLOOR_MIDDLE))}]
     foreach place {0 1 2} {
         set row [expr {3 * $band + $place}]
         set x [expr {$east_x + $place * ($bank_width + $bank_gap)}]
         put $coef_a($row) $x $y top
-        put $coef_b($row) $x [expr {$y + $bank_height + $::env(FLOOR_LANES)}] bottom
+        put $coef_b($row) $x [expr {$y + $bank_height + $::env(FLOOR_BAND)}] bottom
     }
 }
 
@@ -181,8 +182,9 @@ foreach inst [block_instances] {
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(FLOOR_NARROW)
 
 # Gaps between macros narrower than FLOOR_NARROW get a hard blockage, wider
-# gaps between banks of one row a soft one, which keeps the placer out but
-# lets buffers in. Both leave the hub's wires to the lanes room to pass.
+# gaps a soft one, which keeps the placer out but lets buffers in. The gaps
+# between banks of one row are kept free this way too, since every wire from
+# the lanes and the hub to the band channels runs up or down through them.
 set narrow [expr {round($::env(FLOOR_NARROW) * $dbu)}]
 set insts [block_instances]
 foreach one $insts {
@@ -199,6 +201,9 @@ foreach one $insts {
         } elseif {$yhi > $ylo && $xlo >= $xhi && $xlo - $xhi < 2 * $narrow} {
             set gap [odb::dbBlockage_create $block $xhi $ylo $xlo $yhi]
             if {$xlo - $xhi >= $narrow} { $gap setSoft }
+        } elseif {$yhi > $ylo && $xlo >= $xhi && $xlo - $xhi < round(($bank_gap + $halo) * $dbu)} {
+            set gap [odb::dbBlockage_create $block $xhi $ylo $xlo $yhi]
+            $gap setSoft
         }
     }
 }
@@ -216,8 +221,8 @@ place_pin -pin_name clk -layer Metal4 -location [list [snap [expr {$die_width / 
     -pin_size {0.2 1.0} -force_to_die_boundary
 
 set sequencer_top [expr {$y0 + $::env(FLOOR_SEQUENCER)}]
-set hub_bottom [expr {$y0 + 2 * $bank_height + $::env(FLOOR_LANES)}]
-set hub_top    [expr {$hub_bottom + $::env(FLOOR_HUB)}]
+set hub_bottom [expr {$y0 + 2 * $bank_height + $::env(FLOOR_BAND)}]
+set hub_top    [expr {$hub_bottom + $::env(FLOOR_MIDDLE)}]
 
 set_io_pin_constraint -pin_names [get_ports {edge_valid edge_ready edge_data[*]}] \
     -region left:[expr {$margin_y}]-$sequencer_top
