@@ -12,6 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from solver_model import STEP_TICKS, Solver  # noqa: E402
 
+# Circuits are written for a 1 us step. The images are in units of the
+# step, so they also stand for the 2 us step of three lanes, times doubled.
 STEP_TIME = 1e-6
 EXPONENT_MIN = -64
 EXPONENT_MAX = 63
@@ -148,10 +150,13 @@ def eigen_modes(a_matrix, step_time=STEP_TIME):
 
 
 class OperatingPoint:
-    """Host image of one operating point: quantized V, Vinv, lambda, c or b."""
+    """Host image of one operating point: quantized V, Vinv, lambda, c or b.
+    host_rules=False builds an image that breaks the host's ranges, to show
+    what the solver does with it."""
 
-    def __init__(self, modes, step_time=STEP_TIME):
+    def __init__(self, modes, step_time=STEP_TIME, host_rules=True):
         self.step_time = step_time
+        self.host_rules = host_rules
         self.modes = {}
         for mode, (a_matrix, forcing) in sorted(modes.items()):
             self.modes[mode] = self.build(np.asarray(a_matrix, dtype=float),
@@ -199,7 +204,8 @@ class OperatingPoint:
             image["eigen"].append(dict(sigma=sigma_m, es=es, omega=omega_m, eo=eo,
                                        g_re=gain_m[0], g_im=gain_m[1], eg=eg,
                                        real=int(real[k])))
-        check_host_rules(image)
+        if self.host_rules:
+            check_host_rules(image)
         return image
 
     def coef_words(self, mode):
@@ -261,10 +267,12 @@ def check_host_rules(image):
 # ---------------------------------------------------------------------------
 
 class ImageReference:
-    """The solver's update on the quantized image, in double precision."""
+    """The solver's update on the quantized image, in double precision.
+    decay_limit clamps -sigma h as the exponential unit does."""
 
-    def __init__(self, point):
+    def __init__(self, point, decay_limit=None):
         self.step_time = point.step_time
+        self.decay_limit = decay_limit
         self.modes = {}
         for mode, image in point.modes.items():
             rows = image["rows"]
@@ -288,6 +296,8 @@ class ImageReference:
         if key not in self.cache:
             lam = self.modes[mode][2]
             a = lam * dt / STEP_TICKS
+            if self.decay_limit is not None:
+                a = np.maximum(a.real, -self.decay_limit) + 1j * a.imag
             d = np.expm1(a.real) * np.exp(1j * a.imag) + (np.exp(1j * a.imag) - 1)
             safe = np.where(a.real == 0, 1.0, a.real)
             f = np.where(a.real == 0, 1.0, np.expm1(a.real) / safe) * dt / STEP_TICKS

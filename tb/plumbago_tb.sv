@@ -64,17 +64,18 @@ module plumbago_tb;
   // Bench limits
   // =========================================================================
 
-  localparam int LANES        = plumbago_pkg::NUM_LANES;
-  localparam int LOOP_LIMIT   = (LANES == 6) ? 40 : 76;
-  localparam int STEP_CYCLES  = (LANES == 6) ? 120 : 240;
-  localparam int RAMP_CYCLES  = 64 + 4 + 4;
-  localparam int BIST_CYCLES  = 35871;
-  localparam int BIST_SLACK   = 40;
-  localparam int MAX_WRITES   = 16384;
-  localparam int MAX_EVENTS   = 32768;
-  localparam int MAX_STEPS    = 8192;
-  localparam int AXI_TIMEOUT  = 4000;
-  localparam int MAX_ERRORS   = 20;
+  localparam int LANES         = plumbago_pkg::NUM_LANES;
+  localparam int LOOP_SCHEDULE = (LANES == 6) ? 39 : 65;
+  localparam int LOOP_LIMIT    = (LANES == 6) ? 40 : 76;
+  localparam int STEP_CYCLES   = (LANES == 6) ? 120 : 240;
+  localparam int RAMP_CYCLES   = 64 + 4 + 4;
+  localparam int BIST_CYCLES   = 35871;
+  localparam int BIST_SLACK    = 40;
+  localparam int MAX_WRITES    = 16384;
+  localparam int MAX_EVENTS    = 32768;
+  localparam int MAX_STEPS     = 8192;
+  localparam int AXI_TIMEOUT   = 4000;
+  localparam int MAX_ERRORS    = 20;
 
   // =========================================================================
   // Ports and design
@@ -1129,15 +1130,16 @@ module plumbago_tb;
   // Diagonal operating point
   // =========================================================================
 
-  // V and Vinv are identity in switch modes 0 and 1. Lanes 0 to 2 are damped
+  // V and Vinv are identity in switch modes 0 and 1. Modes 0 to 2 are damped
   // complex modes whose state starts at rest (z = -c), so they must not move.
-  // Lanes 3 to 5 are lossless real modes with b T = 2^16, so each
+  // Modes 3 to 5 are lossless real modes with b T = 2^16, so each
   // sub-interval adds exactly dt and each step adds 65536 to the state,
   // as long as every sub-interval of 32768 or more is even. Switch mode 2,
-  // where it is loaded, turns lanes 3 to 5 into complex modes with sigma,
-  // omega and c all zero, so D = 0 and those states hold.
+  // where it is loaded, turns modes 3 to 5 into complex modes with sigma,
+  // omega and c all zero, so D = 0 and those states hold. At three lanes
+  // each lane runs one complex and one real mode of every sub-interval.
   // The rest states mix ones and zeros over the bits that reach the
-  // broadcast mantissas, so a bit lost on the way moves a lane off rest.
+  // broadcast mantissas, so a bit lost on the way moves a state off rest.
   localparam int DIAG_REST [3] = '{12346 * 256, -9086 * 256, 15034 * 256};
   localparam int DIAG_RAMP [3] = '{-768000, -512000, -256000};
   localparam int DIAG_OMEGA[3] = '{7864, 18350, 28836};
@@ -1352,9 +1354,11 @@ module plumbago_tb;
   // Run: workload
   // =========================================================================
 
-  bit host_run    = 0;
-  bit host_idle   = 1;
-  int host_writes = 0;
+  bit     host_run     = 0;
+  bit     host_idle    = 1;
+  int     host_writes  = 0;
+  longint host_last    = 0;
+  longint host_gap_max = 0;
 
   // Random words into the shadow windows, each read back
   task automatic host_traffic();
@@ -1363,13 +1367,17 @@ module plumbago_tb;
     logic [31:0] back;
     logic [1:0]  resp;
     int          window;
-    host_idle = 0;
+    host_idle    = 0;
+    host_last    = cycle;
+    host_gap_max = 0;
     while (host_run) begin
       window = int'(rand32() % 7);
       if (window < 6) addr = coef_addr(window, 0, 0) + 16'((rand32() % 512) * 4);
       else            addr = WIN_EIGEN + 16'((rand32() % 1024) * 4);
       data = rand32();
       axi_write(addr, data, resp);
+      if (cycle - host_last > host_gap_max) host_gap_max = cycle - host_last;
+      host_last = cycle;
       if (resp !== OKAY)
         fail($sformatf("shadow write 0x%04h with no swap pending: %s", addr, resp_name(resp)));
       axi_read(addr, back, resp);
@@ -1380,10 +1388,15 @@ module plumbago_tb;
     host_idle = 1;
   endtask
 
+  // Two edges in every step and the events queued ahead, so the solver runs
+  // three sub-intervals a step back to back while the host writes the
+  // shadow banks.
   task automatic run_workload();
     logic [31:0] value;
     int          loop_max;
     int          gap;
+    int          gap_max = 0;
+    int          uneven  = 0;
     bring_up();
     load_tables();
     case_begin("workload");
@@ -1405,20 +1418,33 @@ module plumbago_tb;
     $display("FIGURE sub_interval_cycles %0d", loop_max);
     if (loop_max > LOOP_LIMIT)
       fail($sformatf("LOOP_MAX %0d exceeds %0d cycles", loop_max, LOOP_LIMIT));
-    if (LANES == 6 && loop_max < 39)
-      fail($sformatf("LOOP_MAX %0d is below the 39-cycle schedule", loop_max));
+    if (loop_max < LOOP_SCHEDULE)
+      fail($sformatf("LOOP_MAX %0d is below the %0d-cycle schedule", loop_max, LOOP_SCHEDULE));
 
-    // Samples of back-to-back steps are no further apart than their sub-intervals allow
+    // Samples of back-to-back steps are no further apart than their
+    // sub-intervals allow. LOOP_MAX must cover every gap, so that a late
+    // exponential unit cannot hide from it.
+    for (int i = 0; i < case_steps; i++)
+      if (model_step_subs[base_steps + i] != 3) uneven++;
+    if (uneven != 0) fail($sformatf("%0d workload steps without three sub-intervals", uneven));
     for (int i = 3; i < case_steps; i++) begin
       gap = int'(got_cycle[base_sample + i] - got_cycle[base_sample + i - 1]);
+      if (gap > gap_max) gap_max = gap;
       if (gap > model_step_subs[base_steps + i] * LOOP_LIMIT)
         fail($sformatf("step %0d: samples %0d cycles apart for %0d sub-intervals", i, gap,
                        model_step_subs[base_steps + i]));
+      if (gap > model_step_subs[base_steps + i] * loop_max)
+        fail($sformatf("step %0d: samples %0d cycles apart for %0d sub-intervals, beyond LOOP_MAX %0d", i,
+                       gap, model_step_subs[base_steps + i], loop_max));
     end
+    note($sformatf("samples at most %0d cycles apart", gap_max));
 
-    note($sformatf("host wrote %0d shadow words during %0d steps", host_writes, case_steps));
+    note($sformatf("host wrote %0d shadow words during %0d steps, at most %0d cycles apart", host_writes,
+                   case_steps, host_gap_max));
     if (host_writes < case_steps)
       fail($sformatf("host traffic too sparse: %0d writes in %0d steps", host_writes, case_steps));
+    if (host_gap_max > 3 * LOOP_SCHEDULE)
+      fail($sformatf("%0d cycles without a shadow write, longer than a step", host_gap_max));
     reg_write(REG_LOOP_MAX, 32'h1234, OKAY, "(clear LOOP_MAX)");
     expect_read(REG_LOOP_MAX, 32'h0, '1, "(LOOP_MAX after a write)");
   endtask
@@ -1858,10 +1884,10 @@ module plumbago_tb;
     end
   endtask
 
-  // Switch mode 3 holds lanes 0 to 2 (sigma, omega and c zero) and gives the
-  // real modes of lanes 3 to 5 a gain of +1, -1 and -1. Their states start
-  // near the ends of the range and saturate in the first step. The first sum
-  // of lane 5 lands less than 2^15 below -2^31, so its state saturates while
+  // Switch mode 3 holds modes 0 to 2 (sigma, omega and c zero) and gives the
+  // real modes 3 to 5 a gain of +1, -1 and -1. Their states start near the
+  // ends of the range and saturate in the first step. The first sum of
+  // state 5 lands less than 2^15 below -2^31, so the state saturates while
   // the sum that rounds its sample does not.
   localparam int          SAT_GAIN [3] = '{1, -1, -1};
   localparam logic [31:0] SAT_START[3] = '{32'h7FFF_D8EF, 32'h8000_2710, 32'h8000_9C40};
@@ -1918,12 +1944,14 @@ module plumbago_tb;
     case_full("slow");
     case_full("startup");
     case_full("zero");
+    case_full("fastest");
+    case_full("beyond");
     diag_begin(1);
     go();
     push_diag_steps(6, 0);
     diag_finish(0, "complex modes at rest");
 
-    // Each real sub-interval of lanes 3 to 5 runs next to a complex one
+    // Real sub-intervals of modes 3 to 5 alternate with complex ones
     go();
     push_diag_steps(16, 3);
     diag_finish(0, "real and held modes in turn");

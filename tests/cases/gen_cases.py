@@ -13,7 +13,8 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from reference import ImageReference, OperatingPoint, Reference, quantize, run_model  # noqa: E402
+from reference import (STEP_TIME, ImageReference, OperatingPoint, Reference, quantize,  # noqa: E402
+                       run_model)
 from solver_model import STEP_TICKS, Solver, split_events  # noqa: E402
 from tables import make_exp_table, make_sincos_table  # noqa: E402
 
@@ -139,6 +140,39 @@ def tank_matrices(s, l1=TANKS["l1"], c1=TANKS["c1"], v1=TANKS["v1"], l2=TANKS["l
     f[4] = s * 1e6
     a[5] = [0, 1 / 3e-6, 0, 0, 0, -1 / 3e-6]
     return a, f
+
+
+DECAY_LIMIT = 511 / 64
+BRANCH_CURRENT = 10.0
+BRANCH_FULL_SCALE = 16.0
+
+
+def branch_matrices(s, rate, v=100.0, r=100.0 / BRANCH_CURRENT):
+    # states: branch current decaying at rate per step, its sensed value
+    # (T/2), a branch at half the rate, a slow branch at 1/16 per step, and
+    # the sensed currents of the last two (T and 3 T)
+    a = np.zeros((6, 6))
+    f = np.zeros(6)
+    for i, branch in ((0, rate), (2, rate / 2), (3, 1 / 16)):
+        a[i, i] = -branch / STEP_TIME
+        f[i] = s * v / r * branch / STEP_TIME
+    for i, source, tau in ((1, 0, 0.5), (4, 2, 1.0), (5, 3, 3.0)):
+        a[i, source] = 1 / (tau * STEP_TIME)
+        a[i, i] = -1 / (tau * STEP_TIME)
+    return a, f
+
+
+def branch_modes(rate):
+    """+100 V, -100 V and 0 V on the branches."""
+    return {mode: branch_matrices(s, rate) for mode, s in ((0, 1), (1, -1), (2, 0))}
+
+
+def clamp_offset(rate):
+    """Sample LSBs by which the fast branch settles away from its current when
+    every whole step decays it by DECAY_LIMIT instead of rate. F comes from
+    the same clamped argument, so the mode settles at b T / DECAY_LIMIT."""
+    settled = BRANCH_CURRENT / BRANCH_FULL_SCALE * 2**15
+    return settled * (rate / DECAY_LIMIT - 1)
 
 
 def tank_energies(x):
@@ -313,6 +347,29 @@ def slow_events(steps):
     return [word for _ in range(steps) for word in (edge(21845, 1), edge(43690, 0), END)]
 
 
+BRANCH_SPLITS = ((32768,), (1, 65535), (65408,), (128, 65280), (8192, 40960), (21845, 43690),
+                 (3000, 30000, 60000), (16384, 32768, 49152))
+
+
+def branch_events(steps):
+    """Four whole steps in one mode, long enough for the fast branch to
+    settle, then four steps split among the modes, with modes 0, 1 and 2
+    in turn for the whole steps."""
+    events = []
+    mode = 0
+    for n in range(steps):
+        phase = n % 8
+        if phase == 0:
+            mode = (n // 8) % 3
+            events.append(edge(0, mode))
+        elif phase >= 4:
+            for time in BRANCH_SPLITS[(n // 8 * 4 + phase - 4) % len(BRANCH_SPLITS)]:
+                mode = (mode + 1) % 3
+                events.append(edge(time, mode))
+        events.append(END)
+    return events
+
+
 def edge_events(steps=120):
     """DAB switching with edges at time 0, repeated, out of order and in bursts."""
     mode = 0
@@ -360,8 +417,11 @@ def edge_events(steps=120):
 # ---------------------------------------------------------------------------
 
 class Case:
+    """A case whose image breaks the host's ranges (host_rules False) is
+    compared with the image under the clamp of the decay argument."""
+
     def __init__(self, name, modes, full_scale, x0, events, bounds, modes_b=None,
-                 swap_base=None):
+                 swap_base=None, host_rules=True):
         self.name = name
         self.modes = modes
         self.full_scale = np.asarray(full_scale, dtype=float)
@@ -370,6 +430,7 @@ class Case:
         self.circuit_bound, self.image_bound = bounds
         self.modes_b = modes_b
         self.swap_base = swap_base
+        self.host_rules = host_rules
 
     def scaled(self, modes):
         scale = 2.0**31 / self.full_scale
@@ -384,6 +445,10 @@ RESONANT = dict(lr=50e-6, cr=50e-9, lm=300e-6, n=2.0, c1=1e-6, lf=10e-6, c2=10e-
                 rr=0.2, rf=0.02)
 SETTLE_STEPS = 1500
 SWAP_BASE = 96
+BRANCH_STEPS = 96
+BEYOND_RATE = DECAY_LIMIT + 1 / 64
+BOUND_CIRCUIT = 4
+BOUND_IMAGE = 4
 
 
 def make_cases():
@@ -441,6 +506,14 @@ def make_cases():
                                          modes_after=llc_b)
     cases.append(Case("swap", llc_a, llc_full, settled.x, swap.events, (64, 40),
                       modes_b=llc_b, swap_base=SWAP_BASE))
+
+    # fastest: a real mode at the clamp of the decay argument, sigma T = -511/64
+    cases.append(Case("fastest", branch_modes(DECAY_LIMIT), [BRANCH_FULL_SCALE] * 6, np.zeros(6),
+                      branch_events(BRANCH_STEPS), (BOUND_CIRCUIT, BOUND_IMAGE)))
+
+    # beyond: the same branch one table step faster, which the host must not load
+    cases.append(Case("beyond", branch_modes(BEYOND_RATE), [BRANCH_FULL_SCALE] * 6, np.zeros(6),
+                      branch_events(BRANCH_STEPS), (None, BOUND_IMAGE), host_rules=False))
     return cases
 
 
@@ -533,9 +606,9 @@ def reference_states(case, x0, swap_step=None):
     return np.vstack([before, after]) if swap_step > 0 else after
 
 
-def image_states(points, x0, steps, swap_step=None):
+def image_states(points, x0, steps, swap_step=None, decay_limit=None):
     if swap_step is None:
-        return ImageReference(points[0]).run(x0, steps)
+        return ImageReference(points[0], decay_limit).run(x0, steps)
     before = ImageReference(points[0]).run(x0, steps[:swap_step])
     after = ImageReference(points[1]).run(before[-1], steps[swap_step:])
     return np.vstack([before, after])
@@ -543,8 +616,10 @@ def image_states(points, x0, steps, swap_step=None):
 
 def run_case(case, exp_table, sincos_table):
     """Model outputs and largest errors in sample LSBs, against the circuit
-    and against the image in double precision."""
-    points = [OperatingPoint(case.scaled(case.modes))]
+    and against the image in double precision. A case beyond the host's
+    ranges also gives the clamp's own effect, the largest difference
+    between the image with and without it."""
+    points = [OperatingPoint(case.scaled(case.modes), host_rules=case.host_rules)]
     swap_steps = [None]
     if case.modes_b is not None:
         points.append(OperatingPoint(case.scaled(case.modes_b)))
@@ -552,8 +627,9 @@ def run_case(case, exp_table, sincos_table):
     x0 = case.initial_states()
     steps = split_events(case.events)
     runs = []
-    circuit_error = 0.0
-    image_error = 0.0
+    errors = dict(circuit=0.0, image=0.0)
+    if not case.host_rules:
+        errors["clamp"] = 0.0
     for swap_step in swap_steps:
         solver = run_model(points, x0, case.events, swap_step,
                            solver=Solver(exp_table, sincos_table))
@@ -561,11 +637,16 @@ def run_case(case, exp_table, sincos_table):
             raise ValueError("%s: a state saturated" % case.name)
         model = np.asarray(solver.step_states, dtype=float)
         circuit = reference_states(case, x0, swap_step)
-        image = image_states(points, x0, steps, swap_step)
-        circuit_error = max(circuit_error, np.abs(model - circuit).max() / SAMPLE_LSB)
-        image_error = max(image_error, np.abs(model - image).max() / SAMPLE_LSB)
+        errors["circuit"] = max(errors["circuit"], np.abs(model - circuit).max() / SAMPLE_LSB)
+        if case.host_rules:
+            image = image_states(points, x0, steps, swap_step)
+        else:
+            image = image_states(points, x0, steps, swap_step, DECAY_LIMIT)
+            unclamped = image_states(points, x0, steps, swap_step)
+            errors["clamp"] = max(errors["clamp"], np.abs(image - unclamped).max() / SAMPLE_LSB)
+        errors["image"] = max(errors["image"], np.abs(model - image).max() / SAMPLE_LSB)
         runs.append(solver)
-    return points, x0, runs, circuit_error, image_error
+    return points, x0, runs, errors
 
 
 # ---------------------------------------------------------------------------
@@ -643,13 +724,18 @@ def generate(out_dir, perturb_exp=None, only=None, verbose=True):
     for case in make_cases():
         if only and case.name not in only:
             continue
-        points, x0, runs, circuit_error, image_error = run_case(case, exp_table, sincos_table)
+        points, x0, runs, case_errors = run_case(case, exp_table, sincos_table)
         write_case(os.path.join(out_dir, case.name), case, points, x0, runs)
-        errors[case.name] = (circuit_error, image_error, case.circuit_bound, case.image_bound)
-        if verbose:
+        case_errors.update(circuit_bound=case.circuit_bound, image_bound=case.image_bound)
+        errors[case.name] = case_errors
+        if verbose and case.host_rules:
             print("%-10s %5d steps  circuit %8.3f (bound %3d)  image %7.3f (bound %3d)"
-                  % (case.name, len(runs[0].samples), circuit_error, case.circuit_bound,
-                     image_error, case.image_bound))
+                  % (case.name, len(runs[0].samples), case_errors["circuit"], case.circuit_bound,
+                     case_errors["image"], case.image_bound))
+        elif verbose:
+            print("%-10s %5d steps  circuit %8.3f  clamped image %7.3f (bound %3d)  clamp %7.3f"
+                  % (case.name, len(runs[0].samples), case_errors["circuit"],
+                     case_errors["image"], case.image_bound, case_errors["clamp"]))
 
     # The table case has no circuit behind it, and so no bounds.
     if not only or "table" in only:

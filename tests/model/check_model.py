@@ -19,7 +19,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
 
 import gen_cases  # noqa: E402
-from reference import ImageReference, OperatingPoint, Reference, run_model  # noqa: E402
+from reference import ImageReference, OperatingPoint, Reference, quantize, run_model  # noqa: E402
 from solver_model import (Sequencer, Solver, exp_unit, norm, sample_of,  # noqa: E402
                           split_events, term)
 from tables import make_exp_table, make_sincos_table  # noqa: E402
@@ -32,6 +32,9 @@ LONG_SLOW_STEPS = 50000
 AMPLITUDE_BOUND = 0.02
 SLOW_CIRCUIT_BOUND = 2.0
 SLOW_IMAGE_BOUND = 2.0
+CLAMP_TOLERANCE = 0.02
+SETTLE_BOUND = 2.0**-14
+BOUND_DTS = (1, 2, 3, 100, 3277, 21845, 32768, 32769, 40414, 65407, 65408, 65535, 65536)
 
 
 class Checks:
@@ -100,6 +103,47 @@ def check_exponential(checks):
                   "largest error %.2f of its limit" % worst_magnitude)
 
 
+def real_unit(sigma, dt, exp_table, sincos_table):
+    """D and F of a real mode with sigma T as the host stores it."""
+    (sigma_m,), es = quantize([sigma])
+    unit = exp_unit(sigma_m, es, 0, 0, 1, dt, exp_table, sincos_table)
+    return unit, unit["dre_m"] * 2.0**unit["dre_e"], unit["f_m"] * 2.0**unit["f_e"]
+
+
+def check_table_bound(checks):
+    """A real mode at sigma T = -511/64, the fastest that the table holds,
+    over whole and partial sub-intervals, and one table step beyond it. The
+    settled state -F b / D must be -b / lambda at the bound, and beyond it
+    the clamp holds a whole step at the bound."""
+    exp_table = make_exp_table()
+    sincos_table = make_sincos_table()
+    limit = gen_cases.DECAY_LIMIT
+    worst_d = 0.0
+    worst_f = 0.0
+    worst_settle = 0.0
+    for dt in BOUND_DTS:
+        _, d, f = real_unit(-limit, dt, exp_table, sincos_table)
+        h = dt / 65536
+        exact = h * math.expm1(-limit * h) / (-limit * h)
+        worst_d = max(worst_d, abs(d - math.expm1(-limit * h)))
+        worst_f = max(worst_f, abs(f - exact) / exact)
+        worst_settle = max(worst_settle, abs(-f / d * limit - 1))
+    checks.expect(worst_d < 5e-5 and worst_f < 5e-5 and worst_settle < SETTLE_BOUND,
+                  "exp unit at sigma T = -511/64",
+                  "largest D error %.2e, F %.2e, settled state %.2e of b / lambda"
+                  % (worst_d, worst_f, worst_settle))
+
+    rate = gen_cases.BEYOND_RATE
+    at_bound, _, _ = real_unit(-limit, 65536, exp_table, sincos_table)
+    beyond, d, f = real_unit(-rate, 65536, exp_table, sincos_table)
+    same = all(at_bound[key] == beyond[key] for key in ("NA", "dre_m", "dre_e", "f_m", "f_e"))
+    settle = -f / d
+    checks.expect(same and abs(settle * rate - rate / limit) < SETTLE_BOUND,
+                  "exp unit at sigma T = -%g, clamped" % rate,
+                  "a whole step gives the D and F of -511/64 and settles at %.6f T, "
+                  "%.4f times 1 / %g" % (settle, settle * rate, rate))
+
+
 # ---------------------------------------------------------------------------
 # Sequencer and swap
 # ---------------------------------------------------------------------------
@@ -156,10 +200,36 @@ def check_cases(checks, perturb_exp):
         compare_trees(checks, generated)
     finally:
         shutil.rmtree(generated)
-    for name, (circuit, image, circuit_bound, image_bound) in errors.items():
-        checks.expect(circuit <= circuit_bound and image <= image_bound, "bound " + name,
+    for name, error in errors.items():
+        if "clamp" in error:
+            check_clamp(checks, name, error)
+            continue
+        checks.expect(error["circuit"] <= error["circuit_bound"]
+                      and error["image"] <= error["image_bound"], "bound " + name,
                       "circuit %.3f <= %d, image %.3f <= %d sample LSB"
-                      % (circuit, circuit_bound, image, image_bound))
+                      % (error["circuit"], error["circuit_bound"], error["image"],
+                         error["image_bound"]))
+
+
+def check_clamp(checks, name, error):
+    """A real mode beyond the table must follow the clamped image, and the
+    clamp must move its settled state by the predicted offset. The host's
+    rules must refuse such a mode."""
+    case = case_named(name)
+    try:
+        OperatingPoint(case.scaled(case.modes))
+        refused = ""
+    except ValueError as reason:
+        refused = str(reason)
+    checks.expect(refused != "", "host rules refuse " + name, refused)
+
+    expected = gen_cases.clamp_offset(gen_cases.BEYOND_RATE)
+    limit = error["image_bound"]
+    checks.expect(error["image"] <= limit and abs(error["clamp"] - expected) < CLAMP_TOLERANCE
+                  and error["circuit"] >= expected - limit, "clamp " + name,
+                  "clamped image %.3f <= %d, clamp moves the settled state by %.3f "
+                  "(expected %.3f), circuit %.3f sample LSB"
+                  % (error["image"], limit, error["clamp"], expected, error["circuit"]))
 
 
 # ---------------------------------------------------------------------------
@@ -223,6 +293,7 @@ def main():
     checks = Checks()
     check_operations(checks)
     check_exponential(checks)
+    check_table_bound(checks)
     check_sequencer(checks)
     check_cases(checks, args.perturb_exp)
     if args.long:

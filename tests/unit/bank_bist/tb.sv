@@ -641,12 +641,16 @@ module tb;
     check(tag == 1'b1, "descriptor inside a step took the new tag");
     status_bit(ACTIVE_BANK, 1'b1);
 
-    // The next step's first sub-interval takes the new tag and closes
+    // The next step's first sub-interval takes the new tag and closes. The
+    // old one can stay in the lanes for a whole loop after that.
     take_descriptor(1'b1, tag);
     check(tag == 1'b0, "first descriptor of a step missed the swap");
     status_bit(ACTIVE_BANK, 1'b0);
     status_bit(SWAP_PENDING, 1'b1);
     write_refused(COEF + 16'h800, 32'h1);
+    repeat (65) @(negedge clk);
+    status_bit(SWAP_PENDING, 1'b1);
+    read_refused(EIGEN);
     state_write_pulse(1'b1, 1'b1);
     status_bit(SWAP_PENDING, 1'b0);
     read_expect(SWAP_STEP, step_before + 32'd1);

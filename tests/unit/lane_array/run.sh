@@ -2,13 +2,13 @@
 # ===========================================================================
 # run.sh : build and run the lane array unit testbench
 # ===========================================================================
-# usage: run.sh [--lanes 6|3] [--seed N] [--count N] [--case CASE_DIR]
+# usage: run.sh [--lanes 3|6] [--seed N] [--count N] [--case CASE_DIR]
 # Without --case the vectors come from lane_reference.py, with it from the
 # solver model run on that case.
 
 set -euo pipefail
 
-lanes=6
+lanes=3
 seed=1
 count=400
 case_dir=
