@@ -15,6 +15,7 @@ module lane_ctrl
   input  logic [4:0]       ex_mode,
   input  logic             ex_tag,
   input  logic             ex_last,
+  input  logic             ex_busy,
   output logic             ex_start,
 
   // Coefficient reads
@@ -630,8 +631,9 @@ module lane_ctrl
     end
   end
 
-  // LOOP_MAX: gaps between state writes, counted where the next results
-  // were already waiting at the earlier write
+  // LOOP_MAX: gaps between state writes, counted where the next
+  // sub-interval had entered the exponential unit by the earlier write. A
+  // late result from the unit then lengthens the gap instead of hiding it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap      <= '0;
@@ -640,7 +642,7 @@ module lane_ctrl
     end else begin
       if (at_last) begin
         gap     <= 16'd1;
-        measure <= ex_valid;
+        measure <= ex_busy;
       end else if (gap != 16'hffff) begin
         gap <= gap + 16'd1;
       end

@@ -170,6 +170,7 @@ module solver
     .ex_mode      (ex_mode),
     .ex_tag       (ex_tag),
     .ex_last      (ex_last),
+    .ex_busy      (exp_busy),
     .ex_dre_m     (ex_dre_m),
     .ex_dre_e     (ex_dre_e),
     .ex_dim_m     (ex_dim_m),

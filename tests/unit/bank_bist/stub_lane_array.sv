@@ -11,6 +11,9 @@ module lane_array (
   input  logic [4:0]       ex_mode,
   input  logic             ex_tag,
   input  logic             ex_last,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             ex_busy,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [95:0]      ex_dre_m,
   input  logic [59:0]      ex_dre_e,
   input  logic [95:0]      ex_dim_m,

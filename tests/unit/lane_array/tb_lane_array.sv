@@ -9,7 +9,12 @@ module tb;
   parameter int MAX_SUBS  = 20000;
   parameter int MAX_INITS = 256;
 
+  // The exponential unit stand-in answers up to one loop after ex_start, the
+  // latest that still meets the lanes at their next start. The real unit
+  // takes its next sub-interval a cycle after ex_start, so that is 64 cycles
+  // after it accepts the sub-interval at three lanes.
   localparam int LOOP_EXPECTED = (LANES == 6) ? 39 : 65;
+  localparam int LATE_MAX      = LOOP_EXPECTED;
 
   // ===========================================================================
   // Device under test
@@ -18,6 +23,7 @@ module tb;
   logic                     clk = 1'b0;
   logic                     rst_n = 1'b0;
   logic                     ex_valid = 1'b0;
+  logic                     ex_busy  = 1'b0;
   logic                     ex_start;
   logic [4:0]               ex_mode = '0;
   logic                     ex_tag = 1'b0;
@@ -218,17 +224,17 @@ module tb;
   end
 
   // Own measure of LOOP_MAX, and the gap of each back-to-back sub-interval.
-  // state_write follows the write by a cycle, so ex_valid is taken one
-  // cycle late.
+  // state_write follows the write by a cycle, so ex_busy is taken one cycle
+  // late.
   int   cycle        = 0;
   int   last_write   = 0;
   int   gap_max      = 0;
-  logic valid_before = 1'b0;
+  logic busy_before  = 1'b0;
   logic measure_next = 1'b0;
 
   always @(posedge clk) begin
     cycle++;
-    valid_before <= ex_valid;
+    busy_before <= ex_busy;
     if (loop_clear) begin
       gap_max = 0;
     end
@@ -240,7 +246,7 @@ module tb;
       if (measure_next && cycle - last_write > gap_max) begin
         gap_max = cycle - last_write;
       end
-      measure_next <= valid_before;
+      measure_next <= busy_before;
       last_write = cycle;
     end
   end
@@ -336,12 +342,14 @@ module tb;
       ex_g_e[8*k +: 8]     = ex_fields[index][k].g_e;
       ex_real[k]           = ex_fields[index][k].is_real;
     end
+    ex_busy  = 1'b1;
     ex_valid = 1'b1;
     taken    = starts;
     while (starts == taken) begin
       @(negedge clk);
     end
     ex_valid = 1'b0;
+    ex_busy  = 1'b0;
   endtask
 
   always @(negedge clk) begin
@@ -357,12 +365,14 @@ module tb;
   initial begin
     string path;
     int    first_phase;
-    int    wait_cycles;
+    int    late;
+    int    late_count;
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "vectors.txt";
     end
     read_vectors(path);
     first_phase = sub_count / 3;
+    late_count  = 0;
 
     // Samples follow the last sub-intervals in order
     for (int index = 0; index < sub_count; index++) begin
@@ -392,10 +402,15 @@ module tb;
           $display("ERROR: LOOP_MAX %0d, measured %0d", loop_max, gap_max);
           errors++;
         end else begin
-          $display("LOOP_MAX %0d after %0d back-to-back sub-intervals", loop_max, index);
+          $display("LOOP_MAX %0d after %0d back-to-back sub-intervals, %0d answered %0d cycles late",
+                   loop_max, index, late_count, LATE_MAX);
         end
         if (stalls != 0) begin
           $display("ERROR: sample_stall with the receiver always ready");
+          errors++;
+        end
+        if (late_count == 0) begin
+          $display("ERROR: no results arrived %0d cycles late", LATE_MAX);
           errors++;
         end
         @(negedge clk);
@@ -413,10 +428,14 @@ module tb;
           repeat ($urandom_range(0, 60)) @(negedge clk);
         end
       end else if (index > 0) begin
-        // The exponential unit may take its next descriptor in the cycle after
-        // ex_start and present the results 38 cycles later.
-        wait_cycles = ($urandom_range(0, 1) == 0) ? LOOP_EXPECTED - 1 : $urandom_range(0, LOOP_EXPECTED - 1);
-        repeat (wait_cycles) @(negedge clk);
+        // Results 1 to LATE_MAX cycles after ex_start, half of them at the
+        // latest. The stand-in holds the next sub-interval from that start on.
+        ex_busy = (subs[index].init_before < 0);
+        late = ($urandom_range(0, 1) == 0) ? LATE_MAX : $urandom_range(1, LATE_MAX);
+        if (late == LATE_MAX) begin
+          late_count++;
+        end
+        repeat (late - 1) @(negedge clk);
         subs[index].back_to_back = (subs[index].init_before < 0);
       end
       offer(index);
