@@ -50,11 +50,11 @@ rail_good              in   1      async     Switched rail is up
 fault_irq              out  1      clk       Fault interrupt, active high
 test_mode              in   1      static    Test mode
 scan_en                in   1      static    Scan shift enable
-scan_in                in   31     .         Scan chain inputs
-scan_out               out  31     .         Scan chain outputs
+scan_in                in   28     .         Scan chain inputs
+scan_out               out  28     .         Scan chain outputs
 =====================  ===  =====  ========  =====================================
 
-Scan chain 0 is the always-on chain at plumbago. Chains 1 to 30 run through
+Scan chain 0 is the always-on chain at plumbago. Chains 1 to 27 run through
 the solver. In functional mode test_mode and scan_en are low.
 
 2. Ports of the solver
@@ -83,8 +83,8 @@ host_rdata             out  32     Read data, valid with host_done
 host_error             out  1      Access refused, valid with host_done
 test_mode              in   1      Test mode
 scan_en                in   1      Scan shift enable
-scan_in                in   30     Scan chain inputs (chains 1 to 30)
-scan_out               out  30     Scan chain outputs
+scan_in                in   27     Scan chain inputs (chains 1 to 27)
+scan_out               out  27     Scan chain outputs
 =====================  ===  =====  =============================================
 
 plumbago sends a new host_valid only after the previous access's host_done.
@@ -201,9 +201,10 @@ Offset   Name                Access  Fields
                                      12 u_eigen_a, 13 u_eigen_b, 14
                                      u_exp_table, 15 u_sincos_table)
 0x10C    STEP_COUNT          RO      Steps completed, wraps
-0x110    LOOP_MAX            RW      Longest gap in core cycles between two
-                                     consecutive state writes of back-to-back
-                                     sub-intervals. A write clears it
+0x110    LOOP_MAX            RW      Longest gap in core cycles between the
+                                     state writes of two back-to-back
+                                     sub-intervals (specification, section
+                                     4.4). Holds at 65535. A write clears it
 0x114    SUBINTERVAL_COUNT   RO      Sub-intervals run, wraps
 0x118    SWAP_STEP           RO      STEP_COUNT at the start of the first step
                                      that used the bank of the last swap

@@ -10,11 +10,11 @@ plumbago-sse switched state-space solver
 ===========
 
 plumbago-sse computes the switched state-space model of a resonant or dual
-active bridge converter in real time, for a hardware-in-the-loop emulator.
-The plant steps every 1 us. Gate edges arrive as timestamped events and split
-each step into sub-intervals, each in one switch mode. For a sub-interval of
-length h in switch mode m, the six-element state x is advanced exactly by the
-exponential integrator, in incremental form:
+active bridge converter in real time, for a hardware-in-the-loop emulator. The
+plant steps every 2 us (section 4.4). Gate edges arrive as timestamped events
+and split each step into sub-intervals, each in one switch mode. For a
+sub-interval of length h in switch mode m, the six-element state x is advanced
+exactly by the exponential integrator, in incremental form:
 
 .. code-block:: text
 
@@ -75,8 +75,9 @@ The following operations are used throughout.
 ----------------------
 
 The following table gives the stored form of every value that the host loads.
-T is the plant step, 1 us at six lanes and 2 us at three. Exponents are 8-bit signed fields, and the host
-keeps them within -64 to 63.
+T is the plant step, 2 us as built with three lanes and 1 us at six lanes
+(section 4.4). Exponents are 8-bit signed fields, and the host keeps them
+within -64 to 63.
 
 ======================  ===========================  ===========================
 Value                   Stored as                    Meaning
@@ -90,16 +91,32 @@ b_k (real mode)         re, im mantissas, eg         b_k T = (re + j im) 2^eg
 ======================  ===========================  ===========================
 
 eI and eV are shared by one row of Vinv and one row of V of one switch mode.
-omega is in turns per step, so one turn per step is 1 MHz. sigma_k must be
-zero or negative. A positive sigma_k is taken as zero. For a real mode omega
-is ignored and the imaginary parts of its row of Vinv, its column of V and b
-must be zero. The conjugate modes of a complex pair are loaded as two modes.
-For a complex mode k, the magnitudes of the c_re and c_im mantissas times
-2^(eg - eI), with eI of row k, must stay below 2^44. A larger value is clamped
-in the projection's preset (section 3.3) while the states are small. For a
-real mode, sigma_k T must not be below -511/64. F is formed from the clamped
-decay argument of section 3.2, so a faster real mode would settle away from
--b_k / lambda_k.
+Edge times are fractions of the step, so sigma and omega are loaded per step.
+At the 2 us step the host loads sigma_k T and omega_k T for T = 2 us, and one
+turn per step of omega is 500 kHz. The same operating point at a 1 us step has
+es, eo and, for a real mode, eg lower by one. c_k, V and Vinv do not depend on
+T. sigma_k must be zero or negative. A positive sigma_k is taken as zero. For
+a real mode omega is ignored and the imaginary parts of its row of Vinv, its
+column of V and b must be zero. The conjugate modes of a complex pair are
+loaded as two modes. For a complex mode k, the magnitudes of the c_re and c_im
+mantissas times 2^(eg - eI), with eI of row k, must stay below 2^44. A larger
+value is clamped in the projection's preset (section 3.3) while the states are
+small.
+
+The decay argument of section 3.2 is clamped at 511/64 of a step, so a real
+mode must keep sigma_k T >= -511/64, which is a time constant of at least
+64/511 T. The following table gives that bound at each legal lane count.
+
+==========  ==========  ===============================
+Lanes       Step T      Shortest real time constant
+==========  ==========  ===============================
+3 (built)   2 us        250.5 ns
+6           1 us        125.2 ns
+==========  ==========  ===============================
+
+A faster real mode is run with the clamped argument, so it decays more slowly
+than it should. F is formed from the same clamped argument, and the mode
+settles away from -b_k / lambda_k.
 
 2.3 State and samples
 ---------------------
@@ -117,8 +134,8 @@ follows it, and the RTL must give exactly the same states.
 3.1 Sub-interval length
 -----------------------
 
-A sub-interval's length is dt in units of 2^-16 T, an unsigned 17-bit integer
-from 1 to 65536. h = dt 2^-16 T.
+A sub-interval's length is dt in units of 2^-16 T (30.5 ps at the 2 us step),
+an unsigned 17-bit integer from 1 to 65536. h = dt 2^-16 T.
 
 3.2 Exponential unit
 --------------------
@@ -200,10 +217,14 @@ S = 0 from SIN[0] = 0, so D is undefined for other contents of that table.
 3.3 Lane
 --------
 
-Lane r serves state row r and mode r. It uses row r of Vinv and row r of V
-from its coefficient bank of the sub-interval's tag, and D, F and the gain of
-mode r from the exponential unit. Every accumulation is the exact sum of its
-terms in a 50-bit accumulator, wide enough for thirteen terms of the clamped range.
+Lane l (0 to 2) serves state rows and modes l and l + 3 in turn. For each row
+r that it serves, it uses row r of Vinv and row r of V from the coefficient
+bank of row r of the sub-interval's tag, and D, F and the gain of mode r from
+the exponential unit. Lane l therefore reads the four coefficient banks of
+rows l and l + 3. At six lanes, lane r serves row and mode r alone. The
+results do not depend on the lane count. Every accumulation is the exact sum
+of its terms in a 50-bit accumulator, wide enough for thirteen terms of the
+clamped range.
 
 Block normalization (state hub). ex is the smallest n from 0 to 16 for which
 every x_i >>> n lies in -2^15 to 2^15 - 1, and xm_i = x_i >>> ex. The
@@ -239,7 +260,7 @@ With Es = max(e1, e2, e3, e4) - 14,
    (dzre_m, dzre_e) = norm(DZRE, Es)
    (dzim_m, dzim_e) = norm(DZIM, Es)
 
-The lane broadcasts its dz to all lanes.
+Each lane broadcasts the dz of its modes to all lanes.
 
 Rebuild. The accumulator starts from the 32-bit state and adds the real part
 of row r of V times dz, term by term, at the state's own scale.
@@ -291,8 +312,9 @@ The following cases have a defined outcome.
   sub-interval of zero length, which is not run. Only the mode changes.
 * An edge earlier than the previous edge of the step is taken at the previous
   edge's time, and sets the sticky ORDER_ERROR status bit.
-* A step may hold any number of edges. Each adds a sub-interval, and a step
-  with more than three sub-intervals takes longer than 120 core cycles.
+* A step may hold any number of edges. Each adds a sub-interval of 65 core
+  cycles in the lanes, so a step with more than three sub-intervals takes
+  longer than its 240 core cycles.
 * The edge FIFO holds eight events. edge_ready is low while it is full, while
   RUN is clear, and while the solver is in reset or isolated.
 * The mode after reset is 0.
@@ -326,29 +348,56 @@ while the solver is stopped and idle takes effect at once.
 4.4 Schedule
 ------------
 
-At six lanes a sub-interval takes 39 core cycles on each lane.
+NUM_LANES may be 3 or 6, and the block is built with 3. The lane count sets
+the sub-interval's length in the lanes, the plant step and the throughput
+limit, as the following table gives.
 
-=================================================================  ======
-Step                                                               Cycles
-=================================================================  ======
-Block normalization and broadcast of the state mantissas             2
-Projection, 12 products                                              12
-Drain and normalization of z                                         2
-Scaling, 4 products                                                  4
-Drain and normalization of dz                                        3
-Broadcast of dz to all lanes                                         1
-Rebuild, 12 products                                                 12
-Drain                                                                2
-Saturation and state write                                           1
-Total                                                                39
-=================================================================  ======
+======================================  ===============  ===============
+Figure                                  Three lanes      Six lanes
+                                        (built)
+======================================  ===============  ===============
+Rows and modes served by lane l         l and l + 3      l
+Sub-interval in the lanes               65 cycles        39 cycles
+Throughput figure, limit                76 cycles        40 cycles
+Plant step T                            2 us, 240        1 us, 120
+                                        cycles           cycles
+======================================  ===============  ===============
 
-Coefficient reads do not depend on data and are issued three cycles ahead of use,
-which hides the memory latency. The throughput figure is the longest time in
-core cycles between two consecutive state writes of back-to-back
-sub-intervals, and must not exceed 40. At NUM_LANES = 3 each lane serves rows
-r and r + 3 in turn, a sub-interval takes at most 76 cycles, and the step is
-2 us.
+The following table gives the schedule of one sub-interval on every lane, in
+core cycles. Cycle 0 is the start, which may coincide with the previous
+sub-interval's state write.
+
+=================================================================  =====  =====
+Step                                                               Three  Six
+                                                                   lanes  lanes
+=================================================================  =====  =====
+Block normalization and broadcast of the state mantissas             2      2
+Projection, 12 products a row                                        24     12
+Drain and normalization of z                                         0      2
+Scaling, 4 products a row                                            8      4
+Drain and normalization of dz                                        3      3
+Broadcast of dz to all lanes                                         1      1
+Rebuild, 12 products a row                                           24     12
+Drain                                                                2      2
+Saturation and state write                                           1      1
+Total                                                                65     39
+=================================================================  =====  =====
+
+At three lanes the rows l and l + 3 pass through each phase one after the
+other. The projection starts in cycle 3, the scaling in cycle 27 and the
+rebuild in cycle 39. The drain and normalization of z of one row are hidden
+under the next row's products, and the states of rows 0 to 2 are written in
+cycle 53, under the rebuild of rows 3 to 5, whose state write in cycle 65
+ends the sub-interval.
+
+Coefficient reads do not depend on data and are issued three cycles ahead of
+use, which hides the memory latency. Two sub-intervals are back to back when
+the second has entered the exponential unit by the first one's state write.
+The throughput figure is the longest time in core cycles between the state
+writes of two back-to-back sub-intervals, with the events queued ahead, and
+must not exceed the limit of the table. A late result of the exponential unit
+therefore shows in the figure. The testbench run test=workload measures 65
+cycles at three lanes.
 
 5. Memories
 ===========
@@ -515,12 +564,12 @@ the next power-up.
 7. Test
 =======
 
-Scan is full. The always-on chain (chain 0) sits at plumbago and the 30
-switched chains inside the solver, and no chain leaves its domain. Each chain
-ends on a flop that is known after reset. test_mode forces every
-clock gate on, bypasses the reset synchronizers, keeps isolation released and
-the solver clock open, takes the solver reset from rst_n alone and holds
-rail_req high.
+Scan is full. The always-on chain (chain 0) sits at plumbago and the 27
+switched chains (chains 1 to 27) inside the solver, and no chain leaves its
+domain. The 28 chains are balanced within 10% in length. Each chain ends on a
+flop that is known after reset. test_mode forces every clock gate on, bypasses
+the reset synchronizers, keeps isolation released and the solver clock open,
+takes the solver reset from rst_n alone and holds rail_req high.
 
 The memory BIST runs March C- over all sixteen macros through their BIST
 ports, in seven groups of about three 512x32 equivalents each, so that its

@@ -32,12 +32,13 @@ plumbago                  plumbago             Top level, always-on domain
    u_fifo                 edge_fifo            8 x 32 edge FIFO
   u_exp                   exp_unit             D and F for each mode
   u_array                 lane_array           Lanes, schedule and states
-   u_loop                 lane_ctrl            39-cycle schedule, coefficient
+   u_loop                 lane_ctrl            65-cycle schedule, coefficient
                                                reads
-   u_lane0 .. u_lane5     lane                 Multiply-accumulate lanes
+   u_lane0 .. u_lane2     lane                 Multiply-accumulate lanes, two
+                                               rows each
    u_hub                  state_hub            States, block normalization,
                                                sample output
-   u_cg_lane0 .. 5        clock_gate           Lane clock gates
+   u_cg_lane0 .. 2        clock_gate           Lane clock gates
   u_bank                  bank_ctrl            Host port, registers, bank
                                                selection, macro ports
   u_bist                  mem_bist             March C- memory BIST
@@ -141,19 +142,22 @@ busy               out  1      A descriptor is held
 =================  ===  =====  ==============================================
 
 Per-mode outputs are flattened buses, mode k in slice k. The unit takes a new
-descriptor only after ex_start has taken the previous results, and must have
-ex_valid within 38 cycles of taking a descriptor, so that back-to-back
-sub-intervals do not wait.
+descriptor only after ex_start has taken the previous results. It must set
+ex_valid at most 65 cycles after it accepts a sub-interval, so that its
+latency stays hidden behind the lanes' loop and back-to-back sub-intervals do
+not wait.
 
 3.3 Lane array (u_array: u_loop, u_laneN, u_hub)
 --------------------------------------------------------------
 
-u_loop runs the 39-cycle schedule of section 4.4 of the specification. It
+u_loop runs the 65-cycle schedule of section 4.4 of the specification. It
 starts a sub-interval when ex_valid is set and the previous state write is
 done, and, for a last sub-interval, while the hub's sample output is empty. It
 issues coefficient reads (one {mode, entry} address to all rows of the
 sub-interval's tag), steps the lanes and the hub through their phases and
-reports to u_bank. The ports of lane_array are:
+reports to u_bank. Lane l takes the words of rows l and l + 3 and the
+results of modes l and l + 3, and serves the two rows in turn. The ports of
+lane_array are:
 
 =================  ===  =====  ==============================================
 Port               Dir  Width  Description
