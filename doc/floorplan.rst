@@ -97,11 +97,12 @@ channel.
 
    +-----------------------+-----------------------------------------+------+
    | u_exp_table      R0   | u_coef_b3    u_coef_b4    u_coef_b5  R0 |      |
-   |   channel 2           |   lanes 3, 4, 5                         |      |
+   |   channel 2           |   wrappers of rows 3, 4, 5              |      |
    | u_sincos_table   MX   | u_coef_a3    u_coef_a4    u_coef_a5  MX |      |
-   | u_eigen_b        R0   |   state hub                             | east |
-   |   channel 1           | u_coef_b0    u_coef_b1    u_coef_b2  R0 | rows |
-   | u_eigen_a        MX   |   lanes 0, 1, 2                         |      |
+   | u_eigen_b        R0   |   lane 0      lane 1      lane 2        | east |
+   |   channel 1           |   state hub                             | rows |
+   | u_eigen_a        MX   | u_coef_b0    u_coef_b1    u_coef_b2  R0 |      |
+   |                       |   wrappers of rows 0, 1, 2              |      |
    | sequencer             | u_coef_a0    u_coef_a1    u_coef_a2  MX |      |
    +------------------------------ clk ------------------------------+      |
    | south rows: AXI slave, bridge, power controller, clamps                |
@@ -120,16 +121,25 @@ column's south-west corner, next to the partition's edge pins.
 2.3 East region
 ---------------
 
-The east region holds the lanes in two bands of three. In each band the A
+The east region holds the coefficient banks in two bands. In each band the A
 banks of three state rows face the B banks of the same rows across a channel
-that holds those three lanes, and each lane sits under its own pair. The state
-hub lies between the two bands, where the backs of two macro rows meet, and
-reaches both lane channels through the gaps in those rows. The samples leave
-the hub eastward toward the sample register in the east rows.
+that holds their wrappers, band 1 for rows 0 to 2 and band 2 for rows 3 to 5.
+The three lanes and the state hub lie in the middle region between the bands,
+where the backs of two macro rows meet. Lane l stands in the column of rows l
+and l + 3 and reaches the wrappers of both rows through the gaps between the
+banks, which soft blockages keep free of cells. The samples leave the hub
+eastward toward the sample register in the east rows.
 
-The two west channels lie at about the heights of the two lane channels. The
-exponential unit's results for modes 0 to 2 and for modes 3 to 5 (119 wires a
-mode) therefore reach their lanes by mostly horizontal routes.
+A column of four banks around each lane does not fit. A 512x32 bank is
+416.64 um wide with all its pins on that edge, and only R0 or MX is possible
+under the horizontal Metal5 straps, so four banks facing one lane would need
+two side by side on each side, 873 um a column and 2,620 um for three. With
+the west column and the strips that is at least 3,520 um, against about
+2,800 um for a die of 1.6:1 at 52%.
+
+The top of channel 1 overlaps the foot of the middle region, and the upright
+channel between the two regions takes the rest, so the exponential unit's
+results (119 wires a mode) reach the lanes by short routes.
 
 2.4 Estimated sizes
 -------------------
