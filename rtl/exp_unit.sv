@@ -54,38 +54,55 @@ module exp_unit (
   // Schedule
   // ===========================================================================
 
-  // Mode k does in step s + 2k what mode 0 does in step s, step 0 being the
-  // handshake cycle. Each multiplier runs one operation on even steps and one
-  // on odd steps, and changes operation once all six modes have passed. A
-  // result leaves its multiplier two steps after issue. Issue steps of mode 0:
+  // Mode k does in step s + 4k what mode 0 does in step s, step 0 being the
+  // handshake cycle. Each multiplier runs one operation in each of the four
+  // steps of a group, and changes the operation in a place of the group once
+  // all six modes have passed. A result leaves its multiplier two steps after
+  // issue. Issue steps of mode 0:
   //
-  //   multiplier   size      even steps        odd steps
-  //   u_mul_front  25 x 18   P 8, EA 20        Q 3, NPHI 21
-  //   u_mul_main   32 x 34   DTK 6, SC 18      SDR 11, DRE 23
-  //   u_mul_wide   32 x 32   CDR 10, DIM 22    DR2 9, SS 21
-  //   u_mul_sine   32 x 18   NS 12, F 24       NC 13
+  //   multiplier   size      step 4n    step 4n+1   step 4n+2   step 4n+3
+  //   u_mul_main   32 x 34   D2 8       SDR 9       DTK 6       Q 3
+  //                          EA 32      NPHI 33     SS 30       DRE 35
+  //   u_mul_wide   32 x 32   NS 12      P 5         CDR 10      NC 11
+  //                                     SC 29       DIM 34      F 35
+  //
+  // Reads of mode 0: eigen words in steps 0 (handshake) and 1, the sine-cosine
+  // word in step 6, exponential words i0 and i1 in steps 26 and 27. The data
+  // of a read arrives three steps later and stays until the next read of the
+  // same memory returns, four steps on.
   //
   // NS, NC and NPHI are -S, -C and -PHI, and P is issued as sigma times -dt.
   // With these signs no operand needs a negation, and each floor of the
   // specification is folded into the addend of the multiply that forms it.
 
-  localparam logic [5:0] STEP_LAST      = 6'd36;
-  localparam logic [5:0] EIG_LAST       = 6'd11;
-  localparam logic [5:0] SC_FIRST       = 6'd6;
-  localparam logic [5:0] SC_LAST        = 6'd16;
-  localparam logic [5:0] EXP_FIRST      = 6'd15;
-  localparam logic [5:0] EXP_LAST       = 6'd26;
-  localparam logic [5:0] FRONT_SWITCH   = 6'd20;
-  localparam logic [5:0] MAIN_SWITCH_EV = 6'd18;
-  localparam logic [5:0] MAIN_SWITCH_OD = 6'd23;
-  localparam logic [5:0] WIDE_SWITCH    = 6'd21;
-  localparam logic [5:0] SINE_SWITCH    = 6'd23;
-  localparam int         G_STEP         = 3;
-  localparam int         G_E_STEP       = 4;
-  localparam int         DRE_ISSUE      = 23;
-  localparam int         DIM_STEP       = 24;
-  localparam int         DRE_STEP       = 25;
-  localparam int         F_STEP         = 26;
+  localparam logic [5:0] STEP_LAST = 6'd57;
+  localparam logic [5:0] EIG_LAST  = 6'd21;
+  localparam logic [5:0] SC_FIRST  = 6'd6;
+  localparam logic [5:0] SC_LAST   = 6'd26;
+  localparam logic [5:0] EXP_FIRST = 6'd26;
+  localparam logic [5:0] EXP_LAST  = 6'd47;
+
+  localparam logic [5:0] Q_ISSUE    = 6'd3;
+  localparam logic [5:0] P_ISSUE    = 6'd5;
+  localparam logic [5:0] DTK_ISSUE  = 6'd6;
+  localparam logic [5:0] D2_ISSUE   = 6'd8;
+  localparam logic [5:0] SDR_ISSUE  = 6'd9;
+  localparam logic [5:0] CDR_ISSUE  = 6'd10;
+  localparam logic [5:0] NC_ISSUE   = 6'd11;
+  localparam logic [5:0] NS_ISSUE   = 6'd12;
+  localparam logic [5:0] SC_ISSUE   = 6'd29;
+  localparam logic [5:0] SS_ISSUE   = 6'd30;
+  localparam logic [5:0] EA_ISSUE   = 6'd32;
+  localparam logic [5:0] NPHI_ISSUE = 6'd33;
+  localparam logic [5:0] DIM_ISSUE  = 6'd34;
+  localparam logic [5:0] DRE_ISSUE  = 6'd35;
+  localparam logic [5:0] F_ISSUE    = 6'd35;
+
+  localparam int G_STEP   = 3;
+  localparam int G_E_STEP = 4;
+  localparam int DIM_STEP = 36;
+  localparam int DRE_STEP = 37;
+  localparam int F_STEP   = 37;
 
   localparam logic signed [31:0] SIN_COS_K   = 32'sd1686629713;
   localparam logic [32:0]        DECAY_LIMIT = 33'd511 << 24;
@@ -96,16 +113,20 @@ module exp_unit (
   logic [5:0] step_next;
   logic       running;
   logic       handshake;
-  logic       odd_load;
-  logic       even_load;
+  logic [3:0] place;
 
   assign running    = (step_q != 6'd0);
   assign handshake  = desc_valid && !busy_q;
-  assign odd_load   = running && step_q[0];
-  assign even_load  = running && !step_q[0];
   assign desc_ready = !busy_q;
   assign busy       = busy_q;
   assign ex_valid   = valid_q;
+
+  // Place of the running step in its group of four
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      place[n] = running && (step_q[1:0] == 2'(n));
+    end
+  end
 
   always_comb begin
     if (handshake) begin
@@ -137,39 +158,11 @@ module exp_unit (
     end
   end
 
-  // Operand selects of the coming step. They are registered, with a parity
-  // copy for each multiplier, to keep the select fan-out out of the first
-  // multiplier stage.
-  logic front_odd_q;
-  logic main_odd_q;
-  logic wide_odd_q;
-  logic sine_odd_q;
-  logic front_late_q;
-  logic main_late_q;
-  logic wide_late_q;
-  logic sine_late_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      front_odd_q  <= 1'b0;
-      main_odd_q   <= 1'b0;
-      wide_odd_q   <= 1'b0;
-      sine_odd_q   <= 1'b0;
-      front_late_q <= 1'b0;
-      main_late_q  <= 1'b0;
-      wide_late_q  <= 1'b0;
-      sine_late_q  <= 1'b0;
-    end else begin
-      front_odd_q  <= step_next[0];
-      main_odd_q   <= step_next[0];
-      wide_odd_q   <= step_next[0];
-      sine_odd_q   <= step_next[0];
-      front_late_q <= (step_next >= FRONT_SWITCH);
-      main_late_q  <= step_next[0] ? (step_next >= MAIN_SWITCH_OD) : (step_next >= MAIN_SWITCH_EV);
-      wide_late_q  <= (step_next >= WIDE_SWITCH);
-      sine_late_q  <= (step_next >= SINE_SWITCH);
-    end
-  end
+  // An operation issued first in step s for mode 0 is issued in s + 4k for
+  // mode k.
+  function automatic logic issues(logic [5:0] step, logic [5:0] first);
+    return (step[1:0] == first[1:0]) && (step >= first) && (step <= first + 6'd20);
+  endfunction
 
   // ===========================================================================
   // Descriptor
@@ -209,47 +202,27 @@ module exp_unit (
   // ===========================================================================
 
   // The first eigen word is requested in the handshake cycle, with the tag
-  // that u_bank gives there, to keep the schedule inside 38 cycles.
-  assign eig_req  = handshake || (running && (step_q <= EIG_LAST));
-  assign eig_addr = handshake ? {desc_mode, 4'd0} : {mode_q, step_q[0], step_q[3:1]};
+  // that u_bank gives there. Mode k reads its value word in step 4k and its
+  // exponent word in step 4k + 1.
+  assign eig_req  = handshake || (running && (step_q <= EIG_LAST) && !step_q[1]);
+  assign eig_addr = handshake ? {desc_mode, 4'd0} : {mode_q, step_q[0], step_q[4:2]};
   assign eig_tag  = handshake ? desc_tag : tag_q;
 
-  assign sc_req = even_load && (step_q >= SC_FIRST) && (step_q <= SC_LAST);
-  assign exp_req = running && (step_q >= EXP_FIRST) && (step_q <= EXP_LAST);
+  assign sc_req  = place[2] && (step_q >= SC_FIRST) && (step_q <= SC_LAST);
+  assign exp_req = running && step_q[1] && (step_q >= EXP_FIRST) && (step_q <= EXP_LAST);
 
   // ===========================================================================
   // Multipliers
   // ===========================================================================
 
-  logic signed [24:0] front_a;
-  logic signed [17:0] front_b;
-  logic signed [47:0] front_addend;
-  logic signed [47:0] front_sum;
   logic signed [31:0] main_a;
   logic signed [33:0] main_b;
   logic signed [65:0] main_addend;
   logic signed [65:0] main_sum;
   logic signed [31:0] wide_a;
   logic signed [31:0] wide_b;
+  logic signed [33:0] wide_addend;
   logic signed [63:0] wide_sum;
-  logic signed [31:0] sine_a;
-  logic signed [17:0] sine_b;
-  logic signed [33:0] sine_addend;
-  logic signed [63:0] sine_sum;
-
-  exp_multiplier #(
-    .A_WIDTH      (25),
-    .B_WIDTH      (18),
-    .LOW_WIDTH    (9),
-    .SUM_WIDTH    (48),
-    .ADDEND_WIDTH (48)
-  ) u_mul_front (
-    .clk    (clk),
-    .a      (front_a),
-    .b      (front_b),
-    .addend (front_addend),
-    .sum    (front_sum)
-  );
 
   exp_multiplier #(
     .A_WIDTH      (32),
@@ -270,70 +243,55 @@ module exp_unit (
     .B_WIDTH      (32),
     .LOW_WIDTH    (16),
     .SUM_WIDTH    (64),
-    .USE_ADDEND   (1'b0),
-    .ADDEND_WIDTH (1)
+    .ADDEND_WIDTH (34),
+    .ADDEND_SHIFT (30)
   ) u_mul_wide (
     .clk    (clk),
     .a      (wide_a),
     .b      (wide_b),
-    .addend (1'b0),
+    .addend (wide_addend),
     .sum    (wide_sum)
-  );
-
-  exp_multiplier #(
-    .A_WIDTH      (32),
-    .B_WIDTH      (18),
-    .LOW_WIDTH    (9),
-    .SUM_WIDTH    (64),
-    .ADDEND_WIDTH (34),
-    .ADDEND_SHIFT (30)
-  ) u_mul_sine (
-    .clk    (clk),
-    .a      (sine_a),
-    .b      (sine_b),
-    .addend (sine_addend),
-    .sum    (sine_sum)
   );
 
   // Result fields
   logic signed [32:0] q_value;
-  logic signed [32:0] p_negative;
+  logic signed [23:0] dr_value;
+  logic [15:0]        d2_value;
+  logic signed [24:0] sdr_value;
+  logic [31:0]        s2_value;
   logic signed [31:0] ea_value;
   logic signed [31:0] nphi_value;
-  logic signed [23:0] dr_value;
-  logic signed [24:0] sdr_value;
-  logic signed [31:0] sc_value;
   logic signed [33:0] dre_value;
-  logic [15:0]        d2_value;
+  logic signed [32:0] p_negative;
   logic signed [24:0] cdr_value;
-  logic [31:0]        s2_value;
-  logic signed [31:0] dim_value;
-  logic signed [31:0] ns_value;
   logic signed [31:0] nc_value;
+  logic signed [31:0] ns_value;
+  logic signed [31:0] sc_value;
+  logic signed [31:0] dim_value;
   logic signed [47:0] f_value;
 
-  assign q_value    = front_sum[32:0];
-  assign p_negative = front_sum[32:0];
-  assign ea_value   = front_sum[47:16];
-  assign nphi_value = front_sum[41:10];
+  assign q_value    = main_sum[32:0];
   assign dr_value   = main_sum[53:30];
+  assign d2_value   = main_sum[46:31];
   assign sdr_value  = main_sum[54:30];
-  assign sc_value   = main_sum[60:29];
+  assign s2_value   = main_sum[60:29];
+  assign ea_value   = main_sum[47:16];
+  assign nphi_value = main_sum[41:10];
   assign dre_value  = main_sum[63:30];
-  assign d2_value   = wide_sum[46:31];
+  assign p_negative = wide_sum[32:0];
   assign cdr_value  = wide_sum[54:30];
-  assign s2_value   = wide_sum[60:29];
+  assign nc_value   = wide_sum[61:30];
+  assign ns_value   = wide_sum[61:30];
+  assign sc_value   = wide_sum[60:29];
   assign dim_value  = wide_sum[61:30];
-  assign ns_value   = sine_sum[61:30];
-  assign nc_value   = sine_sum[61:30];
-  assign f_value    = sine_sum[47:0];
+  assign f_value    = wide_sum[47:0];
 
   // ===========================================================================
   // Eigen words
   // ===========================================================================
 
-  logic signed [15:0] sigma_q [3];
-  logic [6:0]         decay_shift_q [3];
+  logic signed [15:0] sigma_q;
+  logic [6:0]         decay_shift_q;
   logic [6:0]         angle_shift_q;
   logic               angle_real_q;
   logic signed [8:0]  decay_place;
@@ -363,22 +321,18 @@ module exp_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (odd_load) begin
-      sigma_q[0] <= eig_rdata[63:48];
-      sigma_q[1] <= sigma_q[0];
-      sigma_q[2] <= sigma_q[1];
+    if (place[3]) begin
+      sigma_q <= eig_rdata[63:48];
     end
-    if (even_load) begin
-      decay_shift_q[0] <= decay_shift;
-      decay_shift_q[1] <= decay_shift_q[0];
-      decay_shift_q[2] <= decay_shift_q[1];
-      angle_shift_q    <= angle_shift;
-      angle_real_q     <= eig_rdata[24];
+    if (place[0]) begin
+      decay_shift_q <= decay_shift;
+      angle_shift_q <= angle_shift;
+      angle_real_q  <= eig_rdata[24];
     end
   end
 
   // ===========================================================================
-  // Half angle (odd steps 5..15)
+  // Half angle (steps 5 + 4k)
   // ===========================================================================
 
   logic signed [64:0] angle_window;
@@ -390,7 +344,7 @@ module exp_unit (
   assign half_angle   = angle_real_q ? 32'd0 : angle_window[31:0];
 
   always_ff @(posedge clk) begin
-    if (odd_load) begin
+    if (place[1]) begin
       sc_index_q <= half_angle[31:23] + {8'd0, half_angle[22]};
       residual_q <= half_angle[22:0];
     end
@@ -399,7 +353,7 @@ module exp_unit (
   assign sc_addr = sc_index_q;
 
   // ===========================================================================
-  // Decay argument (even steps 10..20)
+  // Decay argument (steps 7 + 4k)
   // ===========================================================================
 
   logic [64:0] decay_window;
@@ -408,7 +362,7 @@ module exp_unit (
   logic [8:0]  i0;
   logic [8:0]  i1;
 
-  assign decay_window = {p_negative[31:0], 33'd0} >> decay_shift_q[2];
+  assign decay_window = {p_negative[31:0], 33'd0} >> decay_shift_q;
 
   always_comb begin
     if (p_negative[32]) begin
@@ -421,7 +375,7 @@ module exp_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (even_load) begin
+    if (place[3]) begin
       na_q[0] <= decay;
       for (int i = 1; i < 7; i++) begin
         na_q[i] <= na_q[i-1];
@@ -429,30 +383,33 @@ module exp_unit (
     end
   end
 
-  assign i0       = na_q[2][32:24];
+  assign i0       = na_q[4][32:24];
   assign i1       = (i0 == 9'd511) ? i0 : i0 + 9'd1;
-  assign exp_addr = step_q[0] ? i0 : i1;
+  assign exp_addr = step_q[0] ? i1 : i0;
 
   // ===========================================================================
   // Table words
   // ===========================================================================
 
   logic [31:0]        exp_word0_q;
-  logic [31:0]        exp_word1_q;
+  logic [15:0]        ue_q;
   logic [15:0]        up0_q;
   logic signed [17:0] up_step_q;
-  logic [63:0]        sc_word_q [2];
+  logic [63:0]        sc_word_q;
 
+  // Word i0 arrives in step 29 + 4k and word i1 a step later.
   always_ff @(posedge clk) begin
-    if (even_load) begin
+    if (place[1]) begin
       exp_word0_q <= exp_rdata;
-      up0_q       <= exp_word0_q[15:0];
-      up_step_q   <= $signed({2'b00, exp_word1_q[15:0]}) - $signed({2'b00, exp_word0_q[15:0]});
+      // The wide multiplier takes the sine-cosine word from this copy,
+      // because the wire from the table's capture register leaves it too
+      // little time.
+      sc_word_q <= sc_rdata;
     end
-    if (odd_load) begin
-      exp_word1_q  <= exp_rdata;
-      sc_word_q[0] <= sc_rdata;
-      sc_word_q[1] <= sc_word_q[0];
+    if (place[2]) begin
+      ue_q      <= na_q[5][23] ? exp_rdata[31:16] : exp_word0_q[31:16];
+      up0_q     <= exp_word0_q[15:0];
+      up_step_q <= $signed({2'b00, exp_rdata[15:0]}) - $signed({2'b00, exp_word0_q[15:0]});
     end
   end
 
@@ -460,34 +417,188 @@ module exp_unit (
   // Intermediate values
   // ===========================================================================
 
-  logic signed [23:0] dr_q [2];
+  logic signed [23:0] dr_q;
   logic [15:0]        d2_q;
+  logic signed [31:0] nc_q [4];
   logic signed [31:0] ns_q [4];
-  logic signed [31:0] nc_q [2];
   logic signed [31:0] sc_q;
+  logic [31:0]        s2_offset_q;
   logic signed [31:0] ea_q;
   logic signed [65:0] dre_addend_q;
-  logic signed [31:0] nphi_q;
 
   always_ff @(posedge clk) begin
-    if (even_load) begin
-      dr_q[0] <= dr_value;
-      dr_q[1] <= dr_q[0];
+    if (place[0]) begin
+      dr_q <= dr_value;
+      // S2 - 2^31 inverted is 2^31 - S2 less one. The one enters through the
+      // DRE addend.
+      s2_offset_q <= {s2_value[31], ~s2_value[30:0]};
+    end
+    if (place[1]) begin
+      nc_q[0] <= nc_value;
+      for (int i = 1; i < 4; i++) begin
+        nc_q[i] <= nc_q[i-1];
+      end
+    end
+    if (place[2]) begin
+      d2_q    <= d2_value;
       ns_q[0] <= ns_value;
-      ns_q[1] <= ns_q[0];
-      ns_q[2] <= ns_q[1];
-      ns_q[3] <= ns_q[2];
-      sc_q    <= sc_value;
-      ea_q    <= ea_value;
-      // The DRE addend of a complex mode is formed here, a step ahead of its
-      // use, because its carry chains leave no time for the operand mux.
+      for (int i = 1; i < 4; i++) begin
+        ns_q[i] <= ns_q[i-1];
+      end
+      ea_q <= ea_value;
+      // The DRE addend of a complex mode is formed a step ahead of its use,
+      // because its carry chains leave no time for the operand mux.
       dre_addend_q <= 66'(ea_value) - (66'(ea_value) <<< 30) + 66'sd1073741823 - (66'sd1 <<< 60);
     end
-    if (odd_load) begin
-      d2_q    <= d2_value;
-      nc_q[0] <= nc_value;
-      nc_q[1] <= nc_q[0];
-      nphi_q  <= nphi_value;
+    if (place[3]) begin
+      sc_q <= sc_value;
+    end
+  end
+
+  // ===========================================================================
+  // Operand selects
+  // ===========================================================================
+
+  // Each multiplier input is an AND-OR of its sources under a one-hot select
+  // that is registered a step ahead, one copy for each input and two for
+  // each input of u_mul_main, to keep the select decode and its fan-out out
+  // of the first multiplier stage.
+  localparam int MAIN_A_OMEGA    = 0;
+  localparam int MAIN_A_K        = 1;
+  localparam int MAIN_A_DR       = 2;
+  localparam int MAIN_A_SIN      = 3;
+  localparam int MAIN_A_NS       = 4;
+  localparam int MAIN_A_FRACTION = 5;
+  localparam int MAIN_A_EA       = 6;
+  localparam int MAIN_A_NPHI     = 7;
+
+  localparam int MAIN_B_DT        = 0;
+  localparam int MAIN_B_RESIDUAL  = 1;
+  localparam int MAIN_B_DR        = 2;
+  localparam int MAIN_B_DR_HELD   = 3;
+  localparam int MAIN_B_NS        = 4;
+  localparam int MAIN_B_UE        = 5;
+  localparam int MAIN_B_UP_STEP   = 6;
+  localparam int MAIN_B_S2_OFFSET = 7;
+  localparam int MAIN_B_NA        = 8;
+
+  localparam int MAIN_ADD_EA      = 0;
+  localparam int MAIN_ADD_NPHI    = 1;
+  localparam int MAIN_ADD_COMPLEX = 2;
+  localparam int MAIN_ADD_REAL    = 3;
+
+  localparam int WIDE_A_SIGMA = 0;
+  localparam int WIDE_A_COS   = 1;
+  localparam int WIDE_A_SIN   = 2;
+  localparam int WIDE_A_NS    = 3;
+  localparam int WIDE_A_SC    = 4;
+  localparam int WIDE_A_NPHI  = 5;
+
+  localparam int WIDE_B_DT_NEGATIVE = 0;
+  localparam int WIDE_B_DR          = 1;
+  localparam int WIDE_B_D2          = 2;
+  localparam int WIDE_B_NC          = 3;
+  localparam int WIDE_B_EA          = 4;
+
+  localparam int WIDE_ADD_NC = 0;
+  localparam int WIDE_ADD_NS = 1;
+
+  logic [2:0] dre_mode;
+  logic [7:0] real_flags;
+  logic       dre_next;
+  logic       dre_real_next;
+  logic [7:0] main_a_next;
+  logic [8:0] main_b_next;
+  logic [3:0] main_add_next;
+  logic [5:0] wide_a_next;
+  logic [4:0] wide_b_next;
+  logic [1:0] wide_add_next;
+  logic [7:0] main_a_select_q [2];
+  logic       fraction_signed_q;
+  logic [8:0] main_b_select_q [2];
+  logic [3:0] main_add_select_q;
+  logic [5:0] wide_a_select_q;
+  logic [4:0] wide_b_select_q;
+  logic [1:0] wide_add_select_q;
+
+  assign real_flags    = {2'b00, ex_real};
+  assign dre_mode      = 3'((step_next - DRE_ISSUE) >> 2);
+  assign dre_next      = issues(step_next, DRE_ISSUE);
+  assign dre_real_next = real_flags[dre_mode];
+
+  // Q, DTK, D2, SDR, SS, EA, NPHI, DRE
+  always_comb begin
+    main_a_next = '0;
+    main_a_next[MAIN_A_OMEGA]    = issues(step_next, Q_ISSUE);
+    main_a_next[MAIN_A_K]        = issues(step_next, DTK_ISSUE);
+    main_a_next[MAIN_A_DR]       = issues(step_next, D2_ISSUE);
+    main_a_next[MAIN_A_SIN]      = issues(step_next, SDR_ISSUE);
+    main_a_next[MAIN_A_NS]       = issues(step_next, SS_ISSUE);
+    main_a_next[MAIN_A_FRACTION] = issues(step_next, EA_ISSUE) || issues(step_next, NPHI_ISSUE);
+    main_a_next[MAIN_A_EA]       = dre_next && !dre_real_next;
+    main_a_next[MAIN_A_NPHI]     = dre_next && dre_real_next;
+
+    main_b_next = '0;
+    main_b_next[MAIN_B_DT]        = issues(step_next, Q_ISSUE);
+    main_b_next[MAIN_B_RESIDUAL]  = issues(step_next, DTK_ISSUE);
+    main_b_next[MAIN_B_DR]        = issues(step_next, D2_ISSUE);
+    main_b_next[MAIN_B_DR_HELD]   = issues(step_next, SDR_ISSUE);
+    main_b_next[MAIN_B_NS]        = issues(step_next, SS_ISSUE);
+    main_b_next[MAIN_B_UE]        = issues(step_next, EA_ISSUE);
+    main_b_next[MAIN_B_UP_STEP]   = issues(step_next, NPHI_ISSUE);
+    main_b_next[MAIN_B_S2_OFFSET] = dre_next && !dre_real_next;
+    main_b_next[MAIN_B_NA]        = dre_next && dre_real_next;
+
+    main_add_next = '0;
+    main_add_next[MAIN_ADD_EA]      = issues(step_next, EA_ISSUE);
+    main_add_next[MAIN_ADD_NPHI]    = issues(step_next, NPHI_ISSUE);
+    main_add_next[MAIN_ADD_COMPLEX] = dre_next && !dre_real_next;
+    main_add_next[MAIN_ADD_REAL]    = dre_next && dre_real_next;
+  end
+
+  // P, CDR, NC, NS, SC, DIM, F
+  always_comb begin
+    wide_a_next = '0;
+    wide_a_next[WIDE_A_SIGMA] = issues(step_next, P_ISSUE);
+    wide_a_next[WIDE_A_COS]   = issues(step_next, CDR_ISSUE) || issues(step_next, NC_ISSUE);
+    wide_a_next[WIDE_A_SIN]   = issues(step_next, NS_ISSUE);
+    wide_a_next[WIDE_A_NS]    = issues(step_next, SC_ISSUE);
+    wide_a_next[WIDE_A_SC]    = issues(step_next, DIM_ISSUE);
+    wide_a_next[WIDE_A_NPHI]  = issues(step_next, F_ISSUE);
+
+    wide_b_next = '0;
+    wide_b_next[WIDE_B_DT_NEGATIVE] = issues(step_next, P_ISSUE) || issues(step_next, F_ISSUE);
+    wide_b_next[WIDE_B_DR]          = issues(step_next, CDR_ISSUE);
+    wide_b_next[WIDE_B_D2]          = issues(step_next, NC_ISSUE) || issues(step_next, NS_ISSUE);
+    wide_b_next[WIDE_B_NC]          = issues(step_next, SC_ISSUE);
+    wide_b_next[WIDE_B_EA]          = issues(step_next, DIM_ISSUE);
+
+    wide_add_next = '0;
+    wide_add_next[WIDE_ADD_NC] = issues(step_next, NC_ISSUE);
+    wide_add_next[WIDE_ADD_NS] = issues(step_next, NS_ISSUE);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_a_select_q[0] <= '0;
+      main_a_select_q[1] <= '0;
+      fraction_signed_q  <= 1'b0;
+      main_b_select_q[0] <= '0;
+      main_b_select_q[1] <= '0;
+      main_add_select_q  <= '0;
+      wide_a_select_q    <= '0;
+      wide_b_select_q    <= '0;
+      wide_add_select_q  <= '0;
+    end else begin
+      main_a_select_q[0] <= main_a_next;
+      main_a_select_q[1] <= main_a_next;
+      fraction_signed_q  <= issues(step_next, EA_ISSUE);
+      main_b_select_q[0] <= main_b_next;
+      main_b_select_q[1] <= main_b_next;
+      main_add_select_q  <= main_add_next;
+      wide_a_select_q    <= wide_a_next;
+      wide_b_select_q    <= wide_b_next;
+      wide_add_select_q  <= wide_add_next;
     end
   end
 
@@ -495,136 +606,113 @@ module exp_unit (
   // Operands
   // ===========================================================================
 
-  logic signed [31:0] sin_early;
-  logic signed [31:0] cos_early;
-  logic signed [31:0] sin_late;
-  logic signed [31:0] cos_late;
-  logic [15:0]        ue;
+  logic signed [31:0] omega;
+  logic signed [31:0] sin_direct;
+  logic signed [31:0] sin_held;
+  logic signed [31:0] cos_held;
+  logic [23:0]        fraction;
   logic [16:0]        ue_complement;
-  logic [23:0]        fraction_ea;
-  logic [23:0]        fraction_phi;
-  logic [2:0]         dre_mode;
-  logic [7:0]         real_flags;
-  logic               dre_real_q;
-  logic [31:0]        s2_offset;
   logic signed [33:0] ns_cdr_sum;
   logic signed [33:0] sdr_nc_sum;
+  logic [31:0]        main_a_source [8];
+  logic [33:0]        main_b_source [9];
 
-  assign sin_early     = sc_word_q[0][63:32];
-  assign cos_early     = sc_word_q[0][31:0];
-  assign sin_late      = sc_word_q[1][63:32];
-  assign cos_late      = sc_word_q[1][31:0];
-  assign fraction_ea   = na_q[4][23:0];
-  assign fraction_phi  = na_q[5][23:0];
-  assign ue            = fraction_ea[23] ? exp_word1_q[31:16] : exp_word0_q[31:16];
-  assign ue_complement = 17'h10000 - {1'b0, ue};
-  assign dre_mode      = 3'((step_next - 6'(DRE_ISSUE)) >> 1);
+  assign omega         = 32'($signed(eig_rdata[47:32]));
+  assign sin_direct    = sc_rdata[63:32];
+  assign sin_held      = sc_word_q[63:32];
+  assign cos_held      = sc_word_q[31:0];
+  assign fraction      = na_q[6][23:0];
+  assign ue_complement = 17'h10000 - {1'b0, ue_q};
+  assign sdr_nc_sum    = 34'(sdr_value) - 34'(cos_held);
 
-  // S2 - 2^31 inverted is 2^31 - S2 less one. The one enters through the addend.
-  assign s2_offset = {s2_value[31], ~s2_value[30:0]};
+  // -(S + CDR) is written as one sum of three rows, so that it takes a
+  // single carry chain after CDR leaves the multiplier.
+  assign ns_cdr_sum = ~34'(sin_held) + ~34'(cdr_value) + 34'sd2;
 
-  assign real_flags = {2'b00, ex_real};
+  // Q, DTK, D2, SDR, SS, EA, NPHI, DRE. The fraction is d for EA, with
+  // dF - 2^24 where dF >= 2^23, and dF itself for NPHI.
+  assign main_a_source[MAIN_A_OMEGA]    = omega;
+  assign main_a_source[MAIN_A_K]        = SIN_COS_K;
+  assign main_a_source[MAIN_A_DR]       = 32'(dr_value);
+  assign main_a_source[MAIN_A_SIN]      = sin_direct;
+  assign main_a_source[MAIN_A_NS]       = ns_q[3];
+  assign main_a_source[MAIN_A_FRACTION] = {{8{fraction_signed_q && fraction[23]}}, fraction};
+  assign main_a_source[MAIN_A_EA]       = ea_q;
+  assign main_a_source[MAIN_A_NPHI]     = nphi_value;
 
-  always_ff @(posedge clk) begin
-    dre_real_q <= real_flags[dre_mode];
-  end
+  assign main_b_source[MAIN_B_DT]        = {17'd0, dt_q};
+  assign main_b_source[MAIN_B_RESIDUAL]  = 34'(residual_q);
+  assign main_b_source[MAIN_B_DR]        = 34'(dr_value);
+  assign main_b_source[MAIN_B_DR_HELD]   = 34'(dr_q);
+  assign main_b_source[MAIN_B_NS]        = 34'(ns_q[3]);
+  assign main_b_source[MAIN_B_UE]        = {{18{1'b1}}, ue_q};
+  assign main_b_source[MAIN_B_UP_STEP]   = 34'(up_step_q);
+  assign main_b_source[MAIN_B_S2_OFFSET] = 34'($signed(s2_offset_q));
+  assign main_b_source[MAIN_B_NA]        = {1'b0, na_q[6]};
 
-  assign ns_cdr_sum = -(34'(sin_late) + 34'(cdr_value));
-  assign sdr_nc_sum = 34'(sdr_value) - 34'(cos_late);
-
-  // Q, -P, EA, -PHI. Omega goes to the side that is not recoded, because it
-  // comes straight from the eigen bank.
+  // The low and the high half of each input take a copy of the select each.
   always_comb begin
-    if (front_odd_q && !front_late_q) begin
-      front_a      = 25'($signed(eig_rdata[47:32]));
-      front_b      = $signed({1'b0, dt_q});
-      front_addend = '0;
-    end else if (!front_late_q) begin
-      front_a      = 25'(sigma_q[2]);
-      front_b      = dt_negative_q;
-      front_addend = '0;
-    end else if (!front_odd_q) begin
-      front_a      = 25'($signed(fraction_ea));
-      front_b      = 18'($signed({1'b1, ue}));
-      front_addend = {1'b0, ue_complement, 14'd0, 16'hFFFF};
-    end else begin
-      front_a      = $signed({1'b0, fraction_phi});
-      front_b      = up_step_q;
-      front_addend = {{8{1'b1}}, up0_q, 24'd0};
+    for (int i = 0; i < 32; i++) begin
+      main_a[i] = 1'b0;
+      for (int n = 0; n < 8; n++) begin
+        main_a[i] = main_a[i] | (main_a_select_q[i / 16][n] & main_a_source[n][i]);
+      end
+    end
+    for (int i = 0; i < 34; i++) begin
+      main_b[i] = 1'b0;
+      for (int n = 0; n < 9; n++) begin
+        main_b[i] = main_b[i] | (main_b_select_q[i / 17][n] & main_b_source[n][i]);
+      end
     end
   end
 
-  // DR, SIN DR, SC, DRE
-  always_comb begin
-    if (!main_odd_q && !main_late_q) begin
-      main_a      = SIN_COS_K;
-      main_b      = 34'(residual_q);
-      main_addend = '0;
-    end else if (!main_odd_q) begin
-      main_a      = ns_q[1];
-      main_b      = 34'(nc_q[1]);
-      main_addend = '0;
-    end else if (!main_late_q) begin
-      main_a      = sin_early;
-      main_b      = 34'(dr_q[1]);
-      main_addend = '0;
-    end else if (dre_real_q) begin
-      main_a      = nphi_value;
-      main_b      = {1'b0, na_q[6]};
-      main_addend = 66'sd1073741823;
-    end else begin
-      main_a      = ea_q;
-      main_b      = 34'($signed(s2_offset));
-      main_addend = dre_addend_q;
-    end
-  end
+  // The EA addend is (2^16 - UE) 2^30 + 2^16 - 1 and the NPHI addend is
+  // UP[i0] 2^24 - 2^40.
+  assign main_addend = ({66{main_add_select_q[MAIN_ADD_EA]}} & {19'd0, ue_complement, 14'd0, 16'hFFFF})
+                     | ({66{main_add_select_q[MAIN_ADD_NPHI]}} & {{26{1'b1}}, up0_q, 24'd0})
+                     | ({66{main_add_select_q[MAIN_ADD_COMPLEX]}} & dre_addend_q)
+                     | ({66{main_add_select_q[MAIN_ADD_REAL]}} & 66'sd1073741823);
 
-  // D2, COS DR, S2, DIM
-  always_comb begin
-    if (wide_odd_q && !wide_late_q) begin
-      wide_a = 32'(dr_q[0]);
-      wide_b = 32'(dr_q[0]);
-    end else if (!wide_late_q) begin
-      wide_a = cos_early;
-      wide_b = 32'(dr_q[0]);
-    end else if (wide_odd_q) begin
-      wide_a = ns_q[3];
-      wide_b = ns_q[3];
-    end else begin
-      wide_a = sc_q;
-      wide_b = ea_value;
-    end
-  end
+  // P, CDR, NC, NS, SC, DIM, F
+  assign wide_a = ({32{wide_a_select_q[WIDE_A_SIGMA]}} & 32'(sigma_q))
+                | ({32{wide_a_select_q[WIDE_A_COS]}} & cos_held)
+                | ({32{wide_a_select_q[WIDE_A_SIN]}} & sin_held)
+                | ({32{wide_a_select_q[WIDE_A_NS]}} & ns_q[3])
+                | ({32{wide_a_select_q[WIDE_A_SC]}} & sc_q)
+                | ({32{wide_a_select_q[WIDE_A_NPHI]}} & nphi_value);
 
-  // -S, -C, F. The addend is placed at bit 30.
-  always_comb begin
-    if (sine_odd_q) begin
-      sine_a      = cos_late;
-      sine_b      = 18'($signed({1'b0, d2_q}));
-      sine_addend = sdr_nc_sum;
-    end else if (!sine_late_q) begin
-      sine_a      = sin_late;
-      sine_b      = 18'($signed({1'b0, d2_q}));
-      sine_addend = ns_cdr_sum;
-    end else begin
-      sine_a      = nphi_q;
-      sine_b      = dt_negative_q;
-      sine_addend = '0;
-    end
-  end
+  assign wide_b = ({32{wide_b_select_q[WIDE_B_DT_NEGATIVE]}} & 32'(dt_negative_q))
+                | ({32{wide_b_select_q[WIDE_B_DR]}} & 32'(dr_q))
+                | ({32{wide_b_select_q[WIDE_B_D2]}} & {16'd0, d2_q})
+                | ({32{wide_b_select_q[WIDE_B_NC]}} & nc_q[3])
+                | ({32{wide_b_select_q[WIDE_B_EA]}} & ea_value);
+
+  // The addend is placed at bit 30.
+  assign wide_addend = ({34{wide_add_select_q[WIDE_ADD_NC]}} & sdr_nc_sum)
+                     | ({34{wide_add_select_q[WIDE_ADD_NS]}} & ns_cdr_sum);
 
   // ===========================================================================
   // Normalization and results
   // ===========================================================================
 
+  logic               dre_turn_q;
   logic signed [33:0] d_value;
   logic signed [15:0] d_mantissa;
   logic signed [9:0]  d_exponent;
   logic signed [15:0] f_mantissa;
   logic signed [9:0]  f_exponent;
 
-  // DIM on even steps, DRE on odd steps
-  assign d_value = step_q[0] ? dre_value : 34'(dim_value);
+  // DIM on even steps, DRE on odd steps. The parity has a copy of its own
+  // here, away from the fan-out of step_q.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dre_turn_q <= 1'b0;
+    end else begin
+      dre_turn_q <= step_next[0];
+    end
+  end
+
+  assign d_value = dre_turn_q ? dre_value : 34'(dim_value);
 
   exp_normalizer #(
     .WIDTH  (34),
@@ -657,22 +745,22 @@ module exp_unit (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 6; k++) begin
-      if (step_q == 6'(G_STEP + 2 * k)) begin
+      if (step_q == 6'(G_STEP + 4 * k)) begin
         g_re_q[k] <= eig_rdata[31:16];
         g_im_q[k] <= eig_rdata[15:0];
       end
-      if (step_q == 6'(G_E_STEP + 2 * k)) begin
+      if (step_q == 6'(G_E_STEP + 4 * k)) begin
         g_e_q[k] <= eig_rdata[23:16];
       end
-      if (step_q == 6'(DIM_STEP + 2 * k)) begin
+      if (step_q == 6'(DIM_STEP + 4 * k)) begin
         dim_m_q[k] <= d_mantissa;
         dim_e_q[k] <= d_exponent;
       end
-      if (step_q == 6'(DRE_STEP + 2 * k)) begin
+      if (step_q == 6'(DRE_STEP + 4 * k)) begin
         dre_m_q[k] <= d_mantissa;
         dre_e_q[k] <= d_exponent;
       end
-      if (step_q == 6'(F_STEP + 2 * k)) begin
+      if (step_q == 6'(F_STEP + 4 * k)) begin
         f_m_q[k] <= f_mantissa;
         f_e_q[k] <= f_exponent;
       end
@@ -685,7 +773,7 @@ module exp_unit (
       real_q <= '0;
     end else begin
       for (int k = 0; k < 6; k++) begin
-        if (step_q == 6'(G_E_STEP + 2 * k)) begin
+        if (step_q == 6'(G_E_STEP + 4 * k)) begin
           real_q[k] <= eig_rdata[24];
         end
       end

@@ -7,7 +7,7 @@
 module tb;
 
   localparam int MAX_TESTS   = 20000;
-  localparam int LATENCY_MAX = 38;
+  localparam int LATENCY_MAX = 65;
 
   // ===========================================================================
   // Unit
@@ -145,27 +145,28 @@ module tb;
     end
     if (active) begin
       step = cycle - start_cycle;
-      if ((step >= 11) && (step <= 21) && (step % 2 == 1)) begin
-        k = (step - 11) / 2;
+      if ((step >= 8) && (step <= 28) && (step % 4 == 0)) begin
+        k = (step - 8) / 4;
         probe = probes[6 * test + k];
         expect_equal("NA", k, longint'(dut.na_q[0]), longint'(probe[80:48]));
       end
-      if ((step >= 6) && (step <= 16) && (step % 2 == 0)) begin
-        k = (step - 6) / 2;
+      if ((step >= 6) && (step <= 26) && (step % 4 == 2)) begin
+        k = (step - 6) / 4;
         probe = probes[6 * test + k];
         half_angle = probe[47:16];
         turn = {1'b0, half_angle} + 33'd4194304;
         expect_equal("PH index", k, longint'(dut.sc_index_q), longint'(turn[31:23]));
         expect_equal("PH residual", k, longint'(dut.residual_q), longint'($signed(half_angle[22:0])));
       end
-      if ((step >= 24) && (step <= 35)) begin
-        k = (step - 24) / 2;
+      if ((step >= 36) && (step <= 57) && (step % 4 == 0)) begin
+        k = (step - 36) / 4;
         probe = probes[6 * test + k];
-        if (step % 2 == 0) begin
-          expect_equal("DIM", k, longint'(dut.d_value), longint'($signed(probe[191:144])));
-        end else begin
-          expect_equal("DRE", k, longint'(dut.d_value), longint'($signed(probe[143:96])));
-        end
+        expect_equal("DIM", k, longint'(dut.d_value), longint'($signed(probe[191:144])));
+      end
+      if ((step >= 37) && (step <= 57) && (step % 4 == 1)) begin
+        k = (step - 37) / 4;
+        probe = probes[6 * test + k];
+        expect_equal("DRE", k, longint'(dut.d_value), longint'($signed(probe[143:96])));
       end
       if (eig_req) begin
         eig_reads++;
@@ -294,7 +295,7 @@ module tb;
         fail("desc_ready while busy", 0, 1, 0);
       end
       tick();
-      if (cycle - handshake_cycle > 60) begin
+      if (cycle - handshake_cycle > 100) begin
         $fatal(1, "no ex_valid for descriptor %0d", index);
       end
     end
@@ -377,7 +378,7 @@ module tb;
     reset_test = count / 2;
     for (int i = 0; i < count; i++) begin
       if (i == reset_test) begin
-        run_test(i, 5 + ($urandom() % 30));
+        run_test(i, 5 + ($urandom() % 56));
       end
       run_test(i, 0);
     end
