@@ -396,8 +396,10 @@ the second has entered the exponential unit by the first one's state write.
 The throughput figure is the longest time in core cycles between the state
 writes of two back-to-back sub-intervals, with the events queued ahead, and
 must not exceed the limit of the table. A late result of the exponential unit
-therefore shows in the figure. The testbench run test=workload measures 65
-cycles at three lanes.
+therefore shows in the figure. The exponential unit as built gives its
+results 58 cycles after it accepts a sub-interval, which the 65-cycle loop of
+three lanes hides but the 39 cycles of six would not. The testbench run
+test=workload measures 65 cycles at three lanes.
 
 5. Memories
 ===========

@@ -145,7 +145,19 @@ Per-mode outputs are flattened buses, mode k in slice k. The unit takes a new
 descriptor only after ex_start has taken the previous results. It must set
 ex_valid at most 65 cycles after it accepts a sub-interval, so that its
 latency stays hidden behind the lanes' loop and back-to-back sub-intervals do
-not wait.
+not wait. busy also tells u_loop that the next sub-interval has entered the
+unit, which decides whether LOOP_MAX counts a gap.
+
+The 15 products of each mode run on two pipelined multipliers, u_mul_main
+(32 x 34 with a 66-bit addend) and u_mul_wide (32 x 32 with a 34-bit addend
+at bit 30). The steps are taken in groups of four, each multiplier runs one
+product in each step of a group, and mode k runs four steps after mode k - 1.
+The last mode's F and Re D leave the multipliers in step 57, and ex_valid
+rises 58 cycles after the handshake. Operand selects are registered one-hot a
+step ahead, to keep the select logic out of the first multiplier stage, and
+the sine-cosine word is held in a local copy for the same reason. At six lanes
+this schedule is longer than the 39-cycle loop, so the four-multiplier
+schedule of the six-lane design (commit 95d436a) would be needed there.
 
 3.3 Lane array (u_array: u_loop, u_laneN, u_hub)
 --------------------------------------------------------------
