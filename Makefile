@@ -50,11 +50,14 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN: FAILURES ABOVE"; exit 1; fi; \
 	echo "SIGN-OFF RUN: ALL PASSED"
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-solver:
-	signoff run signoff/solver.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/solver.toml
 
 signoff-plumbago:
-	signoff run signoff/plumbago.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/plumbago.toml
 
 # Own checks beside the sign-off command
 own-checks:

@@ -20,7 +20,9 @@ CTS_MAX_SKEW         ?= 0.15
 CTS_MACRO_ADVANCE    ?= 0.6
 CTS_CHAIN_CELL       ?= sg13g2_buf_4
 CTS_CHAIN_LENGTH     ?= 2
-CTS_BUFFERS          ?= sg13g2_buf_2,sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16,sg13g2_inv_2,sg13g2_inv_4,sg13g2_inv_8,sg13g2_inv_16
+# Only the strong buffers and inverters: with the small ones in the list the
+# solver's tree reached 2.22 ns inside the partition, over its 2.2 ns share.
+CTS_BUFFERS          ?= sg13g2_buf_8,sg13g2_buf_16,sg13g2_inv_8,sg13g2_inv_16
 
 # Timing repair after the tree and on global routes
 SETUP_MARGIN         ?= 0.3
