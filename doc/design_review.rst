@@ -107,7 +107,7 @@ R9   A staged host write sat on axi_clk  serious   Every host access is moved to
      (16.667 ns) was seen on two clk               interface, section 2).              once)
      edges and the word was written
      twice.
-R10  With events arriving in real time   minor     A sub-interval is issued as soon    workload (prints    workload passes at 39
+R10  With events arriving in real time   minor     A sub-interval is issued as soon    workload (prints    workload passes at 65
      a step waited for its end event,              as the event that ends it has       the figure)         cycles
      so the gap between state writes               arrived, and the workload queues
      across a step boundary was                    events ahead so that sub-intervals
@@ -117,8 +117,8 @@ R10  With events arriving in real time   minor     A sub-interval is issued as s
                                                    run, read from LOOP_MAX
                                                    (specification, sections 4.2 and
                                                    4.4).
-R11  The 40-cycle bar applied at every   minor     NUM_LANES is 6 or 3 only, with 40   workload at the     workload passes at six
-     lane count. At three lanes the                cycles and a 1 us step at six       built size          lanes, 39 cycles
+R11  The 40-cycle bar applied at every   minor     NUM_LANES is 6 or 3 only, with 40   workload at the     workload passes at    
+     lane count. At three lanes the                cycles and a 1 us step at six       built size          three lanes, 65 
      accepted 76-cycle schedule failed             lanes and 76 cycles and a 2 us
      it, and four or five lanes serve              step at three (specification,
      two rows on some lanes and are no             section 4.4).
@@ -133,15 +133,15 @@ R12  The SRAM read margin is about 0.9   minor     Every macro is clocked about 
      their data and address pins, most
      of roughly 2,800 inputs, would
      miss it by up to about 0.6 ns.
-R13  Each level's sign-off counts only   minor     0.8 ns from the clk port to the     flat timing script  Met: 2.19 ns latest,
-     its own registers, so a solver                u_solver pin and 2.2 ns inside the  (insertion delay    0.38 ns to pin   
+R13  Each level's sign-off counts only   minor     0.8 ns from the clk port to the     flat timing script  Met: 2.16 ns latest,
+     its own registers, so a solver                u_solver pin and 2.2 ns inside the  (insertion delay    0.37 ns to pin   
      that meets 3.0 ns on its own can              solver, with the port, the solver   of both clocks at
      reach about 3.8 ns from the clk               clock gate and the partition's      every corner)
      port.                                         clock pin together at the middle
                                                    of the partition's south edge
                                                    (floorplan, section 6).
-R14  No level could report the 52%       minor     52% is the flat figure, the cells   flat utilization    52.7% flat (run record
-     target. The partition alone is                of both levels and the 16 macros    script, in CI       sized_floorplan). CI
+R14  No level could report the 52%       minor     52% is the flat figure, the cells   flat utilization    51.6% flat (run record
+     target. The partition alone is                of both levels and the 16 macros    script, in CI       three-lanes). CI    
      about 76% and the top, with the               over the die's core area, computed                      computes it from the
      partition counted as a macro,                 from both placed levels. The                            placed solver alone
      about 69%.                                    per-level figures are recorded,
@@ -210,7 +210,51 @@ S6   A stored 2 sin^2 table with linear  serious   The table holds sine and cosi
      sub-intervals per step.                       section 3.2).
 ===  ==================================  ========  ==================================  ==================  ========================
 
-3. Closing a finding
+3. Review of the three-lane change
+==================================
+
+The change to three lanes was reviewed against the requirements and the
+six-lane design in the same way. One finding was serious. The following
+table lists the five and how each is closed.
+
+===  ==================================  ========  ==================================  ==================  ========================
+ID   Failing case                        Severity  Fix in the design                   Covered by          Status
+===  ==================================  ========  ==================================  ==================  ========================
+T1   A column of four banks around each  serious   Two bands of facing A and B banks   placed and routed   Met: wrapper to lane
+     lane does not fit. A 512x32 bank              as before (rows 0 to 2, rows 3 to   timing of the       +0.697 ns setup (slow),
+     is 416.64 um wide, all pins on                5). Lane l sits between the bands   coefficient read    +0.225 ns hold (fast);
+     that edge and can only be R0 or MX            in column l beside the hub and      paths at both       die 1.61:1 at 51.6%
+     under the Metal5 straps, so three             reaches rows l and l + 3 through    corners, flat       flat (run record
+     columns need 2,620 um and the die             the bank gaps, which soft           utilization and     three-lanes)
+     at least 3,520 um against 2,713               blockages keep free (floorplan,     aspect from the
+     um at 1.6:1.                                  sections 2.3 and 8.2).              floorplan check
+T2   The lanes' loop at two rows per     minor     The unit must set ex_valid at most  lane-array unit     Met: unit 58 cycles,
+     lane is 65 cycles, so the                     65 cycles after it accepts a        bench with the      stand-in up to 65 late;
+     exponential unit must answer                  sub-interval; it is rescheduled     stand-in up to 65   workload figure 65
+     within 65 cycles of accepting a               onto two multipliers and answers    cycles late,        (run record
+     sub-interval. The lane-array                  in 58. LOOP_MAX counts a gap once   workload figure,    three-lanes, section 4)
+     bench answered 1 to 39 cycles late            the next sub-interval has entered   exp_unit bench
+     and could not show a miss.                    the unit, so a late unit shows
+                                                   (units, section 3.2, specification
+                                                   section 4.4).
+T3   Thirty solver chains no longer      minor     27 solver chains from the new       chain balance       Met: 28 chains, 290 to 306 flops, 5.2%
+     balance with chain 0 (304 flops):             flop count, 28 scan ports at        check
+     about 8,000 solver flops give                 plumbago (specification, section
+     some 268 a chain, a 12% spread.               7).
+T4   The die was understated: the        minor     The die is sized from the first     first synthesis by  Done: run record
+     exponential unit keeps most of its            synthesis and placement at three    unit, floorplan     three-lanes, floorplan
+     flops and needs two wide                      lanes (floorplan, section 8.1).     derivation          section 8.1
+     multipliers, and each lane gains
+     173 flops, about 62,000 instances
+     and 4.8 mm2 at 52%.
+T5   The 2 us step halves the fastest    minor     The specification gives the bound   model check case    model check passes
+     real mode: the decay argument is              in seconds at both lane counts      at the bound        (fastest and beyond
+     clamped at 511/64 of a step, so a             (250.5 ns at three lanes, 125.2 ns                      cases)
+     200 ns mode settles 25% high over             at six; specification, section
+     a 2 us sub-interval.                          2.2).
+===  ==================================  ========  ==================================  ==================  ========================
+
+4. Closing a finding
 ====================
 
 A serious finding is closed only when its own test exists and passes. A minor
@@ -222,10 +266,12 @@ isolation check. The serious findings R1 to R4, R6, R9 and S1 to S6 are
 therefore closed. R7 is closed by the scan shift simulation on the stitched
 netlists of both levels (make scan-sim), in which every power controller flop
 toggles while rail_req and the solver reset stay put. R8 is closed by the
-sign-off power run of the BIST (33.2 mW against the workload's 63.4 mW,
+sign-off power run of the BIST (33.7 mW against the workload's 57.4 mW,
 make bist-power) and by the IR summation (make ir-sum). R5 is closed on the
 final netlists (make isolation-netlist), since each chain now ends on a flop
 that is known after reset (run record second-pass). Of the minor findings,
-R10 to R13 are closed (R13 by make flat-timing: 2.39 ns latest insertion at
-the slow corner, 0.31 ns to the partition pin, run record second-pass). R14 is measured on both placed levels but is checked flat
+R10 to R13 are closed (R13 by make flat-timing: 2.16 ns latest insertion at
+the slow corner, 0.37 ns to the partition pin, run record three-lanes). The
+findings T1 to T5 of the three-lane change are closed by the tests and runs
+named in their rows. R14 is measured on both placed levels but is checked flat
 in CI from the solver's placement alone.

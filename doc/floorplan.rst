@@ -414,167 +414,185 @@ register.
 8. As built
 ===========
 
-The sections below give the measured figures of the placed and routed design.
-Each figure names the run record it comes from, and run records are named as
-in the run table. Where a figure replaces an estimate of the plan, the section
-says so. Neither level is signed off yet.
+The sections below give the measured figures of the placed and routed design
+at three lanes. Each figure names the run record it comes from, and run
+records are named as in the run table. Where a figure replaces an estimate of
+the plan, the section says so.
 
 8.1 Die and core
 ----------------
 
-The die is 2,900 x 1,810 um (run record sized_floorplan), which replaces the
-first estimate of 2,600 x 1,620 um in section 1.3. The first floorplan, sized
-for 0.68 mm2 of cells, stopped placement at once, since the cells needed
-101.6% of the rows left between the macros. The die was grown at the same
-ratio of 1.6 to hold 1.23 mm2 of cells and 1.49 mm2 of macros at 52%, or
-5.2 mm2 of core. The always-on rows keep a strip of 100 um along the south
-edge and 80 um along the east edge, in place of the L of about 320 um and
-300 um in section 2.4.
-
-The RTL freeze (specification, section 8) keeps this outline. The following
-table gives it as placed from the frozen RTL (run record second-pass).
+The die is derived from the first synthesis at three lanes and its placement
+(run record three-lanes). Placed, the solver's cells take 1.014 mm2 and
+plumbago's 0.028 mm2, beside 1.487 mm2 of macros. At 52% flat these need
+4.86 mm2 of core, which at 1.6:1 is about 2,790 x 1,745 um. The die was set to
+2,800 x 1,743 um in the layout settings, and the macro rows and channels of
+section 8.2 fill it. The rescheduled exponential unit then took the solver's
+placed cells to 0.956 mm2, and the flat figure to 51.6%, which the die was
+left to carry. The following table gives the outline as placed.
 
 ======================================  ======================================
 Figure                                  Value
 ======================================  ======================================
-Die                                     2,900.2 x 1,810.6 um, 1.60:1
-Core                                    2,880.2 x 1,790.6 um, 10 um margin
-Solver partition                        2,784.5 x 1,682.1 um, at (55.2, 113.4)
-Always-on rows                          93 um south, 35 um west, 41 um east
-Flat utilization (cells and macros)     52.6%, 1.225 mm2 of cells and
-                                        1.487 mm2 of macros
-Partition utilization                   58.4%
+Die                                     2,799.8 x 1,742.6 um, 1.61:1,
+                                        4.879 mm2
+Core                                    2,779.7 x 1,719.9 um, 10 um margin
+Solver partition                        2,684.6 x 1,617.8 um, at (55.2, 113.4)
+Always-on rows                          92 um south, 35 um west, 40 um east
+Flat utilization (cells and macros)     51.6%, 0.984 mm2 of cells and
+                                        1.487 mm2 of macros (make
+                                        chain-check)
 ======================================  ======================================
 
 8.2 Partition and macro placement
 ---------------------------------
 
-The partition is 2,784 x 1,682 um and its core 2,764 x 1,659 um (run record
-sized_floorplan), in place of the estimate of about 2,300 x 1,300 um. It keeps
-the north-west corner, and the macro arrangement of section 2.1 is unchanged.
-The following table gives the channels as built, each measured between macro
-edges, with a 10 um halo on each side that holds no rows.
+The partition's width is the west column (784.48 um), the upright channel,
+three banks (416.64 um each), two bank gaps and 20 um at each edge. Its
+height is set by the east region: four bank rows (191.34 um each), the two
+band channels and the middle region, with 20 um at each edge. The west column
+takes what it needs beyond its own 1,435 um in its two channels. The
+following table gives the channels, each measured between macro edges, with a
+10 um halo on each side that holds no rows.
 
-=====================================  ==========  ==========================
+=====================================  ==========  ==============================
 Channel                                Built (um)  Holds
-=====================================  ==========  ==========================
+=====================================  ==========  ==============================
 Sequencer, south-west corner           150         u_seq, edge port
-Eigen A to eigen B                     342         u_exp, eigen wrappers
-Sine-cosine to exponential table       342         u_exp, table wrappers
-West column to east region (upright)   300         u_exp, u_bank
-Lanes 0-2 and lanes 3-5 (each)         330         u_laneN, coef wrappers
-State hub, between the bands           194         u_hub, u_loop, u_bist
-Gaps between banks of a row            195         hub to lane wiring
-=====================================  ==========  ==========================
+Eigen A to eigen B                     310         u_exp, eigen wrappers
+Sine-cosine to exponential table       310         u_exp, table wrappers
+West column to east region (upright)   250         u_exp, u_bank, wires to lanes
+Band 1 and band 2 channels (each)      215         coefficient wrappers of three
+                                                   rows
+Middle region, between the bands       360         u_lane0 to u_lane2, u_hub,
+                                                   u_loop
+Gaps between banks of a row            170         wires from the lanes and the
+                                                   hub to the wrappers
+=====================================  ==========  ==============================
 
-These replace the estimates of section 2.4. Each lane channel holds 1,640 x
-310 um of rows. The west channels are set to 250 um each and take 92 um more
-each to match the height that the east region needs.
+The gaps between banks carry soft blockages, so that cells and their Metal2
+pins stay out of the throats through which every wire between the middle
+region and the band channels passes (run record three-lanes, section 3).
 
 8.3 Pin positions
 -----------------
 
-The routing of plumbago (run record backend-plumbago) found all of its
-global-route overflow along the partition's west edge, where the die's edge
-pins and the partition's edge pins stood 10 um apart at different heights and
-the ``edge_`` port buffers had no rows nearer than the south strip. With 31 scan
-chains the detailed route of the same floorplan ended with 33 shorts and
-spacing faults there (run record second-pass). The partition now stands 45 um
-in from the core's west edge, which leaves 35 um of always-on rows beside it,
-and the die's ``edge_`` pins are placed at the heights of the partition's
-``edge_`` pins, 20 um wider on each side. The ``edge_`` port buffers and the edge_valid gate
-sit in those rows, and the route has no overflow and no violation (run record
-second-pass). The east strip narrows from 86 um to 41 um of rows.
+The ``edge_`` pins of the die and of the partition stand at the same heights
+on the west edge, with 35 um of always-on rows between them for the port
+buffers and the edge_valid gate. The ``sample_`` pins leave the partition on
+its east edge at the height of the middle region, and the die's on the east
+edge beside them. All other pins are on the south edge, with clk at the
+middle of the partition's south edge under the solver clock gate.
 
 8.4 Grid and tap positions
 --------------------------
 
-Open. No run has recorded the strap and tap positions yet.
+Each rail is fed at five TopMetal2 taps, 20 um wide, on its southernmost and
+on its northernmost TopMetal2 strap. The taps are spread evenly along the
+die, with centres at x = 280.0, 840.0, 1,399.9, 1,959.9 and 2,519.9 um. The
+following table gives the strap centres that hold them.
+
+======  ==============  ==============
+Rail    South (y, um)   North (y, um)
+======  ==============  ==============
+VDD     21.3            1,701.3
+VSS     61.3            1,681.3
+VDD_SW  161.3           1,661.3
+======  ==============  ==============
+
+VDD_SW's southernmost strap is the first that crosses the partition, since
+the straps of that rail end where nothing below them draws from it.
 
 8.5 Insertion delay by corner
 -----------------------------
 
 The following table gives the clock arrival inside the solver, from its clk
 pin, on the routed partition with extracted parasitics, as the mean of early
-and late arrival. The register and SRAM clock ranges come from run record
-backend-solver-route, and the register means and the SRAM advance from run
-record backend-clock-tree.
+and late arrival (reports of make solver-views, run record three-lanes).
 
 =========  ==============  ========  ==============  ==============
 Corner     Registers (ns)  Mean      SRAM clocks     SRAM advance
                            (ns)      (ns)            (ns)
 =========  ==============  ========  ==============  ==============
-slow       1.507 - 1.737   1.621     0.938 - 1.126   0.596 - 0.772
-typical    0.944 - 1.095   1.016     0.586 - 0.721   0.370 - 0.469
-fast       0.634 - 0.740   0.682     0.391 - 0.493   0.244 - 0.301
+slow       1.494 - 1.761   1.638     0.960 - 1.119   0.599 - 0.747
+typical    0.939 - 1.103   1.030     0.610 - 0.719   .
+fast       0.635 - 0.754   0.694     0.418 - 0.501   .
 =========  ==============  ========  ==============  ==============
 
-The registers stay within the partition's 2.2 ns. The advance replaces the
-planned 0.6 ns at the slow corner and about half of it at the fast corner
-(section 6.2). u_coef_b0 ends 4 ps short of 0.6 ns at the slow corner, since
-its tap moves in steps of one chain buffer. The stage reads these latencies
-about 0.16 ns lower than sign-off did on the first routed layout.
-
-The following table gives the arrivals at plumbago from the clock ports
-(run record backend-plumbago), against the views of the routed partition.
-
-=====================================  =========  =========  ==========
-Sinks                                  Slow (ns)  Fast (ns)  Budget
-=====================================  =========  =========  ==========
-u_solver clk pin, from the clk port    0.383      0.161      0.8 ns
-Always-on clk registers, mean          2.176      0.958      3.0 ns
-axi_clk registers                      2.200      0.932      3.0 ns
-=====================================  =========  =========  ==========
-
-axi_clk is balanced to clk by 14 sg13g2_buf_4 at its port. Insertion delay
-measured flat, from either port to every register and macro clock pin, is
-still open, since the flat timing script does not exist yet.
+The registers stay within the partition's 2.2 ns. The tree is built from the
+strong buffers and inverters alone, since with the small ones it reached
+2.215 ns (run record three-lanes, section 7). At plumbago the clk port
+reaches the u_solver pin in 0.366 ns at the slow corner (budget 0.8 ns). At
+the tree stage its own registers were reached in 1.973 to 2.197 ns and the
+axi_clk registers in 1.988 to 2.205 ns. Measured flat by make flat-timing, the latest clock pin of either
+domain is reached in 2.158 ns at the slow corner, 1.792 ns of it inside the
+partition, against the 3.0 ns limit.
 
 8.6 IR drop by rail
 -------------------
 
-Open. The IR script does not exist yet, so no rail has been measured.
+The following table gives the static drop of each rail from the sign-off
+runs of both levels on the layouts of commit 2c6f1a9 (run record
+three-lanes, section 8), at the workload's power, and the sum of the two
+levels at 1.25 times it (make ir-sum). The solver's run is fed where
+plumbago's TopMetal2 straps land on its TopMetal1 pins, so the two figures
+add.
 
-8.7 Utilization
----------------
+=======  ===============  ===============  ===============  ===============
+Rail     solver           plumbago         Sum              Sum at 1.25x
+=======  ===============  ===============  ===============  ===============
+VDD      .                1.05 mV, 0.088%  1.05 mV, 0.088%  1.32 mV, 0.110%
+VDD_SW   0.38 mV, 0.032%  2.51 mV, 0.209%  2.89 mV, 0.241%  3.62 mV, 0.301%
+VSS      0.44 mV, 0.037%  5.27 mV, 0.439%  5.71 mV, 0.476%  7.14 mV, 0.595%
+=======  ===============  ===============  ===============  ===============
 
-The following table gives the utilization and the cell counts of the placed
-and routed levels. The synthesized counts replace the estimate of section 1.2,
-which was 32,200 cells and 0.68 mm2.
+Every rail stays under its shares (1.0% in the solver, 0.6% at plumbago) and
+under 2% at 1.25 times the power. The workload draws 57.4 mW in the solver;
+memory BIST draws 33.7 mW (make bist-power).
+
+8.7 Utilization and cells
+-------------------------
+
+The following table gives the cell counts and areas of both levels. The
+synthesized counts replace the plan's estimate of 32,200 cells and 0.68 mm2
+(section 1.2), and the reasons are given by unit in run record three-lanes.
 
 =============================================  =====================  ====================
 Figure                                         Value                  Run record
 =============================================  =====================  ====================
-Solver cells, synthesized                      70,287, 1.023 mm2      first_synthesis
-plumbago cells, synthesized                    1,189, 0.022 mm2       first_synthesis
-Cells over rows, before placement              40.2%                  sized_floorplan
-Solver cells, placed                           77,149, 1.202 mm2      sized_floorplan
-Partition utilization, placed                  58.8%                  sized_floorplan
-Flat utilization, both levels placed           52.7%                  sized_floorplan
-Flat utilization, placed at RTL freeze         52.6%                  second-pass
-Solver cells, routed and repaired              82,177, 1.274 mm2      backend-solver-route
-plumbago cells, routed                         1,985, 0.033 mm2       backend-plumbago
+Solver cells, synthesized                      50,414, 0.790 mm2      three-lanes
+plumbago cells, synthesized                    1,227, 0.024 mm2       three-lanes
+Solver cells, placed                           0.956 mm2              three-lanes
+Solver cells, routed (sign-off)                62,069, 1.028 mm2      three-lanes
+plumbago cells, routed (sign-off)              2,086, 0.035 mm2       three-lanes
+Instances of both levels, routed               64,155                 three-lanes
+Flat utilization, both levels placed           51.6%                  three-lanes
 =============================================  =====================  ====================
-
-The flat figure counts the cells of both levels and the 16 macros over the
-die's core area. It has not been computed again since the clock tree, hold
-repair and routing added cells.
 
 8.8 Routed timing
 -----------------
 
-The following table gives the worst slack of each routed level, from the
-extracted layout. Both levels routed with no router violations.
+The following table gives the worst slack of each level from its sign-off
+run on the layouts of commit 2c6f1a9, every mode and corner with extracted
+parasitics and 5% OCV (run record three-lanes, section 8). Both levels routed
+with no router violation and pass DRC and LVS.
 
-=========  =============  =============  =============  =============  ====================
-Level      Setup, slow    Hold, slow     Setup, fast    Hold, fast     Run record
-           (ns)           (ns)           (ns)           (ns)
-=========  =============  =============  =============  =============  ====================
-solver     +0.375         +0.353         +2.885         +0.124         backend-solver-route
-plumbago   +0.173         +0.252         +3.029         +0.089         backend-plumbago
-=========  =============  =============  =============  =============  ====================
+=========  =============  =============  ====================
+Level      Setup (ns)     Hold (ns)      Clock latency, skew
+=========  =============  =============  ====================
+solver     +0.595         +0.043         1.824 ns, 0.256 ns
+plumbago   +1.137         +0.098         2.099 ns, 0.108 ns
+=========  =============  =============  ====================
 
-The solver figures follow one round of repair on the routed layout, and TNS
-is 0 at both levels. plumbago is timed against the partition's views, not
-flat. Sign-off has judged only the first routed layout of the solver, before
-the port buffers and the setup margin, and neither level has had DRC or LVS.
+plumbago times the partition by its Liberty views. Timed flat through both
+netlists (make flat-timing), every mode and corner meets, with +0.606 ns of
+setup at the slow corner and +0.041 ns of hold at the fast corner.
+
+8.9 Six-lane outline
+--------------------
+
+At six lanes the die was 2,900.2 x 1,810.6 um (5.25 mm2, 1.60:1) with 52.6%
+flat utilization, and each band's channel was 330 um deep and held its three
+lanes (run record second-pass). The three-lane die is 7% smaller, the band
+channels hold only wrappers, and the lanes moved to the middle region beside
+the hub.

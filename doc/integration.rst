@@ -9,62 +9,156 @@ plumbago-sse integration notes
 1. Block
 ========
 
-To the chip, plumbago is one hard block on two supplies, with the solver
-partition (u_solver) inside it. Gate-edge events enter on its west edge, state
-samples leave on its east edge, and the host configures it over AXI4-Lite on
-its south edge. The solver and its sixteen SRAM macros sit on a switched rail
-that the board removes in standby, while the AXI port, the registers, the
-fault latch and the sample register stay on the always-on rail. The die is
-2,900 x 1,810 um as placed (section 8.1 of the floorplan).
+To the chip, plumbago is one hard block on two supplies and a common ground,
+with the solver partition (u_solver) inside it. Gate-edge events enter on its
+west edge, state samples leave on its east edge, and the host configures it
+over AXI4-Lite on its south edge. The north edge carries supply taps only.
+The solver and its sixteen SRAM macros sit on a switched rail that the board
+removes in standby, while the AXI port, the registers, the power controller,
+the fault latch and the sample register stay on the always-on rail.
+
+The solver is built with three lanes. The plant steps every 2 us (240 core
+cycles), and a step holds up to three sub-intervals, or two gate edges,
+without running late (section 4 of the specification).
+
+Figures of the final layout come from ``make signoff`` on commit
+2c6f1a9 (run record three-lanes). The die is 2,799.8 x 1,742.6 um.
 
 2. Hand-off views
 =================
 
-The block is handed over in the views below. Both levels are routed, and
-``make solver-finish``, ``make solver-views`` and ``make plumbago-finish``
-build the views that exist. None of them is signed off yet.
+2.1 Views of plumbago
+---------------------
 
-==========  ===============================================  ========================
-View        Contents                                         Status
-==========  ===============================================  ========================
-GDS         Layout of both levels, merged with the kit's     Built for the solver and
-            SRAM macros                                      for plumbago with the
-                                                             solver merged. DRC and
-                                                             LVS not run
-DEF         Routed layout of each level                      Built for both levels
-LEF         Abstract: outline, signal pins, TopMetal2        Built for the solver.
-            supply taps, obstructions                        Not yet built for
-                                                             plumbago
-Liberty     Timing model of the routed block at              Built for the solver at
-            slow_1p08V_125C, typ_1p20V_25C and               all three corners. Not
-            fast_1p32V_m40C                                  yet built for plumbago
-Netlist     Final netlist of both levels, with scan          Built for the solver,
-                                                             with scan flops but no
-                                                             stitched chains. Not yet
-                                                             built for plumbago
-SPEF        Extracted parasitics, one file per corner        Built for the solver at
-                                                             all three corners. Not
-                                                             yet built for plumbago
-SDC         Constraints of the modes func, shift and         Written for plumbago in
-            standby                                          all three modes and for
-                                                             the solver in func and
-                                                             shift. The solver's
-                                                             routed SDC is built
-UPF         The two supplies, the switched domain and its    Written
-            isolation
-IR figures  Static drop of each rail at each level           Open, no IR script yet
-==========  ===============================================  ========================
+``make views`` builds the views below into build/views/ from the routed
+layout of plumbago. Each corner is written in a session of its own, so that
+no model takes another corner's clock to output.
 
-The timing model counts its arcs from the clk and axi_clk ports, so it
-includes the block's insertion delay. The kit characterizes the macros' fast
-corner at -55 C and the standard cells' at -40 C, and the fast view uses the
-two together. The isolation clamps are AND gates in the netlist that clamp to
-0. The UPF describes them as the switched domain's isolation, so that no
-second set is inserted. Both rails are 1.2 V, so the block has no level
-shifters.
+==========  ===============================  ====================================
+View        Files                            Contents
+==========  ===============================  ====================================
+GDS         plumbago.gds                     Layout of both levels, merged with
+                                             the standard cells and both SRAM
+                                             macros
+LEF         plumbago.lef                     Abstract: outline, signal pins,
+                                             TopMetal2 supply taps and
+                                             obstructions
+Liberty     plumbago_slow.lib,               Timing model at slow_1p08V_125C,
+            plumbago_typical.lib,            typ_1p20V_25C and fast_1p32V_m40C,
+            plumbago_fast.lib                with the clock insertion delay at
+                                             the clock ports
+Netlist     plumbago.v                       Final netlist of the routed top
+                                             level, with scan, and u_solver as
+                                             an instance of solver
+SPEF        plumbago_slow.spef,              Extracted parasitics of the top
+            plumbago_typical.spef,           level, one file per corner
+            plumbago_fast.spef
+SDC         plumbago_func.sdc,               Constraints of the modes func,
+            plumbago_shift.sdc,              shift and standby
+            plumbago_standby.sdc
+UPF         plumbago.upf                     The supplies, the switched domain
+                                             and its isolation
+==========  ===============================  ====================================
 
-3. Supplies
+The grid leaves a pin at both die edges of every TopMetal2 strap. These strap
+ends feed nothing. They are taken off the abstract, which holds only the taps
+of section 4.2.
+
+The models are made from the functional constraints without their driving
+cells, because a driver on clk would be counted into every arc. Their clock
+tree arcs hold the insertion delay of section 5.2, and their setup and hold
+arcs carry the block's derates of 5%. The extraction uses the kit's nominal
+rules, and the slow and fast corners take the capacitance 12% up and down. The
+kit characterizes the macros' fast corner at -55 C and the standard cells' at
+-40 C, and the fast model uses the two together.
+
+Each SDC is read on the routed layout with propagated clocks and written out
+whole, so the chip needs neither the sources of the constraints nor the
+helper that they call. The isolation clamps are AND gates in the netlist
+that clamp to 0, and the UPF describes them as the switched domain's
+isolation, so that no second set is inserted. Both rails are 1.2 V, so the
+block has no level shifters.
+
+2.2 Views of the solver
+-----------------------
+
+The solver sits inside plumbago as a hardened partition, and the chip's
+sign-off needs its views as well. ``make solver-views`` writes them into
+build/solver/final/ from the routed partition: solver.lef, solver.v,
+solver.sdc of the func mode, and solver_slow.lib, solver_typical.lib,
+solver_fast.lib with the SPEF of each corner. ``make solver-finish`` writes
+the partition's merged GDS, solver.gds, in the same folder. The two SRAM
+macros are taken from the kit.
+
+2.3 Checks of the views
+-----------------------
+
+The following table lists the checks that judge the views, and their results
+on the final layout.
+
+==========================  ==================================  ============================
+Check                       Compares                            Result
+==========================  ==================================  ============================
+``make signoff-solver``     The solver's layout and RTL, by     SIGNOFF PASS, 28 checks
+                            the sign-off command
+``make signoff-plumbago``   plumbago's GDS and RTL, with the    SIGNOFF PASS, 30 checks
+                            solver and both macros as blocks
+``make lef-check``          LEF pins, taps and outline against  pass
+                            the routed DEF and the merged GDS,
+                            to half a manufacturing grid step
+``make liberty-check``      Port timing and clock insertion of  pass, largest difference
+                            each model against the routed       under 10 ps
+                            block at its corner, to 10 ps
+``make upf-check``          Supplies, switched domain and       pass
+                            isolation rules of the UPF against
+                            the LEF and the clamps of the RTL
+                            and the netlists
+``make flat-timing``        Both routed netlists timed as one,  pass, +0.606 ns setup,
+                            every mode at the slow and fast     +0.041 ns hold
+                            corners
+``make ir-sum``             Drop of each rail summed over both  pass, 0.595% worst (VSS
+                            levels (section 4.3)                at 1.25x)
+``make chain-check``        Chain balance over both levels      pass, 5.2% spread
+                            (section 10.2)
+==========================  ==================================  ============================
+
+The 10 ps of the Liberty check cover the model's interpolation between the
+points of its tables. A model of another corner or from other parasitics is
+off by far more. The LEF, Liberty and UPF checks, the flat timing and the IR
+summation each have a failure run (``BAD=1``) that spoils a copy of their
+input and must fail.
+
+3. Integration without a waiver
+===============================
+
+The chip integrates plumbago as a hardened block, just as plumbago integrates
+the solver. The following conditions let the chip's sign-off pass without a
+waiver.
+
+* The chip's sign-off configuration has a macro entry for plumbago with the
+  LEF, the merged GDS and the three Liberty models of section 2.1. Its report
+  entry points to plumbago's own sign-off run, which must pass on the same GDS
+  and RTL.
+* The solver and both SRAM macros have macro entries as well, since they sit
+  inside the block.
+* The chip's constraints declare axi_clk as a clock generated from clk,
+  divided by two and in phase with it, and time plumbago by its models as
+  they are. The clock arcs of the models already hold the block's insertion
+  delay, and their setup and hold arcs carry the block's derates. The chip
+  adds neither for the block.
+* Each rail is fed at its ten TopMetal2 taps and nowhere else, and no wiring
+  of the chip crosses the block.
+* The chip reads plumbago.upf at the plumbago instance.
+
+The sign-off command reads no UPF, and it judges neither flat timing nor the
+models against the layout. ``make flat-timing``, ``make liberty-check`` and
+``make upf-check`` must therefore pass on the views that are handed over.
+
+4. Supplies
 ===========
+
+4.1 Rails
+---------
 
 The block has the following supplies.
 
@@ -79,17 +173,67 @@ VDD_SW   1.2 V    Solver partition with its 16        by the board's load
 VSS      0 V      Both, as one ground                 never
 =======  =======  ==================================  =========================
 
-Each rail is fed at five TopMetal2 taps on the north edge and five on the
-south edge, thirty taps in all. Their positions are not yet recorded, and
-section 8.4 of the floorplan is to list them. The block's grid covers its whole
-area on TopMetal1 and TopMetal2, so no chip routing over it is planned.
+The block's grid covers its whole area on TopMetal1 and TopMetal2, with
+TopMetal2 straps of the three rails across the die in the order VDD, VDD_SW,
+VSS.
 
-The block's IR limit is 2% per rail at 1.25 times the peak workload's power,
-counted from the taps (section 5 of the floorplan). The chip's own drop up to
-the taps adds to it and must come from the chip's budget.
+4.2 Taps
+--------
 
-4. Clocks
+Each rail is fed at five taps on its northernmost TopMetal2 strap and five on
+its southernmost, thirty taps in all. A tap is 20 um long along its strap and
+as wide as the strap (4 um). The taps of every rail stand at the same x
+positions, at 10%, 30%, 50%, 70% and 90% of the die's width, snapped to the
+manufacturing grid. The following table gives their positions in the final
+layout.
+
+=======  ============================  ============================
+Rail     South taps, y (um)            North taps, y (um)
+=======  ============================  ============================
+VDD      21.34           1,701.34
+VDD_SW   161.34         1,661.34
+VSS      61.34           1,681.34
+=======  ============================  ============================
+
+The tap centres lie at x = 279.985, 839.950, 1,399.920, 1,959.890 and 2,519.855 um on every rail.
+
+4.3 IR drop
+-----------
+
+The block's limit is 2% of 1.2 V per rail at 1.25 times the peak workload's
+power, counted from the taps. The peak workload is three sub-intervals in
+every 2 us step while the host loads the shadow banks, as in the testbench run
+test=workload (600 such steps). Static drop scales with current, so the limit
+is 1.6% at the workload's own power, shared as 1.0% inside the solver and 0.6%
+at plumbago (section 5 of the floorplan document). Each level's sign-off run
+measures its drop at the typical corner in the func mode. ``make ir-sum``
+adds the worst node of the two levels per rail, which bounds the rail's drop
+from above.
+
+The workload's power is 57.4 mW in the solver and
+59.6 mW with the solver's counted at plumbago. The following table gives the drop of
+each rail at each level and the sums.
+
+=======  =====================  =====================  =====================  ======================
+Rail     Solver                 plumbago               Sum                    Sum at 1.25 times
+                                                                              the power
+=======  =====================  =====================  =====================  ======================
+VDD      not in the solver      1.05 mV, 0.088%        1.05 mV, 0.088%        1.32 mV, 0.110%
+VDD_SW   0.38 mV, 0.032%        2.51 mV, 0.209%        2.89 mV, 0.241%        3.62 mV, 0.301%
+VSS      0.44 mV, 0.037%        5.27 mV, 0.439%        5.71 mV, 0.476%        7.14 mV, 0.595%
+Limit    1.0%, 12.0 mV          0.6%, 7.2 mV           1.6%, 19.2 mV          2.0%, 24.0 mV
+=======  =====================  =====================  =====================  ======================
+
+Memory BIST runs in groups so that its power stays below the workload's
+(section 7 of the specification), and the same grid then holds. Only the
+typical corner was run, and current density is not judged. The chip's drop
+up to the taps is outside this budget and must come from the chip's.
+
+5. Clocks
 =========
+
+5.1 Clock ports
+---------------
 
 The block has two functional clocks and one asynchronous input.
 
@@ -105,104 +249,147 @@ rail_good  none       Board                     Switched rail is up,
 =========  =========  ========================  ================================
 
 Transfers between axi_clk and clk use no synchronizer and rely on the fixed
-phase. The block is timed with the two clocks aligned at its ports, so any
-offset between them at the ports comes out of the slack of the crossing
-paths inside. The chip must keep that offset within the slack that the
-block's sign-off reports. Sign-off has not run yet, and section 8.8 of the
-floorplan gives the routed slack of each level. The chip's constraints must
-declare axi_clk as a clock generated from clk, divided by 2.
-
-Insertion delay from either port to every register and macro clock pin is
-limited as section 6.1 of the floorplan gives, so that the chip can balance
-the block against the edge-capture and DAC-serializer neighbors. Section 8.5 of the
-floorplan gives the insertion measured on each level. The flat measurement is
-still open.
+phase. The block is timed with the two clocks aligned at its ports. Any offset
+between them at the ports comes out of the slack of the crossing paths inside,
+which the models do not show. The chip must keep that offset, in either
+direction, below the flat slack of those paths. make flat-timing reports
+the worst slack of all paths, +0.041 ns (hold, fast corner), which bounds it
+from below, so an offset under 41 ps is safe.
 
 In shift mode both clock ports run at 20 MHz, so the chip must bypass its
 divider in shift or drive axi_clk from the tester.
 
-5. Port budgets
+5.2 Insertion delay
+-------------------
+
+Insertion delay from either clock port to every register and macro clock pin
+is limited to 3.0 ns at every corner (section 6.1 of the floorplan document).
+The following table gives the earliest and latest arrival from each port, as
+the models' clock tree arcs hold it. The chip balances its clock arrival at
+the edge-capture and DAC-serializer neighbours against these figures.
+
+=========  ============================  ============================
+Corner     clk (ns)                      axi_clk (ns)
+=========  ============================  ============================
+slow       1.283 / 2.084                 2.062 / 2.070
+typical    0.813 / 1.306                 1.278 / 1.285
+fast       0.552 / 0.889                 0.865 / 0.871
+=========  ============================  ============================
+
+The flat timing measures the latest arrival at any sink as
+2.158 ns from clk and 2.100 ns from axi_clk,
+at the slow corner.
+
+6. Port budgets
 ===============
 
 A port budget is the share of the port's clock period that belongs to the
 logic outside the block. It counts from the mean clock arrival at the block's
 port registers. An input must arrive at its pin within the budget after that
 arrival, and an output leaves the budget to the outside before the next edge.
-The least delay is 0 in both directions.
+The least delay is 0 in both directions. The following table gives the
+budgets that the SDC of each mode times the block with.
 
-=============  =======  ======  ========  ==============
-Ports          Clock    Budget  Delay     Modes
-=============  =======  ======  ========  ==============
-``edge_``      clk      45%     3.750 ns  func
-``sample_``    clk      40%     3.333 ns  func, standby
-``s_axi_``     axi_clk  50%     8.333 ns  func, standby
-=============  =======  ======  ========  ==============
+========================  =======  ======  ===========  ===========  ===========
+Ports                     Clock    Budget  func         standby      shift
+========================  =======  ======  ===========  ===========  ===========
+``edge_``                 clk      45%     3.750 ns     3.750 ns     22.500 ns
+``sample_``               clk      40%     3.333 ns     3.333 ns     20.000 ns
+``s_axi_``                axi_clk  50%     8.333 ns     8.333 ns     25.000 ns
+rail_req, fault_irq       clk      40%     3.333 ns     3.333 ns     20.000 ns
+scan_in, scan_out         clk      45%     3.750 ns     3.750 ns     22.500 ns
+========================  =======  ======  ===========  ===========  ===========
 
-No budget is specified for the other ports, and the SDC of each mode gives the
-delays that the block is timed with. rail_req and fault_irq change on clk
-edges and are used as levels, test_mode and scan_en are static in every mode,
-and the resets and rail_good are asynchronous.
+rail_req and fault_irq change on clk edges and are used as levels. rst_n and
+rail_good have no clock outside. The path from their pins is bounded to one
+clk period (8.333 ns, 50 ns in shift), and the path from axi_rst_n to one
+axi_clk period (16.667 ns, 50 ns in shift). test_mode and scan_en are static
+in every mode.
 
 The AXI4-Lite slave handles one access at a time and answers every access
-with OKAY, SLVERR or DECERR as section 3 of the interface gives, also across a
-core reset and while the solver is off. A reset of the AXI domain drops the
-response of an access in flight (section 6.2 of the specification).
+with OKAY, SLVERR or DECERR as section 3 of the interface document gives, also
+across a core reset and while the solver is off. A reset of the AXI domain
+drops the response of an access in flight (section 6.2 of the
+specification).
 
-6. Resets
+7. Resets
 =========
 
 rst_n resets the clk domain and axi_rst_n the axi_clk domain. Both are active
 low, asserted asynchronously and released through a two-stage synchronizer,
 so each needs two edges of its own clock to release. Either may be asserted
-alone at any time, and section 6.2 of the specification and section 3.2 of the
-interface give what the other domain then sees. An access in the first cycle
-after either reset ends is taken normally.
+alone at any time, and section 6.2 of the specification and section 3.2 of
+the interface document give what the other domain then sees. An access in the
+first cycle after either reset ends is taken normally.
 
 The power controller, isolation and rail_req have no defined state until
-rst_n has been asserted once. The chip must therefore hold rst_n low while VDD
-comes up.
+rst_n has been asserted once. The chip must therefore hold rst_n low while
+VDD comes up.
 
-7. Power sequencing
+8. Power sequencing
 ===================
 
-7.1 Order of the rails
+8.1 Order of the rails
 ----------------------
 
 VDD must be up before VDD_SW is switched on and must stay up until VDD_SW is
 off, because the clamps and the power controller that guard the switched
 domain are on VDD. VDD_SW is switched only through rail_req.
 
-7.2 Power-up and power-down
+8.2 Power-up and power-down
 ---------------------------
 
 The host starts power-up and power-down by writing POWER_CTRL (section 4.2 of
-the interface), and the power controller runs the sequence of section 6.3 of
-the specification. At 120 MHz the controller needs rail_good high for
-533 ns (64 cycles) after its synchronizer before it opens the solver clock,
-and releases isolation 8 cycles later, about 0.6 us after rail_good rose.
-The tables are then invalid, and the host must reload them and set
-CTRL.TABLES_LOADED before it can set RUN.
+the interface document), and the power controller runs the sequence of
+section 6.3 of the specification. The following table gives the handshake
+with the board at 120 MHz.
 
-Power-down asserts isolation, then the solver reset, then closes the solver
-clock gate and then drops rail_req, one cycle apart. The board may remove
-VDD_SW once rail_req is low.
+=============================  ==============================================
+Event                          Timing
+=============================  ==============================================
+POWER_CTRL.ON set              rail_req rises once the synchronized rail_good
+                               has been seen low
+rail_good rises                Passes a two-stage synchronizer, then must stay
+                               high for 64 cycles (533 ns)
+Solver clock opens             After the 64 cycles, with the solver reset held
+Solver reset released          4 cycles later
+Isolation released             4 cycles after that, about 0.6 us after
+                               rail_good rose
+POWER_CTRL.ON cleared          Isolation asserted, solver reset asserted,
+                               solver clock stopped and rail_req dropped, in
+                               that order, one cycle apart
+=============================  ==============================================
 
-7.3 Standby at the ports
-------------------------
+The tables are invalid after power-up, and the host must reload them and set
+CTRL.TABLES_LOADED before it can set RUN. The board may remove VDD_SW once
+rail_req is low.
 
-While the solver is off the ports behave as follows (sections 4.1 and 6.4 of
-the specification).
+8.3 Isolation
+-------------
 
-================  ============================================================
-Port              In standby
-================  ============================================================
-``edge_``         edge_ready low, edge_valid ignored
-``sample_``       A sample already offered stays until it is taken, then one
-                  all-zero sample is offered, then sample_valid stays low
-``s_axi_``        Always-on registers work, solver addresses get SLVERR
-================  ============================================================
+Every signal that leaves the solver is clamped to 0 at plumbago by an AND gate
+(``u_iso_*``) while isolation is asserted, and edge_valid into the solver is
+gated by the same signal. The following table gives the clamps and what the
+chip then sees.
 
-8. Board
+======================================  ======  ===================================
+Solver signal                           Clamp   At the chip's ports
+======================================  ======  ===================================
+edge_ready                              0       edge_ready low
+sample_valid, sample_data               0       One all-zero sample after any
+                                                sample still offered, then
+                                                sample_valid low
+host_done, host_rdata, host_error       0       Solver addresses get SLVERR and
+                                                are not passed on
+scan_out[27:1]                          0       scan_out[27:1] low
+edge_valid (into the solver)            0       edge_valid ignored
+======================================  ======  ===================================
+
+The always-on registers keep working over AXI while the solver is off
+(sections 4.1 and 6.4 of the specification give the edge and sample ports in
+standby).
+
+9. Board
 ========
 
 The board must meet the following conditions.
@@ -224,11 +411,11 @@ The board must meet the following conditions.
 * In test_mode rail_req is held high and isolation is released, so VDD_SW must
   be supplied during every scan test.
 
-9. Test
-=======
+10. Test
+========
 
-9.1 Modes
----------
+10.1 Modes
+----------
 
 The block has the following modes, each with its own constraints.
 
@@ -243,51 +430,31 @@ standby  0          0        clk 120 MHz, axi_clk 60 MHz       off
 In test_mode the solver is held powered, clocked and out of isolation, as
 section 7 of the specification gives, so VDD_SW must be supplied in shift.
 
-9.2 Scan chains
----------------
+10.2 Scan chains
+----------------
 
-The block has 31 scan chains, scan_in[n] to scan_out[n] for chain n.
-Chain 0 is the always-on chain at plumbago, and chains 1 to 30 run through the
-solver, so no chain leaves its supply domain. The chain count is set so that
-the solver's switched flops, split 30 ways, come to the length of the
-always-on chain, and the chains are to be balanced within 10% in length.
-Each chain ends on a flop with a reset, so scan_out is known after reset
-with test_mode low. The lengths stand in the sign-off run's scan report.
+The block has 28 scan chains, scan_in[n] to scan_out[n] for chain n, shifted
+at 20 MHz. Chain 0 holds the always-on flops at plumbago and passes from the
+clk flops to the axi_clk flops through a lockup latch. Chains 1 to 27 run
+through the solver, so no chain leaves its supply domain. The chains must be
+balanced within 10% in length. Each chain ends on a flop with a reset, so
+scan_out is known after reset with test_mode low. The following table gives
+the lengths in the final layout.
 
-9.3 Memory BIST
----------------
+===========================  ==============================
+Chains                       Length
+===========================  ==============================
+0, always-on                 306 flops and 1 lockup latch
+1 to 27, solver              290 to 299 flops
+Spread over all 28           5.2%
+===========================  ==============================
+
+10.3 Memory BIST
+----------------
 
 The memory BIST is started and read over AXI (CTRL.BIST_START and
-BIST_RESULT). It runs only while the solver is stopped, takes about 300 us and
-leaves the tables invalid. Section 7 of the specification gives its exact
-length.
-
-10. State of delivery
-=====================
-
-The following table gives what the chip team can take now and what is still
-open.
-
-===========================================  ==================================
-Item                                         Status
-===========================================  ==================================
-RTL                                          Complete. Every testbench run
-                                             passes
-Reference model and top-level testbench      Built and passing
-Constraints of the three modes               Written
-Synthesis, floorplan, grid, placement,       Built. Both levels are routed
-clock tree and routing scripts
-Views of section 2                           Solver views and both layouts
-                                             built, see section 2
-IR figures of each rail                      Open
-Power at the workload and during BIST        Open
-Insertion delay of each clock at each        Measured on each level. Flat
-corner                                       measurement open
-Pin and tap positions                        Open
-Scan chain lengths                           Open, chains not yet stitched
-Netlist simulation with the solver forced    Passes on the RTL. Open on the
-unknown                                      final netlist
-Memory BIST on the final netlist             Passes on the RTL. Open on the
-                                             final netlist
-Sign-off of either level                     Open
-===========================================  ==================================
+BIST_RESULT). It runs only while the solver is stopped, leaves the tables
+invalid and keeps its engine busy for 35,871 core cycles, or 298.9 us at
+120 MHz (section 7 of the specification). STATUS.BIST_BUSY is set for one
+cycle more. BIST draws 33.7 mW against the workload's
+57.4 mW in the solver (``make bist-power``).

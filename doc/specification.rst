@@ -612,6 +612,9 @@ l + 3, the exponential unit is rescheduled onto fewer multipliers for the
 longer loop, and the solver's scan chains are counted again from its new flop
 count. No function is removed.
 
-From the freeze that follows the three-lane sign-off, an RTL change needs a
-reason from a sign-off report, a review finding or a failing test, and its
+The RTL is frozen again at commit 2c6f1a9, the commit from whose clean
+checkout both levels were signed off at three lanes (run record
+three-lanes, section 8). The outline at this freeze is a die of 2,799.8 x
+1,742.6 um (floorplan, section 8.1). From this commit on, an RTL change needs
+a reason from a sign-off report, a review finding or a failing test, and its
 commit names that reason.

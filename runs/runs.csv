@@ -25,3 +25,18 @@ second-pass,solver,route,0.530,0.000,0.045,5445,0,2757530,,30 chains ending on f
 second-pass,plumbago,route,0.983,0.000,0.080,0,0,4717580,,35 um west rows; solver reset synchronizer
 second-pass,solver,sign-off,0.585,0.000,0.038,,0,,81918,SIGNOFF PASS
 second-pass,plumbago,sign-off,1.038,0.000,0.089,,0,,2049,SIGNOFF PASS
+three-lanes,solver,synthesis,,,,,,852105,55983,three lanes; four-multiplier exponential unit
+three-lanes,solver,place,0.634,0.000,-0.715,,,2500632,,die 2800 x 1743; first floorplan at three lanes
+three-lanes,solver,global,0.067,0.000,0.025,5132,,2560892,,adjustments 0.65 0.5 0.15 0.15
+three-lanes,solver,global,0.398,0.000,0.003,705,,2560892,,0.3 on every layer; overflow in the bank gaps
+three-lanes,solver,global,0.548,0.000,0.052,1,,2564643,,soft blockages in the bank gaps; 0.3 0.3 0.0 0.1
+three-lanes,solver,route,0.483,0.000,0.058,2,0,2566622,,kept floorplan and adjustments
+three-lanes,plumbago,route,0.373,0.000,0.096,0,0,4376267,,die 2800 x 1743
+three-lanes,solver,sign-off,0.475,0.000,0.077,,0,,67219,commit e7a7bcb; all but record
+three-lanes,plumbago,sign-off,0.794,0.000,0.094,,0,,2062,commit e7a7bcb; all but levels and record
+three-lanes,solver,synthesis,,,,,,790179,50414,two-multiplier exponential unit
+three-lanes,solver,route,0.489,0.000,0.057,3,0,2507030,,two-multiplier exponential unit
+three-lanes,solver,sign-off,0.429,0.000,0.071,,0,,61844,commit 9a4b41b layout; SIGNOFF PASS; flat timing failed inside the solver (2.215 ns)
+three-lanes,plumbago,sign-off,0.403,0.000,0.091,,0,,2128,commit 9a4b41b layout; SIGNOFF PASS
+three-lanes,solver,route,0.606,0.000,0.059,4,0,2514669,,strong clock buffers only; flat timing passes (1.792 ns inside)
+three-lanes,plumbago,route,1.145,0.000,0.099,0,0,4377871,,strong clock buffers only

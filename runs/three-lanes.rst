@@ -126,3 +126,138 @@ Static IR drop, own share       0.028%           0.413%
 Die (um)                        2,684.6 x        2,799.8 x
                                 1,617.8          1,742.6
 ==============================  ===============  ===============
+
+6. Exponential unit on two multipliers
+======================================
+
+The lanes' loop at three lanes is 65 cycles, so the exponential unit no
+longer needs four multipliers to finish in 37 steps. Its 15 products a mode
+were rescheduled onto two (commit 84e1fea), in groups of four steps with the
+modes four steps apart, and its results stay bit-identical to the model on
+the unit testbench (318,011 checks, and 10,000 descriptors at each of five
+seeds and three tables). The schedule search gave 57 as the lowest last step,
+so ex_valid rises 58 cycles after the handshake, against the 65 allowed. Each
+figure below is from ``make unit-counts`` and, for the slack, from a routed
+solver at the slow corner built for the comparison.
+
+================================  ==============  ==============
+Figure                            Four            Two
+                                  multipliers     multipliers
+================================  ==============  ==============
+Cells                             24,375          19,402
+Area (um2)                        320,825         264,641
+Flops                             2,405           2,126
+Last step, ex_valid after         36, 37 cycles   57, 58 cycles
+Worst routed slack in u_exp (ns)  +0.435          +0.519
+================================  ==============  ==============
+
+Three changes came from the routed timing of the first two-multiplier
+version: the sine-cosine word is held in a local copy for u_mul_wide, EA and
+NPHI share one fraction select, and the D normalizer has its own parity flop.
+One sampled mutant in the unit survived the top-level testbench (an operand
+select bit of u_mul_main stuck at 0, which changes Im D by at most 2^-29 and
+rarely reaches its 16-bit mantissa). The unit testbench catches it with its
+exact probe of D (233 of 12,000 modes), but that bench is not part of the
+sign-off command's draw.
+
+With the new unit the solver's flops fell from 8,314 to 8,035, and its 27
+chains hold 290 to 299 flops beside chain 0's 306 at plumbago, a spread of
+5.2% (make chain-check).
+
+7. Clock tree inside the solver
+===============================
+
+The flat timing script failed on the first layout with the new unit: the
+latest register of the solver was clocked 2.215 ns after the partition's clk
+pin at the slow corner, over the partition's 2.2 ns share of the 3.0 ns
+(the whole was 2.566 ns, with 0.313 ns to the pin).
+
+.. code-block:: text
+
+   func     slow  setup  +0.392 ... clk 1.722/2.403/2.566 skew 0.844 ... pin 0.313 inside 2.215  FAIL (inside solver 2.215)
+   FLAT TIMING FAIL
+
+At the tree stage the registers' latest arrival was 2.379 ns. The tree
+builder had taken small buffers for the many levels under the 8-sink
+clusters. Three settings were tried at the tree stage alone.
+
+=============================================  ==============  ======
+Setting                                        Latest (slow)   Spread
+=============================================  ==============  ======
+All buffers and inverters, skew bound 0.15 ns  2.379 ns        0.171
+Skew bound 0.3 ns                              1.925 ns        0.216
+Strong buffers and inverters only (kept)       1.992 ns        0.187
+=============================================  ==============  ======
+
+The strong cells alone were kept, since they leave the skew bound as it was.
+The SRAM advance stays at 0.559 to 0.687 ns at the tree stage.
+
+8. Sign-off from a clean checkout
+=================================
+
+``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` ran on a clean checkout of
+commit 2c6f1a9 and rebuilt both levels to GDS in 45 minutes. The solver's
+sign-off passed. plumbago's run refused to start, because a stray process of
+an earlier run, stopped by hand, had written into its report folder
+(``SIGNOFF ERROR: build/signoff/plumbago holds files that signoff did not
+write``), and ``make ir-sum`` failed for want of that report. Once the stray
+process was ended and the folder removed, ``make signoff-plumbago`` and
+``make ir-sum`` were run again in the same checkout on the same layouts, and
+both passed. Every other own check of that run passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS solver: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS plumbago: 30 passed; not applicable: frozen, rebuilt, faults, record
+   FLAT TIMING PASS
+   sum VSS at 1.25 x power: 7.14 mV, 0.595%                   PASS
+   BIST 33.71 mW against the workload's 57.41 mW              PASS
+   IR SUM PASS
+   LEF CHECK PASS (tolerance 0.0025 um)
+   LIBERTY CHECK PASS (tolerance 0.01 ns)
+   UPF CHECK PASS
+
+The record check is not applicable in a recording run, which wrote these
+figures to runs/signoff.csv. The following table sets them beside the six-lane
+sign-off of run record second-pass.
+
+=================================  =================  =================
+Figure                             Six lanes          Three lanes
+=================================  =================  =================
+Cells, synthesized (solver)        70,287             50,398
+Cells, routed (solver, plumbago)   81,918, 2,049      62,069, 2,086
+Cell area, routed (solver)         1.27 mm2           1.03 mm2
+Die                                2,900.2 x 1,810.6  2,799.8 x 1,742.6
+                                   um, 5.25 mm2       um, 4.88 mm2
+Flat utilization, placed           52.6%              51.6%
+Power, workload (solver)           63.40 mW           57.41 mW
+Setup slack, solver / plumbago     +0.585 / +1.038    +0.595 / +1.137
+Hold slack, solver / plumbago      +0.038 / +0.089    +0.043 / +0.098
+IR at 1.25x, VSS                   0.617%             0.595%
+IR at 1.25x, VDD_SW                0.336%             0.301%
+IR at 1.25x, VDD                   0.083%             0.110%
+Global-route overflow (solver)     5,445              4
+Throughput figure                  39 of 40           65 of 76
+Scan chains                        31, 300 to 306     28, 290 to 306
+=================================  =================  =================
+
+Mutants were drawn again at three lanes. The solver kept 28 of 30 (18 of 20
+control); its survivors are lane 1's dim_f_e bit 0, the sine-cosine table's
+men_q reset and the BIST write during reads, which escape as at six lanes
+(run record second-pass, section 4), and the u_mul_main operand select of
+section 6. plumbago kept 27 of 30 (17 of 20 control), within the bars. Its
+survivors are u_coef_a0.bist_wen_q and the u_coef_b0 clock gate enable, as
+at six lanes, u_eigen_a.ren_q stuck at 1 (it only captures the written word
+on writes, and every use follows a new read), and three in the new
+exponential unit (a schedule compare of the u_mul_main operand selects, one
+bit of its operand select and one bit of the sine-cosine index). The three
+in the exponential unit were not analysed further, and no test was added for
+them.
+
+9. Not checked
+==============
+
+The DRC deck's density rules did not run at either level. The solver is a
+black box in plumbago's DRC and LVS and is checked in its own run. plumbago's
+slack check times the solver by its Liberty views, and the flat timing
+script covers the paths through both netlists.
