@@ -74,7 +74,7 @@ kit characterizes the macros' fast corner at -55 C and the standard cells' at
 
 Each SDC is read on the routed layout with propagated clocks and written out
 whole, so the chip needs neither the sources of the constraints nor the
-helper that they call. The isolation clamps are AND gates in the netlist
+procedures that they call. The isolation clamps are AND gates in the netlist
 that clamp to 0, and the UPF describes them as the switched domain's
 isolation, so that no second set is inserted. Both rails are 1.2 V, so the
 block has no level shifters.

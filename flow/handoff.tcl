@@ -101,7 +101,7 @@ write_abstract_lef -bloat_occupied_layers $views/$top.lef
 write_verilog $views/$top.v
 
 # Each mode is read on the routed layout and written out whole, so the chip
-# needs neither the sources of the SDC nor the helper that they call. A mode
+# needs neither the sources of the SDC nor the procedures that they call. A mode
 # needs a scene of its own, or the port budgets would be set from the clock
 # arrivals of another mode.
 read_spef -name routed $views/${top}_$corner.spef
