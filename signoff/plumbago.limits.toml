@@ -59,8 +59,8 @@ output_pct = [0, 50]
 figure = "bench_sub_interval_cycles"
 max    = 76
 
-# Outline: the die that 52% flat utilization gives at three lanes, with room
-# for the estimate's error
+# Outline at RTL freeze: 2,799.8 x 1,742.6 um, the die that 52% flat
+# utilization gives at three lanes
 [[goal]]
 figure = "die_area_um2"
-max    = 4950000
+max    = 4879000
