@@ -30,7 +30,7 @@ picture:     solver-picture
 
 ci-flow: solver-place solver-check
 
-ci: function model-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop
+ci: function model-check budget-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop
 
 # ---------------------------------------------------------------------------
 # Sign-off: both levels to GDS, the sign-off command, the project's own checks
@@ -63,7 +63,7 @@ signoff-plumbago:
 own-checks:
 	@status=0; \
 	for target in flat-timing ir-sum scan-sim chain-check solver-check xprop isolation-netlist bist-netlist \
-		lef-check liberty-check upf-check; do \
+		lef-check liberty-check upf-check budget-check; do \
 		$(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -93,6 +93,26 @@ isolation:
 
 bist-sim:
 	tests/bist_netlist/run.sh
+
+# ---------------------------------------------------------------------------
+# Shift-mode port budgets
+# ---------------------------------------------------------------------------
+
+.PHONY: port-budgets budget-check
+
+# The shift SDC of each level sets its shares, and the sign-off configuration
+# takes its shift-mode budgets from them. BAD=1 reads a copy of plumbago's
+# shift SDC with the edge share lowered, which must fail.
+BUDGET_PAIRS = --pair constraints/plumbago_shift.sdc signoff/plumbago.toml \
+               --pair constraints/solver_shift.sdc signoff/solver.toml
+
+port-budgets:
+	$(PYTHON) scripts/port_budgets.py $(BUDGET_PAIRS) --write
+
+budget-check:
+	@mkdir -p $(BUILD)/budgets
+	@sed 's/^  edge_\*    0.45$$/  edge_*    0.40/' constraints/plumbago_shift.sdc > $(BUILD)/budgets/spoiled_shift.sdc
+	$(PYTHON) scripts/port_budgets.py $(BUDGET_PAIRS) $(if $(BAD),--sdc-copy $(BUILD)/budgets/spoiled_shift.sdc)
 
 # ---------------------------------------------------------------------------
 # Stage runner

@@ -42,41 +42,54 @@ set_load 0.010 [all_outputs]
 # Port budgets
 # ---------------------------------------------------------------------------
 
-# The shares of the functional mode are kept at the shift rate.
+# Shift runs at the production tester's rate, and every port keeps its
+# functional share of the period there. These shares are the only place the
+# shift figures are set: scripts/port_budgets.py writes the shift-mode
+# budgets of the sign-off configuration from them.
+array set share {
+  edge_*    0.45
+  sample_*  0.40
+  s_axi_*   0.50
+  rail_req  0.40
+  fault_irq 0.40
+  scan_*    0.45
+}
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set host [at_mean_arrival axi_clk]
 
 # Edge port
 set edge_inputs [get_ports {edge_valid edge_data[*]}]
-set_input_delay  {*}$core -max [expr {0.45 * $core_period}] $edge_inputs
+set_input_delay  {*}$core -max [expr {$share(edge_*) * $core_period}] $edge_inputs
 set_input_delay  {*}$core -min 0.0 $edge_inputs
-set_output_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports edge_ready]
+set_output_delay {*}$core -max [expr {$share(edge_*) * $core_period}] [get_ports edge_ready]
 set_output_delay {*}$core -min 0.0 [get_ports edge_ready]
 
 # Sample port
 set sample_outputs [get_ports {sample_valid sample_data[*]}]
-set_input_delay  {*}$core -max [expr {0.40 * $core_period}] [get_ports sample_ready]
+set_input_delay  {*}$core -max [expr {$share(sample_*) * $core_period}] [get_ports sample_ready]
 set_input_delay  {*}$core -min 0.0 [get_ports sample_ready]
-set_output_delay {*}$core -max [expr {0.40 * $core_period}] $sample_outputs
+set_output_delay {*}$core -max [expr {$share(sample_*) * $core_period}] $sample_outputs
 set_output_delay {*}$core -min 0.0 $sample_outputs
 
 # AXI port
 set axi_inputs  [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_input_delay  {*}$host -max [expr {0.50 * $host_period}] $axi_inputs
+set_input_delay  {*}$host -max [expr {$share(s_axi_*) * $host_period}] $axi_inputs
 set_input_delay  {*}$host -min 0.0 $axi_inputs
-set_output_delay {*}$host -max [expr {0.50 * $host_period}] $axi_outputs
+set_output_delay {*}$host -max [expr {$share(s_axi_*) * $host_period}] $axi_outputs
 set_output_delay {*}$host -min 0.0 $axi_outputs
 
 # Power control and fault outputs
-set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports {rail_req fault_irq}]
+set_output_delay {*}$core -max [expr {$share(rail_req) * $core_period}] [get_ports rail_req]
+set_output_delay {*}$core -max [expr {$share(fault_irq) * $core_period}] [get_ports fault_irq]
 set_output_delay {*}$core -min 0.0 [get_ports {rail_req fault_irq}]
 
 # Scan port
-set_input_delay  {*}$core -max [expr {0.45 * $core_period}] [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -max [expr {$share(scan_*) * $core_period}] [get_ports {scan_in[*]}]
 set_input_delay  {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max [expr {$share(scan_*) * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------------------

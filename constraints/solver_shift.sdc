@@ -42,37 +42,42 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# The shares of the functional mode are kept at the shift rate, so that the
-# functional ports stay timed while the chains shift.
-set passing_share  0.50
-set plumbago_share 0.30
+# Shift runs at the production tester's rate, and every port keeps its
+# functional share of the period there. These shares are the only place the
+# shift figures are set: scripts/port_budgets.py writes the shift-mode
+# budgets of the sign-off configuration from them.
+array set share {
+  *       0.30
+  edge_*  0.50
+  scan_*  0.50
+}
 
 # Edge port
 set edge_inputs [get_ports {edge_valid edge_data[*]}]
-set_input_delay  {*}$core -max [expr {$passing_share * $shift_period}] $edge_inputs
+set_input_delay  {*}$core -max [expr {$share(edge_*) * $shift_period}] $edge_inputs
 set_input_delay  {*}$core -min 0.0 $edge_inputs
-set_output_delay {*}$core -max [expr {$passing_share * $shift_period}] [get_ports edge_ready]
+set_output_delay {*}$core -max [expr {$share(edge_*) * $shift_period}] [get_ports edge_ready]
 set_output_delay {*}$core -min 0.0 [get_ports edge_ready]
 
 # Sample port
 set sample_outputs [get_ports {sample_valid sample_data[*]}]
-set_input_delay  {*}$core -max [expr {$plumbago_share * $shift_period}] [get_ports sample_ready]
+set_input_delay  {*}$core -max [expr {$share(*) * $shift_period}] [get_ports sample_ready]
 set_input_delay  {*}$core -min 0.0 [get_ports sample_ready]
-set_output_delay {*}$core -max [expr {$plumbago_share * $shift_period}] $sample_outputs
+set_output_delay {*}$core -max [expr {$share(*) * $shift_period}] $sample_outputs
 set_output_delay {*}$core -min 0.0 $sample_outputs
 
 # Host port
 set host_inputs  [get_ports {host_valid host_write host_addr[*] host_wdata[*]}]
 set host_outputs [get_ports {host_done host_rdata[*] host_error}]
-set_input_delay  {*}$core -max [expr {$plumbago_share * $shift_period}] $host_inputs
+set_input_delay  {*}$core -max [expr {$share(*) * $shift_period}] $host_inputs
 set_input_delay  {*}$core -min 0.0 $host_inputs
-set_output_delay {*}$core -max [expr {$plumbago_share * $shift_period}] $host_outputs
+set_output_delay {*}$core -max [expr {$share(*) * $shift_period}] $host_outputs
 set_output_delay {*}$core -min 0.0 $host_outputs
 
 # Scan port
-set_input_delay  {*}$core -max [expr {$passing_share * $shift_period}] [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -max [expr {$share(scan_*) * $shift_period}] [get_ports {scan_in[*]}]
 set_input_delay  {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max [expr {$passing_share * $shift_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max [expr {$share(scan_*) * $shift_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------------------

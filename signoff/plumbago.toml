@@ -17,10 +17,10 @@ def   = "build/plumbago/final/plumbago.def"
 gds   = "build/plumbago/final/plumbago.gds"
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "solver"
@@ -76,11 +76,43 @@ reason = "asserted asynchronously and released by the reset synchronizers of eac
 
 
 # Port budgets beyond the specification's
+# Shift-mode port budgets, written by scripts/port_budgets.py
+# from constraints/plumbago_shift.sdc (make port-budgets). Change the shares there.
 [[timing.port]]
-name       = "*"
+name       = "edge_*"
+modes      = ["shift"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = "fault_irq"
+modes      = ["shift"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "rail_req"
+modes      = ["shift"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "s_axi_*"
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = "sample_*"
 modes      = ["shift"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["shift"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+# End of the shift-mode port budgets
 
 [[timing.port]]
 name       = "edge_*"
@@ -96,10 +128,12 @@ output_pct = [0, 45]
 
 [[timing.port]]
 name       = "fault_irq"
+modes      = ["func", "standby"]
 output_pct = [0, 40]
 
 [[timing.port]]
 name       = "rail_req"
+modes      = ["func", "standby"]
 output_pct = [0, 40]
 
 [[timing.port]]
