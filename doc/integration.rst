@@ -300,6 +300,13 @@ rail_req, fault_irq       clk      40%     3.333 ns     3.333 ns     20.000 ns
 scan_in, scan_out         clk      45%     3.750 ns     3.750 ns     22.500 ns
 ========================  =======  ======  ===========  ===========  ===========
 
+Scan shift runs at the production tester's rate of 20 MHz, and every port
+keeps its functional share of the period there. Each level's shift SDC sets
+these shares once. The shift-mode budgets of the sign-off configuration are
+written from them (``make port-budgets``), and ``make budget-check`` fails
+where the two differ. Inside the solver partition the edge and scan ports keep
+50% and the other ports 30% in both modes.
+
 rail_req and fault_irq change on clk edges and are used as levels. rst_n and
 rail_good have no clock outside. The path from their pins is bounded to one
 clk period (8.333 ns, 50 ns in shift), and the path from axi_rst_n to one
