@@ -30,7 +30,7 @@ picture:     solver-picture
 
 ci-flow: solver-place solver-check
 
-ci: function model-check budget-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop
+ci: function model-check sram-model budget-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop
 
 # ---------------------------------------------------------------------------
 # Sign-off: both levels to GDS, the sign-off command, the project's own checks
@@ -72,7 +72,7 @@ own-checks:
 # Function: testbench, mutants, model
 # ---------------------------------------------------------------------------
 
-.PHONY: function model-check xprop isolation bist-sim
+.PHONY: function model-check xprop isolation bist-sim sram-model
 
 # The testbench and the mutants, judged by the sign-off command
 function:
@@ -93,6 +93,11 @@ isolation:
 
 bist-sim:
 	tests/bist_netlist/run.sh
+
+# The testbench's macro models against the kit's, pin for pin. BAD=1 runs a
+# copy without write-through, which must fail.
+sram-model:
+	tests/unit/sram_model/run.sh $(if $(BAD),--bad)
 
 # ---------------------------------------------------------------------------
 # Shift-mode port budgets

@@ -466,6 +466,38 @@ written and read by the host. Both tables are written and read by the host
 only while the solver is stopped and idle. A 32-bit host write to a 64-bit
 macro writes one half through the bit mask.
 
+5.4 Macro pin activity
+----------------------
+
+The rules of this section hold at every rising edge of a macro's clock pin
+from the first reset on, with A_MEN, A_WEN and A_REN read through the macro's
+BIST multiplexer (the A_BIST_ pins while A_BIST_EN is high). A macro is
+enabled at an edge where A_MEN is high.
+
+An enabled edge is exactly one access. Either A_WEN or A_REN is high, never
+both and never neither. The macro's write-through (a write with A_REN high)
+is not used.
+
+The wrapper's clock gate is open in the cycle of a request, while the macro
+is enabled, for the edge that captures A_DOUT after a read and for one edge
+after each change of A_BIST_EN. No more than 3 consecutive edges may find a
+macro disabled. A run of three is reached around each BIST group, made of
+the capture edge of the last read, the edge after the change of A_BIST_EN
+and the request edge of the next access. A reset can cut a request between
+its request edge and its access, so the count starts again at every reset.
+
+Each sub-interval reads the memories of the exponential unit as given in the
+following table, and writes neither table.
+
+==================  =====  ==============================================
+Memory              Reads  Words
+==================  =====  ==============================================
+Eigen bank          12     entries k and 8 + k of each mode k, from the
+                           bank of the sub-interval's tag
+Sine-cosine table   6      word j of each mode
+Exponential table   12     words i0 and i1 of each mode
+==================  =====  ==============================================
+
 6. Clocks, resets and power
 ===========================
 
@@ -581,7 +613,9 @@ so the BIST engine is busy for 35,871 core cycles. STATUS.BIST_BUSY is set
 one cycle longer, since it also covers the cycle that passes the start to the
 engine.
 A_MEN and A_BIST_MEN are held low for a cycle on each side of every change of
-A_BIST_EN. BIST is started by CTRL.BIST_START, which is refused with SLVERR
+A_BIST_EN. March C- writes every word five times and reads it five times, so
+each macro sees 2,560 writes and 2,560 reads in a BIST run, and no other
+enabled edge. BIST is started by CTRL.BIST_START, which is refused with SLVERR
 while the solver is running or busy. BIST_RESULT gives a fail bit for each
 macro, and STATUS.TABLES_VALID is cleared, since BIST overwrites the tables.
 

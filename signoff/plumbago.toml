@@ -18,9 +18,11 @@ gds   = "build/plumbago/final/plumbago.gds"
 
 [[macro]]
 name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_activity.sv", "tb/sram_models.sv"]
 
 [[macro]]
 name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_activity.sv", "tb/sram_models.sv"]
 
 [[macro]]
 name = "solver"

@@ -213,6 +213,9 @@ module plumbago_tb;
   endfunction
 
   task automatic finish_bench();
+    if (sram_activity::violations != 0)
+      fail($sformatf("%0d macro activity violations", sram_activity::violations));
+    note($sformatf("at most %0d clock edges in a row with a macro disabled", sram_activity::largest_idle_run()));
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
     $finish;
@@ -236,6 +239,82 @@ module plumbago_tb;
 
   function automatic real absr(real value);
     return (value < 0.0) ? -value : value;
+  endfunction
+
+  // =========================================================================
+  // Macro activity
+  // =========================================================================
+
+  localparam int MACROS       = 16;
+  localparam int MARCH_READS  = 5 * 512;
+  localparam int MARCH_WRITES = 5 * 512;
+  localparam int EXP_READS    = 12;
+  localparam int SINCOS_READS = 6;
+  localparam int EIGEN_READS  = 12;
+
+  int     exp_macro        = -1;
+  int     sincos_macro     = -1;
+  int     eigen_a_macro    = -1;
+  int     eigen_b_macro    = -1;
+  int     host_eigen_reads = 0;
+  longint base_reads [MACROS];
+  longint base_writes[MACROS];
+
+  function automatic int macro_named(string part);
+    int index = sram_activity::find(part);
+    if (index < 0) fail($sformatf("no macro model found for %s", part));
+    return index;
+  endfunction
+
+  // Gate-level runs start from random state, so the models judge nothing
+  // until a reset has acted.
+  function automatic void arm_macro_checks();
+    sram_activity::arm();
+    if (sram_activity::macros != MACROS)
+      fail($sformatf("%0d macro models counting activity, expected %0d", sram_activity::macros, MACROS));
+    exp_macro     = macro_named("u_exp_table");
+    sincos_macro  = macro_named("u_sincos_table");
+    eigen_a_macro = macro_named("u_eigen_a");
+    eigen_b_macro = macro_named("u_eigen_b");
+  endfunction
+
+  function automatic void mark_macros();
+    for (int m = 0; m < MACROS; m++) begin
+      base_reads[m]  = sram_activity::reads[m];
+      base_writes[m] = sram_activity::writes[m];
+    end
+    host_eigen_reads = 0;
+  endfunction
+
+  function automatic longint reads_since(int index);
+    return (index < 0) ? -1 : sram_activity::reads[index] - base_reads[index];
+  endfunction
+
+  function automatic longint writes_since(int index);
+    return (index < 0) ? -1 : sram_activity::writes[index] - base_writes[index];
+  endfunction
+
+  // One March C- pass writes and reads every word five times.
+  function automatic void check_march_counts();
+    for (int m = 0; m < sram_activity::macros && m < MACROS; m++)
+      if (reads_since(m) != MARCH_READS || writes_since(m) != MARCH_WRITES)
+        fail($sformatf("%s: %0d reads and %0d writes in a BIST pass, expected %0d and %0d", sram_activity::path[m],
+                       reads_since(m), writes_since(m), MARCH_READS, MARCH_WRITES));
+  endfunction
+
+  // Every sub-interval reads the eigen words of its six modes twice, the
+  // sine-cosine table once a mode and the exponential table twice a mode.
+  function automatic void check_table_reads(int subs, string what);
+    longint eigen = reads_since(eigen_a_macro) + reads_since(eigen_b_macro) - host_eigen_reads;
+    if (reads_since(exp_macro) != EXP_READS * subs || writes_since(exp_macro) != 0)
+      fail($sformatf("%s: %0d reads and %0d writes of the exponential table in %0d sub-intervals, expected %0d reads",
+                     what, reads_since(exp_macro), writes_since(exp_macro), subs, EXP_READS * subs));
+    if (reads_since(sincos_macro) != SINCOS_READS * subs || writes_since(sincos_macro) != 0)
+      fail($sformatf("%s: %0d reads and %0d writes of the sine-cosine table in %0d sub-intervals, expected %0d reads",
+                     what, reads_since(sincos_macro), writes_since(sincos_macro), subs, SINCOS_READS * subs));
+    if (eigen != EIGEN_READS * subs)
+      fail($sformatf("%s: %0d eigen bank reads besides the host's in %0d sub-intervals, expected %0d", what, eigen,
+                     subs, EIGEN_READS * subs));
   endfunction
 
   // =========================================================================
@@ -473,6 +552,7 @@ module plumbago_tb;
                          acc_strb, acc_what, resp_name(acc_resp), resp_name(acc_expected)));
       end else begin
         axi_read(acc_addr, acc_rdata, acc_resp);
+        if (acc_resp === OKAY && acc_addr >= WIN_EIGEN && acc_addr < WIN_EXP) host_eigen_reads++;
         if (acc_resp !== acc_expected)
           fail($sformatf("read 0x%04h %s: %s, expected %s", acc_addr, acc_what, resp_name(acc_resp),
                          resp_name(acc_expected)));
@@ -784,6 +864,7 @@ module plumbago_tb;
     clk_wait(8);
     monitors_on = 1;
     model_reset();
+    arm_macro_checks();
   endtask
 
   task automatic power_on(bit check_timing = 0);
@@ -1028,6 +1109,7 @@ module plumbago_tb;
     base_steps  = model_steps;
     base_subs   = model_subs;
     base_sample = got_sample.size();
+    mark_macros();
     ctrl_write(CTRL_RUN, OKAY, "(RUN)");
   endtask
 
@@ -1057,6 +1139,7 @@ module plumbago_tb;
     if (status[ST_SAMPLE_STALL] != expect_stall)
       fail($sformatf("%s: SAMPLE_STALL %0d, expected %0d", what, status[ST_SAMPLE_STALL], expect_stall));
     if (status[19:16] != 4'd0) fail($sformatf("%s: edge FIFO level %0d after the run", what, status[19:16]));
+    check_table_reads(model_subs - base_subs, what);
   endtask
 
   // =========================================================================
@@ -1381,6 +1464,7 @@ module plumbago_tb;
       if (resp !== OKAY)
         fail($sformatf("shadow write 0x%04h with no swap pending: %s", addr, resp_name(resp)));
       axi_read(addr, back, resp);
+      if (window == 6) host_eigen_reads++;
       if (resp !== OKAY || back !== data)
         fail($sformatf("shadow read 0x%04h: %s 0x%08h, expected 0x%08h", addr, resp_name(resp), back, data));
       host_writes++;
@@ -1606,6 +1690,7 @@ module plumbago_tb;
     rst_n              = 1'b0;
     run_flag           = 0;
     power_on_requested = 0;
+    sram_activity::restart_runs();
     if (is_write) begin
       wait_b(b_count + 1, resp);
       if (resp !== SLVERR) fail($sformatf("%s cut by rst_n: %s, expected SLVERR", what, resp_name(resp)));
@@ -1672,6 +1757,41 @@ module plumbago_tb;
     model_reset();
   endtask
 
+  // rst_n at each cycle offset from the edge that starts a step, with a
+  // fresh power-up each time. The offsets span a sub-interval, so some
+  // resets fall while a table read is between its request and its macro edge.
+  localparam int SWEEP_CYCLES = 70;
+
+  task automatic reset_sweep();
+    int taken;
+    int waited;
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+      power_on();
+      ctrl_write(CTRL_LOADED, OKAY, "(TABLES_LOADED)");
+      taken = edges_taken;
+      push_event(ev_end());
+      go();
+      waited = 0;
+      while (edges_taken == taken) begin
+        @(negedge clk);
+        if (++waited > 400) begin
+          fail("step not started before the swept reset");
+          break;
+        end
+      end
+      clk_wait(offset);
+      rst_n              = 1'b0;
+      run_flag           = 0;
+      power_on_requested = 0;
+      sram_activity::restart_runs();
+      clk_wait(4);
+      edge_flush();
+      model_reset();
+      rst_n = 1'b1;
+      clk_wait(4);
+    end
+  endtask
+
   task automatic run_resets();
     bring_up();
     load_tables();
@@ -1687,6 +1807,7 @@ module plumbago_tb;
     note($sformatf("case dab: %0d steps checked across axi_rst_n", case_steps));
 
     core_reset_tests();
+    reset_sweep();
 
     power_on();
     load_min_tables();
@@ -1946,6 +2067,7 @@ module plumbago_tb;
     case_full("zero");
     case_full("fastest");
     case_full("beyond");
+    case_full("rotation");
     diag_begin(1);
     go();
     push_diag_steps(6, 0);
@@ -2315,6 +2437,7 @@ module plumbago_tb;
     wait_idle();
 
     // BIST over all macros
+    mark_macros();
     ctrl_write(CTRL_BIST, OKAY, "(BIST_START)");
     started = cycle;
     read_status(status);
@@ -2346,6 +2469,7 @@ module plumbago_tb;
     if (status[ST_BIST_BUSY] || status[ST_BIST_FAIL] || status[ST_TABLES_VALID])
       fail($sformatf("STATUS 0x%08h after BIST: expected BIST_DONE alone, TABLES_VALID clear", status));
     expect_read(REG_BIST_RESULT, 32'h0, 32'h0000_FFFF, "(BIST_RESULT)");
+    check_march_counts();
     ctrl_write(CTRL_RUN, SLVERR, "(RUN after BIST)");
 
     // Both banks work after BIST

@@ -167,6 +167,22 @@ def branch_modes(rate):
     return {mode: branch_matrices(s, rate) for mode, s in ((0, 1), (1, -1), (2, 0))}
 
 
+def rlc_matrices(s, frequencies=(500e3, 170e3, 1.1e6), l=10e-6, q=20.0, v=100.0):
+    # states: current and capacitor voltage of three series tanks on one
+    # bridge
+    a = np.zeros((6, 6))
+    f = np.zeros(6)
+    for t, frequency in enumerate(frequencies):
+        i, u = 2 * t, 2 * t + 1
+        c = 1 / ((2 * math.pi * frequency)**2 * l)
+        r = 2 * math.pi * frequency * l / q
+        a[i, i] = -r / l
+        a[i, u] = -1 / l
+        f[i] = s * v / l
+        a[u, i] = 1 / c
+    return a, f
+
+
 def clamp_offset(rate):
     """Sample LSBs by which the fast branch settles away from its current when
     every whole step decays it by DECAY_LIMIT instead of rate. F comes from
@@ -370,6 +386,21 @@ def branch_events(steps):
     return events
 
 
+# Bridge edges of the rotation case. Every step holds a sub-interval at which
+# the 16-bit D of a mode changes when D2, or the product of SIN[j] and DR, is
+# one unit off, so that an error in the last place of the half-angle
+# rotation reaches the states.
+ROTATION_EDGES = (3820, 22883, 17434, 20739, 32143, 12285, 1692, 28144, 3984, 11199)
+
+
+def rotation_events():
+    events = []
+    for n, time in enumerate(ROTATION_EDGES):
+        events.append(edge(time, 1 - n % 2))
+        events.append(END)
+    return events
+
+
 def edge_events(steps=120):
     """DAB switching with edges at time 0, repeated, out of order and in bursts."""
     mode = 0
@@ -514,6 +545,11 @@ def make_cases():
     # beyond: the same branch one table step faster, which the host must not load
     cases.append(Case("beyond", branch_modes(BEYOND_RATE), [BRANCH_FULL_SCALE] * 6, np.zeros(6),
                       branch_events(BRANCH_STEPS), (None, BOUND_IMAGE), host_rules=False))
+
+    # rotation: three tanks, at sub-interval lengths picked for the half angle
+    cases.append(Case("rotation", {0: rlc_matrices(1), 1: rlc_matrices(-1)},
+                      [64.0, 2048.0, 32.0, 256.0, 8.0, 1024.0], np.zeros(6), rotation_events(),
+                      (8, 4)))
     return cases
 
 

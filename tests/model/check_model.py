@@ -21,7 +21,7 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
 import gen_cases  # noqa: E402
 from reference import ImageReference, OperatingPoint, Reference, quantize, run_model  # noqa: E402
 from solver_model import (Sequencer, Solver, exp_unit, norm, sample_of,  # noqa: E402
-                          split_events, term)
+                          signed, split_events, term)
 from tables import make_exp_table, make_sincos_table  # noqa: E402
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -142,6 +142,53 @@ def check_table_bound(checks):
                   "exp unit at sigma T = -%g, clamped" % rate,
                   "a whole step gives the D and F of -511/64 and settles at %.6f T, "
                   "%.4f times 1 / %g" % (settle, settle * rate, rate))
+
+
+def rotated(unit, sincos_table, d2_offset=0, sdr_offset=0):
+    """D of a complex mode from its half-angle products, with D2 and the
+    product SIN[j] DR moved by the given units."""
+    word = sincos_table[unit["j"]]
+    sine = signed(word >> 32, 32)
+    cosine = signed(word, 32)
+    dr = unit["DR"]
+    d2 = unit["D2"] + d2_offset
+    s = sine + ((cosine * dr) >> 30) - ((sine * d2) >> 30)
+    c = cosine - ((sine * dr) >> 30) - sdr_offset - ((cosine * d2) >> 30)
+    s2 = (s * s) >> 29
+    sc = (s * c) >> 29
+    dre = -unit["A"] - ((s2 * unit["EA"]) >> 30)
+    dim = (sc * unit["EA"]) >> 30
+    return norm(dre, -30) + norm(dim, -30)
+
+
+def check_rotation(checks):
+    """Every step of the rotation case holds a sub-interval at which a
+    one-unit change of D2 or of SIN[j] DR moves the 16-bit D of a mode."""
+    exp_table = make_exp_table()
+    sincos_table = make_sincos_table()
+    case = case_named("rotation")
+    point = OperatingPoint(case.scaled(case.modes))
+    same = True
+    reached = 0
+    steps = split_events(case.events)
+    for step in steps:
+        found = False
+        for mode, dt in step:
+            for fields in point.modes[mode]["eigen"]:
+                if fields["real"]:
+                    continue
+                unit = exp_unit(fields["sigma"], fields["es"], fields["omega"], fields["eo"], 0,
+                                dt, exp_table, sincos_table)
+                plain = rotated(unit, sincos_table)
+                same = same and plain == (unit["dre_m"], unit["dre_e"], unit["dim_m"],
+                                          unit["dim_e"])
+                for offsets in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+                    found = found or rotated(unit, sincos_table, *offsets) != plain
+        reached += found
+    checks.expect(same, "rotation products", "D recomputed from them equals the model's")
+    checks.expect(reached == len(steps), "rotation steps",
+                  "%d of %d steps move D with a last-place change of D2 or SIN[j] DR"
+                  % (reached, len(steps)))
 
 
 # ---------------------------------------------------------------------------
@@ -294,6 +341,7 @@ def main():
     check_operations(checks)
     check_exponential(checks)
     check_table_bound(checks)
+    check_rotation(checks)
     check_sequencer(checks)
     check_cases(checks, args.perturb_exp)
     if args.long:
