@@ -34,3 +34,7 @@ lay_out = mkdir -p $(dir $(3)) && \
 # $(call prove,TOP,FILES,NETLIST,STAGES,FOLDER)
 prove = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
 	tools/equivalence.sh $(1) "$(2)" $(3) $(4) $(5)
+
+# $(call prove_mutant,TOP,FILES,PATCH,FOLDER,OPTIONS)
+prove_mutant = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
+	tools/mutant_proof.sh --top $(1) --files "$(2)" --patch $(3) --folder $(4) $(5)
