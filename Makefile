@@ -276,6 +276,28 @@ unit-counts:
 		$(call synthesize,plumbago,$(TOP_SYNTH_FILES),constraints/plumbago_func.sdc,solver,$(TOP_UNITS),$(TOP)/units))
 	$(PYTHON) scripts/unit_counts.py $(SOLVER)/units/cells.rpt $(TOP)/units/cells.rpt
 
+# Surviving mutants shown equivalent to the RTL, each at the smallest scope
+# that hides it, and a caught mutant through the same proof, which must
+# report a difference
+.PHONY: mutant-proofs mutant-proofs-test
+
+MUTANTS         := $(BUILD)/mutants
+EXP_FILES       := rtl/exp_multiplier.sv rtl/exp_normalizer.sv rtl/exp_unit.sv
+EXP_LANES_FILES := rtl/plumbago_pkg.sv rtl/clock_gate.sv $(EXP_FILES) rtl/lane.sv rtl/lane_ctrl.sv \
+	rtl/state_hub.sv rtl/lane_array.sv tests/mutants/exp_lanes.sv
+
+mutant-proofs:
+	@status=0; \
+	$(call prove_mutant,exp_unit,$(EXP_FILES),tests/mutants/plumbago_23.patch,$(MUTANTS)/plumbago_23) || status=1; \
+	$(call prove_mutant,exp_unit_sc_view,$(EXP_FILES) tests/mutants/exp_unit_sc_view.sv,tests/mutants/plumbago_98.patch,$(MUTANTS)/plumbago_98) || status=1; \
+	$(call prove_mutant,exp_lanes,$(EXP_LANES_FILES),tests/mutants/solver_14.patch,$(MUTANTS)/solver_14,--constant test_mode=0) || status=1; \
+	exit $$status
+
+mutant-proofs-test:
+	$(call prove_mutant,exp_unit,$(EXP_FILES),tests/mutants/solver_3.patch,$(MUTANTS)/solver_3,--expect different)
+	$(call prove_mutant,exp_unit,$(EXP_FILES),tests/mutants/plumbago_98.patch,$(MUTANTS)/plumbago_98_unmasked,--expect different)
+	$(call prove_mutant,lane_array,$(filter-out $(EXP_FILES) tests/mutants/exp_lanes.sv,$(EXP_LANES_FILES)),tests/mutants/solver_14.patch,$(MUTANTS)/solver_14_lane_array,--constant test_mode=0 --expect different)
+
 # Small layout pictures for the documents, from the finish stage's pictures
 .PHONY: doc-images
 doc-images: solver-finish plumbago-finish
