@@ -30,6 +30,7 @@ module sram_model #(
   logic [DATA_BITS-1:0] dout_q;
   string                name;
   int                   index = -1;
+  bit                   clocked = 0;
 
   // BIST multiplexer
   wire                 clock   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
@@ -59,8 +60,12 @@ module sram_model #(
       dout_q <= memory[address];
     end
 
+    // The first edge of a simulation is not judged. A register whose reset
+    // is low from time zero sees no reset edge, so in a gate-level run from a
+    // random start it is cleared only at its first clock edge, which the
+    // macro samples with the register's start value.
     if (sram_activity::armed) begin
-      if (men && (wen == ren)) begin
+      if (men && (wen == ren) && clocked) begin
         sram_activity::violations++;
         $error("%s: enabled with WEN %b and REN %b; an enabled macro must either read or write", name, wen, ren);
       end
@@ -71,6 +76,7 @@ module sram_model #(
                sram_activity::idle_run[index], sram_activity::IDLE_EDGES_MAX);
       end
     end
+    clocked = 1;
   end
 
   assign A_DOUT = dout_q;
