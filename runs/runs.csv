@@ -40,3 +40,5 @@ three-lanes,solver,sign-off,0.429,0.000,0.071,,0,,61844,commit 9a4b41b layout; S
 three-lanes,plumbago,sign-off,0.403,0.000,0.091,,0,,2128,commit 9a4b41b layout; SIGNOFF PASS
 three-lanes,solver,route,0.606,0.000,0.059,4,0,2514669,,strong clock buffers only; flat timing passes (1.792 ns inside)
 three-lanes,plumbago,route,1.145,0.000,0.099,0,0,4377871,,strong clock buffers only
+release-1.1,solver,sign-off,0.595,0.000,0.043,,0,,,commit ff48b54 clean checkout; SIGNOFF PASS and release bars pass
+release-1.1,plumbago,sign-off,1.137,0.000,0.098,,0,,,commit ff48b54 clean checkout; SIGNOFF PASS and release bars pass
