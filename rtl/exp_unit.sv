@@ -5,6 +5,7 @@
 module exp_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Descriptor
   input  logic        desc_valid,

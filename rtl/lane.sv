@@ -6,6 +6,7 @@ module lane #(
   parameter int ROWS = 1
 ) (
   input  logic                  clk,
+  input  logic                  test_mode,
 
   // Exponential unit results of the served modes
   input  logic [ROWS-1:0][15:0] ex_dre_m,

@@ -123,6 +123,7 @@ module lane_array
   ) u_loop (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .ex_valid         (ex_valid),
     .ex_mode          (ex_mode),
     .ex_tag           (ex_tag),
@@ -489,6 +490,7 @@ module lane_array
   ) u_hub (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .state_we       (state_we),
     .state_index    (state_index),
     .state_wdata    (state_wdata),

@@ -9,6 +9,7 @@ module lane_ctrl
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // Exponential unit
   input  logic             ex_valid,

@@ -5,6 +5,7 @@
 module sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Edge port
   input  logic        edge_valid,

@@ -57,6 +57,7 @@ module solver
   sequencer u_seq (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .edge_valid  (edge_valid),
     .edge_ready  (edge_ready),
     .edge_data   (edge_data),
@@ -106,6 +107,7 @@ module solver
   exp_unit u_exp (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .desc_valid (desc_valid),
     .desc_ready (desc_ready),
     .desc_mode  (desc_mode),

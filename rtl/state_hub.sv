@@ -9,6 +9,7 @@ module state_hub
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
 
   // Host state port
   input  logic                        state_we,
