@@ -103,7 +103,6 @@ module exp_unit (
   localparam int G_E_STEP = 4;
   localparam int DIM_STEP = 36;
   localparam int DRE_STEP = 37;
-  localparam int F_STEP   = 37;
 
   localparam logic signed [31:0] SIN_COS_K   = 32'sd1686629713;
   localparam logic [32:0]        DECAY_LIMIT = 33'd511 << 24;
@@ -114,20 +113,13 @@ module exp_unit (
   logic [5:0] step_next;
   logic       running;
   logic       handshake;
-  logic [3:0] place;
+  logic [3:0] place_q;
 
   assign running    = (step_q != 6'd0);
   assign handshake  = desc_valid && !busy_q;
   assign desc_ready = !busy_q;
   assign busy       = busy_q;
   assign ex_valid   = valid_q;
-
-  // Place of the running step in its group of four
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      place[n] = running && (step_q[1:0] == 2'(n));
-    end
-  end
 
   always_comb begin
     if (handshake) begin
@@ -159,11 +151,71 @@ module exp_unit (
     end
   end
 
+  // Place of the running step in its group of four. It enables the clock
+  // gates of the intermediate registers, so it is decoded from step_next and
+  // registered, to reach the gates straight from a flop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      place_q <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        place_q[n] <= (step_next != 6'd0) && (step_next[1:0] == 2'(n));
+      end
+    end
+  end
+
   // An operation issued first in step s for mode 0 is issued in s + 4k for
   // mode k.
   function automatic logic issues(logic [5:0] step, logic [5:0] first);
     return (step[1:0] == first[1:0]) && (step >= first) && (step <= first + 6'd20);
   endfunction
+
+  // ===========================================================================
+  // Clock gates
+  // ===========================================================================
+
+  logic descriptor_clk;
+  logic place0_clk;
+  logic place1_clk;
+  logic place2_clk;
+  logic place3_clk;
+
+  // The handshake enables its gate without a register. It is a single AND of
+  // the sequencer's valid flop and busy_q.
+  clock_gate u_cg_descriptor (
+    .clk       (clk),
+    .enable    (handshake),
+    .test_mode (test_mode),
+    .gclk      (descriptor_clk)
+  );
+
+  clock_gate u_cg_place0 (
+    .clk       (clk),
+    .enable    (place_q[0]),
+    .test_mode (test_mode),
+    .gclk      (place0_clk)
+  );
+
+  clock_gate u_cg_place1 (
+    .clk       (clk),
+    .enable    (place_q[1]),
+    .test_mode (test_mode),
+    .gclk      (place1_clk)
+  );
+
+  clock_gate u_cg_place2 (
+    .clk       (clk),
+    .enable    (place_q[2]),
+    .test_mode (test_mode),
+    .gclk      (place2_clk)
+  );
+
+  clock_gate u_cg_place3 (
+    .clk       (clk),
+    .enable    (place_q[3]),
+    .test_mode (test_mode),
+    .gclk      (place3_clk)
+  );
 
   // ===========================================================================
   // Descriptor
@@ -175,23 +227,21 @@ module exp_unit (
   logic [16:0]        dt_q;
   logic signed [17:0] dt_negative_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_q  <= 1'b0;
       mode_q <= 5'd0;
       last_q <= 1'b0;
-    end else if (handshake) begin
+    end else begin
       tag_q  <= desc_tag;
       mode_q <= desc_mode;
       last_q <= desc_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (handshake) begin
-      dt_q          <= desc_dt;
-      dt_negative_q <= -$signed({1'b0, desc_dt});
-    end
+  always_ff @(posedge descriptor_clk) begin
+    dt_q          <= desc_dt;
+    dt_negative_q <= -$signed({1'b0, desc_dt});
   end
 
   assign ex_mode = mode_q;
@@ -209,7 +259,7 @@ module exp_unit (
   assign eig_addr = handshake ? {desc_mode, 4'd0} : {mode_q, step_q[0], step_q[4:2]};
   assign eig_tag  = handshake ? desc_tag : tag_q;
 
-  assign sc_req  = place[2] && (step_q >= SC_FIRST) && (step_q <= SC_LAST);
+  assign sc_req  = place_q[2] && (step_q >= SC_FIRST) && (step_q <= SC_LAST);
   assign exp_req = running && step_q[1] && (step_q >= EXP_FIRST) && (step_q <= EXP_LAST);
 
   // ===========================================================================
@@ -321,15 +371,14 @@ module exp_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (place[3]) begin
-      sigma_q <= eig_rdata[63:48];
-    end
-    if (place[0]) begin
-      decay_shift_q <= decay_shift;
-      angle_shift_q <= angle_shift;
-      angle_real_q  <= eig_rdata[24];
-    end
+  always_ff @(posedge place0_clk) begin
+    decay_shift_q <= decay_shift;
+    angle_shift_q <= angle_shift;
+    angle_real_q  <= eig_rdata[24];
+  end
+
+  always_ff @(posedge place3_clk) begin
+    sigma_q <= eig_rdata[63:48];
   end
 
   // ===========================================================================
@@ -344,11 +393,9 @@ module exp_unit (
   assign angle_window = $signed({q_value, 32'd0}) >>> angle_shift_q;
   assign half_angle   = angle_real_q ? 32'd0 : angle_window[31:0];
 
-  always_ff @(posedge clk) begin
-    if (place[1]) begin
-      sc_index_q <= half_angle[31:23] + {8'd0, half_angle[22]};
-      residual_q <= half_angle[22:0];
-    end
+  always_ff @(posedge place1_clk) begin
+    sc_index_q <= half_angle[31:23] + {8'd0, half_angle[22]};
+    residual_q <= half_angle[22:0];
   end
 
   assign sc_addr = sc_index_q;
@@ -375,12 +422,10 @@ module exp_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (place[3]) begin
-      na_q[0] <= decay;
-      for (int i = 1; i < 7; i++) begin
-        na_q[i] <= na_q[i-1];
-      end
+  always_ff @(posedge place3_clk) begin
+    na_q[0] <= decay;
+    for (int i = 1; i < 7; i++) begin
+      na_q[i] <= na_q[i-1];
     end
   end
 
@@ -399,19 +444,18 @@ module exp_unit (
   logic [63:0]        sc_word_q;
 
   // Word i0 arrives in step 29 + 4k and word i1 a step later.
-  always_ff @(posedge clk) begin
-    if (place[1]) begin
-      exp_word0_q <= exp_rdata;
-      // The wide multiplier takes the sine-cosine word from this copy,
-      // because the wire from the table's capture register leaves it too
-      // little time.
-      sc_word_q <= sc_rdata;
-    end
-    if (place[2]) begin
-      ue_q      <= na_q[5][23] ? exp_rdata[31:16] : exp_word0_q[31:16];
-      up0_q     <= exp_word0_q[15:0];
-      up_step_q <= $signed({2'b00, exp_rdata[15:0]}) - $signed({2'b00, exp_word0_q[15:0]});
-    end
+  always_ff @(posedge place1_clk) begin
+    exp_word0_q <= exp_rdata;
+    // The wide multiplier takes the sine-cosine word from this copy,
+    // because the wire from the table's capture register leaves it too
+    // little time.
+    sc_word_q <= sc_rdata;
+  end
+
+  always_ff @(posedge place2_clk) begin
+    ue_q      <= na_q[5][23] ? exp_rdata[31:16] : exp_word0_q[31:16];
+    up0_q     <= exp_word0_q[15:0];
+    up_step_q <= $signed({2'b00, exp_rdata[15:0]}) - $signed({2'b00, exp_word0_q[15:0]});
   end
 
   // ===========================================================================
@@ -427,33 +471,34 @@ module exp_unit (
   logic signed [31:0] ea_q;
   logic signed [65:0] dre_addend_q;
 
-  always_ff @(posedge clk) begin
-    if (place[0]) begin
-      dr_q <= dr_value;
-      // S2 - 2^31 inverted is 2^31 - S2 less one. The one enters through the
-      // DRE addend.
-      s2_offset_q <= {s2_value[31], ~s2_value[30:0]};
+  always_ff @(posedge place0_clk) begin
+    dr_q <= dr_value;
+    // S2 - 2^31 inverted is 2^31 - S2 less one. The one enters through the
+    // DRE addend.
+    s2_offset_q <= {s2_value[31], ~s2_value[30:0]};
+  end
+
+  always_ff @(posedge place1_clk) begin
+    nc_q[0] <= nc_value;
+    for (int i = 1; i < 4; i++) begin
+      nc_q[i] <= nc_q[i-1];
     end
-    if (place[1]) begin
-      nc_q[0] <= nc_value;
-      for (int i = 1; i < 4; i++) begin
-        nc_q[i] <= nc_q[i-1];
-      end
+  end
+
+  always_ff @(posedge place2_clk) begin
+    d2_q    <= d2_value;
+    ns_q[0] <= ns_value;
+    for (int i = 1; i < 4; i++) begin
+      ns_q[i] <= ns_q[i-1];
     end
-    if (place[2]) begin
-      d2_q    <= d2_value;
-      ns_q[0] <= ns_value;
-      for (int i = 1; i < 4; i++) begin
-        ns_q[i] <= ns_q[i-1];
-      end
-      ea_q <= ea_value;
-      // The DRE addend of a complex mode is formed a step ahead of its use,
-      // because its carry chains leave no time for the operand mux.
-      dre_addend_q <= 66'(ea_value) - (66'(ea_value) <<< 30) + 66'sd1073741823 - (66'sd1 <<< 60);
-    end
-    if (place[3]) begin
-      sc_q <= sc_value;
-    end
+    ea_q <= ea_value;
+    // The DRE addend of a complex mode is formed a step ahead of its use,
+    // because its carry chains leave no time for the operand mux.
+    dre_addend_q <= 66'(ea_value) - (66'(ea_value) <<< 30) + 66'sd1073741823 - (66'sd1 <<< 60);
+  end
+
+  always_ff @(posedge place3_clk) begin
+    sc_q <= sc_value;
   end
 
   // ===========================================================================
@@ -733,68 +778,109 @@ module exp_unit (
     .exponent (f_exponent)
   );
 
-  logic [15:0] dre_m_q [6];
-  logic [9:0]  dre_e_q [6];
-  logic [15:0] dim_m_q [6];
-  logic [9:0]  dim_e_q [6];
-  logic [15:0] f_m_q [6];
-  logic [9:0]  f_e_q [6];
-  logic [15:0] g_re_q [6];
-  logic [15:0] g_im_q [6];
-  logic [7:0]  g_e_q [6];
-  logic [5:0]  real_q;
+  logic [5:0] gain_load;
+  logic [5:0] gain_exponent_load;
+  logic [5:0] dim_load;
+  logic [5:0] dre_load;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 6; k++) begin
-      if (step_q == 6'(G_STEP + 4 * k)) begin
-        g_re_q[k] <= eig_rdata[31:16];
-        g_im_q[k] <= eig_rdata[15:0];
-      end
-      if (step_q == 6'(G_E_STEP + 4 * k)) begin
-        g_e_q[k] <= eig_rdata[23:16];
-      end
-      if (step_q == 6'(DIM_STEP + 4 * k)) begin
-        dim_m_q[k] <= d_mantissa;
-        dim_e_q[k] <= d_exponent;
-      end
-      if (step_q == 6'(DRE_STEP + 4 * k)) begin
-        dre_m_q[k] <= d_mantissa;
-        dre_e_q[k] <= d_exponent;
-      end
-      if (step_q == 6'(F_STEP + 4 * k)) begin
-        f_m_q[k] <= f_mantissa;
-        f_e_q[k] <= f_exponent;
-      end
-    end
-  end
-
-  // The real flags steer the lanes and the DRE operands, so they are reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      real_q <= '0;
-    end else begin
-      for (int k = 0; k < 6; k++) begin
-        if (step_q == 6'(G_E_STEP + 4 * k)) begin
-          real_q[k] <= eig_rdata[24];
-        end
-      end
-    end
-  end
-
+  // Result loads of mode k
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      ex_dre_m[16*k +: 16] = dre_m_q[k];
-      ex_dre_e[10*k +: 10] = dre_e_q[k];
-      ex_dim_m[16*k +: 16] = dim_m_q[k];
-      ex_dim_e[10*k +: 10] = dim_e_q[k];
-      ex_f_m[16*k +: 16]   = f_m_q[k];
-      ex_f_e[10*k +: 10]   = f_e_q[k];
-      ex_g_re[16*k +: 16]  = g_re_q[k];
-      ex_g_im[16*k +: 16]  = g_im_q[k];
-      ex_g_e[8*k +: 8]     = g_e_q[k];
+      gain_load[k]          = (step_q == 6'(G_STEP + 4 * k));
+      gain_exponent_load[k] = (step_q == 6'(G_E_STEP + 4 * k));
+      dim_load[k]           = (step_q == 6'(DIM_STEP + 4 * k));
+      dre_load[k]           = (step_q == 6'(DRE_STEP + 4 * k));
     end
   end
 
-  assign ex_real = real_q;
+  // Each mode's results sit behind four gates of their own, one for each
+  // step in which they load. F loads with DRE.
+  for (genvar k = 0; k < 6; k++) begin : g_mode
+    logic        gain_clk;
+    logic        gain_exponent_clk;
+    logic        dim_clk;
+    logic        dre_clk;
+    logic [15:0] g_re_q;
+    logic [15:0] g_im_q;
+    logic [7:0]  g_e_q;
+    logic        real_q;
+    logic [15:0] dim_m_q;
+    logic [9:0]  dim_e_q;
+    logic [15:0] dre_m_q;
+    logic [9:0]  dre_e_q;
+    logic [15:0] f_m_q;
+    logic [9:0]  f_e_q;
+
+    clock_gate u_cg_gain (
+      .clk       (clk),
+      .enable    (gain_load[k]),
+      .test_mode (test_mode),
+      .gclk      (gain_clk)
+    );
+
+    clock_gate u_cg_gain_exponent (
+      .clk       (clk),
+      .enable    (gain_exponent_load[k]),
+      .test_mode (test_mode),
+      .gclk      (gain_exponent_clk)
+    );
+
+    clock_gate u_cg_dim (
+      .clk       (clk),
+      .enable    (dim_load[k]),
+      .test_mode (test_mode),
+      .gclk      (dim_clk)
+    );
+
+    clock_gate u_cg_dre (
+      .clk       (clk),
+      .enable    (dre_load[k]),
+      .test_mode (test_mode),
+      .gclk      (dre_clk)
+    );
+
+    // Gain
+    always_ff @(posedge gain_clk) begin
+      g_re_q <= eig_rdata[31:16];
+      g_im_q <= eig_rdata[15:0];
+    end
+
+    always_ff @(posedge gain_exponent_clk) begin
+      g_e_q <= eig_rdata[23:16];
+    end
+
+    // The real flags steer the lanes and the DRE operands, so they are reset.
+    always_ff @(posedge gain_exponent_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        real_q <= 1'b0;
+      end else begin
+        real_q <= eig_rdata[24];
+      end
+    end
+
+    // D and F
+    always_ff @(posedge dim_clk) begin
+      dim_m_q <= d_mantissa;
+      dim_e_q <= d_exponent;
+    end
+
+    always_ff @(posedge dre_clk) begin
+      dre_m_q <= d_mantissa;
+      dre_e_q <= d_exponent;
+      f_m_q   <= f_mantissa;
+      f_e_q   <= f_exponent;
+    end
+
+    assign ex_dre_m[16*k +: 16] = dre_m_q;
+    assign ex_dre_e[10*k +: 10] = dre_e_q;
+    assign ex_dim_m[16*k +: 16] = dim_m_q;
+    assign ex_dim_e[10*k +: 10] = dim_e_q;
+    assign ex_f_m[16*k +: 16]   = f_m_q;
+    assign ex_f_e[10*k +: 10]   = f_e_q;
+    assign ex_g_re[16*k +: 16]  = g_re_q;
+    assign ex_g_im[16*k +: 16]  = g_im_q;
+    assign ex_g_e[8*k +: 8]     = g_e_q;
+    assign ex_real[k]           = real_q;
+  end
 
 endmodule

@@ -66,7 +66,8 @@ module exp_lanes (
   logic [5:0]  ex_real;
 
   exp_unit u_exp (
-    .busy (exp_busy),
+    .test_mode (1'b0),
+    .busy      (exp_busy),
     .*
   );
 

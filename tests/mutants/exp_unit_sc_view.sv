@@ -47,7 +47,8 @@ module exp_unit_sc_view (
   logic [8:0] table_addr;
 
   exp_unit u_exp (
-    .sc_addr (table_addr),
+    .test_mode (1'b0),
+    .sc_addr   (table_addr),
     .*
   );
 

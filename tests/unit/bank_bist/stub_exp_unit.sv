@@ -5,6 +5,7 @@
 module exp_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        desc_valid,
   output logic        desc_ready,
   input  logic [4:0]  desc_mode,

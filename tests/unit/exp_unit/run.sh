@@ -30,8 +30,9 @@ mkdir -p "$build"
 python3 "$here/gen_vectors.py" "$vectors" --seed "$seed" --count "$count" --exp-table "$table"
 
 if [ -n "$four_state" ]; then
-  printf '%s\n' "$root/rtl/plumbago_pkg.sv" "$root/rtl/exp_multiplier.sv" \
-    "$root/rtl/exp_normalizer.sv" "$root/rtl/exp_unit.sv" "$here/tb.sv" > "$build/files.f"
+  printf '%s\n' "$root/rtl/plumbago_pkg.sv" "$root/rtl/clock_gate.sv" "$root/tests/models/sg13g2_slgcp_1.sv" \
+    "$root/rtl/exp_multiplier.sv" "$root/rtl/exp_normalizer.sv" "$root/rtl/exp_unit.sv" "$here/tb.sv" \
+    > "$build/files.f"
   status=0
   "$root/tools/sim.sh" --files "$build/files.f" --top tb --log "$build/four_state_$seed.log" \
     --seed "$seed" +vectors="$vectors" +count="$count" || status=$?
@@ -39,10 +40,12 @@ if [ -n "$four_state" ]; then
   exit $status
 fi
 
-if [ ! -x "$build/obj/tb" ] || [ -n "$(find "$root/rtl" "$here" -newer "$build/obj/tb" -name '*.sv')" ]; then
+if [ ! -x "$build/obj/tb" ] || [ -n "$(find "$root/rtl" "$root/tests/models" "$here" -newer "$build/obj/tb" -name '*.sv')" ]; then
   verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDSIGNAL \
     --top-module tb -Mdir "$build/obj" -o tb \
     "$root/rtl/plumbago_pkg.sv" \
+    "$root/rtl/clock_gate.sv" \
+    "$root/tests/models/sg13g2_slgcp_1.sv" \
     "$root/rtl/exp_multiplier.sv" \
     "$root/rtl/exp_normalizer.sv" \
     "$root/rtl/exp_unit.sv" \

@@ -15,6 +15,7 @@ module tb;
 
   logic        clk = 1'b0;
   logic        rst_n;
+  logic        test_mode = 1'b0;
   logic        desc_valid;
   logic        desc_ready;
   logic [4:0]  desc_mode;
