@@ -48,9 +48,9 @@ module lane #(
   input  logic                  shift_gain_imag,
   input  logic                  shift_scale,
   input  logic [1:0]            shift_term,
-  input  logic                  shift_rebuild,
   input  logic                  shift_negate,
   input  logic                  shift_row,
+  input  logic                  shift_load,
 
   // Accumulators
   input  logic                  acc_re_load,
@@ -64,16 +64,19 @@ module lane #(
   input  logic                  acc_row,
 
   // Scaling exponent and normalization
-  input  logic                  scale_exponent,
+  input  logic [ROWS-1:0]       scale_load,
   input  logic                  scale_row,
   input  logic                  norm_first,
   input  logic                  norm_first_imag,
   input  logic                  norm_first_dz,
   input  logic                  norm_first_row,
-  input  logic                  norm_second,
+  input  logic [ROWS-1:0]       norm_first_re,
+  input  logic [ROWS-1:0]       norm_first_im,
   input  logic                  norm_second_imag,
   input  logic                  norm_second_dz,
   input  logic                  norm_second_row,
+  input  logic [ROWS-1:0]       norm_second_re,
+  input  logic [ROWS-1:0]       norm_second_im,
 
   // Results
   output logic [ROWS-1:0][15:0] dz_re_m,
@@ -115,29 +118,41 @@ module lane #(
   logic [ROWS-1:0][9:0]  projection_exp;
   logic [ROWS-1:0][7:0]  rebuild_exp;
   logic [ROWS-1:0][9:0]  scale_exp;
+  logic                  mode_clk;
+  logic                  exponents_clk;
 
-  always_ff @(posedge clk) begin
-    if (capture_ex) begin
-      for (int q = 0; q < ROWS; q++) begin
-        dre_m[q]   <= ex_dre_m[q];
-        dre_e[q]   <= ex_dre_e[q];
-        dim_f_m[q] <= ex_real[q] ? ex_f_m[q] : ex_dim_m[q];
-        dim_f_e[q] <= ex_real[q] ? ex_f_e[q] : ex_dim_e[q];
-        g_re[q]    <= ex_g_re[q];
-        g_im[q]    <= ex_g_im[q];
-        g_e[q]     <= ex_g_e[q];
-        is_real[q] <= ex_real[q];
-      end
+  clock_gate u_cg_mode (
+    .clk       (clk),
+    .enable    (capture_ex),
+    .test_mode (test_mode),
+    .gclk      (mode_clk)
+  );
+
+  always_ff @(posedge mode_clk) begin
+    for (int q = 0; q < ROWS; q++) begin
+      dre_m[q]   <= ex_dre_m[q];
+      dre_e[q]   <= ex_dre_e[q];
+      dim_f_m[q] <= ex_real[q] ? ex_f_m[q] : ex_dim_m[q];
+      dim_f_e[q] <= ex_real[q] ? ex_f_e[q] : ex_dim_e[q];
+      g_re[q]    <= ex_g_re[q];
+      g_im[q]    <= ex_g_im[q];
+      g_e[q]     <= ex_g_e[q];
+      is_real[q] <= ex_real[q];
     end
   end
 
   // Exponents of the coefficient rows: Ep = eI + ex, eV
-  always_ff @(posedge clk) begin
-    if (capture_exponents) begin
-      for (int q = 0; q < ROWS; q++) begin
-        projection_exp[q]    <= 10'($signed(coef_rdata[q][7:0])) + 10'(block_exponent);
-        rebuild_exp[q] <= coef_rdata[q][15:8];
-      end
+  clock_gate u_cg_exponents (
+    .clk       (clk),
+    .enable    (capture_exponents),
+    .test_mode (test_mode),
+    .gclk      (exponents_clk)
+  );
+
+  always_ff @(posedge exponents_clk) begin
+    for (int q = 0; q < ROWS; q++) begin
+      projection_exp[q] <= 10'($signed(coef_rdata[q][7:0])) + 10'(block_exponent);
+      rebuild_exp[q]    <= coef_rdata[q][15:8];
     end
   end
 
@@ -158,16 +173,22 @@ module lane #(
   logic [15:0]        operand_b;
   logic signed [23:0] partial_high;
   logic signed [24:0] partial_low;
+  logic               coef_hold_clk;
 
   assign mul_select = mul_row & ROW_MASK;
   assign coef_word  = coef_rdata[mul_select];
 
   // The imaginary half of the first word is kept, because word 12 takes the
   // read data in the following cycle.
-  always_ff @(posedge clk) begin
-    if (hold_load) begin
-      coef_hold <= coef_word[15:0];
-    end
+  clock_gate u_cg_coef_hold (
+    .clk       (clk),
+    .enable    (hold_load),
+    .test_mode (test_mode),
+    .gclk      (coef_hold_clk)
+  );
+
+  always_ff @(posedge coef_hold_clk) begin
+    coef_hold <= coef_word[15:0];
   end
 
   // One-hot operand selects
@@ -205,6 +226,7 @@ module lane #(
   logic signed [31:0] term_operand;
   logic [5:0]         term_left;
   logic [4:0]         term_right;
+  logic               shift_clk;
 
   assign shift_select = shift_row & ROW_MASK;
 
@@ -250,11 +272,17 @@ module lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shift_gain || shift_scale || shift_rebuild) begin
-      term_left  <= left_next;
-      term_right <= right_next;
-    end
+  // Loads on a gain, scaling or rebuild term
+  clock_gate u_cg_shift (
+    .clk       (clk),
+    .enable    (shift_load),
+    .test_mode (test_mode),
+    .gclk      (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    term_left  <= left_next;
+    term_right <= right_next;
     if (shift_gain) begin
       if (is_real[shift_select]) begin
         term_operand <= '0;
@@ -263,7 +291,7 @@ module lane #(
       end else begin
         term_operand <= 32'($signed(g_re[shift_select]));
       end
-    end else if (shift_scale || shift_rebuild) begin
+    end else begin
       term_operand <= product;
     end
   end
@@ -325,6 +353,8 @@ module lane #(
   logic signed [ACC_WIDTH-1:0] im_addend;
   logic signed [ACC_WIDTH-1:0] im_extra;
   logic signed [ACC_WIDTH-1:0] im_sum;
+  logic                        acc_re_clk;
+  logic                        acc_im_clk;
 
   assign acc_select        = acc_row & ROW_MASK;
   assign state_wide        = ACC_WIDTH'($signed(state[acc_select]));
@@ -369,13 +399,26 @@ module lane #(
 
   assign im_sum = im_base + im_addend + im_extra;
 
-  always_ff @(posedge clk) begin
-    if (acc_re_load) begin
-      acc_re <= re_sum;
-    end
-    if (acc_im_load) begin
-      acc_im <= im_sum;
-    end
+  clock_gate u_cg_acc_re (
+    .clk       (clk),
+    .enable    (acc_re_load),
+    .test_mode (test_mode),
+    .gclk      (acc_re_clk)
+  );
+
+  clock_gate u_cg_acc_im (
+    .clk       (clk),
+    .enable    (acc_im_load),
+    .test_mode (test_mode),
+    .gclk      (acc_im_clk)
+  );
+
+  always_ff @(posedge acc_re_clk) begin
+    acc_re <= re_sum;
+  end
+
+  always_ff @(posedge acc_im_clk) begin
+    acc_im <= im_sum;
   end
 
   // State and sample of the last rebuild term
@@ -416,6 +459,7 @@ module lane #(
   logic signed [9:0] real_first;
   logic signed [9:0] real_second;
   logic signed [9:0] real_exp;
+  logic [ROWS-1:0]   scale_exponent_clk;
 
   assign scale_select = scale_row & ROW_MASK;
   assign z_re_exp     = $signed(value_re_e[scale_select]);
@@ -429,10 +473,19 @@ module lane #(
   assign real_second  = d_other_exp + z_im_exp - 10'sd14;
   assign real_exp     = (real_first > real_second) ? real_first : real_second;
 
-  always_ff @(posedge clk) begin
-    if (scale_exponent) begin
-      scale_exp[scale_select] <= is_real[scale_select] ? real_exp : complex_exp;
+  for (genvar q = 0; q < ROWS; q++) begin : g_scale
+
+    clock_gate u_cg_scale_exponent (
+      .clk       (clk),
+      .enable    (scale_load[q]),
+      .test_mode (test_mode),
+      .gclk      (scale_exponent_clk[q])
+    );
+
+    always_ff @(posedge scale_exponent_clk[q]) begin
+      scale_exp[q] <= is_real[scale_select] ? real_exp : complex_exp;
     end
+
   end
 
   // ===========================================================================
@@ -446,6 +499,8 @@ module lane #(
   logic [5:0]                  norm_count;
   logic [9:0]                  base_exp;
   logic [9:0]                  value_exp;
+  logic [ROWS-1:0]             value_re_exponent_clk;
+  logic [ROWS-1:0]             value_im_exponent_clk;
 
   assign first_select = norm_first_row & ROW_MASK;
   assign first_value  = norm_first_imag ? acc_im : acc_re;
@@ -464,17 +519,41 @@ module lane #(
   assign base_exp  = norm_first_dz ? scale_exp[first_select] : projection_exp[first_select];
   assign value_exp = base_exp + 10'(count_next);
 
+  // Shift count, six flops, too few for a gate of their own
   always_ff @(posedge clk) begin
     if (norm_first) begin
       norm_count <= count_next;
-      if (!norm_first_imag) begin
-        value_re_e[first_select] <= value_exp;
-      end else if (is_real[first_select] && !norm_first_dz) begin
-        value_im_e[first_select] <= 10'($signed(g_e[first_select]));
+    end
+  end
+
+  for (genvar q = 0; q < ROWS; q++) begin : g_first
+
+    clock_gate u_cg_value_re_exponent (
+      .clk       (clk),
+      .enable    (norm_first_re[q]),
+      .test_mode (test_mode),
+      .gclk      (value_re_exponent_clk[q])
+    );
+
+    clock_gate u_cg_value_im_exponent (
+      .clk       (clk),
+      .enable    (norm_first_im[q]),
+      .test_mode (test_mode),
+      .gclk      (value_im_exponent_clk[q])
+    );
+
+    always_ff @(posedge value_re_exponent_clk[q]) begin
+      value_re_e[q] <= value_exp;
+    end
+
+    always_ff @(posedge value_im_exponent_clk[q]) begin
+      if (is_real[first_select] && !norm_first_dz) begin
+        value_im_e[q] <= 10'($signed(g_e[first_select]));
       end else begin
-        value_im_e[first_select] <= value_exp;
+        value_im_e[q] <= value_exp;
       end
     end
+
   end
 
   // ===========================================================================
@@ -487,6 +566,8 @@ module lane #(
   logic signed [16:0]          shifted_low;
   logic signed [16:0]          halved;
   logic [15:0]                 mantissa;
+  logic [ROWS-1:0]             value_re_mantissa_clk;
+  logic [ROWS-1:0]             value_im_mantissa_clk;
 
   assign second_select = norm_second_row & ROW_MASK;
   assign second_value  = norm_second_imag ? acc_im : acc_re;
@@ -497,16 +578,34 @@ module lane #(
   assign halved   = 17'((18'(shifted_low) + 18'(norm_count != 0)) >>> 1);
   assign mantissa = (halved == 17'sh0_8000) ? 16'h7fff : halved[15:0];
 
-  always_ff @(posedge clk) begin
-    if (norm_second) begin
-      if (!norm_second_imag) begin
-        value_re_m[second_select] <= mantissa;
-      end else if (is_real[second_select] && !norm_second_dz) begin
-        value_im_m[second_select] <= g_re[second_select];
+  for (genvar q = 0; q < ROWS; q++) begin : g_second
+
+    clock_gate u_cg_value_re_mantissa (
+      .clk       (clk),
+      .enable    (norm_second_re[q]),
+      .test_mode (test_mode),
+      .gclk      (value_re_mantissa_clk[q])
+    );
+
+    clock_gate u_cg_value_im_mantissa (
+      .clk       (clk),
+      .enable    (norm_second_im[q]),
+      .test_mode (test_mode),
+      .gclk      (value_im_mantissa_clk[q])
+    );
+
+    always_ff @(posedge value_re_mantissa_clk[q]) begin
+      value_re_m[q] <= mantissa;
+    end
+
+    always_ff @(posedge value_im_mantissa_clk[q]) begin
+      if (is_real[second_select] && !norm_second_dz) begin
+        value_im_m[q] <= g_re[second_select];
       end else begin
-        value_im_m[second_select] <= mantissa;
+        value_im_m[q] <= mantissa;
       end
     end
+
   end
 
   assign dz_re_m = value_re_m;

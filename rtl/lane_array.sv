@@ -78,9 +78,9 @@ module lane_array
   logic             shift_gain_imag;
   logic             shift_scale;
   logic [1:0]       shift_term;
-  logic             shift_rebuild;
   logic             shift_negate;
   logic             shift_row;
+  logic             shift_load;
   logic             acc_re_load;
   logic             acc_re_clear;
   logic             acc_re_state;
@@ -90,16 +90,19 @@ module lane_array
   logic             acc_im_state;
   logic             acc_im_product;
   logic             acc_row;
-  logic             scale_exponent;
+  logic [ROWS-1:0]  scale_load;
   logic             scale_row;
   logic             norm_first;
   logic             norm_first_imag;
   logic             norm_first_dz;
   logic             norm_first_row;
-  logic             norm_second;
+  logic [ROWS-1:0]  norm_first_re;
+  logic [ROWS-1:0]  norm_first_im;
   logic             norm_second_imag;
   logic             norm_second_dz;
   logic             norm_second_row;
+  logic [ROWS-1:0]  norm_second_re;
+  logic [ROWS-1:0]  norm_second_im;
   logic             exponent_load;
   logic             bus_load;
   logic             bus_state;
@@ -159,9 +162,9 @@ module lane_array
     .shift_gain_imag  (shift_gain_imag),
     .shift_scale      (shift_scale),
     .shift_term       (shift_term),
-    .shift_rebuild    (shift_rebuild),
     .shift_negate     (shift_negate),
     .shift_row        (shift_row),
+    .shift_load       (shift_load),
     .acc_re_load      (acc_re_load),
     .acc_re_clear     (acc_re_clear),
     .acc_re_state     (acc_re_state),
@@ -171,16 +174,19 @@ module lane_array
     .acc_im_state     (acc_im_state),
     .acc_im_product   (acc_im_product),
     .acc_row          (acc_row),
-    .scale_exponent   (scale_exponent),
+    .scale_load       (scale_load),
     .scale_row        (scale_row),
     .norm_first       (norm_first),
     .norm_first_imag  (norm_first_imag),
     .norm_first_dz    (norm_first_dz),
     .norm_first_row   (norm_first_row),
-    .norm_second      (norm_second),
+    .norm_first_re    (norm_first_re),
+    .norm_first_im    (norm_first_im),
     .norm_second_imag (norm_second_imag),
     .norm_second_dz   (norm_second_dz),
     .norm_second_row  (norm_second_row),
+    .norm_second_re   (norm_second_re),
+    .norm_second_im   (norm_second_im),
     .exponent_load    (exponent_load),
     .bus_load         (bus_load),
     .bus_state        (bus_state),

@@ -7,97 +7,100 @@ module lane_ctrl
 #(
   parameter int LANES = NUM_LANES
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        test_mode,
 
   // Exponential unit
-  input  logic             ex_valid,
-  input  logic [4:0]       ex_mode,
-  input  logic             ex_tag,
-  input  logic             ex_last,
-  input  logic             ex_busy,
-  output logic             ex_start,
+  input  logic                        ex_valid,
+  input  logic [4:0]                  ex_mode,
+  input  logic                        ex_tag,
+  input  logic                        ex_last,
+  input  logic                        ex_busy,
+  output logic                        ex_start,
 
   // Coefficient reads
-  output logic             coef_req,
-  output logic [8:0]       coef_addr,
-  output logic             coef_tag,
+  output logic                        coef_req,
+  output logic [8:0]                  coef_addr,
+  output logic                        coef_tag,
 
   // Sample output of the hub
-  input  logic             sample_valid,
-  input  logic             sample_ready,
+  input  logic                        sample_valid,
+  input  logic                        sample_ready,
 
   // Status to bank control
-  output logic             state_write,
-  output logic             write_tag,
-  output logic             write_last,
-  output logic             lanes_busy,
-  output logic             sample_stall,
-  output logic [15:0]      loop_max,
-  input  logic             loop_clear,
+  output logic                        state_write,
+  output logic                        write_tag,
+  output logic                        write_last,
+  output logic                        lanes_busy,
+  output logic                        sample_stall,
+  output logic [15:0]                 loop_max,
+  input  logic                        loop_clear,
 
   // Lane clocks
-  output logic [LANES-1:0] lane_enable,
+  output logic [LANES-1:0]            lane_enable,
 
   // Lane captures
-  output logic             capture_ex,
-  output logic             capture_exponents,
+  output logic                        capture_ex,
+  output logic                        capture_exponents,
 
   // Lane multiplier stage
-  output logic             hold_load,
-  output logic             mul_coef_high,
-  output logic             mul_coef_low,
-  output logic             mul_coef_hold,
-  output logic             mul_d_re,
-  output logic             mul_d_other,
-  output logic             mul_bus,
-  output logic             mul_z_re,
-  output logic             mul_z_im,
-  output logic             mul_row,
+  output logic                        hold_load,
+  output logic                        mul_coef_high,
+  output logic                        mul_coef_low,
+  output logic                        mul_coef_hold,
+  output logic                        mul_d_re,
+  output logic                        mul_d_other,
+  output logic                        mul_bus,
+  output logic                        mul_z_re,
+  output logic                        mul_z_im,
+  output logic                        mul_row,
 
   // Lane product and shift stage
-  output logic             shift_gain,
-  output logic             shift_gain_imag,
-  output logic             shift_scale,
-  output logic [1:0]       shift_term,
-  output logic             shift_rebuild,
-  output logic             shift_negate,
-  output logic             shift_row,
+  output logic                        shift_gain,
+  output logic                        shift_gain_imag,
+  output logic                        shift_scale,
+  output logic [1:0]                  shift_term,
+  output logic                        shift_negate,
+  output logic                        shift_row,
+  output logic                        shift_load,
 
   // Lane accumulators
-  output logic             acc_re_load,
-  output logic             acc_re_clear,
-  output logic             acc_re_state,
-  output logic             acc_re_product,
-  output logic             acc_im_load,
-  output logic             acc_im_clear,
-  output logic             acc_im_state,
-  output logic             acc_im_product,
-  output logic             acc_row,
+  output logic                        acc_re_load,
+  output logic                        acc_re_clear,
+  output logic                        acc_re_state,
+  output logic                        acc_re_product,
+  output logic                        acc_im_load,
+  output logic                        acc_im_clear,
+  output logic                        acc_im_state,
+  output logic                        acc_im_product,
+  output logic                        acc_row,
 
   // Lane exponent and normalization
-  output logic             scale_exponent,
-  output logic             scale_row,
-  output logic             norm_first,
-  output logic             norm_first_imag,
-  output logic             norm_first_dz,
-  output logic             norm_first_row,
-  output logic             norm_second,
-  output logic             norm_second_imag,
-  output logic             norm_second_dz,
-  output logic             norm_second_row,
+  output logic [NUM_STATES/LANES-1:0] scale_load,
+  output logic                        scale_row,
+  output logic                        norm_first,
+  output logic                        norm_first_imag,
+  output logic                        norm_first_dz,
+  output logic                        norm_first_row,
+  output logic [NUM_STATES/LANES-1:0] norm_first_re,
+  output logic [NUM_STATES/LANES-1:0] norm_first_im,
+  output logic                        norm_second_imag,
+  output logic                        norm_second_dz,
+  output logic                        norm_second_row,
+  output logic [NUM_STATES/LANES-1:0] norm_second_re,
+  output logic [NUM_STATES/LANES-1:0] norm_second_im,
 
   // Hub
-  output logic             exponent_load,
-  output logic             bus_load,
-  output logic             bus_state,
-  output logic [2:0]       bus_index,
-  output logic             bus_imag,
-  output logic             hub_write,
-  output logic             hub_write_row,
-  output logic             hub_write_sample,
-  output logic             sample_set
+  output logic                        exponent_load,
+  output logic                        bus_load,
+  output logic                        bus_state,
+  output logic [2:0]                  bus_index,
+  output logic                        bus_imag,
+  output logic                        hub_write,
+  output logic                        hub_write_row,
+  output logic                        hub_write_sample,
+  output logic                        sample_set
 );
 
   // ===========================================================================
@@ -228,54 +231,60 @@ module lane_ctrl
   // Controls of the next cycle
   // ===========================================================================
 
-  logic       read_req_next;
-  logic [3:0] read_entry_next;
-  logic       capture_ex_next;
-  logic       capture_exponents_next;
-  logic       hold_load_next;
-  logic       mul_coef_high_next;
-  logic       mul_coef_low_next;
-  logic       mul_coef_hold_next;
-  logic       mul_d_re_next;
-  logic       mul_d_other_next;
-  logic       mul_bus_next;
-  logic       mul_z_re_next;
-  logic       mul_z_im_next;
-  logic       mul_row_next;
-  logic       shift_gain_next;
-  logic       shift_gain_imag_next;
-  logic       shift_scale_next;
-  logic [1:0] shift_term_next;
-  logic       shift_rebuild_next;
-  logic       shift_negate_next;
-  logic       shift_row_next;
-  logic       acc_re_load_next;
-  logic       acc_re_clear_next;
-  logic       acc_re_state_next;
-  logic       acc_re_product_next;
-  logic       acc_im_load_next;
-  logic       acc_im_clear_next;
-  logic       acc_im_state_next;
-  logic       acc_im_product_next;
-  logic       acc_row_next;
-  logic       scale_exponent_next;
-  logic       scale_row_next;
-  logic       norm_first_next;
-  logic       norm_first_imag_next;
-  logic       norm_first_dz_next;
-  logic       norm_first_row_next;
-  logic       norm_second_next;
-  logic       norm_second_imag_next;
-  logic       norm_second_dz_next;
-  logic       norm_second_row_next;
-  logic       bus_load_next;
-  logic       bus_state_next;
-  logic [2:0] bus_index_next;
-  logic       bus_imag_next;
-  logic       hub_write_next;
-  logic       hub_write_row_next;
-  logic       hub_write_sample_next;
-  logic       sample_set_next;
+  logic            read_req_next;
+  logic [3:0]      read_entry_next;
+  logic            capture_ex_next;
+  logic            capture_exponents_next;
+  logic            hold_load_next;
+  logic            mul_coef_high_next;
+  logic            mul_coef_low_next;
+  logic            mul_coef_hold_next;
+  logic            mul_d_re_next;
+  logic            mul_d_other_next;
+  logic            mul_bus_next;
+  logic            mul_z_re_next;
+  logic            mul_z_im_next;
+  logic            mul_row_next;
+  logic            shift_gain_next;
+  logic            shift_gain_imag_next;
+  logic            shift_scale_next;
+  logic [1:0]      shift_term_next;
+  logic            shift_rebuild_next;
+  logic            shift_negate_next;
+  logic            shift_row_next;
+  logic            acc_re_load_next;
+  logic            acc_re_clear_next;
+  logic            acc_re_state_next;
+  logic            acc_re_product_next;
+  logic            acc_im_load_next;
+  logic            acc_im_clear_next;
+  logic            acc_im_state_next;
+  logic            acc_im_product_next;
+  logic            acc_row_next;
+  logic            scale_exponent_next;
+  logic            scale_row_next;
+  logic            norm_first_next;
+  logic            norm_first_imag_next;
+  logic            norm_first_dz_next;
+  logic            norm_first_row_next;
+  logic            norm_second_next;
+  logic            norm_second_imag_next;
+  logic            norm_second_dz_next;
+  logic            norm_second_row_next;
+  logic            bus_load_next;
+  logic            bus_state_next;
+  logic [2:0]      bus_index_next;
+  logic            bus_imag_next;
+  logic            hub_write_next;
+  logic            hub_write_row_next;
+  logic            hub_write_sample_next;
+  logic            sample_set_next;
+  logic            shift_load_next;
+  logic [ROWS-1:0] scale_load_next;
+  logic [ROWS-1:0] norm_first_re_next;
+  logic [ROWS-1:0] norm_first_im_next;
+  logic [ROWS-1:0] norm_second_re_next;
+  logic [ROWS-1:0] norm_second_im_next;
 
   // The lanes take the exponential results in every cycle where a start can
   // fall, which keeps the start decision off their enables.
@@ -507,6 +516,19 @@ module lane_ctrl
     end
   end
 
+  // Lane clock gate enables. Row and part are decoded here, so that the
+  // enable of every gate in the lanes comes straight from a flop.
+  always_comb begin
+    shift_load_next = shift_gain_next || shift_scale_next || shift_rebuild_next;
+    for (int q = 0; q < ROWS; q++) begin
+      scale_load_next[q]     = scale_exponent_next && (scale_row_next == 1'(q));
+      norm_first_re_next[q]  = norm_first_next && !norm_first_imag_next && (norm_first_row_next == 1'(q));
+      norm_first_im_next[q]  = norm_first_next && norm_first_imag_next && (norm_first_row_next == 1'(q));
+      norm_second_re_next[q] = norm_second_next && !norm_second_imag_next && (norm_second_row_next == 1'(q));
+      norm_second_im_next[q] = norm_second_next && norm_second_imag_next && (norm_second_row_next == 1'(q));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_req          <= 1'b0;
@@ -527,9 +549,9 @@ module lane_ctrl
       shift_gain_imag   <= 1'b0;
       shift_scale       <= 1'b0;
       shift_term        <= '0;
-      shift_rebuild     <= 1'b0;
       shift_negate      <= 1'b0;
       shift_row         <= 1'b0;
+      shift_load        <= 1'b0;
       acc_re_load       <= 1'b0;
       acc_re_clear      <= 1'b0;
       acc_re_state      <= 1'b0;
@@ -539,16 +561,19 @@ module lane_ctrl
       acc_im_state      <= 1'b0;
       acc_im_product    <= 1'b0;
       acc_row           <= 1'b0;
-      scale_exponent    <= 1'b0;
+      scale_load        <= '0;
       scale_row         <= 1'b0;
       norm_first        <= 1'b0;
       norm_first_imag   <= 1'b0;
       norm_first_dz     <= 1'b0;
       norm_first_row    <= 1'b0;
-      norm_second       <= 1'b0;
+      norm_first_re     <= '0;
+      norm_first_im     <= '0;
       norm_second_imag  <= 1'b0;
       norm_second_dz    <= 1'b0;
       norm_second_row   <= 1'b0;
+      norm_second_re    <= '0;
+      norm_second_im    <= '0;
       exponent_load     <= 1'b0;
       bus_load          <= 1'b0;
       bus_state         <= 1'b0;
@@ -577,9 +602,9 @@ module lane_ctrl
       shift_gain_imag   <= shift_gain_imag_next;
       shift_scale       <= shift_scale_next;
       shift_term        <= shift_term_next;
-      shift_rebuild     <= shift_rebuild_next;
       shift_negate      <= shift_negate_next;
       shift_row         <= shift_row_next;
+      shift_load        <= shift_load_next;
       acc_re_load       <= acc_re_load_next;
       acc_re_clear      <= acc_re_clear_next;
       acc_re_state      <= acc_re_state_next;
@@ -589,16 +614,19 @@ module lane_ctrl
       acc_im_state      <= acc_im_state_next;
       acc_im_product    <= acc_im_product_next;
       acc_row           <= acc_row_next;
-      scale_exponent    <= scale_exponent_next;
+      scale_load        <= scale_load_next;
       scale_row         <= scale_row_next;
       norm_first        <= norm_first_next;
       norm_first_imag   <= norm_first_imag_next;
       norm_first_dz     <= norm_first_dz_next;
       norm_first_row    <= norm_first_row_next;
-      norm_second       <= norm_second_next;
+      norm_first_re     <= norm_first_re_next;
+      norm_first_im     <= norm_first_im_next;
       norm_second_imag  <= norm_second_imag_next;
       norm_second_dz    <= norm_second_dz_next;
       norm_second_row   <= norm_second_row_next;
+      norm_second_re    <= norm_second_re_next;
+      norm_second_im    <= norm_second_im_next;
       exponent_load     <= (count_next == 7'd1);
       bus_load          <= bus_load_next;
       bus_state         <= bus_state_next;
@@ -616,7 +644,13 @@ module lane_ctrl
   // ===========================================================================
 
   logic [15:0] gap;
+  logic [15:0] gap_next;
   logic        measure;
+  logic        measure_next;
+  logic [15:0] loop_max_next;
+  logic        loop_raise;
+  logic        loop_max_enable;
+  logic        loop_max_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -635,23 +669,50 @@ module lane_ctrl
   // LOOP_MAX: gaps between state writes, counted where the next
   // sub-interval had entered the exponential unit by the earlier write. A
   // late result from the unit then lengthens the gap instead of hiding it.
+  always_comb begin
+    gap_next     = gap;
+    measure_next = measure;
+    if (at_last) begin
+      gap_next     = 16'd1;
+      measure_next = ex_busy;
+    end else if (gap != 16'hffff) begin
+      gap_next = gap + 16'd1;
+    end
+  end
+
+  // loop_raise is high in the cycles where a gap raises LOOP_MAX. It is
+  // decoded a cycle early from the next counts, because a 16-bit compare
+  // is too deep for the enable of a clock gate.
+  assign loop_max_next = loop_clear ? '0 : (loop_raise ? gap : loop_max);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gap      <= '0;
-      measure  <= 1'b0;
+      gap        <= '0;
+      measure    <= 1'b0;
+      loop_raise <= 1'b0;
+    end else begin
+      gap        <= gap_next;
+      measure    <= measure_next;
+      loop_raise <= (count_next == 7'(LAST)) && measure_next && (gap_next > loop_max_next);
+    end
+  end
+
+  assign loop_max_enable = loop_clear || loop_raise;
+
+  clock_gate u_cg_loop_max (
+    .clk       (clk),
+    .enable    (loop_max_enable),
+    .test_mode (test_mode),
+    .gclk      (loop_max_clk)
+  );
+
+  always_ff @(posedge loop_max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_max <= '0;
+    end else if (loop_clear) begin
       loop_max <= '0;
     end else begin
-      if (at_last) begin
-        gap     <= 16'd1;
-        measure <= ex_busy;
-      end else if (gap != 16'hffff) begin
-        gap <= gap + 16'd1;
-      end
-      if (loop_clear) begin
-        loop_max <= '0;
-      end else if (at_last && measure && (gap > loop_max)) begin
-        loop_max <= gap;
-      end
+      loop_max <= gap;
     end
   end
 
