@@ -47,24 +47,83 @@ module state_hub
   output logic [NUM_STATES*16-1:0]    sample_data
 );
 
+  localparam int ROWS = NUM_STATES / LANES;
+
   logic [NUM_STATES-1:0][31:0] states;
 
   // ===========================================================================
   // States
   // ===========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      states <= '0;
-    end else begin
-      for (int r = 0; r < NUM_STATES; r++) begin
-        if (state_we && (int'(state_index) == r)) begin
-          states[r] <= state_wdata;
-        end else if (write && (r / LANES == int'(write_row))) begin
-          states[r] <= row_result[r];
-        end
+  // Row enables
+  logic [NUM_STATES-1:0] host_write;
+  logic [NUM_STATES-1:0] row_enable;
+  logic [NUM_STATES-1:0] row_clk;
+
+  always_comb begin
+    for (int r = 0; r < NUM_STATES; r++) begin
+      host_write[r] = state_we && (int'(state_index) == r);
+      row_enable[r] = host_write[r] || (write && (r / LANES == int'(write_row)));
+    end
+  end
+
+  clock_gate u_cg_row0 (
+    .clk       (clk),
+    .enable    (row_enable[0]),
+    .test_mode (test_mode),
+    .gclk      (row_clk[0])
+  );
+
+  clock_gate u_cg_row1 (
+    .clk       (clk),
+    .enable    (row_enable[1]),
+    .test_mode (test_mode),
+    .gclk      (row_clk[1])
+  );
+
+  clock_gate u_cg_row2 (
+    .clk       (clk),
+    .enable    (row_enable[2]),
+    .test_mode (test_mode),
+    .gclk      (row_clk[2])
+  );
+
+  clock_gate u_cg_row3 (
+    .clk       (clk),
+    .enable    (row_enable[3]),
+    .test_mode (test_mode),
+    .gclk      (row_clk[3])
+  );
+
+  clock_gate u_cg_row4 (
+    .clk       (clk),
+    .enable    (row_enable[4]),
+    .test_mode (test_mode),
+    .gclk      (row_clk[4])
+  );
+
+  clock_gate u_cg_row5 (
+    .clk       (clk),
+    .enable    (row_enable[5]),
+    .test_mode (test_mode),
+    .gclk      (row_clk[5])
+  );
+
+  // Host data wins over lane data
+  for (genvar r = 0; r < NUM_STATES; r++) begin : g_row
+    logic [31:0] state_q;
+
+    always_ff @(posedge row_clk[r] or negedge rst_n) begin
+      if (!rst_n) begin
+        state_q <= '0;
+      end else if (host_write[r]) begin
+        state_q <= state_wdata;
+      end else begin
+        state_q <= row_result[r];
       end
     end
+
+    assign states[r] = state_q;
   end
 
   assign state_all = states;
@@ -133,18 +192,25 @@ module state_hub
   assign selected_state = state_choice[bus_index];
   assign state_mantissa = 16'(selected_state >>> block_exponent);
 
-  always_ff @(posedge clk) begin
-    if (bus_load) begin
-      if (bus_state) begin
-        bus_mantissa       <= state_mantissa;
-        bus_exponent_early <= '0;
-      end else if (bus_imag) begin
-        bus_mantissa       <= im_m_choice[bus_index];
-        bus_exponent_early <= im_e_choice[bus_index];
-      end else begin
-        bus_mantissa       <= re_m_choice[bus_index];
-        bus_exponent_early <= re_e_choice[bus_index];
-      end
+  logic bus_clk;
+
+  clock_gate u_cg_bus (
+    .clk       (clk),
+    .enable    (bus_load),
+    .test_mode (test_mode),
+    .gclk      (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    if (bus_state) begin
+      bus_mantissa       <= state_mantissa;
+      bus_exponent_early <= '0;
+    end else if (bus_imag) begin
+      bus_mantissa       <= im_m_choice[bus_index];
+      bus_exponent_early <= im_e_choice[bus_index];
+    end else begin
+      bus_mantissa       <= re_m_choice[bus_index];
+      bus_exponent_early <= re_e_choice[bus_index];
     end
   end
 
@@ -157,16 +223,46 @@ module state_hub
   // Sample output
   // ===========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_data <= '0;
-    end else if (write && write_sample) begin
-      for (int r = 0; r < NUM_STATES; r++) begin
-        if (r / LANES == int'(write_row)) begin
-          sample_data[16*r +: 16] <= row_sample[r];
-        end
+  // One group of LANES samples for each row of lanes
+  logic [ROWS-1:0] sample_enable;
+  logic [ROWS-1:0] sample_clk;
+
+  always_comb begin
+    for (int q = 0; q < ROWS; q++) begin
+      sample_enable[q] = (write && write_sample && (int'(write_row) == q));
+    end
+  end
+
+  clock_gate u_cg_sample0 (
+    .clk       (clk),
+    .enable    (sample_enable[0]),
+    .test_mode (test_mode),
+    .gclk      (sample_clk[0])
+  );
+
+  if (ROWS == 2) begin : g_upper_sample
+
+    clock_gate u_cg_sample1 (
+      .clk       (clk),
+      .enable    (sample_enable[1]),
+      .test_mode (test_mode),
+      .gclk      (sample_clk[1])
+    );
+
+  end
+
+  for (genvar r = 0; r < NUM_STATES; r++) begin : g_sample
+    logic [15:0] sample_q;
+
+    always_ff @(posedge sample_clk[r / LANES] or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_q <= '0;
+      end else begin
+        sample_q <= row_sample[r];
       end
     end
+
+    assign sample_data[16*r +: 16] = sample_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,6 +5,7 @@
 module sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        edge_valid,
   output logic        edge_ready,
   input  logic [31:0] edge_data,

@@ -28,7 +28,8 @@ mkdir -p "$build"
 python3 "$here/gen_events.py" "$vectors" --seed "$seed" --steps "$steps"
 
 if [ -n "$four_state" ]; then
-  printf '%s\n' "$root/rtl/edge_fifo.sv" "$root/rtl/sequencer.sv" "$here/tb.sv" > "$build/files.f"
+  printf '%s\n' "$root/tests/models/sg13g2_slgcp_1.sv" "$root/rtl/clock_gate.sv" \
+    "$root/rtl/edge_fifo.sv" "$root/rtl/sequencer.sv" "$here/tb.sv" > "$build/files.f"
   status=0
   "$root/tools/sim.sh" --files "$build/files.f" --top tb --log "$build/four_state_$seed.log" \
     --seed "$seed" +vectors="$vectors" || status=$?
@@ -39,6 +40,8 @@ fi
 if [ ! -x "$build/obj/tb" ] || [ -n "$(find "$root/rtl" "$here" -newer "$build/obj/tb" -name '*.sv')" ]; then
   verilator --binary --timing -j 4 -Wno-fatal \
     --top-module tb -Mdir "$build/obj" -o tb \
+    "$root/tests/models/sg13g2_slgcp_1.sv" \
+    "$root/rtl/clock_gate.sv" \
     "$root/rtl/edge_fifo.sv" \
     "$root/rtl/sequencer.sv" \
     "$here/tb.sv" > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }

@@ -10,6 +10,7 @@ module tb;
 
   logic        clk = 1'b0;
   logic        rst_n;
+  logic        test_mode = 1'b0;
   logic        edge_valid;
   logic        edge_ready;
   logic [31:0] edge_data;
@@ -136,6 +137,12 @@ module tb;
       if (order_error) begin
         order_errors++;
       end
+
+      // The registered decision of the head against the direct compare
+      if (dut.take) begin
+        expect_equal("head issue", dut.head_issue_q,
+                     dut.end_event || (dut.event_time > dut.time_q));
+      end
     end
   end
 
@@ -208,11 +215,15 @@ module tb;
     ready_percent = 50;
     valid_percent = 80;
     event_count   = 0;
-    rst_n         = 1'b0;
+    rst_n         = 1'b1;
     run           = 1'b0;
     desc_ready    = 1'b0;
     edge_valid    = 1'b0;
     edge_data     = '0;
+
+    // Reset falls after time zero, so that registers behind closed clock
+    // gates see its edge.
+    #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     expect_equal("desc_valid in reset", desc_valid, 0);
     expect_equal("fifo_level in reset", fifo_level, 0);
