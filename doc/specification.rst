@@ -595,6 +595,107 @@ No zero sample follows, because the register leaves reset with isolation
 asserted, and sample_valid stays low until the solver's first sample after
 the next power-up.
 
+6.5 Clock gates
+---------------
+
+Every register that loads on a common enable with at least 7 others sits
+behind a clock gate of its own, which passes clk only in the cycles in which
+the register loads. The register then has no hold multiplexer, and it loads
+in exactly the cycles in which an enabled register would. Every gate is a
+clock_gate wrapper whose test enable is test_mode, so test_mode opens all of
+them for scan shift and capture. Each enable is driven by a flop or by a
+short decode of flops, and the enables that would be deeper are registered a
+cycle early from the schedule's counters (step_next of the exponential unit,
+count_next of the lane controller, the next head of the edge FIFO). The gates
+of the lanes sit behind the lane's own gate. The solver holds 115 gates.
+
+The following table gives the gates of the exponential unit (u_exp). Step 0
+is the handshake cycle, and k is the mode (0 to 5).
+
+===========================================  =========================  ================================  ======  ==================
+Gate                                         Enable                     Registers                         Flops   Open in
+===========================================  =========================  ================================  ======  ==================
+u_cg_descriptor                              handshake                  tag_q, mode_q, last_q, dt_q,      42      Step 0
+                                                                        dt_negative_q
+u_cg_place0                                  place_q[0]                 decay_shift_q, angle_shift_q,     71      Steps 4, 8 .. 56
+                                                                        angle_real_q, dr_q, s2_offset_q
+u_cg_place1                                  place_q[1]                 sc_index_q, residual_q,           256     Steps 1, 5 .. 57
+                                                                        exp_word0_q, sc_word_q, nc_q
+u_cg_place2                                  place_q[2]                 ue_q, up0_q, up_step_q, d2_q,     290     Steps 2, 6 .. 54
+                                                                        ns_q, ea_q, dre_addend_q
+u_cg_place3                                  place_q[3]                 sigma_q, na_q, sc_q               279     Steps 3, 7 .. 55
+g_mode[k].u_cg_gain                          gain_load[k]               g_re_q, g_im_q                    32      Step 3 + 4k
+g_mode[k].u_cg_gain_exponent                 gain_exponent_load[k]      g_e_q, real_q                     9       Step 4 + 4k
+g_mode[k].u_cg_dim                           dim_load[k]                dim_m_q, dim_e_q                  26      Step 36 + 4k
+g_mode[k].u_cg_dre                           dre_load[k]                dre_m_q, dre_e_q, f_m_q, f_e_q    52      Step 37 + 4k
+===========================================  =========================  ================================  ======  ==================
+
+The following table gives the gates of the lane array (u_array). Each lane
+(u_lane0 to u_lane2) holds the first eleven, q is the lane's row (0 or 1),
+and the cycles are counts of the lane controller, cycle 0 being the start.
+
+===========================================  =========================  ================================  ======  ==================
+Gate                                         Enable                     Registers                         Flops   Open in
+===========================================  =========================  ================================  ======  ==================
+u_laneN.u_cg_mode                            capture_ex                 dre_m, dre_e, dim_f_m, dim_f_e,   186     Start
+                                                                        g_re, g_im, g_e, is_real
+u_laneN.u_cg_exponents                       capture_exponents          projection_exp, rebuild_exp       36      Cycle 4
+u_laneN.u_cg_coef_hold                       hold_load                  coef_hold                         16      Cycle 3
+u_laneN.u_cg_shift                           shift_load                 term_left, term_right,            43      Gain, scaling and
+                                                                        term_operand                              rebuild terms
+u_laneN.u_cg_acc_re                          acc_re_load                acc_re                            50      Real
+                                                                                                                  accumulation
+u_laneN.u_cg_acc_im                          acc_im_load                acc_im                            50      Imaginary
+                                                                                                                  accumulation
+u_laneN.g_scale[q].u_cg_scale_exponent       scale_load[q]              scale_exp[q]                      10      Cycle 27 + 4q
+u_laneN.g_first[q].u_cg_value_re_exponent    norm_first_re[q]           value_re_e[q]                     10      Cycles 15 + 12q,
+                                                                                                                  32 + 4q
+u_laneN.g_first[q].u_cg_value_im_exponent    norm_first_im[q]           value_im_e[q]                     10      Cycles 16 + 12q,
+                                                                                                                  34 + 4q
+u_laneN.g_second[q].u_cg_value_re_mantissa   norm_second_re[q]          value_re_m[q]                     16      Cycles 16 + 12q,
+                                                                                                                  33 + 4q
+u_laneN.g_second[q].u_cg_value_im_mantissa   norm_second_im[q]          value_im_m[q]                     16      Cycles 17 + 12q,
+                                                                                                                  35 + 4q
+u_cg_lane0 .. 2                              busy or ex_valid           The other registers of the lane   100     Sub-interval
+u_loop.u_cg_loop_max                         loop_clear or loop_raise   loop_max                          16      Clear, or a
+                                                                                                                  longer gap
+u_hub.u_cg_row0 .. 5                         Host write of row r, or    g_row[r].state_q                  32      State writes
+                                             lane write of slot r / 3
+u_hub.u_cg_sample0, 1                        Sample write of slot q     g_sample[3q .. 3q + 2].sample_q   48      Last state write
+                                                                                                                  of a step
+u_hub.u_cg_bus                               bus_load                   bus_mantissa,                     26      Broadcasts
+                                                                        bus_exponent_early
+===========================================  =========================  ================================  ======  ==================
+
+The following table gives the gates of the sequencer (u_seq) and the SRAM
+wrappers.
+
+===========================================  =========================  ================================  ======  ==================
+Gate                                         Enable                     Registers                         Flops   Open in
+===========================================  =========================  ================================  ======  ==================
+u_seq.u_cg_descriptor                        issue                      time_q, first_q, desc_mode_q,     41      Descriptor issue
+                                                                        desc_dt_q, desc_last_q,
+                                                                        desc_first_q
+u_seq.u_fifo.u_cg_entry0 .. 7                Not full, write pointer    g_entry[i].entry_q (bits 30:21    22      Until entry i
+                                             at entry i                 unread)                                   is written
+u_cg of each SRAM wrapper                    Request to capture         Every register of the wrapper     154 or  Access
+                                                                                                          346
+===========================================  =========================  ================================  ======  ==================
+
+The edge FIFO's entry at the write pointer loads whenever the FIFO is not
+full, whether or not an event is pushed, because a push depends on
+edge_valid, which arrives at 50% of the period. Only an entry that has been
+pushed is ever read. The issue enable (a descriptor is free and the FIFO's
+head is an end event or lies later than the last edge) is registered from
+the FIFO's next head a cycle early, since the comparison of the head's time
+is too deep for a gate enable.
+
+Groups of fewer than 8 flops keep their hold multiplexer. These are
+block_exponent, current_mode_q, the lane controller's mode_reg, tag_reg and
+last_reg, and each lane's norm_count. Registers that load in every cycle
+have no gate: the multiplier pipelines, the operand selects, the step and
+count registers, the lanes' partial products and terms, and bus_exponent.
+
 7. Test
 =======
 
