@@ -50,8 +50,10 @@ plumbago                  plumbago             Top level, always-on domain
 ========================  ===================  =================================
 
 Every SRAM wrapper holds its macro as ``u_macro`` and its own clock gate as
-``u_cg``. Every clock gate wrapper holds one sg13g2_slgcp_1, whose SCE pin is
-test_mode. Every synchronizer wrapper holds two flip-flops.
+``u_cg``. The exponential unit, the lanes, the lane controller, the state hub,
+the sequencer and the edge FIFO hold clock gates named ``u_cg_*`` for their
+enabled register groups, which the specification lists in section 6.5. Every
+clock gate wrapper holds one sg13g2_slgcp_1, whose SCE pin is test_mode. Every synchronizer wrapper holds two flip-flops.
 
 2. Common wrappers
 ==================
