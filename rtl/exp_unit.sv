@@ -181,10 +181,12 @@ module exp_unit (
   logic place3_clk;
 
   // The handshake enables its gate without a register. It is a single AND of
-  // the sequencer's valid flop and busy_q.
+  // the sequencer's valid flop and busy_q. This gate and the gain exponent
+  // gates are also open while rst_n is low, so that their reset registers see
+  // clock edges during reset as free-running registers do.
   clock_gate u_cg_descriptor (
     .clk       (clk),
-    .enable    (handshake),
+    .enable    (handshake || !rst_n),
     .test_mode (test_mode),
     .gclk      (descriptor_clk)
   );
@@ -820,7 +822,7 @@ module exp_unit (
 
     clock_gate u_cg_gain_exponent (
       .clk       (clk),
-      .enable    (gain_exponent_load[k]),
+      .enable    (gain_exponent_load[k] || !rst_n),
       .test_mode (test_mode),
       .gclk      (gain_exponent_clk)
     );

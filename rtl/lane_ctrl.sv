@@ -697,7 +697,9 @@ module lane_ctrl
     end
   end
 
-  assign loop_max_enable = loop_clear || loop_raise;
+  // Also open while rst_n is low, so that loop_max sees clock edges during
+  // reset as a free-running register does.
+  assign loop_max_enable = loop_clear || loop_raise || !rst_n;
 
   clock_gate u_cg_loop_max (
     .clk       (clk),

@@ -123,7 +123,9 @@ module sequencer (
   logic        descriptor_enable;
   logic        descriptor_clk;
 
-  assign descriptor_enable = issue;
+  // The gate is also open while rst_n is low, so that the registers behind it
+  // see clock edges during reset as free-running registers do.
+  assign descriptor_enable = issue || !rst_n;
 
   clock_gate u_cg_descriptor (
     .clk       (clk),

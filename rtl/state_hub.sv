@@ -55,7 +55,9 @@ module state_hub
   // States
   // ===========================================================================
 
-  // Row enables
+  // Row enables. Each row and sample gate is also open while rst_n is low, so
+  // that its reset registers see clock edges during reset as free-running
+  // registers do.
   logic [NUM_STATES-1:0] host_write;
   logic [NUM_STATES-1:0] row_enable;
   logic [NUM_STATES-1:0] row_clk;
@@ -63,7 +65,7 @@ module state_hub
   always_comb begin
     for (int r = 0; r < NUM_STATES; r++) begin
       host_write[r] = state_we && (int'(state_index) == r);
-      row_enable[r] = host_write[r] || (write && (r / LANES == int'(write_row)));
+      row_enable[r] = host_write[r] || (write && (r / LANES == int'(write_row))) || !rst_n;
     end
   end
 
@@ -229,7 +231,7 @@ module state_hub
 
   always_comb begin
     for (int q = 0; q < ROWS; q++) begin
-      sample_enable[q] = (write && write_sample && (int'(write_row) == q));
+      sample_enable[q] = (write && write_sample && (int'(write_row) == q)) || !rst_n;
     end
   end
 
