@@ -38,3 +38,7 @@ prove = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(E
 # $(call prove_mutant,TOP,FILES,PATCH,FOLDER,OPTIONS)
 prove_mutant = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
 	tools/mutant_proof.sh --top $(1) --files "$(2)" --patch $(3) --folder $(4) $(5)
+
+# $(call prove_release,TOP,REVISION,FOLDER,OPTIONS)
+prove_release = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
+	tools/release_proof.sh --top $(1) --release $(2) --design designs/solver.json --folder $(3) $(4)
