@@ -609,13 +609,19 @@ cycle early from the schedule's counters (step_next of the exponential unit,
 count_next of the lane controller, the next head of the edge FIFO). The gates
 of the lanes sit behind the lane's own gate. The solver holds 115 gates.
 
+A gate whose registers have a reset is also open while rst_n is low
+("or reset" below), so that those registers see clock edges during reset as
+free-running registers do. The asynchronous reset clears them in any case;
+the open gate matters where a simulation starts with rst_n already low and
+acts on the reset only at a clock edge.
+
 The following table gives the gates of the exponential unit (u_exp). Step 0
 is the handshake cycle, and k is the mode (0 to 5).
 
 ===========================================  =========================  ================================  ======  ==================
 Gate                                         Enable                     Registers                         Flops   Open in
 ===========================================  =========================  ================================  ======  ==================
-u_cg_descriptor                              handshake                  tag_q, mode_q, last_q, dt_q,      42      Step 0
+u_cg_descriptor                              handshake, or reset        tag_q, mode_q, last_q, dt_q,      42      Step 0
                                                                         dt_negative_q
 u_cg_place0                                  place_q[0]                 decay_shift_q, angle_shift_q,     71      Steps 4, 8 .. 56
                                                                         angle_real_q, dr_q, s2_offset_q
@@ -625,7 +631,8 @@ u_cg_place2                                  place_q[2]                 ue_q, up
                                                                         ns_q, ea_q, dre_addend_q
 u_cg_place3                                  place_q[3]                 sigma_q, na_q, sc_q               279     Steps 3, 7 .. 55
 g_mode[k].u_cg_gain                          gain_load[k]               g_re_q, g_im_q                    32      Step 3 + 4k
-g_mode[k].u_cg_gain_exponent                 gain_exponent_load[k]      g_e_q, real_q                     9       Step 4 + 4k
+g_mode[k].u_cg_gain_exponent                 gain_exponent_load[k],     g_e_q, real_q                     9       Step 4 + 4k
+                                             or reset
 g_mode[k].u_cg_dim                           dim_load[k]                dim_m_q, dim_e_q                  26      Step 36 + 4k
 g_mode[k].u_cg_dre                           dre_load[k]                dre_m_q, dre_e_q, f_m_q, f_e_q    52      Step 37 + 4k
 ===========================================  =========================  ================================  ======  ==================
@@ -657,12 +664,13 @@ u_laneN.g_second[q].u_cg_value_re_mantissa   norm_second_re[q]          value_re
 u_laneN.g_second[q].u_cg_value_im_mantissa   norm_second_im[q]          value_im_m[q]                     16      Cycles 17 + 12q,
                                                                                                                   35 + 4q
 u_cg_lane0 .. 2                              busy or ex_valid           The other registers of the lane   100     Sub-interval
-u_loop.u_cg_loop_max                         loop_clear or loop_raise   loop_max                          16      Clear, or a
-                                                                                                                  longer gap
+u_loop.u_cg_loop_max                         loop_clear, loop_raise,    loop_max                          16      Clear, or a
+                                             or reset                                                             longer gap
 u_hub.u_cg_row0 .. 5                         Host write of row r, or    g_row[r].state_q                  32      State writes
-                                             lane write of slot r / 3
-u_hub.u_cg_sample0, 1                        Sample write of slot q     g_sample[3q .. 3q + 2].sample_q   48      Last state write
-                                                                                                                  of a step
+                                             lane write of slot r / 3,
+                                             or reset
+u_hub.u_cg_sample0, 1                        Sample write of slot q,    g_sample[3q .. 3q + 2].sample_q   48      Last state write
+                                             or reset                                                             of a step
 u_hub.u_cg_bus                               bus_load                   bus_mantissa,                     26      Broadcasts
                                                                         bus_exponent_early
 ===========================================  =========================  ================================  ======  ==================
@@ -673,7 +681,7 @@ wrappers.
 ===========================================  =========================  ================================  ======  ==================
 Gate                                         Enable                     Registers                         Flops   Open in
 ===========================================  =========================  ================================  ======  ==================
-u_seq.u_cg_descriptor                        issue                      time_q, first_q, desc_mode_q,     41      Descriptor issue
+u_seq.u_cg_descriptor                        issue, or reset            time_q, first_q, desc_mode_q,     41      Descriptor issue
                                                                         desc_dt_q, desc_last_q,
                                                                         desc_first_q
 u_seq.u_fifo.u_cg_entry0 .. 7                Not full, write pointer    g_entry[i].entry_q (bits 30:21    22      Until entry i
