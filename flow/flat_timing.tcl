@@ -115,6 +115,34 @@ proc negative_total {kind} {
     format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd $kind]]
 }
 
+# Clock gates: the enable pin of every integrated clock gate has a setup and
+# a hold check on a path launched by clk, so no exception removes it. The
+# worst slack of each kind over the gates, or the gates left untimed.
+proc gate_checks {} {
+    set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"]
+    set untimed {}
+    set worst [dict create max {} min {}]
+    foreach gate $gates {
+        set pin [get_pins [get_full_name $gate]/GATE]
+        foreach kind {max min} {
+            set paths [find_timing_paths -from [get_clocks clk] -to $pin -path_delay $kind -group_path_count 1]
+            if {![llength $paths]} {
+                lappend untimed "[get_full_name $gate] $kind"
+                continue
+            }
+            dict lappend worst $kind [get_property [lindex $paths 0] slack]
+        }
+    }
+    list [llength $gates] $untimed [dict get $worst max] [dict get $worst min]
+}
+
+# Spoiled constraint for the failure run: one gate's enable made false
+proc spoil_gate {} {
+    set gate [lindex [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] 0]
+    set_false_path -to [get_pins [get_full_name $gate]/GATE]
+    puts "flat: enable of [get_full_name $gate] made a false path"
+}
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
@@ -125,6 +153,7 @@ foreach mode [split $::env(FLAT_MODES)] {
     set ::clock_tree_built 1
     read_constraints $::env(FLAT_SDC_STEM)_$mode.sdc
     set_propagated_clock [all_clocks]
+    if {$scale != 1 && $mode eq "func"} { spoil_gate }
 
     # Slack
     set setup     [slack max]
@@ -205,6 +234,27 @@ foreach mode [split $::env(FLAT_MODES)] {
         puts $report "u_solver/clk: no clock arrival, the solver clock is stopped in this mode"
     }
     close $report
+
+    # Clock gating checks, in the mode where every gate's enable acts
+    if {$mode eq "func"} {
+        lassign [gate_checks] gates untimed gate_setup gate_hold
+        set gate_report [open $out/gates.rpt w]
+        puts $gate_report "Clock gating checks at the GATE pin of every clock gate, $mode mode, $corner corner"
+        puts $gate_report "gates $gates, setup checks [llength $gate_setup], hold checks [llength $gate_hold]"
+        foreach item $untimed { puts $gate_report "untimed: $item" }
+        if {[llength $gate_setup] && [llength $gate_hold]} {
+            set gate_setup [tcl::mathfunc::min {*}$gate_setup]
+            set gate_hold  [tcl::mathfunc::min {*}$gate_hold]
+            puts $gate_report [format "worst setup %+.3f, worst hold %+.3f" $gate_setup $gate_hold]
+            append line [format "  gates %d setup %+.3f hold %+.3f" $gates $gate_setup $gate_hold]
+            if {$gate_setup < 0 || $gate_hold < 0} { lappend misses "clock gating check" }
+        } else {
+            append line "  gates $gates untimed"
+        }
+        close $gate_report
+        if {!$gates} { lappend misses "no clock gate found" }
+        if {[llength $untimed]} { lappend misses "[llength $untimed] clock gating checks untimed" }
+    }
 
     if {[llength $misses]} {
         append line "  FAIL ([join $misses {, }])"
