@@ -7,12 +7,12 @@ set -eu
 
 usage() {
   echo "usage: tools/release_proof.sh --folder DIR [--release REV] [--design JSON] [--top TOP]" \
-       "[--patch PATCH] [--constant NAME=VALUE] [--unset-registers VALUE] [--golden-input NAME] [--budget SECONDS]" \
+       "[--patch PATCH] [--constant NAME=VALUE] [--unset-registers VALUE] [--golden-input NAME] [--race free|hold] [--budget SECONDS]" \
        "[--expect equivalent|different]" >&2
   exit 2
 }
 
-release=ff48b54 design=designs/solver.json top= folder= patch= budget=1800 expect=equivalent unset=fixed golden_input=
+release=ff48b54 design=designs/solver.json top= folder= patch= budget=1800 expect=equivalent unset=fixed golden_input= race=free
 constants=
 while [ $# -gt 0 ]; do
   case $1 in
@@ -24,6 +24,7 @@ while [ $# -gt 0 ]; do
     --constant) constants="$constants${constants:+, }$(echo "$2" | sed 's/=/: /')"; shift 2 ;;
     --unset-registers) unset=$2; shift 2 ;;
     --golden-input) golden_input=$2; shift 2 ;;
+    --race)     race=$2; shift 2 ;;
     --budget)   budget=$2; shift 2 ;;
     --expect)   expect=$2; shift 2 ;;
     *)          usage ;;
@@ -100,6 +101,7 @@ mode: reset
 reset: {rst_n: 0}
 reset_cycles: 1
 unset_registers: $unset
+race: $race
 constants: {$constants}
 golden_x: free
 coarse_cells: true
