@@ -609,7 +609,8 @@ cycle early from the schedule's counters (step_next of the exponential unit,
 count_next of the lane controller, the next head of the edge FIFO). The gates
 of the lanes sit behind the lane's own gate. The solver holds 115 gates.
 
-A gate whose registers have a reset is also open while rst_n is low
+A gate holds either registers that all have a reset or registers that have
+none. A gate whose registers have a reset is also open while rst_n is low
 ("or reset" below), so that those registers see clock edges during reset as
 free-running registers do. The asynchronous reset clears them in any case;
 the open gate matters where a simulation starts with rst_n already low and
@@ -621,8 +622,7 @@ is the handshake cycle, and k is the mode (0 to 5).
 ===========================================  =========================  ================================  ======  ==================
 Gate                                         Enable                     Registers                         Flops   Open in
 ===========================================  =========================  ================================  ======  ==================
-u_cg_descriptor                              handshake, or reset        tag_q, mode_q, last_q, dt_q,      42      Step 0
-                                                                        dt_negative_q
+u_cg_descriptor                              handshake                  dt_q, dt_negative_q               35      Step 0
 u_cg_place0                                  place_q[0]                 decay_shift_q, angle_shift_q,     71      Steps 4, 8 .. 56
                                                                         angle_real_q, dr_q, s2_offset_q
 u_cg_place1                                  place_q[1]                 sc_index_q, residual_q,           256     Steps 1, 5 .. 57
@@ -631,8 +631,7 @@ u_cg_place2                                  place_q[2]                 ue_q, up
                                                                         ns_q, ea_q, dre_addend_q
 u_cg_place3                                  place_q[3]                 sigma_q, na_q, sc_q               279     Steps 3, 7 .. 55
 g_mode[k].u_cg_gain                          gain_load[k]               g_re_q, g_im_q                    32      Step 3 + 4k
-g_mode[k].u_cg_gain_exponent                 gain_exponent_load[k],     g_e_q, real_q                     9       Step 4 + 4k
-                                             or reset
+g_mode[k].u_cg_gain_exponent                 gain_exponent_load[k]      g_e_q                             8       Step 4 + 4k
 g_mode[k].u_cg_dim                           dim_load[k]                dim_m_q, dim_e_q                  26      Step 36 + 4k
 g_mode[k].u_cg_dre                           dre_load[k]                dre_m_q, dre_e_q, f_m_q, f_e_q    52      Step 37 + 4k
 ===========================================  =========================  ================================  ======  ==================
@@ -698,8 +697,9 @@ head is an end event or lies later than the last edge) is registered from
 the FIFO's next head a cycle early, since the comparison of the head's time
 is too deep for a gate enable.
 
-Groups of fewer than 8 flops keep their hold multiplexer. These are
-block_exponent, current_mode_q, the lane controller's mode_reg, tag_reg and
+Groups of fewer than 8 flops keep their hold multiplexer. These are the
+exponential unit's tag_q, mode_q, last_q and real_q, which have a reset and
+load with the descriptor and gain exponent gates' registers, block_exponent, current_mode_q, the lane controller's mode_reg, tag_reg and
 last_reg, and each lane's norm_count. Registers that load in every cycle
 have no gate: the multiplier pipelines, the operand selects, the step and
 count registers, the lanes' partial products and terms, and bus_exponent.

@@ -181,12 +181,10 @@ module exp_unit (
   logic place3_clk;
 
   // The handshake enables its gate without a register. It is a single AND of
-  // the sequencer's valid flop and busy_q. This gate and the gain exponent
-  // gates are also open while rst_n is low, so that their reset registers see
-  // clock edges during reset as free-running registers do.
+  // the sequencer's valid flop and busy_q.
   clock_gate u_cg_descriptor (
     .clk       (clk),
-    .enable    (handshake || !rst_n),
+    .enable    (handshake),
     .test_mode (test_mode),
     .gclk      (descriptor_clk)
   );
@@ -229,12 +227,14 @@ module exp_unit (
   logic [16:0]        dt_q;
   logic signed [17:0] dt_negative_q;
 
-  always_ff @(posedge descriptor_clk or negedge rst_n) begin
+  // The registers with a reset stay on the free clock with their enable, so
+  // that the reset acts at any edge and the gate opens only for the others.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_q  <= 1'b0;
       mode_q <= 5'd0;
       last_q <= 1'b0;
-    end else begin
+    end else if (handshake) begin
       tag_q  <= desc_tag;
       mode_q <= desc_mode;
       last_q <= desc_last;
@@ -822,7 +822,7 @@ module exp_unit (
 
     clock_gate u_cg_gain_exponent (
       .clk       (clk),
-      .enable    (gain_exponent_load[k] || !rst_n),
+      .enable    (gain_exponent_load[k]),
       .test_mode (test_mode),
       .gclk      (gain_exponent_clk)
     );
@@ -851,11 +851,12 @@ module exp_unit (
       g_e_q <= eig_rdata[23:16];
     end
 
-    // The real flags steer the lanes and the DRE operands, so they are reset.
-    always_ff @(posedge gain_exponent_clk or negedge rst_n) begin
+    // The real flags steer the lanes and the DRE operands, so they are reset,
+    // and stay on the free clock with their enable.
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         real_q <= 1'b0;
-      end else begin
+      end else if (gain_exponent_load[k]) begin
         real_q <= eig_rdata[24];
       end
     end
