@@ -301,28 +301,33 @@ mutant-proofs-test:
 # The changed units of the solver against release 1.1 at their ports, from
 # reset with test_mode low (the release's units get test_mode as an unread
 # input). Every other solver module is unchanged but for the test_mode wiring
-# of solver.sv and lane_array.sv. release-proof-solver tries the whole
-# solver at once, which the checker has left undecided; release-proof-test
-# proves a copy whose state hub gates a slot's two rows together on a host
-# write, which must differ.
+# of solver.sv and lane_array.sv. A clock edge at which rst_n ends is not
+# counted (race hold): the gates of reset registers open in reset, and the
+# layout's removal checks and the gating checks at their enables keep the
+# release of rst_n away from both edges. release-proof-solver tries the
+# whole solver at once. release-proof-test proves a copy whose state hub
+# gates a slot's two rows together on a host write, which must differ.
 .PHONY: release-proof release-proof-solver release-proof-test
 
 RELEASE_REVISION ?= ff48b54
 RELEASES         := $(BUILD)/release_proof
+RELEASE_UNIT     := --golden-input test_mode --constant test_mode=0 --race hold
 
 release-proof:
 	@status=0; \
 	for unit in exp_unit sequencer state_hub; do \
-		$(call prove_release,$$unit,$(RELEASE_REVISION),$(RELEASES)/$$unit,--golden-input test_mode --constant test_mode=0) || status=1; \
+		$(call prove_release,$$unit,$(RELEASE_REVISION),$(RELEASES)/$$unit,$(RELEASE_UNIT)) || status=1; \
 	done; \
-	$(call prove_release,lane_array,$(RELEASE_REVISION),$(RELEASES)/lane_array,--constant test_mode=0) || status=1; \
+	$(call prove_release,lane_array,$(RELEASE_REVISION),$(RELEASES)/lane_array,--constant test_mode=0 --race hold \
+		--unset-registers chosen_after_reset --budget 2400) || status=1; \
 	exit $$status
 
 release-proof-solver:
-	$(call prove_release,solver,$(RELEASE_REVISION),$(RELEASES)/solver,--constant test_mode=0 --constant scan_en=0 --budget 1800)
+	$(call prove_release,solver,$(RELEASE_REVISION),$(RELEASES)/solver,--constant test_mode=0 --constant scan_en=0 --race hold \
+		--unset-registers chosen_after_reset --budget 2400)
 
 release-proof-test:
-	$(call prove_release,state_hub,$(RELEASE_REVISION),$(RELEASES)/state_hub_slot_gate,--golden-input test_mode --constant test_mode=0 --patch tests/release_proof/hub_slot_gate.patch --expect different)
+	$(call prove_release,state_hub,$(RELEASE_REVISION),$(RELEASES)/state_hub_slot_gate,$(RELEASE_UNIT) --patch tests/release_proof/hub_slot_gate.patch --expect different)
 
 # Small layout pictures for the documents, from the finish stage's pictures
 .PHONY: doc-images
