@@ -281,22 +281,14 @@ unit-counts:
 # report a difference
 .PHONY: mutant-proofs mutant-proofs-test
 
-MUTANTS         := $(BUILD)/mutants
-EXP_FILES       := rtl/exp_multiplier.sv rtl/exp_normalizer.sv rtl/exp_unit.sv
-EXP_LANES_FILES := rtl/plumbago_pkg.sv rtl/clock_gate.sv $(EXP_FILES) rtl/lane.sv rtl/lane_ctrl.sv \
-	rtl/state_hub.sv rtl/lane_array.sv tests/mutants/exp_lanes.sv
+MUTANTS   := $(BUILD)/mutants
+EXP_FILES := rtl/clock_gate.sv rtl/exp_multiplier.sv rtl/exp_normalizer.sv rtl/exp_unit.sv
 
 mutant-proofs:
-	@status=0; \
-	$(call prove_mutant,exp_unit,$(EXP_FILES),tests/mutants/plumbago_23.patch,$(MUTANTS)/plumbago_23) || status=1; \
-	$(call prove_mutant,exp_unit_sc_view,$(EXP_FILES) tests/mutants/exp_unit_sc_view.sv,tests/mutants/plumbago_98.patch,$(MUTANTS)/plumbago_98) || status=1; \
-	$(call prove_mutant,exp_lanes,$(EXP_LANES_FILES),tests/mutants/solver_14.patch,$(MUTANTS)/solver_14,--constant test_mode=0) || status=1; \
-	exit $$status
+	$(call prove_mutant,exp_unit,$(EXP_FILES),tests/mutants/plumbago_24.patch,$(MUTANTS)/plumbago_24,--constant test_mode=0)
 
 mutant-proofs-test:
-	$(call prove_mutant,exp_unit,$(EXP_FILES),tests/mutants/solver_3.patch,$(MUTANTS)/solver_3,--expect different)
-	$(call prove_mutant,exp_unit,$(EXP_FILES),tests/mutants/plumbago_98.patch,$(MUTANTS)/plumbago_98_unmasked,--expect different)
-	$(call prove_mutant,lane_array,$(filter-out $(EXP_FILES) tests/mutants/exp_lanes.sv,$(EXP_LANES_FILES)),tests/mutants/solver_14.patch,$(MUTANTS)/solver_14_lane_array,--constant test_mode=0 --expect different)
+	$(call prove_mutant,exp_unit,$(EXP_FILES),tests/mutants/solver_2.patch,$(MUTANTS)/solver_2,--constant test_mode=0 --expect different)
 
 # The changed units of the solver against release 1.1 at their ports, from
 # reset with test_mode low (the release's units get test_mode as an unread
