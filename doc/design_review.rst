@@ -254,7 +254,39 @@ T5   The 2 us step halves the fastest    minor     The specification gives the b
      a 2 us sub-interval.                          2.2).
 ===  ==================================  ========  ==================================  ==================  ========================
 
-4. Closing a finding
+4. Review of the power and area recovery
+========================================
+
+The plan of the power and area recovery by clock gating was reviewed against
+the requirements, the plan and the design of release 1.1. One finding was
+serious, and the plan already takes in the fix of each. The following table
+lists the three and how each is closed.
+
+===  ==================================  ========  ==================================  ==================  ========================
+ID   Failing case                        Severity  Fix in the design                   Covered by          Status
+===  ==================================  ========  ==================================  ==================  ========================
+P1   The cell target counted the 8,300   serious   The cell goal is 47,500 and the     hold count by unit  Met: 3,717 holds in the
+     a22oi cells as hold multiplexers,             power goal 46 mW, both in the       of the synthesized  five units before,
+     but the solver has 8,035 flops:               solver's own configuration. The     netlist; goals      @HOLDS_AFTER@ after; @CELLS@
+     3,040 in the SRAM wrappers with no            hold multiplexers were counted by   check of the        cells, @POWER@ mW (run
+     hold and about 780 that load every            unit before any change (run record  solver's sign-off   record clock-gating)
+     cycle, so at most about 4,200 can             clock-gating, section 1).
+     go and 46,000 cells is out of
+     reach.
+P2   Gating the state hub by write slot  minor     Each state row has its own gate,    state read-back of  Met: axi passes; the
+     breaks host writes: a host write              opened by a host write of that row  the axi run;        hub proven equal to
+     of one row opens its slot, and the            or a lane write of its slot         make release-proof  release 1.1's, the slot
+     slot's other row loads the lane               (specification, section 6.5).       (state hub), make   gate shown different
+     result in place of its state.                                                     release-proof-test
+P3   The SRAM wrappers have nothing to   minor     The wrappers are left as they are,  macro pin activity  Met: bench passes, the
+     gain: a narrower enable leaves the            and the clock tree script still     checks of the       wrappers unchanged since
+     macro's enable and read registers             finds each wrapper's registers on   bench; the SRAM     release 1.1; advance
+     high after the last table read, so            its macro's clock net.              clock advance of    @ADVANCE@ ns (slow)
+     the macro reads at every edge and                                                 the routed solver
+     the count of table reads fails.
+===  ==================================  ========  ==================================  ==================  ========================
+
+5. Closing a finding
 ====================
 
 A serious finding is closed only when its own test exists and passes. A minor

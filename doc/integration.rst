@@ -21,8 +21,10 @@ The solver is built with three lanes. The plant steps every 2 us (240 core
 cycles), and a step holds up to three sub-intervals, or two gate edges,
 without running late (section 4 of the specification).
 
-Figures of the final layout come from ``make signoff`` on commit
-2c6f1a9 (run record three-lanes). The die is 2,799.8 x 1,742.6 um.
+Figures of the final layout come from ``make signoff`` on a clean checkout
+of commit 4512d4e, release 1.2 (run record clock-gating). The die is
+2,799.8 x 1,742.6 um. Section 11 lists what changed for the chip since
+release 1.1.
 
 2. Hand-off views
 =================
@@ -99,7 +101,7 @@ on the final layout.
 ==========================  ==================================  ============================
 Check                       Compares                            Result
 ==========================  ==================================  ============================
-``make signoff-solver``     The solver's layout and RTL, by     SIGNOFF PASS, 28 checks
+``make signoff-solver``     The solver's layout and RTL, by     SIGNOFF PASS, 29 checks
                             the sign-off command
 ``make signoff-plumbago``   plumbago's GDS and RTL, with the    SIGNOFF PASS, 30 checks
                             solver and both macros as blocks
@@ -113,12 +115,13 @@ Check                       Compares                            Result
                             isolation rules of the UPF against
                             the LEF and the clamps of the RTL
                             and the netlists
-``make flat-timing``        Both routed netlists timed as one,  pass, +0.606 ns setup,
-                            every mode at the slow and fast     +0.041 ns hold
-                            corners
-``make ir-sum``             Drop of each rail summed over both  pass, 0.595% worst (VSS
+``make flat-timing``        Both routed netlists timed as one,  pass, +0.690 ns setup,
+                            every mode at the slow and fast     +0.060 ns hold; every
+                            corners, and the clock gating       clock gating check timed
+                            checks of every gate
+``make ir-sum``             Drop of each rail summed over both  pass, 0.430% worst (VSS
                             levels (section 4.3)                at 1.25x)
-``make chain-check``        Chain balance over both levels      pass, 5.2% spread
+``make chain-check``        Chain balance over both levels      pass, 3.9% spread
                             (section 10.2)
 ==========================  ==================================  ============================
 
@@ -210,17 +213,18 @@ measures its drop at the typical corner in the func mode. ``make ir-sum``
 adds the worst node of the two levels per rail, which bounds the rail's drop
 from above.
 
-The workload's power is 57.4 mW in the solver and
-59.6 mW with the solver's counted at plumbago. The following table gives the drop of
+The workload's power is 39.1 mW in the solver and
+41.3 mW with the solver's counted at plumbago (57.4 and 59.6 mW in release
+1.1). The following table gives the drop of
 each rail at each level and the sums.
 
 =======  =====================  =====================  =====================  ======================
 Rail     Solver                 plumbago               Sum                    Sum at 1.25 times
                                                                               the power
 =======  =====================  =====================  =====================  ======================
-VDD      not in the solver      1.05 mV, 0.088%        1.05 mV, 0.088%        1.32 mV, 0.110%
-VDD_SW   0.38 mV, 0.032%        2.51 mV, 0.209%        2.89 mV, 0.241%        3.62 mV, 0.301%
-VSS      0.44 mV, 0.037%        5.27 mV, 0.439%        5.71 mV, 0.476%        7.14 mV, 0.595%
+VDD      not in the solver      1.06 mV, 0.088%        1.06 mV, 0.088%        1.33 mV, 0.111%
+VDD_SW   0.31 mV, 0.025%        1.71 mV, 0.143%        2.02 mV, 0.168%        2.52 mV, 0.210%
+VSS      0.31 mV, 0.025%        3.82 mV, 0.319%        4.13 mV, 0.344%        5.16 mV, 0.430%
 Limit    1.0%, 12.0 mV          0.6%, 7.2 mV           1.6%, 19.2 mV          2.0%, 24.0 mV
 =======  =====================  =====================  =====================  ======================
 
@@ -253,8 +257,8 @@ phase. The block is timed with the two clocks aligned at its ports. Any offset
 between them at the ports comes out of the slack of the crossing paths inside,
 which the models do not show. The chip must keep that offset, in either
 direction, below the flat slack of those paths. make flat-timing reports
-the worst slack of all paths, +0.041 ns (hold, fast corner), which bounds it
-from below, so an offset under 41 ps is safe.
+the worst slack of all paths, +0.060 ns (hold, fast corner), which bounds it
+from below, so an offset under 60 ps is safe.
 
 In shift mode both clock ports run at 20 MHz, so the chip must bypass its
 divider in shift or drive axi_clk from the tester.
@@ -271,13 +275,13 @@ the edge-capture and DAC-serializer neighbours against these figures.
 =========  ============================  ============================
 Corner     clk (ns)                      axi_clk (ns)
 =========  ============================  ============================
-slow       1.283 / 2.084                 2.062 / 2.070
-typical    0.813 / 1.306                 1.278 / 1.285
-fast       0.552 / 0.889                 0.865 / 0.871
+slow       1.262 / 2.049                 2.071 / 2.080
+typical    0.802 / 1.285                 1.279 / 1.285
+fast       0.542 / 0.857                 0.862 / 0.865
 =========  ============================  ============================
 
 The flat timing measures the latest arrival at any sink as
-2.158 ns from clk and 2.100 ns from axi_clk,
+2.224 ns from clk and 2.217 ns from axi_clk,
 at the slow corner.
 
 6. Port budgets
@@ -452,8 +456,8 @@ the lengths in the final layout.
 Chains                       Length
 ===========================  ==============================
 0, always-on                 306 flops and 1 lockup latch
-1 to 27, solver              290 to 299 flops
-Spread over all 28           5.2%
+1 to 27, solver              294 to 299 flops
+Spread over all 28           3.9%
 ===========================  ==============================
 
 10.3 Memory BIST
@@ -463,5 +467,36 @@ The memory BIST is started and read over AXI (CTRL.BIST_START and
 BIST_RESULT). It runs only while the solver is stopped, leaves the tables
 invalid and keeps its engine busy for 35,871 core cycles, or 298.9 us at
 120 MHz (section 7 of the specification). STATUS.BIST_BUSY is set for one
-cycle more. BIST draws 33.7 mW against the workload's
-57.4 mW in the solver (``make bist-power``).
+cycle more. BIST draws 17.2 mW against the workload's
+39.1 mW in the solver (``make bist-power``).
+
+11. Changes in release 1.2
+==========================
+
+Release 1.2 puts the solver's enabled register groups behind clock gates of
+their own (specification, section 6.5). For the chip:
+
+* Pins, outline, supplies, taps and the UPF are those of release 1.1. The
+  LEF of this release, compared with one built from a checkout of ff48b54,
+  differs only in the antenna figures of 277 of its 314 pins, which follow
+  the top's new routing, so the chip's antenna check must read the new LEF.
+  The netlist of plumbago's own logic is synthesized to the same 1,227
+  cells.
+* The timing models hold the same 311 pins and 424 arcs at each corner as
+  release 1.1's.
+* Power falls: the workload's power is 39.1 mW in the solver and 41.3 mW at
+  plumbago, against 57.4 and 59.6 mW, and the memory BIST draws 17.2 mW
+  against 33.7 mW. The drop of VDD_SW and VSS falls with it (section 4.3;
+  VSS, the worst, 0.430% at 1.25 times the power, against 0.595%), and VDD
+  stays at 0.111%.
+* No pin gains or loses a timing arc. The arcs change in value only: the
+  latest clock insertion from clk rises from 2.158 to 2.224 ns and from
+  axi_clk from 2.100 to 2.217 ns at the slow corner in the flat timing,
+  while the models' clock tree arcs of clk are 0.01 to 0.04 ns earlier and
+  those of axi_clk up to 0.01 ns later (section 5.2). The chip balances
+  against the new figures.
+* The flat timing's worst hold is +0.060 ns (+0.041 ns before), so the
+  allowed offset between axi_clk and clk at the ports grows to 60 ps
+  (section 5.1).
+* Scan chains keep their count and ports; their lengths are 294 to 306
+  flops (section 10.2).

@@ -761,3 +761,18 @@ three-lanes, section 8). The outline at this freeze is a die of 2,799.8 x
 1,742.6 um (floorplan, section 8.1). From this commit on, an RTL change needs
 a reason from a sign-off report, a review finding or a failing test, and its
 commit names that reason.
+
+The freeze was reopened after release 1.1 (commit ff48b54) for the power and
+area recovery by clock gating, for this reason alone: release 1.1's sign-off
+power run of the workload at the solver gave 57.41 mW, of which 28.8 mW in
+registers, 15.0 mW in the clock network, 11.3 mW in logic and 2.3 mW in the
+SRAM macros, with the exponential unit's 2,126 flops behind no clock gate
+(10.9 mW in its registers) and the lanes' flops behind only their three lane
+gates (run record clock-gating, section 1). The change puts enabled register
+groups behind clock gates of their own (section 6.5) and keeps the function
+at the ports, every bar and the outline.
+
+The RTL is frozen again at commit 4512d4e, the commit of release 1.2, from
+whose clean checkout both levels were signed off (run record clock-gating,
+section 5). Its RTL is that of commit f6ac771. The rule above holds again
+from this commit on.

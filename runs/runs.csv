@@ -42,3 +42,17 @@ three-lanes,solver,route,0.606,0.000,0.059,4,0,2514669,,strong clock buffers onl
 three-lanes,plumbago,route,1.145,0.000,0.099,0,0,4377871,,strong clock buffers only
 release-1.1,solver,sign-off,0.595,0.000,0.043,,0,,,commit ff48b54 clean checkout; SIGNOFF PASS and release bars pass
 release-1.1,plumbago,sign-off,1.137,0.000,0.098,,0,,,commit ff48b54 clean checkout; SIGNOFF PASS and release bars pass
+clock-gating,solver,sign-off,0.537,0.000,0.071,,0,,54271,commit 7ac6cd7 working build; every check passed but the record; 39.10 mW and 42785 synthesized cells
+clock-gating,plumbago,sign-off,,,,,,,,commit 7ac6cd7 working build; gate-level runs of the synthesized netlist failed from seeds 1 and 2 in seven tests; reset registers behind closed gates
+clock-gating,solver,release-proof,,,,,,,,whole solver of 7ac6cd7 against ff48b54: no answer in 1444 s
+clock-gating,solver,release-proof,,,,,,,,units of cd5ed50: exp_unit sequencer state_hub different; with race hold sequencer and state_hub equal; lane_array of 7ac6cd7 no answer in 1599 s
+clock-gating,solver,sign-off,,,,,,,,commit d60c008 clean checkout; stopped in DRC for f6ac771; every earlier solver check passed
+clock-gating,solver,release-proof,,,,,,,,units of f6ac771: exp_unit sequencer state_hub equal; lane_array no answer in 1841 s
+clock-gating,solver,synthesis,,,,,,,42667,commit 4512d4e clean checkout; 8049 registers and 115 clock gates
+clock-gating,solver,place,0.667,0.000,-0.724,,,2373802,,commit 4512d4e clean checkout
+clock-gating,solver,cts,0.827,0.000,0.100,,,2445573,,commit 4512d4e clean checkout
+clock-gating,solver,global,0.283,0.000,0.002,1,,2446133,,commit 4512d4e clean checkout
+clock-gating,solver,route,0.690,0.000,0.060,3,0,2452061,,commit 4512d4e clean checkout
+clock-gating,plumbago,route,1.259,0.000,0.093,0,0,4377753,,commit 4512d4e clean checkout
+clock-gating,solver,sign-off,0.666,0.000,0.074,,0,965395,53666,commit 4512d4e clean checkout; SIGNOFF PASS; 39.10 mW; goals met
+clock-gating,plumbago,sign-off,1.276,0.000,0.096,,0,34435,2060,commit 4512d4e clean checkout; SIGNOFF PASS; 41.27 mW
