@@ -450,6 +450,11 @@ corner. The SRAMs are still clocked ahead of their wrappers' registers by
 0.596 to 0.739 ns at the slow corner and 0.258 to 0.323 ns at the fast one
 (build/solver/reports/cts_macro_clock.rpt), as planned.
 
+The routed solver of this run (``make doc-images``, doc/images/solver_routed.png):
+
+.. image:: ../doc/images/solver_routed.png
+   :width: 480
+
 ``make flat-timing`` timed both routed levels as one. Every mode passes at
 both corners, and the clock gating checks at the enable pins of all 116
 gates (115 in the solver and plumbago's solver clock gate) are timed for
