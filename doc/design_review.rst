@@ -85,8 +85,8 @@ R7   The power controller's flops are    serious   In test_mode the solver reset
      switched chain mid-shift, and                 stays open (specification, section  toggles every
      rail_req toggled at up to 10 MHz              7).                                 power controller
      with the 20 MHz shift clock.                                                      flop
-R8   March C- on all sixteen macros at   serious   BIST runs in seven groups of about  bist (start         bist passes. BIST 51.8
-     once draws about 84 mW at the slow            three 512x32 equivalents (about     refused while       mW, workload 80.3
+R8   March C- on all sixteen macros at   serious   BIST runs in seven groups of about  bist (start         bist passes. BIST 17.2
+     once draws about 84 mW at the slow            three 512x32 equivalents (about     refused while       mW, workload 39.1
      corner and 107 mW at typical (the             36,000 cycles), starts only while   stepping), IR
      kit's SRAM datasheets, 120 MHz),              the solver is stopped, holds A_MEN  script (BIST power
      against a planned workload of                 and A_BIST_MEN low around every     below the
@@ -133,15 +133,15 @@ R12  The SRAM read margin is about 0.9   minor     Every macro is clocked about 
      their data and address pins, most
      of roughly 2,800 inputs, would
      miss it by up to about 0.6 ns.
-R13  Each level's sign-off counts only   minor     0.8 ns from the clk port to the     flat timing script  Met: 2.16 ns latest,
-     its own registers, so a solver                u_solver pin and 2.2 ns inside the  (insertion delay    0.37 ns to pin   
+R13  Each level's sign-off counts only   minor     0.8 ns from the clk port to the     flat timing script  Met: 2.22 ns latest,
+     its own registers, so a solver                u_solver pin and 2.2 ns inside the  (insertion delay    0.35 ns to pin   
      that meets 3.0 ns on its own can              solver, with the port, the solver   of both clocks at
      reach about 3.8 ns from the clk               clock gate and the partition's      every corner)
      port.                                         clock pin together at the middle
                                                    of the partition's south edge
                                                    (floorplan, section 6).
-R14  No level could report the 52%       minor     52% is the flat figure, the cells   flat utilization    51.6% flat (run record
-     target. The partition alone is                of both levels and the 16 macros    script, in CI       three-lanes). CI    
+R14  No level could report the 52%       minor     52% is the flat figure, the cells   flat utilization    50.2% flat (run record
+     target. The partition alone is                of both levels and the 16 macros    script, in CI       clock-gating). CI   
      about 76% and the top, with the               over the die's core area, computed                      computes it from the
      partition counted as a macro,                 from both placed levels. The                            placed solver alone
      about 69%.                                    per-level figures are recorded,
@@ -237,7 +237,7 @@ T2   The lanes' loop at two rows per     minor     The unit must set ex_valid at
      and could not show a miss.                    the unit, so a late unit shows
                                                    (units, section 3.2, specification
                                                    section 4.4).
-T3   Thirty solver chains no longer      minor     27 solver chains from the new       chain balance       Met: 28 chains, 290 to 306 flops, 5.2%
+T3   Thirty solver chains no longer      minor     27 solver chains from the new       chain balance       Met: 28 chains, 294 to 306 flops, 3.9%
      balance with chain 0 (304 flops):             flop count, 28 scan ports at        check
      about 8,000 solver flops give                 plumbago (specification, section
      some 268 a chain, a 12% spread.               7).
@@ -267,8 +267,8 @@ ID   Failing case                        Severity  Fix in the design            
 ===  ==================================  ========  ==================================  ==================  ========================
 P1   The cell target counted the 8,300   serious   The cell goal is 47,500 and the     hold count by unit  Met: 3,717 holds in the
      a22oi cells as hold multiplexers,             power goal 46 mW, both in the       of the synthesized  five units before,
-     but the solver has 8,035 flops:               solver's own configuration. The     netlist; goals      @HOLDS_AFTER@ after; @CELLS@
-     3,040 in the SRAM wrappers with no            hold multiplexers were counted by   check of the        cells, @POWER@ mW (run
+     but the solver has 8,035 flops:               solver's own configuration. The     netlist; goals      51 after; 42,667
+     3,040 in the SRAM wrappers with no            hold multiplexers were counted by   check of the        cells, 39.10 mW (run
      hold and about 780 that load every            unit before any change (run record  solver's sign-off   record clock-gating)
      cycle, so at most about 4,200 can             clock-gating, section 1).
      go and 46,000 cells is out of
@@ -281,7 +281,7 @@ P2   Gating the state hub by write slot  minor     Each state row has its own ga
 P3   The SRAM wrappers have nothing to   minor     The wrappers are left as they are,  macro pin activity  Met: bench passes, the
      gain: a narrower enable leaves the            and the clock tree script still     checks of the       wrappers unchanged since
      macro's enable and read registers             finds each wrapper's registers on   bench; the SRAM     release 1.1; advance
-     high after the last table read, so            its macro's clock net.              clock advance of    @ADVANCE@ ns (slow)
+     high after the last table read, so            its macro's clock net.              clock advance of    0.60 to 0.74 ns (slow)
      the macro reads at every edge and                                                 the routed solver
      the count of table reads fails.
 ===  ==================================  ========  ==================================  ==================  ========================
@@ -298,12 +298,17 @@ isolation check. The serious findings R1 to R4, R6, R9 and S1 to S6 are
 therefore closed. R7 is closed by the scan shift simulation on the stitched
 netlists of both levels (make scan-sim), in which every power controller flop
 toggles while rail_req and the solver reset stay put. R8 is closed by the
-sign-off power run of the BIST (33.7 mW against the workload's 57.4 mW,
-make bist-power) and by the IR summation (make ir-sum). R5 is closed on the
+sign-off power run of the BIST (17.2 mW against the workload's 39.1 mW in
+release 1.2, make bist-power) and by the IR summation (make ir-sum). R5 is closed on the
 final netlists (make isolation-netlist), since each chain now ends on a flop
 that is known after reset (run record second-pass). Of the minor findings,
-R10 to R13 are closed (R13 by make flat-timing: 2.16 ns latest insertion at
-the slow corner, 0.37 ns to the partition pin, run record three-lanes). The
+R10 to R13 are closed (R13 by make flat-timing: 2.22 ns latest insertion at
+the slow corner, 0.35 ns to the partition pin, run record clock-gating). The
 findings T1 to T5 of the three-lane change are closed by the tests and runs
 named in their rows. R14 is measured on both placed levels but is checked flat
 in CI from the solver's placement alone.
+
+P1 is closed by the goals check of the solver's sign-off and the hold count
+of run record clock-gating, P2 by the axi run and the release proofs of the
+state hub, and P3 by the macro pin activity checks of the testbench and the
+SRAM clock advance of the routed solver.
