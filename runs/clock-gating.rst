@@ -525,7 +525,30 @@ workload power 39.10 mW against at most 46.0 mW, and 42,667 synthesized cells
 against at most 47,500. The record check was not applicable in this recording
 run.
 
-@RELEASE_RUNS@
+The release bars were then applied to the same layouts in that checkout:
+``signoff run --release signoff/solver.toml`` and then
+``signoff run --release signoff/plumbago.toml``, each with its own output
+folder under build/signoff-release. Both passed, and the record check found
+each level's figures equal to those that the recording run had written.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 290 s
+   PASS  drc          3 of 3 items passed, 1065 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS solver: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  mutants      2 of 2 items passed, 488 s
+   PASS  drc          3 of 3 items passed, 527 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS plumbago: 31 passed; not applicable: frozen, rebuilt, faults
+
+The commits after 4512d4e change documents, run records, the mutant proof
+files, the Makefile's mutant proof targets and the tools' notes; none of
+them is read or run by ``make signoff``.
 
 6. Before and after
 ===================

@@ -56,3 +56,5 @@ clock-gating,solver,route,0.690,0.000,0.060,3,0,2452061,,commit 4512d4e clean ch
 clock-gating,plumbago,route,1.259,0.000,0.093,0,0,4377753,,commit 4512d4e clean checkout
 clock-gating,solver,sign-off,0.666,0.000,0.074,,0,965395,53666,commit 4512d4e clean checkout; SIGNOFF PASS; 39.10 mW; goals met
 clock-gating,plumbago,sign-off,1.276,0.000,0.096,,0,34435,2060,commit 4512d4e clean checkout; SIGNOFF PASS; 41.27 mW
+release-1.2,solver,sign-off,0.666,0.000,0.074,,0,965395,53666,commit 4512d4e clean checkout; release bars pass (30 checks; record check against runs/signoff.csv)
+release-1.2,plumbago,sign-off,1.276,0.000,0.096,,0,34435,2060,commit 4512d4e clean checkout; release bars pass (31 checks; record check against runs/signoff.csv)
