@@ -31,9 +31,9 @@ lay_out = mkdir -p $(dir $(3)) && \
 # Equivalence
 # ---------------------------------------------------------------------------
 
-# $(call prove,TOP,FILES,NETLIST,STAGES,FOLDER)
+# $(call prove,TOP,FILES,SYNTHESIZED,STAGES,NETLIST,FOLDER)
 prove = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
-	tools/equivalence.sh $(1) "$(2)" $(3) $(4) $(5)
+	tools/equivalence.sh $(1) "$(2)" $(3) $(4) $(5) $(6)
 
 # $(call prove_mutant,TOP,FILES,PATCH,FOLDER,OPTIONS)
 prove_mutant = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
