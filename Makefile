@@ -183,7 +183,7 @@ solver-picture: solver-place
 
 solver-equivalence: solver-place
 	$(call stage,$(SOLVER)/equivalence.stamp,$(SOLVER)/4_place.stamp $(SOLVER_FILES) tools/equivalence.sh,,,\
-		$(call prove,solver,$(SOLVER_FILES),$(SOLVER)/4_place.v,$(SOLVER)/synth/stages,$(SOLVER)/equivalence))
+		$(call prove,solver,$(SOLVER_FILES),$(SOLVER)/synth/solver.v,$(SOLVER)/synth/stages,$(SOLVER)/4_place.v,$(SOLVER)/equivalence))
 
 solver-check: solver-place
 	$(PYTHON) scripts/check_floorplan.py --level solver --def $(SOLVER)/4_place.def \
