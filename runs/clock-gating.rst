@@ -547,7 +547,8 @@ each level's figures equal to those that the recording run had written.
    SIGNOFF PASS plumbago: 31 passed; not applicable: frozen, rebuilt, faults
 
 The commits after 4512d4e change documents, run records, the mutant proof
-files, the Makefile's mutant proof targets and the tools' notes; none of
+files, the Makefile's mutant proof targets, the tools' notes and the
+equivalence check of continuous integration (section 7, run 10); none of
 them is read or run by ``make signoff``.
 
 6. Before and after
@@ -630,6 +631,15 @@ Run  Build                               Outcome
 8    Release runs on run 7's layouts     Section 5
 9    Mutant proofs                       Plumbago 24 no answer in 1,678 s; solver 2
                                          different in 1 s
+10   Continuous integration on a clean   Failed: the placed solver against the RTL gave
+     checkout of 5b87014                 no answer in 1,800 s (74 compare points of the
+                                         wide multiplier's products); release 1.1's
+                                         placed solver took 55 s. The synthesized
+                                         netlist against the RTL and the placed netlist
+                                         against the synthesized one were each proven
+                                         equal in under a minute, so the check now takes
+                                         those two steps; one nand2 made a nor2 in the
+                                         placed netlist fails the second
 ===  ==================================  ==================================================
 
 8. Not checked
