@@ -632,7 +632,7 @@ Run  Build                               Outcome
 9    Mutant proofs                       Plumbago 24 no answer in 1,678 s; solver 2
                                          different in 1 s
 10   Continuous integration on a clean   Failed: the placed solver against the RTL gave
-     checkout of 5b87014                 no answer in 1,800 s (74 compare points of the
+     checkout of the tree of 5b87014     no answer in 1,800 s (74 compare points of the
                                          wide multiplier's products); release 1.1's
                                          placed solver took 55 s. The synthesized
                                          netlist against the RTL and the placed netlist
