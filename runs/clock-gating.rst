@@ -395,8 +395,8 @@ has a test or a proof (tests/mutants/README.rst, sections 2 and 3).
 ``make release-proof`` compares the changed units with release 1.1's at
 their ports, from one cycle of reset, with test_mode low, registers free and
 every output compared in every cycle. A clock edge at which rst_n ends is not
-counted (``race: hold``), because the gates of reset registers open in
-reset. The layout keeps the two apart: flat timing at the fast corner shows
+counted (``--race hold`` of tools/release_proof.sh), because the gates of
+reset registers open in reset. The layout keeps the two apart: flat timing at the fast corner shows
 the release of rst_n timed as a removal check at a gated state row (+1.886
 ns) and as a clock gating check at the enables of the row gate (+1.318 ns)
 and of the sequencer's descriptor gate (+1.138 ns).
@@ -619,8 +619,9 @@ Run  Build                               Outcome
                                          sequencer and the state hub different, the
                                          exponential unit in the reset cycle and the
                                          others at the edge where the reset ends; with
-                                         race: hold the sequencer and hub equal and the
-                                         exponential unit still different (section 2.2)
+                                         that edge uncounted the sequencer and hub equal
+                                         and the exponential unit still different
+                                         (section 2.2)
 4    Clean checkout of commit d60c008    Stopped in the solver's DRC once run 3 called
                                          for f6ac771; every solver check before it passed
 5    Release proofs of f6ac771           Exponential unit, sequencer and state hub
