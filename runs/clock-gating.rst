@@ -407,16 +407,18 @@ Scope              Changed      Verdict                             Run time
 exp_unit           yes          equivalent                          18 s
 sequencer          yes          equivalent (edge FIFO inside)       37 s
 state_hub          yes          equivalent                          1 s
-lane_array         yes          @LA_VERDICT@                        @LA_TIME@
+lane_array         yes          no answer                           1,841 s
 solver             2 lines      no answer (whole solver, release    1,444 s
                                 RTL before cd5ed50)
 =================  ===========  ==================================  =========
 
 The lane array joins the lane controller, the three lanes and the state hub,
 and the lanes' enables moved from the lanes into the controller, so no
-smaller scope has the same ports on both sides. Two earlier runs of it gave
-no answer either (1,599 s on the RTL before cd5ed50, 1,841 s with unreset
-registers chosen after reset). Where no answer came, the locked testbench
+smaller scope has the same ports on both sides. The run in the table left
+unreset registers free to start as chosen after reset, with a budget of
+2,400 s. An earlier run on the RTL before cd5ed50 gave no answer in 1,599 s,
+and a later one with a budget of 5,400 s on six threads was stopped after
+3,840 s without an answer, to free the machine for the release runs. Where no answer came, the locked testbench
 stands. solver.sv changed only in passing test_mode to the units, and every
 other module is unchanged. ``make release-proof-test`` proves a copy whose
 state hub gates a slot's two rows together on a host write (review finding

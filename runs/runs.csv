@@ -59,3 +59,4 @@ clock-gating,plumbago,sign-off,1.276,0.000,0.096,,0,34435,2060,commit 4512d4e cl
 release-1.2,solver,sign-off,0.666,0.000,0.074,,0,965395,53666,commit 4512d4e clean checkout; release bars pass (30 checks; record check against runs/signoff.csv)
 release-1.2,plumbago,sign-off,1.276,0.000,0.096,,0,34435,2060,commit 4512d4e clean checkout; release bars pass (31 checks; record check against runs/signoff.csv)
 clock-gating,solver,equivalence,,,,,,,,continuous integration on the tree of 5b87014: placed solver against RTL no answer in 1800 s; two steps through the synthesized netlist equal in under a minute
+clock-gating,solver,release-proof,,,,,,,,lane_array of f6ac771 with a 5400 s budget on six threads: stopped at 3840 s without an answer
