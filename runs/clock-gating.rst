@@ -302,7 +302,7 @@ switches while its result is unused.
 -------------------------------------
 
 The first sign-off of the gated RTL, on the working build of commit 7ac6cd7,
-passed every check of the solver but the record (run 1 of section 6). At
+passed every check of the solver but the record (run 1 of section 7). At
 plumbago seven of the gate-level runs of the synthesized netlist failed from
 random starts (seeds 1 and 2), where the solver is simulated from its RTL.
 The failing runs differed from the first step (wrong samples, wrong final
@@ -335,6 +335,7 @@ all have a reset or registers that have none.
 
 ===============  =====  =====================  ====================
 Unit             Flops  Hold mux, release 1.1  Hold mux, release 1.2
+                 (1.2)
 ===============  =====  =====================  ====================
 u_array.u_hub    330    316                    2
 u_array.u_lane0  605    498                    3
@@ -396,8 +397,8 @@ has a test or a proof (tests/mutants/README.rst, sections 2 and 3).
 their ports, from one cycle of reset, with test_mode low, registers free and
 every output compared in every cycle. A clock edge at which rst_n ends is not
 counted (``--race hold`` of tools/release_proof.sh), because the gates of
-reset registers open in reset. The layout keeps the two apart: flat timing at the fast corner shows
-the release of rst_n timed as a removal check at a gated state row (+1.886
+reset registers open in reset. The layout keeps the two apart: flat timing
+at the fast corner shows the release of rst_n timed as a removal check at a gated state row (+1.886
 ns) and as a clock gating check at the enables of the row gate (+1.318 ns)
 and of the sequencer's descriptor gate (+1.138 ns).
 
@@ -446,9 +447,18 @@ Detailed route         setup +0.690 ns, hold +0.060 ns, overflow 3, 0
                        router violations
 =====================  =====================================================
 
-The tree reaches every new gate from its upper levels: the gates sit among
-their registers, and the registers' arrival spreads over 0.353 ns at the slow
-corner. The SRAMs are still clocked ahead of their wrappers' registers by
+``scripts/clock_gate_tree.py`` read the routed solver netlist and DEF of this
+run. The tree builder put each gate a median of 9 um from the centroid of its
+registers, whose mean distance from that centroid is 66 um (median over the
+gates). Only three gates lie farther from the centroid than their registers do
+on average: two lane gates of release 1.1 (217 and 287 um, for 116 registers
+spread over 176 and 207 um) and mode 5's gain exponent gate (190 um, for 8
+registers spread over 144 um). The tree does not reach the gates in its upper
+levels: between the clk port and a gate's clock pin lie 5 to 10 cells (mean
+8.3), against 11 to 14 to any register, so a gate sits at 42% to 82% of its
+registers' clock depth (median 75%) with 1 to 6 buffer levels below it. The
+registers' arrival spreads over 0.353 ns at the slow corner, and the
+insertion and hold budgets are met (below). The SRAMs are still clocked ahead of their wrappers' registers by
 0.596 to 0.739 ns at the slow corner and 0.258 to 0.323 ns at the fast one
 (build/solver/reports/cts_macro_clock.rpt), as planned.
 
@@ -648,7 +658,9 @@ Run  Build                               Outcome
 8. Not checked
 ==============
 
-The lane array and the whole solver are not proven equal to release 1.1,
+The clock tree reaches the new gates in its lower half, not its upper
+levels (section 4). The lane array and the whole solver are not proven
+equal to release 1.1,
 and the locked testbench stands for them. Solver mutant 7 and plumbago
 mutant 24 survive without a test or a proof. The branch coverage of both
 levels is below release 1.1's by the removed hold branches (section 3.2). No
