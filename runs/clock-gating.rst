@@ -658,13 +658,13 @@ Run  Build                               Outcome
 8. Not checked
 ==============
 
-The clock tree reaches the new gates in its lower half, not its upper levels
-(section 4). The lane array and the whole solver are not proven equal to
-release 1.1, and the locked testbench stands for them. Solver mutant 7 and
-plumbago mutant 24 survive without a test or a proof. The branch coverage of
-both levels is below release 1.1's by the removed hold branches (section
-3.2). No operand isolation was tried, and the power table was not searched
-for logic that switches while its result is unused. The sign-off's
+The clock tree reaches the new gates mostly in its lower half, not its upper
+levels (section 4). The lane array and the whole solver are not proven equal
+to release 1.1, and the locked testbench stands for them. Solver mutant 7
+and plumbago mutant 24 survive without a test or a proof. The branch
+coverage of both levels is below release 1.1's by the removed hold branches
+(section 3.2). No operand isolation was tried, and the power table was not
+searched for logic that switches while its result is unused. The sign-off's
 comparison of the final solver netlist with the RTL rests 353 of its 27,241
 compare points, the state hub's rows among them, on 20,000 random cycles
 rather than on a proof (its note in section 5's run); the project's own
