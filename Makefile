@@ -36,11 +36,12 @@ ci: function model-check sram-model budget-check ci-flow solver-equivalence floo
 # Sign-off: both levels to GDS, the sign-off command, the project's own checks
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff signoff-solver signoff-plumbago own-checks
+.PHONY: base-signoff signoff-solver signoff-plumbago own-checks
 
+# Release 1.2's sign-off; make signoff (flow/eco.mk) signs off release 1.3.
 # Every step runs even after a failure, and the target fails at the end if
 # any of them failed, so one run gives every figure.
-signoff:
+base-signoff:
 	@status=0; \
 	$(MAKE) solver-finish solver-views plumbago-finish || status=1; \
 	$(MAKE) signoff-solver || status=1; \
@@ -93,6 +94,16 @@ isolation:
 
 bist-sim:
 	tests/bist_netlist/run.sh
+
+# Second drivers, loops and undriven signals of the RTL of both levels, by
+# synthesis lint. lint-test adds a second driver to a copy of lane.sv, which
+# must fail.
+.PHONY: lint lint-test
+lint:
+	tests/lint/run.sh
+
+lint-test:
+	! tests/lint/run.sh --bad
 
 # The testbench's macro models against the kit's, pin for pin. BAD=1 runs a
 # copy without write-through, which must fail.
@@ -400,3 +411,4 @@ isolation-netlist: $(FINAL_NETLISTS)
 
 bist-netlist: $(FINAL_NETLISTS)
 	tests/bist_netlist/run.sh --netlist $(FINAL_NETLISTS)
+include flow/eco.mk
