@@ -195,7 +195,9 @@ Offset   Name                Access  Fields
                                      TABLES_VALID, bit 5 BIST_BUSY, bit 6
                                      BIST_DONE, bit 7 BIST_FAIL, bit 8
                                      ORDER_ERROR (W1C), bit 9 SAMPLE_STALL
-                                     (W1C), bits 19:16 edge FIFO level
+                                     (W1C), bits 15:10 SATURATED0 to
+                                     SATURATED5 (W1C, release 1.3), bits
+                                     19:16 edge FIFO level
 0x108    BIST_RESULT         RO      bit n: macro n failed (n = 0 to 5
                                      u_coef_a0..a5, 6 to 11 u_coef_b0..b5,
                                      12 u_eigen_a, 13 u_eigen_b, 14
@@ -266,4 +268,10 @@ sub-interval                                       SAMPLE_STALL set
 Isolation while a sample is offered                The sample stays until taken,
                                                    then one zero sample follows
 AXI write and read waiting together                Write first
+Clearing write of SATURATEDi and its set taking    The bit stays set
+effect at the end of one cycle (specification,
+section 2.4)
+Read of STATUS acting in the cycle after a row's   The value before the set
+state write cycle (specification, section 2.4)
+Host write of STATEi with an end of the range      No SATURATED bit is set
 =================================================  =============================

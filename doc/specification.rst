@@ -125,6 +125,36 @@ Each state x_i is a 32-bit signed integer in units that the host chooses. A
 state saturates at its range. The 16-bit sample of state i is
 ``sat16((x_i + 2^15) >>> 16)``, the upper half rounded to nearest.
 
+2.4 Saturation flags
+--------------------
+
+Release 1.3 records saturation. STATUS bits 15:10 are SATURATED0 to
+SATURATED5 (interface document, section 4.3), one sticky bit for each state,
+write 1 to clear like ORDER_ERROR and SAMPLE_STALL in bits 8 and 9.
+
+* Bit 10 + i is set when a state write of the lanes leaves x_i at an end of
+  its range, 0x7FFF_FFFF or 0x8000_0000. Every write that sat32 clamps does
+  so, and a rebuild whose exact sum is an end sets the bit too.
+* A host write of STATE0 to STATE5 never sets a bit. A swap, RUN and memory
+  BIST leave the bits as they are.
+* The solver reset clears every bit, so a power-down loses them: the host
+  reads them before it turns the rail off.
+
+Set cycle. A row's state write cycle is the cycle in which the lanes write
+the states of that row (cycles 53 and 65 of a sub-interval, section 4.4);
+the states hold the new values from the next cycle on. The flag of such a
+state is set at the end of the cycle after the state write cycle, and reads
+1 from the second cycle after the state write cycle on.
+
+Host port timing. A request that the solver's host port takes with
+host_valid in cycle h acts in cycle h + 1: a read returns the register as it
+stands in cycle h + 1, and a write takes effect at the end of cycle h + 1.
+Where a clearing write of bit 10 + i and a set of that bit take effect at the
+end of one cycle, the bit stays set. A read in the cycle after the state
+write cycle returns the value before the set. Plumbago's host bridge passes
+one request at a time to the solver, so the AXI transfer's cycle at plumbago
+sets h.
+
 3. Solver arithmetic
 ====================
 
@@ -471,7 +501,7 @@ macro writes one half through the bit mask.
 
 The rules of this section hold at every rising edge of a macro's clock pin
 from the first reset on, with A_MEN, A_WEN and A_REN read through the macro's
-BIST multiplexer (the A_BIST_ pins while A_BIST_EN is high). A macro is
+BIST multiplexer (the A_BIST\_ pins while A_BIST_EN is high). A macro is
 enabled at an edge where A_MEN is high.
 
 An enabled edge is exactly one access. Either A_WEN or A_REN is high, never
