@@ -30,7 +30,8 @@ picture:     solver-picture
 
 ci-flow: solver-place solver-check
 
-ci: function model-check sram-model budget-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop
+ci: function model-check sram-model budget-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop \
+	lint lint-test eco-ci
 
 # ---------------------------------------------------------------------------
 # Sign-off: both levels to GDS, the sign-off command, the project's own checks
@@ -78,7 +79,7 @@ own-checks:
 # The testbench and the mutants, judged by the sign-off command
 function:
 	signoff run signoff/plumbago.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/plumbago_function
-	signoff run signoff/solver.toml --only lock,design --out $(BUILD)/ci/solver_design
+	signoff run signoff/solver.toml --only lock,design,bench --out $(BUILD)/ci/solver_function
 
 # The reference model against its committed cases and the double-precision reference
 model-check:

@@ -31,8 +31,10 @@ ECO_SYNTH         := $(ECO)/synth
 ECO_SOLVER_FILES   = $(shell $(PYTHON) scripts/design_files.py $(ECO_TREE)/designs/solver.json files)
 ECO_REFERENCE     := $(ECO_SYNTH)/solver.v
 
+# Only the copy's solver RTL counts, so a change of the testbench patches
+# leaves the reference and the layout as they are.
 eco-synth: eco-tree
-	$(call stage,$(ECO_SYNTH)/stamp,$(ECO)/tree.stamp constraints/solver_func.sdc tools/synth.tcl,,$(ECO_REFERENCE),\
+	$(call stage,$(ECO_SYNTH)/stamp,$(ECO_SOLVER_FILES) constraints/solver_func.sdc tools/synth.tcl,,$(ECO_REFERENCE),\
 		$(call synthesize,solver,$(ECO_SOLVER_FILES),constraints/solver_func.sdc,,,$(ECO_SYNTH)))
 
 # ---------------------------------------------------------------------------
@@ -113,7 +115,14 @@ eco-plumbago-finish: eco-solver-finish eco-solver-views plumbago-finish
 		mkdir -p $(ECO_TOP) && cp $(ECO_TOP_START) $(ECO_TOP)/ && \
 		$(call open_layout,$(ECO_TOP_ROUTED),flow/finish.tcl,$(ECO_TOP)/logs/7_finish.log))
 
-eco-layout: eco-solver-finish eco-solver-views eco-plumbago-finish
+eco-layout: eco-solver-finish eco-solver-views eco-plumbago-finish eco-picture
+
+# The ECO's routed solver with the cells that it added marked. The start is
+# named through SOLVER, since the checks below pass SOLVER_FINAL to sub-makes.
+.PHONY: eco-picture
+eco-picture: eco-solver-finish
+	$(VIEWS_PYTHON) scripts/eco_picture.py --eco-def $(ECO_SOLVER)/final/solver.def \
+		--start-def $(SOLVER)/final/solver.def --png $(ECO_SOLVER)/final/solver_eco.png
 
 # Release 1.3's hand-off views, from the ECO's layouts
 ECO_VIEWS      := $(ECO)/views
@@ -225,3 +234,46 @@ signoff:
 	$(MAKE) eco-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN: FAILURES ABOVE"; exit 1; fi; \
 	echo "SIGN-OFF RUN: ALL PASSED"
+
+# ---------------------------------------------------------------------------
+# Continuous integration of the ECO
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-ci eco-function eco-locked-bench eco-early eco-bench-test
+
+# The patched testbench at both levels on the patched copy, with coverage and
+# mutants at the top, as release 1.2's function target does
+eco-function: eco-tree
+	signoff run signoff/solver-eco.toml --only lock,design,bench --out $(BUILD)/ci/solver_eco_function
+	signoff run signoff/plumbago-eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/plumbago_eco_function
+
+# The locked testbench, unchanged, on a copy patched with the RTL change alone
+ECO_LOCKED_TREE := $(ECO)/locked_tree
+ECO_RTL_PATCHES := $(sort $(wildcard eco/*_rtl.patch))
+
+eco-locked-bench:
+	$(PYTHON) scripts/eco_tree.py --tree $(ECO_LOCKED_TREE) --copy "$(ECO_COPIED)" $(ECO_RTL_PATCHES)
+	signoff run signoff/plumbago-eco.toml --only lock,design,bench -D eco_tree=$(ECO_LOCKED_TREE) --out $(BUILD)/ci/plumbago_eco_locked_bench
+
+# Constraints and taps of the ECO's reference netlist before layout
+eco-early: eco-synth
+	signoff run signoff/solver-eco.toml --early $(ECO_REFERENCE) --out $(BUILD)/ci/solver_eco_early
+
+eco-ci: eco-config-check eco-function eco-locked-bench eco-bench-test eco-early
+
+# The patched testbench must fail on a copy whose flags set one cycle late
+# (tests/eco holds the other wrong variants).
+ECO_BAD_TREE := $(ECO)/bad_tree
+
+eco-bench-test:
+	$(PYTHON) scripts/eco_tree.py --tree $(ECO_BAD_TREE) --copy "$(ECO_COPIED)" $(ECO_PATCHES) tests/eco/sat_late.patch
+	! signoff run signoff/plumbago-eco.toml --only bench -D eco_tree=$(ECO_BAD_TREE) --out $(BUILD)/ci/plumbago_eco_bad_bench
+
+# Release 1.3's final solver netlist against release 1.2's, with the six
+# flags' values cut free and driven alike into both; every other point and
+# the read data must be proven equal. The second job compares the flags as
+# they are, and must differ.
+.PHONY: eco-proof
+eco-proof: eco-solver-finish
+	$(call prove_eco,$(SOLVER)/final/solver.v,$(ECO_SOLVER)/final/solver.v,$(ECO)/proof/free,--flags free --budget 1500)
+	$(call prove_eco,$(SOLVER)/final/solver.v,$(ECO_SOLVER)/final/solver.v,$(ECO)/proof/control,--flags kept --expect different --budget 1500)

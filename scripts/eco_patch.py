@@ -13,7 +13,9 @@ each cone ends at registers, ports and macros found by name in the layout.
 A cone also ends at a reference net whose function an existing layout net
 already has: both netlists are simulated on the same 16,384 random values of
 every register, port and macro output (scan enable held low), and a net
-whose values match a layout net's is taken from the layout. A net that a new
+whose values match a layout net's, and which a SAT solver then proves equal
+over the two cones back to registers, ports and macros, is taken from the
+layout. A net that a new
 register reaches is never matched, since a rare term can hide its
 difference, nor is one with fewer than 8 ones or zeros; the reference's
 buffers are not copied. The sign-off's equivalence check then proves the
@@ -38,6 +40,7 @@ import sys
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from netlist import Netlist, liberty_directions, liberty_functions, simulate  # noqa: E402
 import hashlib  # noqa: E402
+from pysat.solvers import Solver  # noqa: E402
 
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl|slgcp|lgcp)")
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate)")
@@ -45,6 +48,11 @@ BUFFER = re.compile(r"sg13g2_buf_")
 VECTORS = 16384
 SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 MAX_SINKS = 8
+
+
+def escaped(name):
+    """Layout name of a reference name: brackets of a bit stay part of the name."""
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def read_placement(path):
@@ -75,8 +83,12 @@ class Patch:
         self.commands = []
         self.cone_sizes = {}
         self.matched = {}
+        self.proven = {}
+        self.tables = {}
+        self.refuted = 0
 
     def signatures(self, functions, scan_enable):
+        self.scan_enable = scan_enable
         mask = (1 << VECTORS) - 1
 
         def random_bits(*key):
@@ -92,6 +104,8 @@ class Patch:
                 return ~random_bits("cell", name, "Q") & mask
             return random_bits("cell", name, pin)
 
+        self.functions = functions
+        self.source = source
         self.reference_values = simulate(self.reference, functions, source)
         layout_values = simulate(self.layout, functions, source)
         self.by_signature = {}
@@ -113,17 +127,102 @@ class Patch:
                 continue
             source_cell = self.layout.driver.get(net, ("port", net))[0]
             repeated = source_cell != "port" and REPEATER.match(self.layout.master(source_cell))
-            known = self.by_signature.get(value)
-            if known is None or (known[1] and not repeated):
-                self.by_signature[value] = (net, bool(repeated))
+            self.by_signature.setdefault(value, []).append((bool(repeated), net))
+        for candidates in self.by_signature.values():
+            candidates.sort()
 
     def match(self, net):
         """Layout net with the function of a reference net, if any."""
+        if net in self.proven:
+            return self.proven[net]
         value = self.reference_values.get(net)
-        if value is None or net in self.tainted:
-            return None
-        found = self.by_signature.get(value)
-        return found[0] if found else None
+        found = None
+        if value is not None and net not in self.tainted:
+            for _, candidate in self.by_signature.get(value, [])[:4]:
+                if self.prove_equal(net, candidate):
+                    found = candidate
+                    break
+                self.refuted += 1
+        self.proven[net] = found
+        return found
+
+    # ---------------------------------------------------------------------
+    # Proof of a match
+    # ---------------------------------------------------------------------
+
+    def truth_clauses(self, master, pin, inputs, output):
+        """Clauses of one cell output from its truth table."""
+        key = (master, pin, len(inputs))
+        if key not in self.tables:
+            names = [name for name, _ in inputs]
+            rows = []
+            for row in range(1 << len(names)):
+                scope = {"MASK": 1, "ZERO": 0}
+                scope.update({name: (row >> index) & 1 for index, name in enumerate(names)})
+                rows.append(eval(self.functions[master][pin], scope) & 1)
+            self.tables[key] = rows
+        clauses = []
+        for row, value in enumerate(self.tables[key]):
+            clause = [-literal if (row >> index) & 1 else literal for index, (_, literal) in enumerate(inputs)]
+            clauses.append(clause + [output if value else -output])
+        return clauses
+
+    def encode(self, netlist, net, tag, variables, clauses):
+        """Literal of a net: a source is shared by name, a gate output is encoded."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in variables:
+                stack.pop()
+                continue
+            source = netlist.driver.get(current)
+            if current in ("1'b0", "1'b1"):
+                literal = len(variables) + 1
+                variables[(tag, current)] = literal
+                clauses.append([literal if current == "1'b1" else -literal])
+                stack.pop()
+                continue
+            if source is None or source[0] == "port" or source[0] not in netlist.cells or \
+                    netlist.master(source[0]) not in self.functions or \
+                    source[1] not in self.functions[netlist.master(source[0])]:
+                if source is None:
+                    key = ("undriven", tag, current)
+                elif source[0] == "port":
+                    key = ("port", source[1])
+                else:
+                    key = ("cell", source[0], source[1])
+                if key == ("port", self.scan_enable):
+                    literal = len(variables) + 1
+                    clauses.append([-literal])
+                elif key not in variables:
+                    literal = len(variables) + 1
+                    variables[key] = literal
+                else:
+                    literal = variables[key]
+                variables[(tag, current)] = literal
+                stack.pop()
+                continue
+            instance, pin = source
+            inputs = [(name, netlist.pins(instance)[name]) for name in netlist.input_pins(instance)
+                      if netlist.pins(instance)[name] is not None]
+            missing = [other for _, other in inputs if (tag, other) not in variables]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            output = len(variables) + 1
+            variables[(tag, current)] = output
+            clauses.extend(self.truth_clauses(netlist.master(instance), pin,
+                                              [(name, variables[(tag, other)]) for name, other in inputs], output))
+        return variables[(tag, net)]
+
+    def prove_equal(self, reference_net, layout_net):
+        variables, clauses = {}, []
+        left = self.encode(self.reference, reference_net, "reference", variables, clauses)
+        right = self.encode(self.layout, layout_net, "layout", variables, clauses)
+        with Solver(name="cadical153", bootstrap_with=clauses) as solver:
+            # The nets differ if some assignment sets one and clears the other.
+            return not solver.solve(assumptions=[left, -right]) and not solver.solve(assumptions=[-left, right])
 
     def resolve(self, net):
         """The net behind a chain of the reference's buffers."""
@@ -265,6 +364,22 @@ class Patch:
                     leaves.setdefault(net, []).append(instance)
         return leaves
 
+    def nearest_with_room(self, leaves, place, extra):
+        """Nearest net of the given ones whose loads stay within the fanout limit."""
+        best = None
+        for net, cells in leaves.items():
+            if len(self.layout.loads.get(net, [])) + extra.get(net, 0) >= MAX_SINKS:
+                continue
+            placed = [self.places[i] for i in cells if i in self.places]
+            if not placed:
+                continue
+            distance = min(math.dist(point, place) for point in placed)
+            if best is None or distance < best[0]:
+                best = (distance, net)
+        if best is None:
+            sys.exit("eco_patch: no net with room for another load")
+        return best[1]
+
     def chains(self):
         """Scan chains of the layout from their input ports: lists of (flop, its SCD net)."""
         lay = self.layout
@@ -336,6 +451,12 @@ class Patch:
         longest = max(len(links) for links in chains.values())
         self.flop_choices = {}
         scan_enables = {}
+        extra = {}
+        enable_leaves = {}
+        for net, loads in lay.loads.items():
+            flops = [i for i, p in loads if p == "SCE"]
+            if flops:
+                enable_leaves[net] = flops
         for register in new:
             master = ref.master(register)
             if master not in SCAN_TWIN:
@@ -378,8 +499,8 @@ class Patch:
             place = leaf_place(leaf)
             self.commands.append(f"connect_pin {{{leaf}}} {{{register}/CLK}}")
 
-            reset = min((net for net in resets if all(i in self.places for i in resets[net][:1])),
-                        key=lambda net: math.dist(self.places[resets[net][0]], place))
+            reset = self.nearest_with_room(resets, place, extra)
+            extra[reset] = extra.get(reset, 0) + 1
             self.commands.append(f"connect_pin {{{reset}}} {{{register}/RESET_B}}")
 
             link = None
@@ -398,6 +519,9 @@ class Patch:
             self.commands.append(f"disconnect_pin {{{scd_net}}} {{{flop}/SCD}}")
             self.commands.append(f"connect_pin {{{q_net}}} {{{flop}/SCD}}")
             enable = scan_enables[flop] if flop in scan_enables else lay.pins(flop)["SCE"]
+            if len(lay.loads.get(enable, [])) + extra.get(enable, 0) >= MAX_SINKS:
+                enable = self.nearest_with_room(enable_leaves, place, extra)
+            extra[enable] = extra.get(enable, 0) + 1
             scan_enables[register] = enable
             self.commands.append(f"connect_pin {{{enable}}} {{{register}/SCE}}")
             chains[index].insert(position, (register, scd_net))
@@ -451,6 +575,39 @@ class Patch:
             x, y = self.places[register]
             self.commands.append(f"place_inst -name {{{register}}} -location {{{x:.3f} {y:.3f}}}")
 
+    def verify(self):
+        """Simulates the patched layout netlist and compares every input of
+        the new and changed registers with the reference's."""
+        lay = self.layout
+        cells = {name: (master, dict(pins)) for name, (master, pins) in lay.cells.items()}
+        for command in self.commands:
+            words = re.findall(r"\{([^{}]*)\}|(\S+)", command)
+            words = [a or b for a, b in words]
+            if words[0] == "make_instance":
+                cells[words[1]] = (words[2], {})
+            elif words[0] in ("connect_pin", "disconnect_pin"):
+                instance, pin = words[2].rsplit("/", 1)
+                if words[0] == "connect_pin":
+                    cells[instance][1][pin] = words[1]
+                else:
+                    cells[instance][1].pop(pin, None)
+        patched = Netlist.__new__(Netlist)
+        patched.ports, patched.cells, patched.directions = lay.ports, cells, lay.directions
+        patched.driver, patched.loads = {}, {}
+        values = simulate(patched, self.functions, self.source)
+        faults = []
+        for register in self.new_registers + self.changed_registers:
+            for pin in self.reference.input_pins(register):
+                if pin == "CLK":
+                    continue
+                expected = self.reference_values.get(self.resolve(self.reference.pins(register)[pin]))
+                found = values.get(cells[register][1].get(pin))
+                if pin == "RESET_B":
+                    expected = self.reference_values.get(self.reference.pins(register)[pin])
+                if expected is None or found != expected:
+                    faults.append(f"{register}/{pin}")
+        return faults
+
     @staticmethod
     def mean(points):
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
@@ -471,6 +628,33 @@ class Patch:
         return [self.nets[net] for net in result if net in self.nets and self.nets[net] in self.layout.driver]
 
 
+def compare(patch, routed):
+    """Every input pin of a register or macro of the reference, but the clock,
+    against the same pin of the routed netlist, on the patch's random values."""
+    ref = patch.reference
+    values = simulate(routed, patch.functions, patch.source)
+    compared, faults = 0, []
+    for instance in sorted(ref.cells):
+        if not patch.sequential(ref, instance):
+            continue
+        if instance not in routed.cells:
+            faults.append(f"{instance} is missing")
+            continue
+        for pin in ref.input_pins(instance):
+            if pin in ("CLK", "A_CLK", "B_CLK") or ref.pins(instance)[pin] is None:
+                continue
+            expected = patch.reference_values.get(ref.pins(instance)[pin])
+            found = values.get(routed.pins(instance).get(pin))
+            compared += 1
+            if expected is None or expected != found:
+                faults.append(f"{instance}/{pin}")
+    for fault in faults[:20]:
+        print(f"eco_patch: differs: {fault}")
+    print(f"eco_patch: {compared - len(faults)} of {compared} register and macro inputs equal the reference's "
+          f"on {VECTORS} random vectors")
+    return 1 if faults else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", required=True, help="new reference netlist")
@@ -480,6 +664,8 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--reset", default="rst_n")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--compare", help="a routed netlist of the patched layout, to compare with the "
+                        "reference at every register and macro input instead of writing a patch")
     parser.add_argument("--report", help="cone counts of the dry run")
     parser.add_argument("--tcl", help="layout edits")
     args = parser.parse_args()
@@ -490,7 +676,15 @@ def main():
     layout = Netlist(args.layout, directions)
     patch = Patch(reference, layout, read_placement(args.definition), macros)
     patch.signatures(liberty_functions(args.liberty), args.scan_enable)
+    if args.compare:
+        sys.exit(compare(patch, Netlist(args.compare, directions)))
     patch.build(args.clock, args.reset, args.scan_enable)
+    faults = patch.verify()
+    if faults:
+        sys.exit(f"eco_patch: the patched layout netlist differs from the reference at {len(faults)} register "
+                 f"inputs, such as {', '.join(faults[:6])}")
+    print("eco_patch: every input of the new and changed registers equals the reference's on "
+          f"{VECTORS} random vectors")
 
     lines = [f"# generated by scripts/eco_patch.py from {args.reference} and {args.layout}",
              f"new registers        {len(patch.new_registers)}",
@@ -498,6 +692,7 @@ def main():
              f"cone gates (shared gates once) {len(patch.gates)}",
              f"new nets             {len(patch.new_nets)}",
              f"cone inputs taken from layout nets of the same function {len(set(patch.matched.values()))}",
+             f"signature matches that the SAT solver refuted {patch.refuted}",
              "", "register                                  cone gates"]
     for register in patch.new_registers + patch.changed_registers:
         kind = "new" if register in patch.new_registers else "changed"
@@ -515,6 +710,7 @@ def main():
     if args.report:
         open(args.report, "w").write(text)
     if args.tcl:
+        # Brackets of bit names are part of the database's names.
         with open(args.tcl, "w") as out:
             out.write(f"# generated by scripts/eco_patch.py from {args.reference} and {args.layout}\n")
             out.write("set eco_dead_nets {" + " ".join(f"{{{net}}}" for net in getattr(patch, "dead_nets", [])) + "}\n")
@@ -529,6 +725,9 @@ def main():
             out.write("set eco_held_nets {" + " ".join(f"{{{name}}}" for name in held) + "}\n")
             out.write("set eco_touched_nets {" + " ".join(f"{{{name}}}" for name in touched) + "}\n")
             out.write("\n".join(patch.commands) + "\n")
+        text = open(args.tcl).read()
+        text = re.sub(r"\{([^{}]*)\}", lambda match: "{" + escaped(match.group(1)) + "}", text)
+        open(args.tcl, "w").write(text)
 
 
 if __name__ == "__main__":

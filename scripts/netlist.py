@@ -121,9 +121,15 @@ class Netlist:
                             bits.append(item)
                     for index, bit in enumerate(bits):
                         pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+                    assert next(stream) == ")"
                 else:
+                    item = next(stream)
+                    if item == "[":
+                        net = f"{net}[{next(stream)}]"
+                        assert next(stream) == "]"
+                        item = next(stream)
                     pins[pin] = net
-                assert next(stream) == ")"
+                    assert item == ")", (instance, pin, item)
             assert next(stream) == ";"
             self.cells[instance] = (master, pins)
         for port, direction in self.ports.items():
