@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 1df2524..ec7ee50 100644
+index 072f798..f47e047 100644
 --- a/design.json
 +++ b/design.json
-@@ -73,7 +73,8 @@
+@@ -72,7 +72,8 @@
        "+test=edges",
        "+test=power",
        "+test=bist",
@@ -13,10 +13,10 @@ index 1df2524..ec7ee50 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/designs/solver.json b/designs/solver.json
-index 5f73620..ac6d3b6 100644
+index aae6847..1d9505d 100644
 --- a/designs/solver.json
 +++ b/designs/solver.json
-@@ -62,7 +62,8 @@
+@@ -61,7 +61,8 @@
        "+test=edges",
        "+test=power",
        "+test=bist",
@@ -27,7 +27,7 @@ index 5f73620..ac6d3b6 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
-index f091553..d335d4c 100644
+index f091553..3f6dee0 100644
 --- a/tb/plumbago_tb.sv
 +++ b/tb/plumbago_tb.sv
 @@ -46,6 +46,10 @@ module plumbago_tb;
@@ -432,7 +432,19 @@ index f091553..d335d4c 100644
      finish(0, "saturation");
  
      for (int s = 0; s < steps && base_sample + s < got_sample.size(); s++) begin
-@@ -2482,6 +2648,407 @@ module plumbago_tb;
+@@ -2436,6 +2602,11 @@ module plumbago_tb;
+     ctrl_write(32'h0, OKAY, "(stop)");
+     wait_idle();
+ 
++    // The steps above read coefficient banks that nothing has loaded, so
++    // their states, and any flag that they set, are not predicted.
++    reg_write(REG_STATUS, SAT_BITS, OKAY, "(clear SATURATED after the steps on unloaded banks)");
++    sat_expected = '0;
++
+     // BIST over all macros
+     mark_macros();
+     ctrl_write(CTRL_BIST, OKAY, "(BIST_START)");
+@@ -2482,6 +2653,407 @@ module plumbago_tb;
      end
    endtask
  
@@ -840,7 +852,7 @@ index f091553..d335d4c 100644
    // =========================================================================
    // Run: axi
    // =========================================================================
-@@ -2714,7 +3281,9 @@ module plumbago_tb;
+@@ -2714,7 +3286,9 @@ module plumbago_tb;
      rng_state        = 32'h2545_F491;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("feed=%s", feed_name)) feed_name = "queued";
@@ -851,7 +863,7 @@ index f091553..d335d4c 100644
        fail($sformatf("unknown run %s", test_name));
        finish_bench();
      end
-@@ -2804,4 +3373,13 @@ module plumbago_tb;
+@@ -2804,4 +3378,13 @@ module plumbago_tb;
      end
    end
  

@@ -167,7 +167,7 @@ ECO_FINAL_NETLISTS := $(ECO)/final_netlists.f
 ECO_RTL_LIST       := $(ECO)/rtl.f
 
 ECO_CHECKS := eco-flat-timing eco-ir-sum eco-scan-sim eco-chain-check eco-solver-check eco-xprop \
-	eco-isolation-netlist eco-bist-netlist eco-lef-check eco-liberty-check eco-upf-check budget-check
+	eco-isolation-netlist eco-bist-netlist eco-lef-check eco-liberty-check eco-upf-check budget-check eco-proof
 .PHONY: $(ECO_CHECKS)
 
 eco-checks:
