@@ -286,7 +286,46 @@ P3   The SRAM wrappers have nothing to   minor     The wrappers are left as they
      the count of table reads fails.
 ===  ==================================  ========  ==================================  ==================  ========================
 
-5. Closing a finding
+5. Review of the saturation ECO
+===============================
+
+The plan of the saturation flags as an ECO on release 1.2's routed solver was
+reviewed against the requirements, the plan and the design of release 1.2.
+Two findings were serious, and the plan already takes in the fix of the first
+four. The following table lists the five and how each is closed.
+
+===  ==================================  ========  ==================================  ==================  ========================
+ID   Failing case                        Severity  Fix in the design                   Covered by          Status
+===  ==================================  ========  ==================================  ==================  ========================
+E1   A new solver offset answers DECERR  serious   The six sticky bits take STATUS     test=saturation     Met: the patched bench
+     at plumbago, whose bridge decodes             bits 15:10, write 1 to clear, so    and the flag        passes at both levels;
+     the solver's map, so a read or                STATUS's path carries them and      checks of every     plumbago's netlist,
+     clear never reaches a new                     plumbago is not changed             run, over AXI;      placement and base
+     register while a solver-level                 (specification, section 2.4).       plumbago's          layers unchanged
+     test passes.                                                                      [frozen] netlist
+E2   A flag registered from the lane's   serious   The flag compares the hub's state   cone counts of the  Met: cones of 2 and 28
+     clamp compare copies the 50-bit               register one cycle after a lane     dry run;            to 29 gates for the new
+     sum of the rebuild, about 1,700               write of its row (sat_flags.sv),    cells_added of the  flops; 396 cells added
+     cells against a goal of 500.                  so each cone ends at named          [frozen] check      against 500
+                                                   registers and the lanes are not
+                                                   touched.
+E3   The sticky bit sets a cycle after   minor     The specification fixes the set     sweeps of reads     Met: 49 probes pass;
+     the plan's wording, so a clearing             cycle from the row's state write    and clearing        the late-set variant
+     write or read in that cycle sees              and the meeting rules refer to it   writes around both  fails
+     another value than a bench                    (specification, section 2.4).       rows' writes;       (make eco-bench-test)
+     written from the plan expects.                                                    tests/eco variants
+E4   The nearest free-clock leaf may     minor     Each new flop joins the nearest     [frozen]            Met: 12 flops on 9
+     already hold 8 sinks, the                     free-clock leaf with fewer than 8   clock_tree with     leaves of at most 8
+     library's fanout limit, and no                sinks and is placed beside it;      flops excepted;     sinks; reset leaves at
+     clock cell may be added.                      reset and scan enable leaves keep   the fanout and      9 and 10 loads in the
+                                                   the same limit.                     slew checks         first round, now within
+E5   The ECO netlist's equivalence may   minor     A dry run compares release 1.2's    dry-run             Met: open points are the
+     stay undecided if the new                     final netlist with the new          equivalence and     12 new and 6 changed
+     reference restructures an                     reference before layout work.       make eco-dry-run;   registers alone, in 49
+     unchanged unit.                                                                   equiv of the ECO    s; equiv passes
+===  ==================================  ========  ==================================  ==================  ========================
+
+6. Closing a finding
 ====================
 
 A serious finding is closed only when its own test exists and passes. A minor
@@ -312,3 +351,6 @@ P1 is closed by the goals check of the solver's sign-off and the hold count
 of run record clock-gating, P2 by the axi run and the release proofs of the
 state hub, and P3 by the macro pin activity checks of the testbench and the
 SRAM clock advance of the routed solver.
+
+E1 to E5 are closed by the runs named in their rows (run record
+saturation-eco).

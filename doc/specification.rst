@@ -806,3 +806,11 @@ The RTL is frozen again at commit 4512d4e, the commit of release 1.2, from
 whose clean checkout both levels were signed off (run record clock-gating,
 section 5). Its RTL is that of commit f6ac771. The rule above holds again
 from this commit on.
+
+Release 1.3 changes the function by one field, the saturation flags of
+section 2.4, because a test rig could not tell a saturated emulated converter
+from a healthy one. rtl/ stays as release 1.2 froze it. The change stands as
+patches in eco/, first committed at 08ee092 (the RTL change,
+eco/01_rtl.patch), which the build applies to a copy of the tree, and it was
+made as a functional ECO on release 1.2's routed solver (run record
+saturation-eco). The rule above holds for the patches as for rtl/.
