@@ -167,7 +167,7 @@ ECO_FINAL_NETLISTS := $(ECO)/final_netlists.f
 ECO_RTL_LIST       := $(ECO)/rtl.f
 
 ECO_CHECKS := eco-flat-timing eco-ir-sum eco-scan-sim eco-chain-check eco-solver-check eco-xprop \
-	eco-isolation-netlist eco-bist-netlist eco-lef-check eco-liberty-check eco-upf-check budget-check eco-proof
+	eco-isolation-netlist eco-bist-netlist eco-lef-check eco-liberty-check eco-upf-check budget-check eco-proof eco-top-unchanged
 .PHONY: $(ECO_CHECKS)
 
 eco-checks:
@@ -277,3 +277,15 @@ eco-bench-test:
 eco-proof: eco-solver-finish
 	$(call prove_eco,$(SOLVER)/final/solver.v,$(ECO_SOLVER)/final/solver.v,$(ECO)/proof/free,--flags free --budget 1500)
 	$(call prove_eco,$(SOLVER)/final/solver.v,$(ECO_SOLVER)/final/solver.v,$(ECO)/proof/control,--flags kept --expect different --budget 1500)
+
+# plumbago's layout of release 1.3 is release 1.2's: its final DEF and routed
+# netlist must equal release 1.2's byte for byte. This stands in for the
+# [frozen] check of the top level, which refuses a start that equals the
+# final layout. BAD=1 compares with a copy whose first placed component moved.
+.PHONY: eco-top-unchanged
+eco-top-unchanged: eco-plumbago-finish
+	@mkdir -p $(ECO)/spoiled
+	@sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( \11000 /' $(ECO_TOP)/final/plumbago.def > $(ECO)/spoiled/plumbago.def
+	cmp $(TOP)/final/plumbago.def $(if $(BAD),$(ECO)/spoiled/plumbago.def,$(ECO_TOP)/final/plumbago.def)
+	cmp $(TOP)/6_route.v $(ECO_TOP)/6_route.v
+	@echo "eco-top-unchanged: plumbago's final DEF and routed netlist equal release 1.2's"

@@ -145,7 +145,8 @@ def read_def(path):
             found = re.search(r"-\s+(\S+)", entry)
             if not found:
                 continue
-            terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+            # Connections come before the first property; routed wires follow it.
+            terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+", 1)[0])
             layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
             layout["nets"][found.group(1).replace("\\", "")] = {
                 "terms": [(inst.replace("\\", ""), pin) for inst, pin in terms],

@@ -13,6 +13,7 @@ that synthesis and the sign-off command read them where they stand.
 
 import argparse
 import json
+import os
 import pathlib
 import shutil
 import subprocess
@@ -51,10 +52,14 @@ def main():
         else:
             shutil.copy2(source, target)
 
+    # Inside a repository git apply skips paths outside the current folder
+    # without a word, so the copy is kept out of any repository above it, and
+    # each patch must then also apply in reverse, which shows it took effect.
+    environment = dict(os.environ, GIT_CEILING_DIRECTORIES=str(tree.resolve().parent))
     for patch in args.patches:
         patch_path = pathlib.Path(patch).resolve()
-        for step in (["--check"], []):
-            result = subprocess.run(["git", "apply", *step, str(patch_path)], cwd=tree,
+        for step in (["--check"], [], ["--check", "--reverse"]):
+            result = subprocess.run(["git", "apply", *step, str(patch_path)], cwd=tree, env=environment,
                                     capture_output=True, text=True)
             if result.returncode != 0:
                 sys.stderr.write(result.stderr)
