@@ -500,3 +500,32 @@ their own (specification, section 6.5). For the chip:
   (section 5.1).
 * Scan chains keep their count and ports; their lengths are 294 to 306
   flops (section 10.2).
+
+12. Changes in release 1.3
+==========================
+
+Release 1.3 adds the saturation flags, STATUS bits 15:10 of the solver's
+registers (interface, section 4.3; specification, section 2.4), by an ECO on
+release 1.2's routed solver. For the chip:
+
+* The software reads SATURATED0 to SATURATED5 in STATUS at 0x104 and clears
+  them by writing 1. They read 0 after every power-up and core reset, so the
+  host reads them before it turns the rail off. No interrupt is added, and
+  fault_irq is unchanged.
+* No pin, port, supply, tap or UPF rule changes. The LEF of plumbago and the
+  solver's LEF are line for line those of release 1.2 (``scripts/view_diff.py``
+  on the views of both releases), and plumbago's own netlist, placement and
+  routing are release 1.2's. Only the merged GDS differs, by the solver's.
+* The timing models keep every pin and arc. Values move where the ECO
+  touched the solver: at the slow corner the largest change of a plumbago
+  arc is 0.068 ns (clk to scan_out[4]) and of its minimum period 0.084 ns;
+  in the solver's own model clk to scan_out[2] is 0.93 ns later, because the
+  last flop of that chain also drives a new gate. The flat timing of both
+  levels passes (+0.395 ns setup, +0.059 ns hold, against +0.690 and
+  +0.060 ns in release 1.2).
+* Power rises by 0.1 mW: 39.20 mW in the solver and 41.37 mW at plumbago on
+  the workload (39.10 and 41.27 mW), and the memory BIST draws 17.25 mW. The
+  summed drop of every rail is that of release 1.2 within 0.001 percentage
+  points (VSS 0.431% at 1.25 times the power).
+* The scan chains keep their count and ports, and 12 new flops join chains
+  of the solver: the 28 chains hold 296 to 306 flops (section 10.2).

@@ -27,7 +27,7 @@ index aae6847..1d9505d 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
-index f091553..3f6dee0 100644
+index f091553..6d94dfb 100644
 --- a/tb/plumbago_tb.sv
 +++ b/tb/plumbago_tb.sv
 @@ -46,6 +46,10 @@ module plumbago_tb;
@@ -444,7 +444,7 @@ index f091553..3f6dee0 100644
      // BIST over all macros
      mark_macros();
      ctrl_write(CTRL_BIST, OKAY, "(BIST_START)");
-@@ -2482,6 +2653,407 @@ module plumbago_tb;
+@@ -2482,6 +2653,415 @@ module plumbago_tb;
      end
    endtask
  
@@ -655,6 +655,9 @@ index f091553..3f6dee0 100644
 +      read_status(status);
 +      check_sat(status, sat_expected, $sformatf("%s: host writes of STATE0..5 at the ends", what));
 +    end
++    ctrl_write(SAT_BITS, OKAY, "(CTRL with bits 15:10 set)");
++    read_status(status);
++    check_sat(status, sat_expected, $sformatf("%s: a CTRL write with bits 15:10 set", what));
 +  endtask
 +
 +  // Switch mode 0 of the case's operating point, into the shadow bank
@@ -804,6 +807,11 @@ index f091553..3f6dee0 100644
 +    note($sformatf("case saturation: %0d sub-intervals checked one by one", sat_subs));
 +    if (sat_expected == 6'h0) fail("saturation: no flag left set after the case");
 +
++    // A whole run of the case sets every flag again, so that the writes below
++    // are seen to leave each of them, whatever bit of the data they carry.
++    case_full("saturation");
++    if (sat_expected != 6'h3F) fail($sformatf("saturation: flags %06b after a whole run, expected 111111", sat_expected));
++
 +    // A swap, RUN and host writes at the ends leave the flags as they are
 +    swap_in();
 +    expect_read(REG_STATUS, {16'h0, sat_expected, 10'h0}, SAT_BITS, "(SATURATED after a swap)");
@@ -852,7 +860,7 @@ index f091553..3f6dee0 100644
    // =========================================================================
    // Run: axi
    // =========================================================================
-@@ -2714,7 +3286,9 @@ module plumbago_tb;
+@@ -2714,7 +3294,9 @@ module plumbago_tb;
      rng_state        = 32'h2545_F491;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("feed=%s", feed_name)) feed_name = "queued";
@@ -863,7 +871,7 @@ index f091553..3f6dee0 100644
        fail($sformatf("unknown run %s", test_name));
        finish_bench();
      end
-@@ -2804,4 +3378,13 @@ module plumbago_tb;
+@@ -2804,4 +3386,13 @@ module plumbago_tb;
      end
    end
  
