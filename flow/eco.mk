@@ -49,8 +49,10 @@ ECO_LIBERTY   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 	$(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-eco-cones: eco-synth solver-finish
-	$(call stage,$(ECO_PATCH_DIR)/stamp,$(ECO_SYNTH)/stamp $(SOLVER)/7_finish.stamp scripts/eco_patch.py scripts/netlist.py,,\
+# Release 1.2's final netlist comes from its views stage, its DEF from finish.
+eco-cones: eco-synth solver-finish solver-views
+	$(call stage,$(ECO_PATCH_DIR)/stamp,$(ECO_SYNTH)/stamp $(SOLVER)/7_finish.stamp $(SOLVER)/8_views.stamp \
+		scripts/eco_patch.py scripts/netlist.py,,\
 		$(ECO_PATCH_DIR)/solver_patch.tcl $(ECO_PATCH_DIR)/cones.rpt,\
 		mkdir -p $(ECO_PATCH_DIR) && $(PYTHON) scripts/eco_patch.py --reference $(ECO_REFERENCE) \
 			--layout $(SOLVER_FINAL)/solver.v --def $(SOLVER_FINAL)/solver.def $(addprefix --liberty ,$(ECO_LIBERTY)) \
@@ -274,7 +276,7 @@ eco-bench-test:
 # the read data must be proven equal. The second job compares the flags as
 # they are, and must differ.
 .PHONY: eco-proof
-eco-proof: eco-solver-finish
+eco-proof: eco-solver-finish eco-solver-views solver-views
 	$(call prove_eco,$(SOLVER)/final/solver.v,$(ECO_SOLVER)/final/solver.v,$(ECO)/proof/free,--flags free --budget 1500)
 	$(call prove_eco,$(SOLVER)/final/solver.v,$(ECO_SOLVER)/final/solver.v,$(ECO)/proof/control,--flags kept --expect different --budget 1500)
 

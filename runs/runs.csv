@@ -60,3 +60,15 @@ release-1.2,solver,sign-off,0.666,0.000,0.074,,0,965395,53666,commit 4512d4e cle
 release-1.2,plumbago,sign-off,1.276,0.000,0.096,,0,34435,2060,commit 4512d4e clean checkout; release bars pass (31 checks; record check against runs/signoff.csv)
 clock-gating,solver,equivalence,,,,,,,,continuous integration on the tree of 5b87014: placed solver against RTL no answer in 1800 s; two steps through the synthesized netlist equal in under a minute
 clock-gating,solver,release-proof,,,,,,,,lane_array of f6ac771 with a 5400 s budget on six threads: stopped at 3840 s without an answer
+saturation-eco,solver,synthesis,,,,,,,42884,patched copy synthesized as the new reference; 8061 registers (release 1.2: 42801 cells; 8049)
+saturation-eco,solver,dry-run,,,,,,,,release 1.2 final netlist against the new reference: open points exactly the 12 new and 6 changed registers in 49 s
+saturation-eco,solver,eco-patch,,,,,,,567,round 1: whole cones of the read data bits; over the 500-cell goal before buffers; not laid out
+saturation-eco,solver,eco-patch,,,,,,,0,round 2: nets matched on 4096 random vectors; the read data bits matched their old input; tainted nets never matched since
+saturation-eco,solver,eco-route,0.115,,0.060,,0,,213,round 3: antenna repair on global routes put jumpers on 119 start nets (dropped); new gates placed by same-named layout cells
+saturation-eco,solver,eco-route,-0.376,,0.060,,0,,,round 4: start net with a new far load held untouched; start nets that gain a load may be buffered since
+saturation-eco,solver,eco-route,0.333,,0.060,,0,,318,round 5: repair on global routes and on the extracted layout
+saturation-eco,solver,sign-off,,,,,0,,318,round 6: parasitics (bit brackets lost), fanout of reset leaves, equiv/rtl/gatesim on read data bits 15:10 failed; frozen slack drc lvs passed
+saturation-eco,solver,eco-route,0.395,,0.059,,0,968783,396,round 7: matches proven by SAT (103 refuted); 101 gates removed; equiv parasitics electrical pass
+saturation-eco,solver,sign-off,0.364,0.000,0.073,,0,968783,396,round 8 working build: every check but the record; mutant 15 (clear's STATUS decode stuck at 1) survived
+saturation-eco,plumbago,sign-off,1.280,0.000,0.096,,0,34435,2060,round 8 working build: frozen cannot run (start equals final layout; pending row); gatesim test=bist seed 2 flags from unloaded banks (bench patch fixed)
+saturation-eco,solver,continuous-integration,,,,,,,,clean clone: eco tree had no patch applied (git apply inside a clone skips paths); caught by make eco-bench-test; fixed

@@ -169,17 +169,32 @@ Run  Build                                 Outcome
      leaves within the fanout limit        parasitics and electrical pass (84 s); the proof
                                            against release 1.2 equal in 2 s
 8    Sign-off of run 7, working build      Solver: every check passed but the record
-                                           (section 5). plumbago: gate-level runs of test=
-                                           bist from random start seed 2 saw flags set by
-                                           steps on coefficient banks that nothing had
-                                           loaded; the testbench patch clears them
-                                           unchecked there
+                                           (section 5); mutant 15 (the STATUS decode of
+                                           the flags' clear stuck at 1) survived.
+                                           plumbago: the frozen check refused to run
+                                           (section 5); gate-level runs of test=bist from
+                                           random start seed 2 saw flags set by steps on
+                                           coefficient banks that nothing had loaded, and
+                                           the testbench patch clears them unchecked there
+9    Continuous integration on a clean     The late-set variant passed the testbench: in a
+     clone                                 clone, build/ lies inside the repository, where
+                                           git apply skipped every path of the patches
+                                           without a word, so the copy was release 1.2's.
+                                           The copy is now kept out of the repository and
+                                           each patch must also apply in reverse
+10   Mutants of the solver's ECO           Mutant 15 survived because only two flags were
+     configuration                         set when other registers were written; a whole
+                                           run of the case now sets all six first, and a
+                                           CTRL write with bits 15:10 set follows. 30 of
+                                           30 and 20 of 20 caught
+11   Clean checkout of commit @RELEASE@    Section 5
+12   Release runs on run 11's layouts      Section 5
 ===  ====================================  ==================================================
 
 5. Sign-off
 ===========
 
-Excerpt of the solver's ECO sign-off of run 8 (signoff/solver-eco.toml):
+Excerpt of the solver's ECO sign-off of run 11 (signoff/solver-eco.toml):
 
 .. code-block:: text
 
@@ -212,7 +227,38 @@ nets_rerouted             .       1,243
 6. Before and after
 ===================
 
-@BEFORE_AFTER@
+The following table compares the sign-off of release 1.2 (clean checkout of
+4512d4e, runs/signoff.csv of that release) with that of release 1.3 (run 11).
+The flat timing of release 1.2 was run again on its layouts in this tree
+(``make flat-timing``), and its other own figures come from the run record
+clock-gating.
+
+==========================================  ======================  ======================
+Figure                                      Release 1.2             Release 1.3
+==========================================  ======================  ======================
+Solver synthesized cells (synth_cells)      42,667                  42,868
+Solver placed instances                     53,666                  53,961
+Solver cell area                            965,395 um2             968,783 um2
+Solver wire length                          4,285.5 mm              4,346.7 mm
+Solver power, workload                      39.10 mW                39.20 mW
+Solver setup, slow / hold, fast             +0.666 / +0.074 ns      +0.364 / +0.073 ns
+plumbago cells, cell area                   2,060, 34,435 um2       2,060, 34,435 um2
+plumbago power, workload                    41.27 mW                41.37 mW
+plumbago setup, slow / hold, fast           +1.276 / +0.096 ns      +1.280 / +0.096 ns
+Flat timing setup / hold                    +0.690 / +0.060 ns      +0.395 / +0.059 ns
+Flat latest clk arrival at a register       2.118 ns                2.122 ns
+clk to the solver pin / inside              0.352 / 1.767 ns        0.352 / 1.770 ns
+IR at 1.25x, summed: VSS, VDD_SW, VDD       0.430, 0.210, 0.111%    0.431, 0.210, 0.111%
+Scan chains                                 28, 294 to 306 flops    28, 296 to 306 flops
+Memory BIST power                           17.17 mW                17.25 mW
+==========================================  ======================  ======================
+
+The solver's worst setup path now ends at a new flag register. It starts at
+the bank's address register and passes the old STATUS offset decode, whose
+net now also reaches the six flags' clear logic, spread over the clock leaves
+that had room. It keeps 0.364 ns at sign-off. The power rises by the twelve
+flops and the new logic, and by the patched testbench's own reads of STATUS
+during the workload (shadow writes 4,439 against 4,503, 1.4% fewer).
 
 7. Function
 ===========
@@ -240,7 +286,19 @@ reports no difference, since every STATUS comparison it makes masks bits
 ``make eco-bench-test`` shows the late-set variant failing through the
 sign-off command.
 
-@FUNCTION_TABLE@
+The following table gives coverage and mutants of the ECO's configurations
+(run 11) against release 1.2's.
+
+==================================  ==============  ==============  ==============  ==============
+Figure                              Solver 1.2      Solver 1.3      plumbago 1.2    plumbago 1.3
+==================================  ==============  ==============  ==============  ==============
+Lines covered                       99.12%          @SL@            98.38%          @PL@
+Branches covered                    97.74%          @SB@            96.61%          @PB@
+Mutants caught, all / control       29/30, 20/20    @SM@            29/30, 20/20    @PM@
+==================================  ==============  ==============  ==============  ==============
+
+coverage/uncovered.txt of both levels lists the same lines and branches as
+release 1.2's, so every new line and branch is covered. @SURVIVORS@
 
 ``make eco-proof`` proves the ECO's final solver netlist equal to release
 1.2's with the six flags' values cut free and driven alike into both
@@ -269,4 +327,18 @@ copy with one variable a row, in 1.1 s. No defect is listed.
 9. Not checked
 ==============
 
-@NOT_CHECKED@
+plumbago's [frozen] check does not run: the sign-off command refuses a start
+that equals the final layout, and the ECO leaves plumbago's routed layout
+byte for byte as release 1.2 wrote it. The pending row says so, and
+``make eco-top-unchanged`` stands in for it, so plumbago's sign-off is OPEN
+and its release bars do not pass. The flags' own values (their set and clear
+logic) have no partner in release 1.2 and are left out of the proof against
+it; the sign-off's equiv and rtl checks prove them against release 1.3's RTL.
+Neither proof covers scan mode, which the scan shift simulation exercises.
+STATUS reads while a case runs with queued events are bounded by the
+sub-intervals certainly and possibly done, not checked after each single
+state write; the saturation run checks after each state write. The six-lane
+build was not run. The solver's model arc from clk to scan_out[2] is 0.93 ns
+later at the slow corner (the chain's last flop drives a new gate) and was
+not repaired, since the shift budgets pass. The DRC deck's density rules did
+not run.
