@@ -813,4 +813,5 @@ from a healthy one. rtl/ stays as release 1.2 froze it. The change stands as
 patches in eco/, first committed at 08ee092 (the RTL change,
 eco/01_rtl.patch), which the build applies to a copy of the tree, and it was
 made as a functional ECO on release 1.2's routed solver (run record
-saturation-eco). The rule above holds for the patches as for rtl/.
+saturation-eco). Release 1.3 is built and signed off from commit 382c1ab.
+The rule above holds for the patches as for rtl/.

@@ -72,3 +72,5 @@ saturation-eco,solver,eco-route,0.395,,0.059,,0,968783,396,round 7: matches prov
 saturation-eco,solver,sign-off,0.364,0.000,0.073,,0,968783,396,round 8 working build: every check but the record; mutant 15 (clear's STATUS decode stuck at 1) survived
 saturation-eco,plumbago,sign-off,1.280,0.000,0.096,,0,34435,2060,round 8 working build: frozen cannot run (start equals final layout; pending row); gatesim test=bist seed 2 flags from unloaded banks (bench patch fixed)
 saturation-eco,solver,continuous-integration,,,,,,,,clean clone: eco tree had no patch applied (git apply inside a clone skips paths); caught by make eco-bench-test; fixed
+saturation-eco,solver,sign-off,0.364,0.000,0.073,,0,968783,396,run 11: clean checkout of 382c1ab; SIGNOFF PASS (29 checks); every own check passed; recorded
+saturation-eco,plumbago,sign-off,1.280,0.000,0.096,,0,34435,2060,run 11: clean checkout of 382c1ab; SIGNOFF OPEN (29 passed; frozen open on its tool pending row)

@@ -187,12 +187,33 @@ Run  Build                                 Outcome
                                            run of the case now sets all six first, and a
                                            CTRL write with bits 15:10 set follows. 30 of
                                            30 and 20 of 20 caught
-11   Clean checkout of commit @RELEASE@    Section 5
+11   Clean checkout of commit 382c1ab      Section 5
 12   Release runs on run 11's layouts      Section 5
 ===  ====================================  ==================================================
 
 5. Sign-off
 ===========
+
+The clean checkout of commit 382c1ab (run 11) ran
+``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` and ended with
+SIGN-OFF RUN: ALL PASSED: SIGNOFF PASS on the solver's ECO configuration (29
+checks), SIGNOFF OPEN on plumbago's (29 checks passed, the frozen check open
+on its pending row), and every own check on the ECO's layouts passed (flat
+timing, IR sum, scan shift and chain balance, floorplan, four-state reset,
+isolation and BIST on the final netlists, the views' checks, the budgets,
+the ECO proof and the unchanged top level). It recorded runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS solver-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF OPEN plumbago-eco (not signed off): 29 passed; open: frozen; not applicable: lock, rebuilt, faults, record
+   FLAT TIMING PASS
+   sum VSS at 1.25 x power: 5.17 mV, 0.431%                   PASS
+   BIST 17.25 mW against the workload's 39.20 mW              PASS
+   pass  scan           28 chains of 296 to 306 flops (spread 3.3%), 306 of 306 flops here linked
+   ECO PROOF solver against release 1.2, flags free, read bits 15:10 compared: EQUIVALENT in 1 s
+   eco-top-unchanged: plumbago's final DEF and routed netlist equal release 1.2's
+   SIGN-OFF RUN: ALL PASSED
 
 Excerpt of the solver's ECO sign-off of run 11 (signoff/solver-eco.toml):
 
@@ -292,13 +313,15 @@ The following table gives coverage and mutants of the ECO's configurations
 ==================================  ==============  ==============  ==============  ==============
 Figure                              Solver 1.2      Solver 1.3      plumbago 1.2    plumbago 1.3
 ==================================  ==============  ==============  ==============  ==============
-Lines covered                       99.12%          @SL@            98.38%          @PL@
-Branches covered                    97.74%          @SB@            96.61%          @PB@
-Mutants caught, all / control       29/30, 20/20    @SM@            29/30, 20/20    @PM@
+Lines covered                       99.12%          99.14%          98.38%          98.41%
+Branches covered                    97.74%          97.78%          96.61%          96.66%
+Mutants caught, all / control       29/30, 20/20    30/30, 20/20    29/30, 20/20    29/30, 20/20
 ==================================  ==============  ==============  ==============  ==============
 
 coverage/uncovered.txt of both levels lists the same lines and branches as
-release 1.2's, so every new line and branch is covered. @SURVIVORS@
+release 1.2's, so every new line and branch is covered. The solver's mutants are all caught. plumbago's
+one survivor is number 25, release 1.2's plumbago 24 in the exponential unit
+drawn again (tests/mutants/README.rst), so no survivor lies in the new logic.
 
 ``make eco-proof`` proves the ECO's final solver netlist equal to release
 1.2's with the six flags' values cut free and driven alike into both
