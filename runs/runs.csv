@@ -74,3 +74,5 @@ saturation-eco,plumbago,sign-off,1.280,0.000,0.096,,0,34435,2060,round 8 working
 saturation-eco,solver,continuous-integration,,,,,,,,clean clone: eco tree had no patch applied (git apply inside a clone skips paths); caught by make eco-bench-test; fixed
 saturation-eco,solver,sign-off,0.364,0.000,0.073,,0,968783,396,run 11: clean checkout of 382c1ab; SIGNOFF PASS (29 checks); every own check passed; recorded
 saturation-eco,plumbago,sign-off,1.280,0.000,0.096,,0,34435,2060,run 11: clean checkout of 382c1ab; SIGNOFF OPEN (29 passed; frozen open on its tool pending row)
+saturation-eco,solver,release,0.364,0.000,0.073,,0,968783,396,run 12: signoff run --release on run 11's layouts: SIGNOFF PASS (30 checks with the record check)
+saturation-eco,plumbago,release,1.280,0.000,0.096,,0,34435,2060,run 12: signoff run --release: FAIL on frozen alone (tool refuses a start equal to the final layout); 30 checks passed

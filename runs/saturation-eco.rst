@@ -215,6 +215,18 @@ the ECO proof and the unchanged top level). It recorded runs/signoff.csv.
    eco-top-unchanged: plumbago's final DEF and routed netlist equal release 1.2's
    SIGN-OFF RUN: ALL PASSED
 
+The release runs on those layouts (run 12, ``signoff run --release``, each
+with its own --out) gave SIGNOFF PASS on the solver (30 checks, the record
+check against runs/signoff.csv among them). plumbago's failed on the frozen
+check alone, since a release allows no open item (30 checks passed, the
+record and levels checks among them).
+
+.. code-block:: text
+
+   SIGNOFF PASS solver-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   ERROR frozen       0 of 1 items passed, 1 s
+   SIGNOFF FAIL plumbago-eco (not signed off): 30 passed; failed: frozen; not applicable: lock, rebuilt, faults
+
 Excerpt of the solver's ECO sign-off of run 11 (signoff/solver-eco.toml):
 
 .. code-block:: text
