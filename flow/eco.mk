@@ -281,9 +281,9 @@ eco-proof: eco-solver-finish eco-solver-views solver-views
 	$(call prove_eco,$(SOLVER)/final/solver.v,$(ECO_SOLVER)/final/solver.v,$(ECO)/proof/control,--flags kept --expect different --budget 1500)
 
 # plumbago's layout of release 1.3 is release 1.2's: its final DEF and routed
-# netlist must equal release 1.2's byte for byte. This stands in for the
-# [frozen] check of the top level, which refuses a start that equals the
-# final layout. BAD=1 compares with a copy whose first placed component moved.
+# netlist must equal release 1.2's byte for byte. This is why the top
+# level's ECO configuration takes no [frozen] table. BAD=1 compares with a
+# copy whose first placed component moved.
 .PHONY: eco-top-unchanged
 eco-top-unchanged: eco-plumbago-finish
 	@mkdir -p $(ECO)/spoiled
