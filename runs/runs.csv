@@ -67,7 +67,7 @@ saturation-eco,solver,eco-patch,,,,,,,0,round 2: nets matched on 4096 random vec
 saturation-eco,solver,eco-route,0.115,,0.060,,0,,213,round 3: antenna repair on global routes put jumpers on 119 start nets (dropped); new gates placed by same-named layout cells
 saturation-eco,solver,eco-route,-0.376,,0.060,,0,,,round 4: start net with a new far load held untouched; start nets that gain a load may be buffered since
 saturation-eco,solver,eco-route,0.333,,0.060,,0,,318,round 5: repair on global routes and on the extracted layout
-saturation-eco,solver,sign-off,,,,,0,,318,round 6: parasitics (bit brackets lost), fanout of reset leaves, equiv/rtl/gatesim on read data bits 15:10 failed; frozen slack drc lvs passed
+saturation-eco,solver,sign-off,,,,,0,,318,"round 6: parasitics (bit brackets lost), fanout of reset leaves, equiv/rtl/gatesim on read data bits 15:10 failed; frozen slack drc lvs passed"
 saturation-eco,solver,eco-route,0.395,,0.059,,0,968783,396,round 7: matches proven by SAT (103 refuted); 101 gates removed; equiv parasitics electrical pass
 saturation-eco,solver,sign-off,0.364,0.000,0.073,,0,968783,396,round 8 working build: every check but the record; mutant 15 (clear's STATUS decode stuck at 1) survived
 saturation-eco,plumbago,sign-off,1.280,0.000,0.096,,0,34435,2060,round 8 working build: frozen cannot run (start equals final layout; pending row); gatesim test=bist seed 2 flags from unloaded banks (bench patch fixed)
@@ -76,3 +76,8 @@ saturation-eco,solver,sign-off,0.364,0.000,0.073,,0,968783,396,run 11: clean che
 saturation-eco,plumbago,sign-off,1.280,0.000,0.096,,0,34435,2060,run 11: clean checkout of 382c1ab; SIGNOFF OPEN (29 passed; frozen open on its tool pending row)
 saturation-eco,solver,release,0.364,0.000,0.073,,0,968783,396,run 12: signoff run --release on run 11's layouts: SIGNOFF PASS (30 checks with the record check)
 saturation-eco,plumbago,release,1.280,0.000,0.096,,0,34435,2060,run 12: signoff run --release: FAIL on frozen alone (tool refuses a start equal to the final layout); 30 checks passed
+saturation-eco,plumbago,continuous-integration,,,,,,,,run 13: clean clone of 6f7d3f9 (plumbago ECO configuration without [frozen]); .ci/run passed in 10.5 min; eco-config-check passed
+saturation-eco,solver,sign-off,0.364,0.000,0.073,,0,968783,396,run 13: clean checkout of 6f7d3f9; SIGNOFF PASS (30 checks with lock); every own check passed; recorded figures equal run 11's
+saturation-eco,plumbago,sign-off,1.280,0.000,0.096,,0,34435,2060,run 13: clean checkout of 6f7d3f9; no [frozen] table (layout is release 1.2's); SIGNOFF PASS (30 checks with lock and levels)
+saturation-eco,solver,release,0.364,0.000,0.073,,0,968783,396,run 14: signoff run --release on run 13's layouts: SIGNOFF PASS (31 checks with record and lock)
+saturation-eco,plumbago,release,1.280,0.000,0.096,,0,34435,2060,run 14: signoff run --release on run 13's layouts: SIGNOFF PASS (31 checks with record lock and levels)

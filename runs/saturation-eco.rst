@@ -187,65 +187,76 @@ Run  Build                                 Outcome
                                            run of the case now sets all six first, and a
                                            CTRL write with bits 15:10 set follows. 30 of
                                            30 and 20 of 20 caught
-11   Clean checkout of commit 382c1ab      Section 5
-12   Release runs on run 11's layouts      Section 5
+11   Clean checkout of commit 382c1ab      Section 5.2
+12   Release runs on run 11's layouts      Section 5.2
+13   plumbago's ECO configuration          Section 5.1
+     without a [frozen] table; clean
+     checkout of commit 6f7d3f9
+14   Release runs on run 13's layouts      Section 5
 ===  ====================================  ==================================================
 
 5. Sign-off
 ===========
 
-The clean checkout of commit 382c1ab (run 11) ran
-``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` and ended with
-SIGN-OFF RUN: ALL PASSED: SIGNOFF PASS on the solver's ECO configuration (29
-checks), SIGNOFF OPEN on plumbago's (29 checks passed, the frozen check open
-on its pending row), and every own check on the ECO's layouts passed (flat
-timing, IR sum, scan shift and chain balance, floorplan, four-state reset,
-isolation and BIST on the final netlists, the views' checks, the budgets,
-the ECO proof and the unchanged top level). It recorded runs/signoff.csv.
+The clean checkout of commit 6f7d3f9 (run 13) ran
+``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` in 47 minutes and ended
+with SIGN-OFF RUN: ALL PASSED: SIGNOFF PASS on both ECO configurations, and
+every own check on the ECO's layouts passed (flat timing, IR sum, scan shift
+and chain balance, floorplan, four-state reset, isolation and BIST on the
+final netlists, the views' checks, the budgets, the ECO proof and the
+unchanged top level). Every figure in its log equals run 11's, the figures
+that it recorded included, so runs/signoff.csv is unchanged.
 
 .. code-block:: text
 
-   SIGNOFF PASS solver-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
-   SIGNOFF OPEN plumbago-eco (not signed off): 29 passed; open: frozen; not applicable: lock, rebuilt, faults, record
+   SIGNOFF PASS solver-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   N/A   frozen       the configuration freezes nothing
+   SIGNOFF PASS plumbago-eco: 30 passed; not applicable: frozen, rebuilt, faults, record
    FLAT TIMING PASS
    sum VSS at 1.25 x power: 5.17 mV, 0.431%                   PASS
    BIST 17.25 mW against the workload's 39.20 mW              PASS
-   pass  scan           28 chains of 296 to 306 flops (spread 3.3%), 306 of 306 flops here linked
-   ECO PROOF solver against release 1.2, flags free, read bits 15:10 compared: EQUIVALENT in 1 s
+   pass  scan           28 chains of 296 to 306 flops (spread 3.3%), 306 of 306 flops here linked, scan_en through 58 repeaters with fanout 8 at most
+   ECO PROOF solver against release 1.2, flags free, read bits 15:10 compared: EQUIVALENT in 2 s
    eco-top-unchanged: plumbago's final DEF and routed netlist equal release 1.2's
    SIGN-OFF RUN: ALL PASSED
 
-The release runs on those layouts (run 12, ``signoff run --release``, each
-with its own --out) gave SIGNOFF PASS on the solver (30 checks, the record
-check against runs/signoff.csv among them). plumbago's failed on the frozen
-check alone, since a release allows no open item (30 checks passed, the
-record and levels checks among them).
+``signoff lock`` on the same checkout gave LOCK PASS (0 of 90 locked files
+missing or changed, no pending row off the locked list), and continuous
+integration (``.ci/run``) passed on a clean clone of that commit in 10.5
+minutes.
+
+The release runs on those layouts (run 14, ``signoff run --release``, each
+with its own --out) gave SIGNOFF PASS on both, each with 31 checks: the
+record check against runs/signoff.csv and the lock check among them, and at
+plumbago the levels check.
 
 .. code-block:: text
 
-   SIGNOFF PASS solver-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
-   ERROR frozen       0 of 1 items passed, 1 s
-   SIGNOFF FAIL plumbago-eco (not signed off): 30 passed; failed: frozen; not applicable: lock, rebuilt, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS solver-eco: 31 passed; not applicable: rebuilt, levels, faults
+   N/A   frozen       the configuration freezes nothing
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS plumbago-eco: 31 passed; not applicable: frozen, rebuilt, faults
 
-Excerpt of the solver's ECO sign-off of run 11 (signoff/solver-eco.toml):
+Excerpt of the solver's ECO sign-off of run 13 (signoff/solver-eco.toml):
 
 .. code-block:: text
 
-   PASS  frozen       9 of 9 items passed, 247 s
+   PASS  frozen       9 of 9 items passed, 200 s
          note: clock_tree: frozen.except allows 12 changes
-   PASS  equiv        6 of 6 items passed, 153 s
-   PASS  rtl          7 of 7 items passed, 694 s
-   PASS  slack        36 of 36 items passed, 119 s
-   PASS  power        3 of 3 items passed, 488 s
-   PASS  drc          3 of 3 items passed, 1798 s
+   PASS  equiv        6 of 6 items passed, 117 s
+   PASS  rtl          7 of 7 items passed, 673 s
+   PASS  slack        36 of 36 items passed, 92 s
+   PASS  power        3 of 3 items passed, 456 s
+   PASS  drc          3 of 3 items passed, 1809 s
    PASS  goals        4 of 4 items passed, 0 s
    figures: cells_added=396 cells_removed=101 cells_resized=0 cells_moved=0 nets_rerouted=1243
             synth_cells=42868 power_mw=39.2 setup_slack_ns=0.3644 hold_slack_ns=0.073242
 
 The [frozen] table of the solver keeps the pins, their order, the outline, the
 clock tree (the 12 new flops excepted) and the wires and vias of TopVia1,
-TopMetal1, TopVia2 and TopMetal2. That of plumbago keeps its netlist,
-placement, base layers, pins, pin order, outline and clock tree.
+TopMetal1, TopVia2 and TopMetal2.
 
 ========================  ======  ======
 [frozen] figure           Goal    Solver
@@ -256,6 +267,52 @@ cells_removed             .       101
 cells_resized             .       0
 nets_rerouted             .       1,243
 ========================  ======  ======
+
+5.1 The top level's configuration
+---------------------------------
+
+Cause: plumbago's ECO configuration of runs 11 and 12 carried a [frozen]
+table whose start was release 1.2's routed top level. The ECO does not edit
+plumbago's layout (``make eco-top-unchanged``: its final DEF and routed
+netlist equal release 1.2's byte for byte), so that table compared a layout
+with itself, and the sign-off command refused it ("frozen.start is the final
+layout itself"). A comparison that can find nothing has no verdict to give,
+so the refusal was right, and the 'tool:' reason of the pending row was not.
+A [frozen] table belongs to the level that an ECO edits, here the solver
+alone; plumbago's ECO configuration is the integration level's sign-off with
+the solver's new views and GDS.
+
+Fix: ``scripts/eco_config.py`` writes signoff/plumbago-eco.toml without a
+[frozen] table, with a comment that the ECO leaves plumbago's layout as
+release 1.2's and that ``make eco-top-unchanged`` shows it. The row
+plumbago-eco:frozen left signoff/pending, which is now empty. The solver's
+ECO configuration, rtl/, eco/, the flow and the base configurations are
+unchanged (the generator writes signoff/solver-eco.toml byte for byte as
+before), and ``make eco-top-unchanged`` stays among the ECO's own checks.
+
+plumbago's verdict before (run 11, then run 12 at --release) and after (run
+13, then run 14 at --release):
+
+.. code-block:: text
+
+   run 11  SIGNOFF OPEN plumbago-eco (not signed off): 29 passed; open: frozen; not applicable: lock, rebuilt, faults, record
+   run 12  ERROR frozen       0 of 1 items passed, 1 s
+   run 12  SIGNOFF FAIL plumbago-eco (not signed off): 30 passed; failed: frozen; not applicable: lock, rebuilt, faults
+   run 13  N/A   frozen       the configuration freezes nothing
+   run 13  SIGNOFF PASS plumbago-eco: 30 passed; not applicable: frozen, rebuilt, faults, record
+   run 14  SIGNOFF PASS plumbago-eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+5.2 Runs 11 and 12
+------------------
+
+The clean checkout of commit 382c1ab (run 11) ended SIGN-OFF RUN: ALL PASSED
+with SIGNOFF PASS on the solver's ECO configuration (29 checks) and SIGNOFF
+OPEN on plumbago's (29 checks passed, the frozen check open on its pending
+row), and recorded runs/signoff.csv. The release runs on its layouts (run 12)
+gave SIGNOFF PASS on the solver (30 checks, the record check among them) and
+FAIL on plumbago on the frozen check alone. The lock check did not apply in
+either run, since that checkout had no locked files beside it to compare;
+runs 13 and 14 ran it (2 of 2 items passed at each level).
 
 6. Before and after
 ===================
@@ -362,11 +419,7 @@ copy with one variable a row, in 1.1 s. No defect is listed.
 9. Not checked
 ==============
 
-plumbago's [frozen] check does not run: the sign-off command refuses a start
-that equals the final layout, and the ECO leaves plumbago's routed layout
-byte for byte as release 1.2 wrote it. The pending row says so, and
-``make eco-top-unchanged`` stands in for it, so plumbago's sign-off is OPEN
-and its release bars do not pass. The flags' own values (their set and clear
+The flags' own values (their set and clear
 logic) have no partner in release 1.2 and are left out of the proof against
 it; the sign-off's equiv and rtl checks prove them against release 1.3's RTL.
 Neither proof covers scan mode, which the scan shift simulation exercises.
