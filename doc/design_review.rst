@@ -301,8 +301,8 @@ E1   A new solver offset answers DECERR  serious   The six sticky bits take STAT
      at plumbago, whose bridge decodes             bits 15:10, write 1 to clear, so    and the flag        passes at both levels;
      the solver's map, so a read or                STATUS's path carries them and      checks of every     plumbago's netlist,
      clear never reaches a new                     plumbago is not changed             run, over AXI;      placement and base
-     register while a solver-level                 (specification, section 2.4).       plumbago's          layers unchanged
-     test passes.                                                                      [frozen] netlist
+     register while a solver-level                 (specification, section 2.4).       make eco-top-       layers unchanged
+     test passes.                                                                      unchanged
 E2   A flag registered from the lane's   serious   The flag compares the hub's state   cone counts of the  Met: cones of 2 and 28
      clamp compare copies the 50-bit               register one cycle after a lane     dry run;            to 29 gates for the new
      sum of the rebuild, about 1,700               write of its row (sat_flags.sv),    cells_added of the  flops; 396 cells added

@@ -506,7 +506,11 @@ their own (specification, section 6.5). For the chip:
 
 Release 1.3 adds the saturation flags, STATUS bits 15:10 of the solver's
 registers (interface, section 4.3; specification, section 2.4), by an ECO on
-release 1.2's routed solver. For the chip:
+release 1.2's routed solver. It is built from commit 6f7d3f9 and signed off
+at both levels: the solver's ECO configuration freezes release 1.2's routed
+solver outside the change, and plumbago's takes no [frozen] table, since its
+layout is release 1.2's (run record saturation-eco, section 5). For the
+chip:
 
 * The software reads SATURATED0 to SATURATED5 in STATUS at 0x104 and clears
   them by writing 1. They read 0 after every power-up and core reset, so the

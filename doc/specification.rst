@@ -813,5 +813,8 @@ from a healthy one. rtl/ stays as release 1.2 froze it. The change stands as
 patches in eco/, first committed at 08ee092 (the RTL change,
 eco/01_rtl.patch), which the build applies to a copy of the tree, and it was
 made as a functional ECO on release 1.2's routed solver (run record
-saturation-eco). Release 1.3 is built and signed off from commit 382c1ab.
-The rule above holds for the patches as for rtl/.
+saturation-eco). Release 1.3 is built from commit 6f7d3f9 and signed off at
+both levels there. Only the solver's layout is edited, so only the solver's
+ECO configuration holds a [frozen] table; plumbago's layout stays release
+1.2's (make eco-top-unchanged). The rule above holds for the patches as for
+rtl/.
