@@ -31,20 +31,21 @@ picture:     solver-picture
 ci-flow: solver-place solver-check
 
 ci: function model-check sram-model budget-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop \
-	lint lint-test eco-ci
+	lint lint-test
 
 # ---------------------------------------------------------------------------
 # Sign-off: both levels to GDS, the sign-off command, the project's own checks
 # ---------------------------------------------------------------------------
 
-.PHONY: base-signoff signoff-solver signoff-plumbago own-checks
+.PHONY: signoff signoff-solver signoff-plumbago own-checks
 
-# Release 1.2's sign-off; make signoff (flow/eco.mk) signs off release 1.3.
-# Every step runs even after a failure, and the target fails at the end if
-# any of them failed, so one run gives every figure.
-base-signoff:
+# Both levels to GDS and their views, the sign-off command on each level,
+# the BIST power run and every own check. Every step runs even after a
+# failure, and the target fails at the end if any of them failed, so one
+# run gives every figure.
+signoff:
 	@status=0; \
-	$(MAKE) solver-finish solver-views plumbago-finish || status=1; \
+	$(MAKE) solver-finish solver-views plumbago-finish views || status=1; \
 	$(MAKE) signoff-solver || status=1; \
 	$(MAKE) signoff-plumbago || status=1; \
 	$(MAKE) bist-power || status=1; \
@@ -412,4 +413,3 @@ isolation-netlist: $(FINAL_NETLISTS)
 
 bist-netlist: $(FINAL_NETLISTS)
 	tests/bist_netlist/run.sh --netlist $(FINAL_NETLISTS)
-include flow/eco.mk

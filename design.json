@@ -16,6 +16,7 @@
     "rtl/lane.sv",
     "rtl/lane_ctrl.sv",
     "rtl/state_hub.sv",
+    "rtl/sat_flags.sv",
     "rtl/lane_array.sv",
     "rtl/bank_ctrl.sv",
     "rtl/mem_bist.sv",
@@ -72,7 +73,8 @@
       "+test=edges",
       "+test=power",
       "+test=bist",
-      "+test=axi"
+      "+test=axi",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

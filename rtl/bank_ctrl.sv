@@ -55,6 +55,7 @@ module bank_ctrl
   output logic [2:0]        state_index,
   output logic [31:0]       state_wdata,
   input  logic [191:0]      state_all,
+  input  logic [5:0]        saturate,
 
   // Memory BIST
   output logic              bist_start,
@@ -151,6 +152,7 @@ module bank_ctrl
   logic        bist_start_q;
   logic        order_error_q;
   logic        sample_stall_q;
+  logic [5:0]  saturated_q;
   logic        active_q;
   swap_t       swap_q;
   logic [31:0] step_count_q;
@@ -388,7 +390,7 @@ module bank_ctrl
 
   assign status_word = {12'd0,
                         fifo_level,
-                        6'd0,
+                        saturated_q,
                         sample_stall_q,
                         order_error_q,
                         (bist_fail != 16'd0),
@@ -465,6 +467,22 @@ module bank_ctrl
       if (reg_write && state_hit) begin
         state_index <= state_select;
         state_wdata <= wdata_q;
+      end
+    end
+  end
+
+  // Saturation flags, STATUS bits 15:10. A set wins over a clearing write in
+  // the same cycle, as for ORDER_ERROR and SAMPLE_STALL.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_q <= 6'd0;
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        if (saturate[i]) begin
+          saturated_q[i] <= 1'b1;
+        end else if (reg_write && (offset == REG_STATUS) && wdata_q[10 + i]) begin
+          saturated_q[i] <= 1'b0;
+        end
       end
     end
   end

@@ -47,6 +47,7 @@ module lane_array
   input  logic [2:0]               state_index,
   input  logic [31:0]              state_wdata,
   output logic [NUM_STATES*32-1:0] state_all,
+  output logic [NUM_STATES-1:0]    saturate,
 
   // Sample port
   output logic                     sample_valid,
@@ -522,6 +523,23 @@ module lane_array
     .sample_valid   (sample_valid),
     .sample_ready   (sample_ready),
     .sample_data    (sample_data)
+  );
+
+  // ===========================================================================
+  // Saturation flags
+  // ===========================================================================
+
+  sat_flags #(
+    .LANES (LANES)
+  ) u_sat (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .state_we    (state_we),
+    .state_index (state_index),
+    .write       (hub_write),
+    .write_row   (hub_write_row),
+    .state_all   (state_all),
+    .saturate    (saturate)
   );
 
 endmodule

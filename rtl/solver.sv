@@ -162,6 +162,7 @@ module solver
   logic [2:0]       state_index;
   logic [31:0]      state_wdata;
   logic [191:0]     state_all;
+  logic [5:0]       saturate;
 
   lane_array u_array (
     .clk          (clk),
@@ -198,6 +199,7 @@ module solver
     .state_index  (state_index),
     .state_wdata  (state_wdata),
     .state_all    (state_all),
+    .saturate     (saturate),
     .sample_valid (sample_valid),
     .sample_ready (sample_ready),
     .sample_data  (sample_data)
@@ -288,6 +290,7 @@ module solver
     .state_index     (state_index),
     .state_wdata     (state_wdata),
     .state_all       (state_all),
+    .saturate        (saturate),
     .bist_start      (bist_start),
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),

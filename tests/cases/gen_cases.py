@@ -627,6 +627,113 @@ def run_table_case(exp_table, sincos_table):
 
 
 # ---------------------------------------------------------------------------
+# Saturation case
+# ---------------------------------------------------------------------------
+
+# Six uncoupled real modes (V = Vinv = I) with sigma = 0, so that D = 0 and
+# each sub-interval adds exactly F b to a state, whatever the state. A gain
+# of 2^14 at eg = 18 moves a state by 2^32 in a whole step and so clamps it
+# from anywhere; a gain of 1 at eg = 16 adds exactly dt, which lands a state
+# on an end of the range without a clamp. Switch mode 0 clamps state 0 up
+# (a row of lanes' first state write) and state 3 down (the second), mode 1
+# clamps states 1 down and 4 up and walks states 2 up and 5 down by dt,
+# mode 2 holds every state, and mode 3 walks states 0 down and 3 up. States 1
+# and 4 start within 2^27 of an end, so that mode 1 clamps them even in a
+# sub-interval of SATURATION_EXACT ticks, which brings states 2 and 5 exactly
+# to the ends.
+SATURATION_BIG = (1 << 14, 18)
+SATURATION_UNIT = (1, 16)
+SATURATION_GAINS = (
+    ((1, SATURATION_BIG), (0, None), (0, None), (-1, SATURATION_BIG), (0, None), (0, None)),
+    ((0, None), (-1, SATURATION_BIG), (1, SATURATION_UNIT), (0, None), (1, SATURATION_BIG),
+     (-1, SATURATION_UNIT)),
+    ((0, None),) * 6,
+    ((-1, SATURATION_UNIT), (0, None), (0, None), (1, SATURATION_UNIT), (0, None), (0, None)),
+)
+SATURATION_EXACT = 3000
+SATURATION_X0 = (1 << 30, -(1 << 31) + (1 << 27), (1 << 31) - 1 - SATURATION_EXACT, 0x12345678,
+                 (1 << 31) - (1 << 27), -(1 << 31) + SATURATION_EXACT)
+
+
+def saturation_case_writes():
+    writes = []
+    for mode, gains in enumerate(SATURATION_GAINS):
+        for r in range(6):
+            for entry in range(13):
+                word = 0x4000 << 16 if entry < 12 and entry % 6 == r else 0
+                if entry == 12:
+                    word = 0xF2F2
+                writes.append((0x4000 + r * 0x800 + 4 * (mode * 16 + entry), word))
+        for k, (sign, gain) in enumerate(gains):
+            mantissa, exponent = (0, 0) if gain is None else (sign * gain[0], gain[1])
+            value = (mantissa & 0xFFFF) << 16
+            exponents = (exponent & 0xFF) << 16 | 1 << 24
+            for entry, word in ((k, value), (8 + k, exponents)):
+                base = 0x1000 + 8 * (mode * 16 + entry)
+                writes.append((base, word & 0xFFFFFFFF))
+                writes.append((base + 4, word >> 32))
+    return writes
+
+
+def saturation_events():
+    """Step 0 is one whole sub-interval of mode 0, which the testbench
+    repeats to sweep host accesses around both state writes. The later
+    steps clamp several states in one sub-interval, hit both ends exactly,
+    hold saturated states so that they are flagged again, and walk two
+    states off their ends."""
+    return [END,
+            edge(0, 2), edge(20000, 1), edge(20000 + SATURATION_EXACT, 2), END,
+            edge(0, 3), edge(1000, 2), END,
+            edge(0, 1), edge(4000, 2), END,
+            edge(0, 0), END,
+            edge(0, 3), edge(30000, 2), END]
+
+
+def run_saturation_case(exp_table, sincos_table):
+    solver = Solver(exp_table, sincos_table)
+    writes = saturation_case_writes()
+    for addr, data in writes:
+        solver.axi_write(addr, data)
+    solver.swap(immediate=True)
+    for i, value in enumerate(SATURATION_X0):
+        solver.set_state(i, value)
+    events = saturation_events()
+    trace = solver.run_events(events)
+
+    # The case must hold what the testbench's run test=saturation relies on.
+    ends = ((1 << 31) - 1, -(1 << 31))
+    flags = solver.subinterval_flags
+    clamped_up = clamped_down = exact_up = exact_down = False
+    for entry in trace:
+        for r, lane in enumerate(entry["lanes"]):
+            if lane["x_acc"] > ends[0]:
+                clamped_up = True
+            if lane["x_acc"] < ends[1]:
+                clamped_down = True
+            exact_up |= lane["x_acc"] == ends[0]
+            exact_down |= lane["x_acc"] == ends[1]
+    again = any(flags[n] & flags[m] for n in range(len(flags)) for m in range(n + 1, len(flags)))
+    first = split_events(events)[0]
+    checks = dict(clamped_up=clamped_up, clamped_down=clamped_down, exact_up=exact_up,
+                  exact_down=exact_down, flagged_again=again,
+                  several=max(bin(f).count("1") for f in flags) >= 3,
+                  first_step_alone=len(first) == 1 and bool(flags[0] & 0x7) and bool(flags[0] & 0x38),
+                  left_an_end=any(flags[n] & ~flags[n + 1] for n in range(len(flags) - 1)))
+    missing = [name for name, held in checks.items() if not held]
+    if missing:
+        raise ValueError("saturation: the case lacks %s" % ", ".join(missing))
+    return writes, events, solver
+
+
+def write_saturation_case(directory, writes, events, solver):
+    os.makedirs(directory, exist_ok=True)
+    write_hex(os.path.join(directory, "axi.hex"), 12, axi_values(writes))
+    write_hex(os.path.join(directory, "init.hex"), 8, SATURATION_X0)
+    write_hex(os.path.join(directory, "events.hex"), 8, events)
+    write_results(directory, solver)
+
+
+# ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
 
@@ -736,6 +843,7 @@ def write_results(directory, solver, suffix=""):
               [sample_word(s) for s in solver.samples])
     write_hex(os.path.join(directory, "states%s.hex" % suffix), 48,
               [state_word(s) for s in solver.step_states])
+    write_hex(os.path.join(directory, "flags%s.hex" % suffix), 4, solver.subinterval_flags)
 
 
 def write_table_case(directory, writes, events, solver):
@@ -779,6 +887,15 @@ def generate(out_dir, perturb_exp=None, only=None, verbose=True):
         write_table_case(os.path.join(out_dir, "table"), writes, events, solver)
         if verbose:
             print("%-10s %5d steps  model only" % ("table", len(solver.samples)))
+
+    # The saturation case has no circuit behind it either.
+    if not only or "saturation" in only:
+        writes, events, solver = run_saturation_case(exp_table, sincos_table)
+        write_saturation_case(os.path.join(out_dir, "saturation"), writes, events, solver)
+        if verbose:
+            print("%-10s %5d steps  model only, flags %s" % (
+                "saturation", len(solver.samples),
+                " ".join(format(f, "02x") for f in solver.subinterval_flags)))
     return errors
 
 
