@@ -42,7 +42,3 @@ prove_mutant = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_T
 # $(call prove_release,TOP,REVISION,FOLDER,OPTIONS)
 prove_release = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
 	tools/release_proof.sh --top $(1) --release $(2) --design designs/solver.json --folder $(3) $(4)
-
-# $(call prove_eco,GOLDEN,CANDIDATE,FOLDER,OPTIONS)
-prove_eco = THREADS=$(THREADS) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
-	tools/eco_proof.sh --golden $(1) --candidate $(2) --folder $(3) $(4)
