@@ -66,7 +66,7 @@ signoff-plumbago:
 own-checks:
 	@status=0; \
 	for target in flat-timing ir-sum scan-sim chain-check solver-check xprop isolation-netlist bist-netlist \
-		lef-check liberty-check upf-check budget-check; do \
+		lef-check liberty-check upf-check budget-check spare-check spare-check-test; do \
 		$(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -156,7 +156,7 @@ SOLVER_SETTINGS := $(call settings_of,flow/solver.mk)
 SOLVER_NETLIST  := $(SOLVER)/synth/solver.v
 SOLVER_ENV      := env $(SOLVER_SETTINGS) FLOW_BUILD=$(SOLVER) FLOW_THREADS=$(THREADS) \
 	FLOW_NETLIST=$(SOLVER_NETLIST) FLOW_BLOCKS=
-FLOW_SCRIPTS    := flow/kit.tcl flow/checks.tcl
+FLOW_SCRIPTS    := flow/kit.tcl flow/checks.tcl flow/spares.tcl
 
 solver-synth:
 	$(call stage,$(SOLVER)/synth/stamp,$(SOLVER_FILES) constraints/solver_func.sdc tools/synth.tcl,,$(SOLVER_NETLIST),\
@@ -178,7 +178,7 @@ solver-grid: solver-scan
 
 solver-place: solver-grid
 	$(call stage,$(SOLVER)/4_place.stamp,$(SOLVER)/3_grid.stamp flow/place.tcl flow/stitch.tcl $(FLOW_SCRIPTS),\
-		$(filter PLACE_%,$(SOLVER_SETTINGS)),$(SOLVER)/4_place.odb $(SOLVER)/4_place.v,\
+		$(filter PLACE_% SPARE_%,$(SOLVER_SETTINGS)),$(SOLVER)/4_place.odb $(SOLVER)/4_place.v,\
 		$(call lay_out,$(SOLVER_ENV),flow/place.tcl,$(SOLVER)/logs/4_place.log))
 
 SOLVER_VIEWS := $(SOLVER)/views/solver.lef $(foreach corner,slow typical fast,$(SOLVER)/views/solver_$(corner).lib)
@@ -239,7 +239,7 @@ plumbago-grid: plumbago-scan
 
 plumbago-place: plumbago-grid
 	$(call stage,$(TOP)/4_place.stamp,$(TOP)/3_grid.stamp flow/place.tcl flow/stitch.tcl $(FLOW_SCRIPTS),\
-		$(filter PLACE_%,$(TOP_SETTINGS)),$(TOP)/4_place.odb,\
+		$(filter PLACE_% SPARE_%,$(TOP_SETTINGS)),$(TOP)/4_place.odb,\
 		$(call lay_out,$(TOP_ENV),flow/place.tcl,$(TOP)/logs/4_place.log))
 
 plumbago-early: plumbago-synth solver-abstract
@@ -275,6 +275,7 @@ chain-check: solver-place plumbago-place
 # constraints or placed database, and pass the real ones. It reads the placed
 # database as it stands, without running the flow up to it.
 flow-checks-test: solver-place
+	FLOW_CHECKS_PLACED=$(SOLVER) FLOW_CHECKS_OUT=$(BUILD)/flow_checks \
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" THREADS=$(THREADS) tests/flow_checks/run.sh
 
 # Cell counts by unit, from syntheses that keep the unit modules
@@ -298,7 +299,7 @@ MUTANTS   := $(BUILD)/mutants
 EXP_FILES := rtl/clock_gate.sv rtl/exp_multiplier.sv rtl/exp_normalizer.sv rtl/exp_unit.sv
 
 mutant-proofs:
-	$(call prove_mutant,exp_unit,$(EXP_FILES),tests/mutants/plumbago_24.patch,$(MUTANTS)/plumbago_24,--constant test_mode=0)
+	$(call prove_mutant,exp_unit,$(EXP_FILES),tests/mutants/plumbago_25.patch,$(MUTANTS)/plumbago_25,--constant test_mode=0)
 
 mutant-proofs-test:
 	$(call prove_mutant,exp_unit,$(EXP_FILES),tests/mutants/solver_2.patch,$(MUTANTS)/solver_2,--constant test_mode=0 --expect different)
@@ -413,3 +414,31 @@ isolation-netlist: $(FINAL_NETLISTS)
 
 bist-netlist: $(FINAL_NETLISTS)
 	tests/bist_netlist/run.sh --netlist $(FINAL_NETLISTS)
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The spare clusters of both routed levels. Spares that an ECO uses are
+# listed in flow/LEVEL/spares_used.txt and are held to the rules of logic.
+# The test spoils copies of each layout, one rule at a time, and each copy
+# must fail on that rule alone.
+.PHONY: spare-check spare-check-test
+
+SPARE_FILES  = $(SOLVER_FINAL)/solver.def $(SOLVER_FINAL)/solver.lef $(TOP)/final/plumbago.def
+SPARE_SOLVER = --level solver --def $(SOLVER_FINAL)/solver.def --settings flow/solver.mk \
+	--used flow/solver/spares_used.txt --routed
+SPARE_TOP    = --level plumbago --def $(TOP)/final/plumbago.def --settings flow/plumbago.mk \
+	--used flow/plumbago/spares_used.txt --lef $(SOLVER_FINAL)/solver.lef --routed
+
+spare-check: $(SPARE_FILES)
+	@status=0; \
+	$(PYTHON) scripts/check_spares.py $(SPARE_SOLVER) --report $(BUILD)/spares/solver.txt || status=1; \
+	$(PYTHON) scripts/check_spares.py $(SPARE_TOP) --report $(BUILD)/spares/plumbago.txt || status=1; \
+	exit $$status
+
+spare-check-test: $(SPARE_FILES)
+	@status=0; \
+	$(PYTHON) scripts/check_spares.py --self-test $(SPARE_SOLVER) || status=1; \
+	$(PYTHON) scripts/check_spares.py --self-test $(SPARE_TOP) || status=1; \
+	exit $$status

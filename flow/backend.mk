@@ -57,7 +57,7 @@ SOLVER_HANDOFF := $(SOLVER_FINAL)/solver.lef $(SOLVER_FINAL)/solver.v $(SOLVER_F
 
 solver-cts: solver-place
 	$(call stage,$(SOLVER)/5_cts.stamp,$(SOLVER)/4_place.stamp flow/cts.tcl $(FLOW_SCRIPTS) $(SOLVER_SDC),\
-		$(filter ROUTE_%,$(SOLVER_SETTINGS)) $(CTS_VALUES),$(SOLVER)/5_cts.odb,\
+		$(filter ROUTE_% SPARE_%,$(SOLVER_SETTINGS)) $(CTS_VALUES),$(SOLVER)/5_cts.odb,\
 		$(call lay_out,$(SOLVER_ENV) $(CTS_VALUES),flow/cts.tcl,$(SOLVER)/logs/5_cts.log))
 
 solver-route: solver-cts
@@ -89,7 +89,7 @@ TOP_ROUTED  := $(TOP_ENV) FLOW_BLOCKS=$(SOLVER_FINAL)/solver
 
 plumbago-cts: plumbago-place solver-views
 	$(call stage,$(TOP)/5_cts.stamp,$(TOP)/4_place.stamp $(SOLVER)/8_views.stamp flow/cts.tcl $(FLOW_SCRIPTS) $(TOP_SDC),\
-		$(filter ROUTE_%,$(TOP_SETTINGS)) $(CTS_VALUES),$(TOP)/5_cts.odb,\
+		$(filter ROUTE_% SPARE_%,$(TOP_SETTINGS)) $(CTS_VALUES),$(TOP)/5_cts.odb,\
 		$(call lay_out,$(TOP_ROUTED) $(CTS_VALUES),flow/cts.tcl,$(TOP)/logs/5_cts.log))
 
 plumbago-route: plumbago-cts

@@ -8,6 +8,45 @@ proc flow_error {text} {
 }
 
 # ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+
+proc spare_driver {net} {
+    if {$net eq "NULL"} { return NULL }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# A net driven by a tie cell
+proc spare_tied {net} {
+    set driver [spare_driver $net]
+    expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
+proc spare_loads {net} {
+    if {$net eq "NULL"} { return 0 }
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+# An unused spare flop, told by its structure alone: D, SCD and the clock
+# pin on tie nets and no load on Q. The name plays no part, so a spare that
+# an ECO has used is a functional flop to every check.
+proc unused_spare_flop {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm SCD] eq "NULL"} { return 0 }
+    foreach pin {D SCD CLK} {
+        if {![spare_tied [[$inst findITerm $pin] getNet]]} { return 0 }
+    }
+    expr {[spare_loads [[$inst findITerm Q] getNet]] == 0}
+}
+
+# ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
 
@@ -27,13 +66,21 @@ proc check_constrained {} {
     with_output_to_variable said { check_setup -verbose -unconstrained_endpoints -no_clock }
     set block [ord::get_db_block]
     set open 0
+    set spare 0
     set found 0
     foreach line [split $said "\n"] {
         if {![regexp {^\s+(\S+)$} $line -> name]} continue
-        if {[regexp {^(.+)/SCD$} $name -> owner]} {
+        if {[regexp {^(.+)/([^/]+)$} $name -> owner terminal]} {
             set inst [$block findInst $owner]
-            if {$inst ne "NULL" && [[$inst findITerm SCD] getNet] eq "NULL"} {
+            if {$inst ne "NULL" && $terminal eq "SCD" && [[$inst findITerm SCD] getNet] eq "NULL"} {
                 incr open
+                continue
+            }
+            # An unused spare flop has its clock tied low once the tree
+            # stands, so its pins are left out. The test is its structure,
+            # and a spare that an ECO has used is checked like any flop.
+            if {$inst ne "NULL" && [unused_spare_flop $inst]} {
+                incr spare
                 continue
             }
         }
@@ -46,6 +93,7 @@ proc check_constrained {} {
         incr found
     }
     if {$open} { puts "check_constrained: $open scan inputs are not stitched yet" }
+    if {$spare} { puts "check_constrained: $spare pins of unused spare flops left out" }
     if {$found} { flow_error "$found unconstrained endpoints or unclocked registers" }
 }
 

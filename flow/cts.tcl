@@ -228,6 +228,18 @@ dict for {name branch} $branches {
 }
 
 # ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+
+# The spare flops were sinks while the tree was built. Their clock pins are
+# tied low now, so each leaf that held one keeps a free slot for the ECO that
+# uses it, and the spares never toggle. A spare whose leaf driver stands
+# farther than SPARE_LEAF first gets a small leaf of its own beside it, in
+# the slot that it held.
+source flow/spares.tcl
+tie_spare_clocks
+
+# ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 

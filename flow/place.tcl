@@ -28,6 +28,16 @@ global_placement -timing_driven -routability_driven \
 
 source flow/stitch.tcl
 
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Clusters come after the chains, which they stay off, and before the first
+# repair, which buffers their resets and scan enable with the rest; the
+# legalization below places them with every other cell.
+source flow/spares.tcl
+place_spares
+
 # High fan-out nets (scan_en, test_mode, rst_n) and long wires get buffers,
 # late paths are sized, then the cells are legalized.
 estimate_parasitics -placement

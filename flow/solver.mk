@@ -44,3 +44,24 @@ GRID_MACRO_M5_PITCH = 20.0
 ROUTE_LAYERS    = Metal2-Metal5
 PLACE_DENSITY   = 0.62
 PLACE_SEED      = 1
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# A grid of clusters over the rows that hold logic, so that every standard
+# cell has one within SPARE_REACH; SPARE_MARGIN of it is kept for
+# legalization and the cells that repair and the tree add later. Beside the
+# units where register-level fixes are likeliest, more clusters: two beside
+# the bank controller's registers, one beside the sequencer's descriptor
+# registers and one beside the state hub's (name prefixes of their
+# registers, with counts). Tie cells carry SPARE_FANOUT loads at most, the
+# kit's fanout limit. A spare flop whose leaf driver ends up farther than
+# SPARE_LEAF gets a leaf buffer of its own beside it after the tree.
+SPARE_REACH     = 150
+SPARE_MARGIN    = 15
+SPARE_BESIDE    = 100
+SPARE_UNITS     = u_bank.:2,u_seq.desc_:1,u_array.u_hub.:1
+SPARE_FANOUT    = 8
+SPARE_LEAF      = 40
+SPARE_LEAF_CELL = sg13g2_buf_2

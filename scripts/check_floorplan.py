@@ -466,6 +466,32 @@ def scan_enable_fanout(layout, masters):
     return largest, repeaters
 
 
+def is_output(layout, masters, inst, pin):
+    master = layout["components"].get(inst, {}).get("master", "")
+    return pin in masters.get(master, {}).get("outputs", ())
+
+
+def tied(layout, masters, net):
+    """A net driven by a tie cell."""
+    for inst, pin in layout["nets"].get(net, {}).get("terms", []):
+        if is_output(layout, masters, inst, pin):
+            return layout["components"][inst]["master"].startswith("sg13g2_tie")
+    return False
+
+
+def loads(layout, masters, net):
+    terms = layout["nets"].get(net, {}).get("terms", [])
+    return [(inst, pin) for inst, pin in terms if inst == "PIN" or not is_output(layout, masters, inst, pin)]
+
+
+def unused_spares(layout, masters, flops):
+    """Scan flops whose D and SCD are on tie nets and whose Q drives nothing."""
+    pin_net, _ = scan_links(layout)
+    return {name for name in flops if layout["components"][name]["master"].startswith("sg13g2_sdf")
+            and tied(layout, masters, pin_net.get((name, "D"))) and tied(layout, masters, pin_net.get((name, "SCD")))
+            and not loads(layout, masters, pin_net.get((name, "Q")))}
+
+
 def chain_spread(lengths):
     return (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths) else 1.0
 
@@ -501,9 +527,16 @@ def check_scan(report, layout, masters, solver_layout=None):
     if not chains:
         report.item("scan", not faults, f"{len(flops)} scan flops; no scan input port is connected")
         return
-    missing = len(flops) - len(linked)
+    # Unused spare flops are left out, since nothing reads their Q and a
+    # chain through them would test nothing. They are told by structure and
+    # not by name: a spare that an ECO has used loads Q and must be on a
+    # chain. The clock pin is not looked at, because it stays on the clock
+    # until the tree stands.
+    spares = unused_spares(layout, masters, flops)
+    functional = flops - spares
+    missing = sorted(functional - linked)
     if missing:
-        faults.append(f"{missing} of {len(flops)} flops are on no chain")
+        faults.append(f"{len(missing)} of {len(functional)} flops are on no chain, such as {missing[0]}")
     spread = chain_spread(list(lengths.values()))
     if spread > CHAIN_SPREAD:
         longest = max(lengths, key=lengths.get)
@@ -515,7 +548,8 @@ def check_scan(report, layout, masters, solver_layout=None):
         faults.append(f"scan_en drives {fanout} pins from one net, over {MAX_FANOUT}")
     report.item("scan", not faults, "; ".join(faults[:4]) or
                 f"{len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops "
-                f"(spread {100 * spread:.1f}%), {len(linked)} of {len(flops)} flops here linked, "
+                f"(spread {100 * spread:.1f}%), {len(linked)} of {len(functional)} flops here linked, "
+                f"{len(spares)} unused spare flops left out, "
                 f"scan_en through {repeaters} repeaters with fanout {fanout} at most")
 
 
@@ -598,8 +632,46 @@ def chain_self_test(options):
     check_scan(report, layout, masters)
     if "scan" in report.failed and "spread" in report.texts["scan"]:
         print(f"self-test: {last - first + 1} flops moved from one chain into another were refused, as they must be")
-        return 0
+        return spare_self_test(options)
     print("self-test: a chain made longer than the others by a quarter was not refused")
+    return 1
+
+
+def spare_self_test(options):
+    """An unused spare flop given a load on Q, as an ECO leaves it, must be on a chain."""
+    layout = read_def(options.def_path)
+    masters = {}
+    read_lef(PLATFORM / "sg13g2_stdcell.lef", masters)
+    flops = {name for name, one in layout["components"].items() if re.match(r"sg13g2_s?df", one["master"])}
+    spares = sorted(unused_spares(layout, masters, flops))
+    if not spares:
+        print("self-test: no unused spare flop in the layout, so a used spare is not tested")
+        return 1
+    spare = spares[0]
+    pin_net, _ = scan_links(layout)
+
+    # The first load of another tie net moves onto the spare's Q.
+    own = {pin_net.get((spare, pin)) for pin in ("D", "SCD", "CLK")}
+    moved = next(((name, term) for name in sorted(layout["nets"]) if name not in own and tied(layout, masters, name)
+                  for term in loads(layout, masters, name) if term[0] != "PIN"), None)
+    if moved is None:
+        print("self-test: no tie net with a load to move onto a spare flop")
+        return 1
+    name, term = moved
+    layout["nets"][name]["terms"].remove(term)
+    output = pin_net.get((spare, "Q"))
+    if output is None:
+        output = f"{spare}_q"
+        layout["nets"][output] = {"terms": [(spare, "Q")], "layers": set()}
+    layout["nets"][output]["terms"].append(term)
+
+    report = Report()
+    check_scan(report, layout, masters)
+    if "scan" in report.failed and re.search(rf"\b1 of \d+ flops are on no chain, such as {re.escape(spare)}\b",
+                                             report.texts["scan"]):
+        print(f"self-test: {spare} driving {term[0]}/{term[1]} off every chain was refused, as it must be")
+        return 0
+    print(f"self-test: {spare} driving {term[0]}/{term[1]} off every chain was not refused")
     return 1
 
 
@@ -614,7 +686,8 @@ def main():
     parser.add_argument("--solver-settings", default="flow/solver.mk")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition's abstract")
     parser.add_argument("--self-test", action="store_true",
-                        help="check that a flipped macro and a chain grown by a quarter are refused")
+                        help="check that a flipped macro, a chain grown by a quarter and a used spare flop "
+                             "off the chains are refused")
     options = parser.parse_args()
 
     if options.self_test:

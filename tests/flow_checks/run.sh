@@ -7,8 +7,8 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/flow_checks
-out=$root/build/flow_checks
-placed=build/solver
+out=${FLOW_CHECKS_OUT:-$root/build/flow_checks}
+placed=${FLOW_CHECKS_PLACED:-build/solver}
 cd "$root"
 
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
@@ -29,6 +29,7 @@ threads=${THREADS:-4}
 setting() { sed -n "s/^$1 *= *//p" flow/solver.mk; }
 sdc=$(setting FLOW_SDC)
 supplies=$(setting FLOW_SUPPLIES)
+spare_fanout=$(setting SPARE_FANOUT)
 
 if [ -z "$layout" ] || [ ! -f "$sdc" ] || [ -z "$supplies" ]; then
   echo "flow_checks: NOT RUN, no layout command, constraints or supplies"
@@ -50,7 +51,7 @@ mkdir -p "$out/logs"
 session() {
   local log=$out/logs/$1.log script=$2
   shift 2
-  env FLOW_BLOCKS= FLOW_THREADS=$threads FLOW_SDC=$sdc FLOW_SUPPLIES=$supplies "$@" \
+  env FLOW_BLOCKS= FLOW_THREADS=$threads FLOW_SDC=$sdc FLOW_SUPPLIES=$supplies SPARE_FANOUT=$spare_fanout "$@" \
     $layout -exit "$script" > "$log" 2>&1
 }
 
@@ -94,16 +95,26 @@ db_copy() {
 # ---------------------------------------------------------------------------
 
 # The check must return and say nothing of a flow error.
-# $1: check
+# $1: check, $2: good copy of the placed database or nothing, $3: description,
+# $4: pattern of a line the log must hold besides
 passes() {
-  local check=$1 log=$out/logs/good_$1.log
-  session "good_$check" "$here/check.tcl" FLOW_BUILD=$placed FLOW_CHECKS_STAGE=4_place \
-    FLOW_CHECKS_CHECK="$check"
+  local check=$1 copy=${2:-} text=${3:-good input} also=${4:-} name=good_$1${2:+_$2}
+  local log=$out/logs/$name.log input=(FLOW_BUILD=$placed FLOW_CHECKS_STAGE=4_place)
+  if [ -n "$copy" ]; then
+    if [ ! -f "$out/$copy.odb" ]; then
+      report "$check" "$text" "NOT RUN"
+      return
+    fi
+    input=(FLOW_BUILD="$out" FLOW_CHECKS_STAGE="$copy")
+  fi
+  session "$name" "$here/check.tcl" "${input[@]}" FLOW_CHECKS_CHECK="$check"
   local status=$?
-  if [ $status -eq 0 ] && grep -qx "checked: $check" "$log" && ! grep -q FLOW-ERROR "$log"; then
-    report "$check" "good input" passed
+  if [ $status -eq 0 ] && grep -qx "checked: $check" "$log" && ! grep -q FLOW-ERROR "$log" &&
+     { [ -z "$also" ] || grep -Eqx -- "$also" "$log"; }; then
+    report "$check" "$text" passed
   else
-    report "$check" "good input" "REFUSED"
+    report "$check" "$text" "REFUSED"
+    grep -m 3 -E '^(FLOW-ERROR|unconstrained)' "$log" | sed 's/^/    /'
   fi
 }
 
@@ -151,6 +162,23 @@ caught check_constrained virtual_clock "clock clk taken off its port" \
   "[0-9]+ unconstrained endpoints or unclocked registers"
 caught check_constrained gate_disabled "clock gate of eigen A disabled" \
   "[0-9]+ unconstrained endpoints or unclocked registers"
+
+# ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+
+# The spare clocks are tied as after the tree. The tied copy passes only when
+# it holds spares and their pins are left out.
+db_copy spare_clocks spare_clocks ""
+db_copy clock_tied   clock_tied   'u_seq.valid_q$_DFFE_PN0P_'
+db_copy spare_used   spare_used   spare_0_flop spare_0_buf
+
+passes check_constrained spare_clocks "spare clocks tied, as after the tree" \
+  "check_constrained: [1-9][0-9]* pins of unused spare flops left out"
+caught check_constrained clock_tied   "clock of the sequencer's valid flop tied" \
+  "[0-9]+ unconstrained endpoints or unclocked registers" 'unconstrained: u_seq.valid_q$_DFFE_PN0P_/CLK'
+caught check_constrained spare_used   "spare 0 used by an ECO, its clock still tied" \
+  "[0-9]+ unconstrained endpoints or unclocked registers" "unconstrained: spare_0_flop/CLK"
 
 # ---------------------------------------------------------------------------
 # Macros

@@ -4,6 +4,7 @@
 
 source flow/kit.tcl
 source flow/checks.tcl
+source flow/spares.tcl
 
 load_stage 4_place
 
@@ -41,8 +42,11 @@ proc move_by {inst dx dy} {
 # Fault
 # ---------------------------------------------------------------------------
 
-set inst [instance $::env(FLOW_CHECKS_INSTANCE)]
-set box  [$inst getBBox]
+set inst NULL
+if {$::env(FLOW_CHECKS_INSTANCE) ne ""} {
+    set inst [instance $::env(FLOW_CHECKS_INSTANCE)]
+    set box  [$inst getBBox]
+}
 
 switch $fault {
     outside {
@@ -72,11 +76,45 @@ switch $fault {
         $iterm disconnect
         $iterm connect $ground
     }
+    spare_clocks {
+        tie_spare_clocks
+    }
+    clock_tied {
+        # The spare clocks are tied first, so that the copy differs from the
+        # tree's result in this one flop alone.
+        tie_spare_clocks
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { error "[$inst getName] has no clock pin on a net" }
+        set name [$inst getName]_clock_tie
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] $name]
+        set net [odb::dbNet_create $block $name]
+        [$tie findITerm L_LO] connect $net
+        $tie setLocation {*}[$inst getOrigin]
+        $tie setPlacementStatus PLACED
+        $clock disconnect
+        $clock connect $net
+    }
+    spare_used {
+        # A spare flop that drives a gate input, as an ECO leaves it, with its
+        # clock still tied low
+        tie_spare_clocks
+        set gate [instance $::env(FLOW_CHECKS_DETAIL)]
+        set load [$gate findITerm A]
+        set name [$inst getName]_q
+        set net [odb::dbNet_create $block $name]
+        $gate setDoNotTouch 0
+        [$load getNet] setDoNotTouch 0
+        $load disconnect
+        $load connect $net
+        [$inst findITerm Q] connect $net
+    }
     default {
         error "no fault $fault"
     }
 }
 
-set box [$inst getBBox]
-puts "spoiled: $fault [$inst getName] [$inst getPlacementStatus] at [$inst getOrigin], box [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+if {$inst ne "NULL"} {
+    set box [$inst getBBox]
+    puts "spoiled: $fault [$inst getName] [$inst getPlacementStatus] at [$inst getOrigin], box [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
 write_db $::env(FLOW_CHECKS_OUT)/$::env(FLOW_CHECKS_COPY).odb

@@ -1,0 +1,514 @@
+# ===========================================================================
+# spares.tcl : spare-cell clusters for metal-only changes
+# ===========================================================================
+
+# Sourced by place.tcl, after the scan chains are stitched and before the
+# first repair, and by cts.tcl, once the clock tree stands. The procedures
+# read the level's settings:
+#   SPARE_REACH   every standard cell has a cluster within this (um), or 0
+#                 for no grid
+#   SPARE_MARGIN  part of the reach kept for legalization (um)
+#   SPARE_BESIDE  a cluster is beside a unit when it lies this near (um)
+#   SPARE_UNITS   PREFIX:COUNT pairs, by commas: COUNT clusters beside the
+#                 registers whose names start with PREFIX
+#   SPARE_FANOUT  loads of one tie cell at most (the kit's fanout limit)
+#
+# A cluster holds twelve cells: two inverters, two NAND2, two NOR2, an AOI21,
+# an OAI21, a 2:1 multiplexer, an XOR2, a buffer and one scan flop of the
+# design's own type, with its own tie cells. Every gate input is tied, each
+# input to the level that the list below gives it. Gates and ties are
+# dont_touch, and so are the tie nets; the flop is left free, since the
+# clock tree builder stops at a dont_touch flop. The flop's reset is the
+# reset of the registers beside it and its scan enable is scan_en, both
+# static in function mode; its data inputs are tied low and its output is
+# unloaded. Its clock pin joins the clock of the registers beside it, traced
+# back through clock gates to the free clock, so that the tree gives it a
+# leaf; tie_spare_clocks ties it low once the tree stands, which leaves that
+# leaf a free slot.
+
+set spare_gates {
+    inv_0   sg13g2_inv_1    {A 0}
+    inv_1   sg13g2_inv_1    {A 0}
+    nand2_0 sg13g2_nand2_1  {A 1 B 1}
+    nand2_1 sg13g2_nand2_1  {A 1 B 1}
+    nor2_0  sg13g2_nor2_1   {A 0 B 0}
+    nor2_1  sg13g2_nor2_1   {A 0 B 0}
+    aoi21   sg13g2_a21oi_1  {A1 1 A2 1 B1 1}
+    oai21   sg13g2_o21ai_1  {A1 0 A2 0 B1 0}
+    mux2    sg13g2_mux2_1   {A0 0 A1 0 S 0}
+    xor2    sg13g2_xor2_1   {A 0 B 0}
+    buf     sg13g2_buf_1    {A 1}
+}
+set spare_ties {0 sg13g2_tielo 1 sg13g2_tiehi}
+set spare_tie_pins {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+
+# ---------------------------------------------------------------------------
+# Queries of the placed level
+# ---------------------------------------------------------------------------
+
+proc spare_center {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc spare_is_register {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [$master isSequential] && [$master findMTerm CLK] ne "NULL"
+          && [$master findMTerm RESET_B] ne "NULL" && ![string match *gcp* [$master getName]]}
+}
+
+# The free clock behind a register's clock pin: clock gates are passed back
+# to their own clock input, buffers and inverters to theirs.
+proc spare_root_clock {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return $net }
+        set driver [spare_driver $net]
+        if {$driver eq "NULL"} { return $net }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *gcp* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return $net
+        }
+    }
+    return $net
+}
+
+# Reset and scan enable of the registers beside a point: the nets on the
+# reset and scan enable pins of the nearest registers that still have room
+# for one load under the fanout limit, so that repair need not touch them
+# and an ECO finds them as the base left them. Where none has room, repair
+# buffers the nearest.
+proc spare_pin_net {registers x y pin} {
+    set near [lsort -real -index 1 [lmap entry $registers {
+        lassign $entry inst rx ry
+        list $inst [expr {hypot($rx - $x, $ry - $y)}]
+    }]]
+    set refused {}
+    foreach entry $near {
+        set net [[[lindex $entry 0] findITerm $pin] getNet]
+        if {$net eq "NULL" || [dict exists $refused $net]} continue
+        if {[$net getITermCount] > $::env(SPARE_FANOUT) || [spare_loads $net] >= $::env(SPARE_FANOUT) ||
+            [spare_tied $net]} {
+            dict set refused $net 1
+            continue
+        }
+        return $net
+    }
+    # Every such net is full: the nearest one, for repair to buffer
+    foreach entry $near {
+        set net [[[lindex $entry 0] findITerm $pin] getNet]
+        if {$net ne "NULL" && ![spare_tied $net]} { return $net }
+    }
+    flow_error "no $pin net near ($x, $y)"
+}
+
+# A place for the flop beside the nearest sink of its clock within reach of
+# the cluster, so that the tree puts it on a leaf with functional sinks;
+# the cluster's own place where the clock has no sink near
+proc spare_flop_place {clock x y} {
+    set best [list $x $y]
+    set least $::env(SPARE_BESIDE)
+    foreach iterm [$clock getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [string first spare_ [$inst getName]] == 0} continue
+        lassign [spare_center $inst] sx sy
+        set distance [expr {hypot($sx - $x, $sy - $y)}]
+        if {$distance < $least} {
+            set least $distance
+            set best [list $sx $sy]
+        }
+    }
+    return $best
+}
+
+# The most frequent value of a list
+proc spare_mode {values} {
+    set counts {}
+    foreach value $values { dict incr counts $value }
+    set best ""
+    set most 0
+    dict for {value count} $counts {
+        if {$count > $most} {
+            set most $count
+            set best $value
+        }
+    }
+    return $best
+}
+
+# ---------------------------------------------------------------------------
+# Anchors
+# ---------------------------------------------------------------------------
+
+# The nearest point of a row to a point
+proc spare_row_point {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set least Inf
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        set x1 [expr {[$box xMax] / double($dbu)}]
+        set y0 [expr {[$box yMin] / double($dbu)}]
+        set y1 [expr {[$box yMax] / double($dbu)}]
+        set px [expr {min(max($x, $x0 + 30.0), $x1 - 30.0)}]
+        set py [expr {($y0 + $y1) / 2.0}]
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$distance < $least} {
+            set least $distance
+            set best [list $px $py]
+        }
+    }
+    return $best
+}
+
+# Grid anchors over the rows that hold logic. The grid is staggered (every
+# other row shifted by half a pitch), with pitches of sqrt(3) and 1.5 times
+# the reach less the legalization margin, so that every point of the core
+# lies within that distance of a grid point. A grid point whose share of the
+# core (the points nearer to it than to any other) holds logic gets a
+# cluster at the cell of that share nearest the point. Cells and ports that
+# are still too far from every anchor, where a share's logic lies off its
+# point or a port's buffer will stand in the edge rows, each get one more
+# anchor at the nearest row point, taken greedily, until all are covered.
+proc spare_grid_anchors {cells reach core} {
+    lassign $core x0 y0 x1 y1
+    set dx [expr {sqrt(3.0) * $reach}]
+    set dy [expr {1.5 * $reach}]
+    set shares {}
+    foreach entry $cells {
+        lassign $entry inst x y
+        if {$inst eq ""} continue
+        # Nearest grid point: of the two rows around the cell, each row's
+        # nearest point
+        set row [expr {int(floor(($y - $y0) / $dy))}]
+        set best {}
+        set least Inf
+        foreach j [list $row [expr {$row + 1}]] {
+            set shift [expr {($j % 2) * $dx / 2.0}]
+            set i [expr {round(($x - $x0 - $shift) / $dx)}]
+            set gx [expr {$x0 + $shift + $i * $dx}]
+            set gy [expr {$y0 + $j * $dy}]
+            set distance [expr {hypot($x - $gx, $y - $gy)}]
+            if {$distance < $least} {
+                set least $distance
+                set best [list $i $j $gx $gy]
+            }
+        }
+        lassign $best i j gx gy
+        set key [list $i $j]
+        if {![dict exists $shares $key] || $least < [lindex [dict get $shares $key] 2]} {
+            dict set shares $key [list $x $y $least]
+        }
+    }
+    set anchors {}
+    foreach key [lsort [dict keys $shares]] {
+        lappend anchors [lrange [dict get $shares $key] 0 1]
+    }
+    set open {}
+    foreach entry $cells {
+        lassign $entry - x y
+        set covered 0
+        foreach anchor $anchors {
+            lassign $anchor ax ay
+            if {hypot($x - $ax, $y - $ay) <= $reach} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} { lappend open [list $x $y] }
+    }
+    set open [lsort -real -index 0 [lsort -real -index 1 $open]]
+    set added 0
+    while {[llength $open]} {
+        # The row point nearest the first open point, which may be a port
+        # whose buffer will stand in the edge rows beside it
+        lassign [lindex $open 0] ox oy
+        lassign [spare_row_point $ox $oy] ax ay
+        # A port far from every row has its nearest row point in common with
+        # its neighbours, whose buffers will crowd round that point too.
+        set known 0
+        foreach anchor $anchors {
+            lassign $anchor kx ky
+            if {hypot($kx - $ax, $ky - $ay) < 10.0} { set known 1 }
+        }
+        if {!$known} {
+            lappend anchors [list $ax $ay]
+            incr added
+        }
+        set left {}
+        foreach point [lrange $open 1 end] {
+            lassign $point x y
+            if {hypot($x - $ax, $y - $ay) > $reach} { lappend left $point }
+        }
+        set open $left
+    }
+    puts "spares: staggered grid of [format %.1f $dx] by [format %.1f $dy] um, [expr {[llength $anchors] - $added}] grid points with logic, $added more anchors for cover"
+    return $anchors
+}
+
+# Anchors beside a unit: the unit's register with the most of its registers
+# within the distance, then the next such register at least half that
+# distance from the unit's earlier anchors.
+proc spare_unit_anchors {registers prefix count beside} {
+    set members {}
+    foreach entry $registers {
+        if {[string first $prefix [[lindex $entry 0] getName]] == 0} { lappend members $entry }
+    }
+    if {![llength $members]} { flow_error "no register name starts with the spare unit $prefix" }
+    set scored {}
+    foreach entry $members {
+        lassign $entry - x y
+        set near 0
+        foreach other $members {
+            lassign $other - ox oy
+            if {hypot($ox - $x, $oy - $y) <= $beside} { incr near }
+        }
+        lappend scored [list $x $y $near]
+    }
+    set scored [lsort -integer -decreasing -index 2 [lsort -real -index 0 [lsort -real -index 1 $scored]]]
+    set anchors {}
+    foreach candidate $scored {
+        lassign $candidate x y near
+        set apart 1
+        foreach anchor $anchors {
+            lassign $anchor ax ay
+            if {hypot($x - $ax, $y - $ay) < $beside / 2.0} { set apart 0 }
+        }
+        if {!$apart} continue
+        lappend anchors [list $x $y $near]
+        if {[llength $anchors] == $count} break
+    }
+    if {[llength $anchors] < $count} { flow_error "only [llength $anchors] places beside $prefix for $count clusters" }
+    puts "spares: $prefix: [llength $members] registers, anchors with [join [lmap a $anchors { lindex $a 2 }] {, }] of them within $beside um"
+    return [lmap anchor $anchors { lrange $anchor 0 1 }]
+}
+
+# ---------------------------------------------------------------------------
+# Clusters
+# ---------------------------------------------------------------------------
+
+# A tie net of the cluster with room for one load more at the level, made
+# with its tie cell when none has room
+proc spare_tie {prefix level x y {group gates}} {
+    global spare_ties spare_tie_pins spare_tie_room
+    set block [ord::get_db_block]
+    set key [list $prefix $level $group]
+    if {[dict exists $spare_tie_room $key]} {
+        lassign [dict get $spare_tie_room $key] net room
+        if {$room > 0} {
+            dict set spare_tie_room $key [list $net [expr {$room - 1}]]
+            return $net
+        }
+    }
+    # Cells and nets get names of their own, since a netlist reader refuses
+    # a cell named like a net.
+    set kind [expr {$level ? "high" : "low"}]
+    set index 0
+    while {[$block findInst ${prefix}_tie${kind}_$index] ne "NULL"} { incr index }
+    set master [dict get $spare_ties $level]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_tie${kind}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${kind}_$index]
+    [$tie findITerm [dict get $spare_tie_pins $master]] connect $net
+    spare_place $tie $x $y
+    $tie setDoNotTouch 1
+    dict set spare_tie_room $key [list $net [expr {$::env(SPARE_FANOUT) - 1}]]
+    return $net
+}
+
+proc spare_place {inst x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+# One cluster at a point, its cells in a row from the point
+proc spare_cluster {prefix x y flop_master clock reset enable} {
+    global spare_gates spare_tie_room
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set spare_tie_room {}
+    set cx $x
+    foreach {role master inputs} $spare_gates {
+        set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$role]
+        spare_place $inst $cx $y
+        set cx [expr {$cx + [[$inst getMaster] getWidth] / double($dbu)}]
+        foreach {pin level} $inputs {
+            [$inst findITerm $pin] connect [spare_tie $prefix $level $cx [expr {$y + 3.78}]]
+        }
+        $inst setDoNotTouch 1
+    }
+    set flop [odb::dbInst_create $block [$db findMaster $flop_master] ${prefix}_flop]
+    lassign [spare_flop_place $clock $x $y] fx fy
+    spare_place $flop $fx [expr {$fy - 3.78}]
+    # The flop's own tie-low net, on which tie_spare_clocks puts its clock pin
+    foreach pin {D SCD} {
+        [$flop findITerm $pin] connect [spare_tie $prefix 0 $fx [expr {$fy - 3.78}] flop]
+    }
+    [$flop findITerm RESET_B] connect $reset
+    [$flop findITerm SCE] connect $enable
+    [$flop findITerm CLK] connect $clock
+    # Tie nets are dont_touch once every input is on them
+    dict for {key value} $spare_tie_room { [lindex $value 0] setDoNotTouch 1 }
+    return $flop
+}
+
+# Every cluster of the level, with a table of them in the reports
+proc place_spares {} {
+    global build
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }]
+    set reach [expr {$::env(SPARE_REACH) - $::env(SPARE_MARGIN)}]
+
+    # Standard cells and registers as placed, and the design's flop type
+    set cells {}
+    set registers {}
+    set flop_types {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        lassign [spare_center $inst] x y
+        lappend cells [list $inst $x $y]
+        if {[spare_is_register $inst]} {
+            lappend registers [list $inst $x $y]
+            if {[$master findMTerm SCD] ne "NULL"} { lappend flop_types [$master getName] }
+        }
+    }
+    # Rows count as cells to cover, every 20 um, since repair and the tree
+    # later put buffers in rows that hold no logic yet (the edge rows along
+    # a long port wire), and so do ports, whose buffers come beside them.
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        for {set x [expr {[$box xMin] / double($dbu)}]} {$x <= [$box xMax] / double($dbu)} {set x [expr {$x + 20.0}]} {
+            lappend cells [list "" $x $y]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        set box [$bterm getBBox]
+        lappend cells [list "" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    set flop_master [spare_mode $flop_types]
+    if {$flop_master eq ""} { flow_error "spares: no scan flop in the level" }
+
+    set anchors {}
+    if {$::env(SPARE_REACH) > 0} {
+        foreach anchor [spare_grid_anchors $cells $reach $core] { lappend anchors [list grid {*}$anchor] }
+    }
+    foreach unit [split [string trim $::env(SPARE_UNITS)] ,] {
+        lassign [split $unit :] prefix count
+        foreach anchor [spare_unit_anchors $registers $prefix $count $::env(SPARE_BESIDE)] {
+            lappend anchors [list $prefix {*}$anchor]
+        }
+    }
+
+    file mkdir $build/reports
+    set table [open $build/reports/spares.txt w]
+    puts $table [format "%-10s %-22s %9s %9s  %-12s %-24s %s" cluster beside x_um y_um clock reset scan_enable]
+    set index 0
+    foreach anchor $anchors {
+        lassign $anchor beside x y
+        # A unit's clusters take their nets from the unit's registers, and
+        # the clock that most of them have, traced back to its free root.
+        set members $registers
+        if {$beside ne "grid"} {
+            set members [lmap entry $registers {
+                expr {[string first $beside [[lindex $entry 0] getName]] == 0 ? $entry : [continue]}
+            }]
+        }
+        set reset  [spare_pin_net $members $x $y RESET_B]
+        set enable [spare_pin_net $registers $x $y SCE]
+        set near [lsort -real -index 3 [lmap entry $members {
+            lassign $entry inst rx ry
+            list $inst $rx $ry [expr {hypot($rx - $x, $ry - $y)}]
+        }]]
+        set roots [lmap entry [lrange $near 0 15] { [spare_root_clock [[[lindex $entry 0] findITerm CLK] getNet]] getName }]
+        set clock [$block findNet [spare_mode $roots]]
+        set prefix spare_$index
+        spare_cluster $prefix $x $y $flop_master $clock $reset $enable
+        puts $table [format "%-10s %-22s %9.1f %9.1f  %-12s %-24s %s" $prefix $beside $x $y [$clock getName] \
+            [$reset getName] [$enable getName]]
+        incr index
+    }
+    close $table
+    global_connect
+    puts "spares: $index clusters of [expr {[llength $::spare_gates] / 3 + 1}] cells and their ties, flops of type $flop_master"
+}
+
+# ---------------------------------------------------------------------------
+# After the clock tree
+# ---------------------------------------------------------------------------
+
+# A leaf beside a spare flop whose leaf driver stands far off: a buffer on
+# the flop's leaf net, in the flop's place among its sinks, drives a net of
+# its own with no load once the flop is tied.
+set spare_leaves 0
+proc spare_leaf {inst} {
+    set block [ord::get_db_block]
+    set clock [$inst findITerm CLK]
+    set leaf [$clock getNet]
+    set driver [spare_driver $leaf]
+    if {$driver eq "NULL"} return
+    lassign [spare_center $inst] x y
+    lassign [spare_center [$driver getInst]] dx dy
+    if {hypot($dx - $x, $dy - $y) <= $::env(SPARE_LEAF)} return
+    # Named as a tree cell, since it is one and no spare
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SPARE_LEAF_CELL)] clkbuf_[$inst getName]]
+    set net [odb::dbNet_create $block clknet_[$inst getName]]
+    $net setSigType CLOCK
+    $clock disconnect
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm X] connect $net
+    $clock connect $net
+    spare_place $buffer $x [expr {$y + 3.78}]
+    $buffer setDoNotTouch 1
+    incr ::spare_leaves
+}
+
+# Each spare flop whose data inputs are tied and whose output is unloaded
+# leaves its leaf: its clock pin goes to a tie-low net of its cluster with
+# room, or to a new tie-low cell beside it.
+proc tie_spare_clocks {} {
+    set block [ord::get_db_block]
+    set tied 0
+    set room {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master findMTerm SCD] eq "NULL"} continue
+        set data [[$inst findITerm D] getNet]
+        if {![spare_tied $data] || ![spare_tied [[$inst findITerm SCD] getNet]]} continue
+        if {[spare_loads [[$inst findITerm Q] getNet]] != 0} continue
+        set clock [$inst findITerm CLK]
+        if {[spare_tied [$clock getNet]]} continue
+        spare_leaf $inst
+        set driver [spare_driver $data]
+        set low [string match sg13g2_tielo [[[$driver getInst] getMaster] getName]]
+        if {$low && [spare_loads $data] < $::env(SPARE_FANOUT)} {
+            set net $data
+        } else {
+            set name [$inst getName]_clock
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] ${name}_tielow]
+            set net [odb::dbNet_create $block ${name}_low]
+            [$tie findITerm L_LO] connect $net
+            lassign [spare_center $inst] x y
+            spare_place $tie $x [expr {$y + 3.78}]
+            $tie setDoNotTouch 1
+        }
+        $clock disconnect
+        $net setDoNotTouch 0
+        $clock connect $net
+        $net setDoNotTouch 1
+        incr tied
+    }
+    global_connect
+    puts "spares: $tied spare flops taken off their clock leaves and tied low, $::spare_leaves of them with a leaf of their own"
+}
