@@ -63,7 +63,12 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Synthesis
 # ---------------------------------------------------------------------------
 
-synthesize -stages $out/stages
+# At the default effort the RTL of release 1.4 was built with products in
+# the exponential unit and two lanes whose proof against the RTL stayed open
+# after 1,800 s (108 bits undecided, with the stages as hints). Effort high
+# builds at medium too and keeps the better netlist; its netlist is proved in
+# under a minute, and came out with fewer cells and more setup slack.
+synthesize -effort high -stages $out/stages
 
 report_results          > $out/results.rpt
 report_checks -path_count 20 > $out/paths.rpt
