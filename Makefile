@@ -335,11 +335,20 @@ release-proof-solver:
 release-proof-test:
 	$(call prove_release,state_hub,$(RELEASE_REVISION),$(RELEASES)/state_hub_slot_gate,$(RELEASE_UNIT) --patch tests/release_proof/hub_slot_gate.patch --expect different)
 
+# The routed solver with its spare clusters marked. The selection that marks
+# them needs OpenROAD's window, which draws off screen here.
+.PHONY: solver-spare-picture
+solver-spare-picture: solver-finish
+	$(call stage,$(SOLVER)/spare_picture.stamp,$(SOLVER)/7_finish.stamp flow/spare_picture.tcl,,$(SOLVER_FINAL)/solver_spares.png,\
+		PICTURE_DEF=$(SOLVER_FINAL)/solver.def PICTURE_PNG=$(SOLVER_FINAL)/solver_spares.png PICTURE_LEFS= \
+		QT_QPA_PLATFORM=offscreen openroad -gui -threads 1 -exit flow/spare_picture.tcl > $(SOLVER)/logs/spare_picture.log 2>&1)
+
 # Small layout pictures for the documents, from the finish stage's pictures
 .PHONY: doc-images
-doc-images: solver-finish plumbago-finish
+doc-images: solver-finish plumbago-finish solver-spare-picture
 	convert $(SOLVER_FINAL)/solver.png -resize 640x -colors 64 doc/images/solver_routed.png
 	convert $(TOP)/final/plumbago.png -resize 640x -colors 64 doc/images/plumbago_routed.png
+	convert $(SOLVER_FINAL)/solver_spares.png -resize 900x -colors 64 doc/images/solver_spares.png
 
 clean:
 	rm -rf $(SOLVER) $(TOP) $(BUILD)/flow $(VIEWS)

@@ -231,13 +231,12 @@ dict for {name branch} $branches {
 # Spare flops
 # ---------------------------------------------------------------------------
 
-# The spare flops were sinks while the tree was built. Their clock pins are
-# tied low now, so each leaf that held one keeps a free slot for the ECO that
-# uses it, and the spares never toggle. A spare whose leaf driver stands
-# farther than SPARE_LEAF first gets a small leaf of its own beside it, in
-# the slot that it held.
+# The tree was built without the spare flops, whose clock pins stay tied, so
+# they never toggle. Each now claims a slot on a leaf of its free clock near
+# it, moving to one or getting a small leaf buffer where none is near, ahead
+# of the timing repair (flow/spares.tcl).
 source flow/spares.tcl
-tie_spare_clocks
+leave_spare_leaves
 
 # ---------------------------------------------------------------------------
 # Timing repair

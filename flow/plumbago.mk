@@ -51,12 +51,14 @@ PLACE_SEED       = 1
 # No grid: a cluster beside each unit of the always-on rows, the AXI slave,
 # the host bridge, the power controller, its fault latch and the sample
 # register (name prefixes of their registers, with counts). Tie cells carry
-# SPARE_FANOUT loads at most, the kit's fanout limit. A spare flop whose leaf
-# driver ends up farther than SPARE_LEAF gets a leaf buffer of its own.
+# SPARE_FANOUT loads at most, the kit's fanout limit. After the tree each
+# spare flop claims a slot on a leaf of its free clock within SPARE_LEAF,
+# moves up to SPARE_BESIDE to one, or gets a leaf buffer of type
+# SPARE_LEAF_CELL (flow/spares.tcl).
 SPARE_REACH      = 0
 SPARE_MARGIN     = 0
 SPARE_BESIDE     = 100
 SPARE_UNITS      = u_axi.:1,u_bridge.:1,u_power.:1,u_power.fault_:1,u_sample.:1
 SPARE_FANOUT     = 8
 SPARE_LEAF       = 40
-SPARE_LEAF_CELL  = sg13g2_buf_2
+SPARE_LEAF_CELL  = sg13g2_buf_1

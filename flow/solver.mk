@@ -56,12 +56,13 @@ PLACE_SEED      = 1
 # the bank controller's registers, one beside the sequencer's descriptor
 # registers and one beside the state hub's (name prefixes of their
 # registers, with counts). Tie cells carry SPARE_FANOUT loads at most, the
-# kit's fanout limit. A spare flop whose leaf driver ends up farther than
-# SPARE_LEAF gets a leaf buffer of its own beside it after the tree.
+# kit's fanout limit. After the tree each spare flop claims a slot on a
+# leaf of its free clock within SPARE_LEAF, moves up to SPARE_BESIDE to one,
+# or gets a leaf buffer of type SPARE_LEAF_CELL (flow/spares.tcl).
 SPARE_REACH     = 150
 SPARE_MARGIN    = 15
 SPARE_BESIDE    = 100
 SPARE_UNITS     = u_bank.:2,u_seq.desc_:1,u_array.u_hub.:1
 SPARE_FANOUT    = 8
 SPARE_LEAF      = 40
-SPARE_LEAF_CELL = sg13g2_buf_2
+SPARE_LEAF_CELL = sg13g2_buf_1

@@ -3,15 +3,18 @@
 # ===========================================================================
 
 # Sourced by place.tcl, after the scan chains are stitched and before the
-# first repair, and by cts.tcl, once the clock tree stands. The procedures
-# read the level's settings:
+# first repair, and by cts.tcl, once the clock tree stands and before the
+# timing repair. The procedures read the level's settings:
 #   SPARE_REACH   every standard cell has a cluster within this (um), or 0
 #                 for no grid
 #   SPARE_MARGIN  part of the reach kept for legalization (um)
 #   SPARE_BESIDE  a cluster is beside a unit when it lies this near (um)
 #   SPARE_UNITS   PREFIX:COUNT pairs, by commas: COUNT clusters beside the
 #                 registers whose names start with PREFIX
-#   SPARE_FANOUT  loads of one tie cell at most (the kit's fanout limit)
+#   SPARE_FANOUT  loads of one tie cell or clock leaf at most (the kit's
+#                 fanout limit)
+#   SPARE_LEAF    a spare flop's leaf lies this near (um)
+#   SPARE_LEAF_CELL  the buffer of a spare flop's own leaf
 #
 # A cluster holds twelve cells: two inverters, two NAND2, two NOR2, an AOI21,
 # an OAI21, a 2:1 multiplexer, an XOR2, a buffer and one scan flop of the
@@ -20,11 +23,10 @@
 # dont_touch, and so are the tie nets; the flop is left free, since the
 # clock tree builder stops at a dont_touch flop. The flop's reset is the
 # reset of the registers beside it and its scan enable is scan_en, both
-# static in function mode; its data inputs are tied low and its output is
-# unloaded. Its clock pin joins the clock of the registers beside it, traced
-# back through clock gates to the free clock, so that the tree gives it a
-# leaf; tie_spare_clocks ties it low once the tree stands, which leaves that
-# leaf a free slot.
+# static in function mode; its data inputs and its clock pin are tied low
+# and its output is unloaded. The flop stands beside the nearest sink of the
+# free clock of the registers beside it, and leave_spare_leaves gives it a
+# slot on a leaf of that clock once the tree stands.
 
 set spare_gates {
     inv_0   sg13g2_inv_1    {A 0}
@@ -347,13 +349,15 @@ proc spare_cluster {prefix x y flop_master clock reset enable} {
     set flop [odb::dbInst_create $block [$db findMaster $flop_master] ${prefix}_flop]
     lassign [spare_flop_place $clock $x $y] fx fy
     spare_place $flop $fx [expr {$fy - 3.78}]
-    # The flop's own tie-low net, on which tie_spare_clocks puts its clock pin
+    # The flop's own tie-low net
     foreach pin {D SCD} {
         [$flop findITerm $pin] connect [spare_tie $prefix 0 $fx [expr {$fy - 3.78}] flop]
     }
     [$flop findITerm RESET_B] connect $reset
     [$flop findITerm SCE] connect $enable
-    [$flop findITerm CLK] connect $clock
+    # The clock pin is tied as well: the tree is built without the spares,
+    # and leave_spare_leaves finds each flop a leaf with room afterwards.
+    [$flop findITerm CLK] connect [spare_tie $prefix 0 $fx [expr {$fy - 3.78}] flop]
     # Tie nets are dont_touch once every input is on them
     dict for {key value} $spare_tie_room { [lindex $value 0] setDoNotTouch 1 }
     return $flop
@@ -448,67 +452,144 @@ proc place_spares {} {
 # After the clock tree
 # ---------------------------------------------------------------------------
 
-# A leaf beside a spare flop whose leaf driver stands far off: a buffer on
-# the flop's leaf net, in the flop's place among its sinks, drives a net of
-# its own with no load once the flop is tied.
-set spare_leaves 0
-proc spare_leaf {inst} {
-    set block [ord::get_db_block]
-    set clock [$inst findITerm CLK]
-    set leaf [$clock getNet]
-    set driver [spare_driver $leaf]
-    if {$driver eq "NULL"} return
-    lassign [spare_center $inst] x y
-    lassign [spare_center [$driver getInst]] dx dy
-    if {hypot($dx - $x, $dy - $y) <= $::env(SPARE_LEAF)} return
-    # Named as a tree cell, since it is one and no spare
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SPARE_LEAF_CELL)] clkbuf_[$inst getName]]
-    set net [odb::dbNet_create $block clknet_[$inst getName]]
-    $net setSigType CLOCK
-    $clock disconnect
-    [$buffer findITerm A] connect $leaf
-    [$buffer findITerm X] connect $net
-    $clock connect $net
-    spare_place $buffer $x [expr {$y + 3.78}]
-    $buffer setDoNotTouch 1
-    incr ::spare_leaves
+# The port net behind a clock net through buffers and inverters alone, or
+# NULL where a clock gate or any other cell comes first
+proc spare_free_root {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return $net }
+        set driver [spare_driver $net]
+        if {$driver eq "NULL"} { return NULL }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} { return NULL }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
 }
 
-# Each spare flop whose data inputs are tied and whose output is unloaded
-# leaves its leaf: its clock pin goes to a tie-low net of its cluster with
-# room, or to a new tie-low cell beside it.
-proc tie_spare_clocks {} {
-    set block [ord::get_db_block]
-    set tied 0
-    set room {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master findMTerm SCD] eq "NULL"} continue
-        set data [[$inst findITerm D] getNet]
-        if {![spare_tied $data] || ![spare_tied [[$inst findITerm SCD] getNet]]} continue
-        if {[spare_loads [[$inst findITerm Q] getNet]] != 0} continue
-        set clock [$inst findITerm CLK]
-        if {[spare_tied [$clock getNet]]} continue
-        spare_leaf $inst
-        set driver [spare_driver $data]
-        set low [string match sg13g2_tielo [[[$driver getInst] getMaster] getName]]
-        if {$low && [spare_loads $data] < $::env(SPARE_FANOUT)} {
-            set net $data
-        } else {
-            set name [$inst getName]_clock
-            set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] ${name}_tielow]
-            set net [odb::dbNet_create $block ${name}_low]
-            [$tie findITerm L_LO] connect $net
-            lassign [spare_center $inst] x y
-            spare_place $tie $x [expr {$y + 3.78}]
-            $tie setDoNotTouch 1
+# The nets of the free clocks: every net that a buffer or inverter drives,
+# traced back to a port through buffers and inverters alone, with its
+# driver's place, its number of loads, and whether it is a leaf. The free
+# clock's sinks are the clock pins of ungated registers and of clock gates,
+# so a leaf is a net into them, or a spare flop's own leaf.
+proc spare_free_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} continue
+        set output [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+        if {$output eq "NULL"} continue
+        set root [spare_free_root $output]
+        if {$root eq "NULL"} continue
+        set leaf [string match clknet_spare_* [$output getName]]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+                ([spare_is_register [$iterm getInst]] ||
+                 [string match *gcp* [[[$iterm getInst] getMaster] getName]])} { set leaf 1 }
         }
-        $clock disconnect
-        $net setDoNotTouch 0
-        $clock connect $net
-        $net setDoNotTouch 1
-        incr tied
+        dict set nets [$output getName] [list $output [$root getName] {*}[spare_center $inst] [spare_loads $output] $leaf]
+    }
+    return $nets
+}
+
+# The nearest net of a clock to a point within a distance that passes a
+# test of its loads and leaf flag, as {name distance}, or {}
+proc spare_nearest {nets clock x y reach test} {
+    set best {}
+    dict for {name entry} $nets {
+        lassign $entry net root nx ny loads leaf
+        if {$root ne $clock || ![expr $test]} continue
+        set distance [expr {hypot($nx - $x, $ny - $y)}]
+        if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} { set best [list $name $distance] }
+    }
+    return $best
+}
+
+proc spare_claim {nets name} {
+    set entry [dict get $nets $name]
+    dict set nets $name [lreplace $entry 4 4 [expr {[lindex $entry 4] + 1}]]
+    return $nets
+}
+
+# A spare flop and its own tie cell to a new place
+proc spare_move_flop {flop x y} {
+    set tie [[spare_driver [[$flop findITerm D] getNet]] getInst]
+    spare_place $flop $x $y
+    spare_place $tie [expr {$x + 6.0}] $y
+}
+
+# The tree is built without the spare flops, whose clock pins are tied from
+# the start: as sinks they cost the tree branches of strong buffers into
+# regions that hold only gated registers, which clock around 0.9 mW (run
+# record of the spare cells, section 3). Each unused spare flop now claims a
+# slot on a leaf of its neighbours' free clock, so that a metal-only change
+# can clock it:
+#   1. a leaf with room under the fanout limit within SPARE_LEAF, as it is;
+#   2. else a leaf with room within SPARE_BESIDE, beside whose driver the
+#      flop and its tie cell move, legalized with the rest;
+#   3. else a small leaf buffer (SPARE_LEAF_CELL) on the nearest net of that
+#      clock with room for it and one more, leaf or not but no spare's own
+#      leaf, with the flop moved toward it by SPARE_BESIDE at most and the
+#      buffer beside the flop. The buffer's net has no load and keeps every
+#      slot; later flops may claim it.
+# The flop's clock pin stays tied, so it never toggles; a change that uses it
+# moves the pin to the claimed leaf.
+proc leave_spare_leaves {} {
+    set block [ord::get_db_block]
+    set registers {}
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![spare_is_register $inst]} continue
+        if {[unused_spare_flop $inst]} {
+            lappend flops $inst
+        } else {
+            lappend registers [list $inst {*}[spare_center $inst]]
+        }
+    }
+    set nets [spare_free_nets]
+    set counts {found 0 moved 0 added 0}
+    foreach flop $flops {
+        lassign [spare_center $flop] x y
+        set near [lsort -real -index 1 [lmap entry $registers {
+            lassign $entry inst rx ry
+            list $inst [expr {hypot($rx - $x, $ry - $y)}]
+        }]]
+        set roots [lmap entry [lrange $near 0 15] { [spare_root_clock [[[lindex $entry 0] findITerm CLK] getNet]] getName }]
+        set clock [spare_mode $roots]
+
+        set best [spare_nearest $nets $clock $x $y $::env(SPARE_LEAF) {$leaf && $loads < $::env(SPARE_FANOUT)}]
+        if {$best ne ""} {
+            set nets [spare_claim $nets [lindex $best 0]]
+            dict incr counts found
+            continue
+        }
+        set best [spare_nearest $nets $clock $x $y $::env(SPARE_BESIDE) {$leaf && $loads < $::env(SPARE_FANOUT)}]
+        if {$best ne ""} {
+            lassign [dict get $nets [lindex $best 0]] net root lx ly
+            spare_move_flop $flop $lx [expr {$ly - 3.78}]
+            set nets [spare_claim $nets [lindex $best 0]]
+            dict incr counts moved
+            continue
+        }
+        set tap [spare_nearest $nets $clock $x $y Inf \
+            {$loads < $::env(SPARE_FANOUT) - 1 && ![string match clknet_spare_* [$net getName]]}]
+        if {$tap eq ""} { flow_error "spares: no net of $clock with room for [$flop getName]" }
+        lassign [dict get $nets [lindex $tap 0]] net root tx ty
+        set share [expr {min(1.0, $::env(SPARE_BESIDE) / max([lindex $tap 1], 1.0))}]
+        set fx [expr {$x + $share * ($tx - $x)}]
+        set fy [expr {$y + $share * ($ty - $y)}]
+        spare_move_flop $flop $fx $fy
+        set name [$flop getName]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SPARE_LEAF_CELL)] clkbuf_$name]
+        set leaf [odb::dbNet_create $block clknet_$name]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        spare_place $buffer $fx [expr {$fy + 3.78}]
+        $buffer setDoNotTouch 1
+        set nets [spare_claim $nets [lindex $tap 0]]
+        dict set nets clknet_$name [list $leaf $root $fx [expr {$fy + 3.78}] 1 1]
+        dict incr counts added
     }
     global_connect
-    puts "spares: $tied spare flops taken off their clock leaves and tied low, $::spare_leaves of them with a leaf of their own"
+    puts "spares: [llength $flops] spare flops on leaves of their free clock: [dict get $counts found] beside a leaf with room within $::env(SPARE_LEAF) um, [dict get $counts moved] moved beside one, [dict get $counts added] given a leaf buffer"
 }

@@ -478,13 +478,12 @@ class Level:
         if role != "flop":
             return faults
 
-        # The flop's reset and scan enable are live, and its clock stays on
-        # the free clock until the tree stands.
+        # The flop's reset and scan enable are live, and its clock pin is tied
+        # at every stage: the tree is built without it, and it claims a leaf
+        # slot afterwards, so it never toggles.
         clock = netlist.net(name, "CLK")
         if not netlist.tied(clock):
-            port, gated = netlist.clock_source(clock)
-            if self.routed or port is None or gated:
-                faults.append((f"{name} CLK", f"{name} CLK on {clock or 'no net'}, not tied"))
+            faults.append((f"{name} CLK", f"{name} CLK on {clock or 'no net'}, not tied"))
         reset = netlist.net(name, "RESET_B")
         if not netlist.driven(reset) or netlist.tied(reset):
             faults.append((f"{name} RESET_B", f"{name} RESET_B on {reset or 'no net'}, not a driven reset"))
@@ -546,17 +545,19 @@ class Level:
                                      f"every cluster, farthest {distance[worst]:.1f} um")
 
     def find_leaves(self, netlist, registers):
-        """Nets that a clock buffer or inverter drives into register clock pins, or into nothing.
+        """Nets that a clock buffer or inverter drives into clock pins of registers or clock gates, or into nothing.
 
-        A leaf left with no load, such as one that held spare flops alone
-        while the tree was built, keeps eight free slots.
+        The free clock's sinks are ungated registers and clock gates, so the
+        nets into their clock pins are its leaves. A leaf with no load, such
+        as a spare flop's own leaf buffer drives, keeps eight free slots.
         """
         leaves = {}
         for net, (inst, _) in netlist.driver.items():
             if inst == "PIN" or not REPEATER.match(netlist.master(inst)):
                 continue
             loads = netlist.loads.get(net, [])
-            if loads and not any(pin == "CLK" and load in registers for load, pin in loads):
+            if loads and not any(pin == "CLK" and (load in registers or "gcp" in netlist.master(load))
+                                 for load, pin in loads if load != "PIN"):
                 continue
             port, gated = netlist.clock_source(net)
             if port is not None:
@@ -825,6 +826,11 @@ def build_cases(level, layout, facts, where, used):
     spoiler.move_term((cell("nand2_0"), "A"), logic)
     cases.append(("connections", f"{cell('nand2_0')} A moved from its tie net to {logic}", spoiler, used))
 
+    clock = netlist.net(targets[0], "CLK")
+    spoiler = Spoiler(layout, where)
+    spoiler.move_term((cell("flop"), "CLK"), clock)
+    cases.append(("connections", f"{cell('flop')} CLK moved from its tie net to the clock net {clock}", spoiler, used))
+
     spoiler = Spoiler(layout, where)
     spoiler.move_term((targets[0], "D"), "self_test_load")
     spoiler.move_term((cell("inv_0"), "Y"), "self_test_load")
@@ -834,7 +840,8 @@ def build_cases(level, layout, facts, where, used):
                   used | {cell("nand2_1")}))
 
     # An ECO's use, listed: the inverter and the flop become logic, the flop
-    # on the leaf chosen for it (before the tree it stays on the free clock).
+    # on the leaf chosen for it (before the tree, on the clock of the
+    # register that it drives).
     spoiler = Spoiler(layout, where)
     spoiler.move_term((cell("inv_1"), "A"), logic)
     spoiler.move_term((targets[1], "D"), "self_test_gate")
@@ -844,6 +851,8 @@ def build_cases(level, layout, facts, where, used):
     spoiler.move_term((cell("flop"), "Q"), "self_test_flop")
     if level.routed:
         spoiler.move_term((cell("flop"), "CLK"), facts["chosen"][cell("flop")])
+    else:
+        spoiler.move_term((cell("flop"), "CLK"), netlist.net(targets[2], "CLK"))
     cases.append(("control", f"{cell('inv_1')} and {cell('flop')} used by an ECO and listed", spoiler,
                   used | {cell("inv_1"), cell("flop")}))
 

@@ -167,13 +167,13 @@ caught check_constrained gate_disabled "clock gate of eigen A disabled" \
 # Spare flops
 # ---------------------------------------------------------------------------
 
-# The spare clocks are tied as after the tree. The tied copy passes only when
-# it holds spares and their pins are left out.
+# The spare flops' clock pins are tied from the start. The copy of the placed
+# database passes only when it holds spares and their pins are left out.
 db_copy spare_clocks spare_clocks ""
 db_copy clock_tied   clock_tied   'u_seq.valid_q$_DFFE_PN0P_'
 db_copy spare_used   spare_used   spare_0_flop spare_0_buf
 
-passes check_constrained spare_clocks "spare clocks tied, as after the tree" \
+passes check_constrained spare_clocks "spare clocks tied, as placed" \
   "check_constrained: [1-9][0-9]* pins of unused spare flops left out"
 caught check_constrained clock_tied   "clock of the sequencer's valid flop tied" \
   "[0-9]+ unconstrained endpoints or unclocked registers" 'unconstrained: u_seq.valid_q$_DFFE_PN0P_/CLK'

@@ -4,7 +4,6 @@
 
 source flow/kit.tcl
 source flow/checks.tcl
-source flow/spares.tcl
 
 load_stage 4_place
 
@@ -77,12 +76,10 @@ switch $fault {
         $iterm connect $ground
     }
     spare_clocks {
-        tie_spare_clocks
+        # The placed database as it stands: its spare flops' clock pins are
+        # tied from the start.
     }
     clock_tied {
-        # The spare clocks are tied first, so that the copy differs from the
-        # tree's result in this one flop alone.
-        tie_spare_clocks
         set clock [$inst findITerm CLK]
         if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { error "[$inst getName] has no clock pin on a net" }
         set name [$inst getName]_clock_tie
@@ -97,7 +94,6 @@ switch $fault {
     spare_used {
         # A spare flop that drives a gate input, as an ECO leaves it, with its
         # clock still tied low
-        tie_spare_clocks
         set gate [instance $::env(FLOW_CHECKS_DETAIL)]
         set load [$gate findITerm A]
         set name [$inst getName]_q
