@@ -224,7 +224,7 @@ plumbago-synth:
 		$(call synthesize,plumbago,$(TOP_SYNTH_FILES),constraints/plumbago_func.sdc,solver,,$(TOP)/synth))
 
 plumbago-floorplan: plumbago-synth solver-abstract
-	$(call stage,$(TOP)/1_floorplan.stamp,$(TOP)/synth/stamp $(SOLVER)/views.stamp flow/plumbago/floorplan.tcl $(FLOW_SCRIPTS) constraints/plumbago_func.sdc,\
+	$(call stage,$(TOP)/1_floorplan.stamp,$(TOP)/synth/stamp $(SOLVER)/views.stamp flow/plumbago/floorplan.tcl flow/plumbago/pins.tsv $(FLOW_SCRIPTS) constraints/plumbago_func.sdc,\
 		$(filter FLOW_% FLOOR_%,$(TOP_SETTINGS)),$(TOP)/1_floorplan.odb,\
 		$(call lay_out,$(TOP_ENV),flow/plumbago/floorplan.tcl,$(TOP)/logs/1_floorplan.log))
 

@@ -25,6 +25,10 @@ FLOOR_HALO       = 10.0
 # partition to the south rows and back.
 FLOOR_WEST_ROWS  = 35.0
 
+# Signal pins where release 1.3 had them (scripts/pin_table.py wrote the
+# table from release 1.3's final DEF)
+FLOOR_PINS       = flow/plumbago/pins.tsv
+
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------

@@ -85,34 +85,43 @@ place_inst -name u_cg_solver.u_icg -location [list $gate_x $gate_y] -orientation
 # Pins
 # ---------------------------------------------------------------------------
 
-# clk enters at the south edge straight under the gate and the partition's
-# clock pin.
-place_pin -pin_name clk -layer Metal4 -location [list [snap $clock_x 0.48] 0] \
-    -pin_size {0.2 1.0} -force_to_die_boundary
-
-# The die's edge_ pins stand at the heights of the partition's, 20 um wider
-# on each side, so that each runs straight across the west rows.
-set edge_low  Inf
-set edge_high -Inf
-foreach iterm [$solver getITerms] {
-    if {![string match edge_* [[$iterm getMTerm] getName]]} continue
-    foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach box [$mpin getGeometry] {
-            set edge_low  [expr {min($edge_low,  $solver_y + [$box yMin] / double($dbu))}]
-            set edge_high [expr {max($edge_high, $solver_y + [$box yMax] / double($dbu))}]
-        }
-    }
+# The pins stand where release 1.3 had them, so that a chip laid out against
+# that release needs no new routes to the block: FLOOR_PINS is a table of
+# each signal pin's layer, centre and size, written by scripts/pin_table.py
+# from release 1.3's final DEF. In that layout clk entered at the south edge
+# straight under the gate and the partition's clock pin, the edge_ pins stood
+# at the heights of the partition's, and the other pins were spread along
+# their edges by the pin placer. A port without a row, or a row without a
+# port, stops the floorplan.
+set table [open $::env(FLOOR_PINS)]
+set rows {}
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "name\t*" $line]} continue
+    set fields [split $line "\t"]
+    if {[llength $fields] != 6} { flow_error "$::env(FLOOR_PINS): a row of [llength $fields] fields: $line" }
+    dict set rows [lindex $fields 0] [lrange $fields 1 end]
 }
-if {$edge_low == Inf} { flow_error "the partition has no edge_ pins" }
-set edge_low  [expr {max($margin_y, $edge_low - 20.0)}]
-set edge_high [expr {$edge_high + 20.0}]
-set_io_pin_constraint -pin_names [get_ports {edge_valid edge_ready edge_data[*]}] \
-    -region left:$edge_low-$edge_high
-set_io_pin_constraint -pin_names [get_ports {sample_valid sample_ready sample_data[*]}] \
-    -region right:*
-set_io_pin_constraint -pin_names [get_ports {s_axi_* rail_* axi_clk rst_n axi_rst_n test_mode scan_* fault_irq}] \
-    -region bottom:*
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2 \
-    -min_distance_in_tracks
+close $table
+set placed 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $rows $name]} { flow_error "$::env(FLOOR_PINS) has no row for the port $name" }
+    lassign [dict get $rows $name] layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict unset rows $name
+    incr placed
+}
+if {[dict size $rows]} { flow_error "$::env(FLOOR_PINS) names pins that are no ports: [dict keys $rows]" }
+puts "floorplan: $placed pins placed from $::env(FLOOR_PINS)"
+
+# The solver clock gate stands under the partition's clock pin, and clk's
+# pin should stand under both.
+set clk_bpin [lindex [[$block findBTerm clk] getBPins] 0]
+set clk_box  [lindex [$clk_bpin getBoxes] 0]
+set clk_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2.0 / $dbu}]
+if {abs($clk_x - $clock_x) > 5.0} {
+    flow_error [format "clk's pin at x = %.2f um stands %.2f um off the partition's clock pin" $clk_x [expr {$clk_x - $clock_x}]]
+}
 
 save_stage 1_floorplan
