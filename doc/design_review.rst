@@ -292,7 +292,8 @@ P3   The SRAM wrappers have nothing to   minor     The wrappers are left as they
 The plan of the saturation flags as an ECO on release 1.2's routed solver was
 reviewed against the requirements, the plan and the design of release 1.2.
 Two findings were serious, and the plan already takes in the fix of the first
-four. The following table lists the five and how each is closed.
+four. The release runs of release 1.3 found a sixth, E6, which was serious.
+The following table lists the six and how each is closed.
 
 ===  ==================================  ========  ==================================  ==================  ========================
 ID   Failing case                        Severity  Fix in the design                   Covered by          Status
@@ -323,9 +324,64 @@ E5   The ECO netlist's equivalence may   minor     A dry run compares release 1.
      stay undecided if the new                     final netlist with the new          equivalence and     12 new and 6 changed
      reference restructures an                     reference before layout work.       make eco-dry-run;   registers alone, in 49
      unchanged unit.                                                                   equiv of the ECO    s; equiv passes
+E6   A [frozen] table at the top         serious   A [frozen] table belongs to the     release run of      Met: SIGNOFF PASS at
+     compares a layout with itself.                level that an ECO edits.            plumbago's ECO      --release, commit
+     plumbago's ECO configuration froze            plumbago's ECO configuration has    configuration (run  6f7d3f9
+     release 1.2's top level, which the            none, and make eco-top-unchanged    14 of run record
+     ECO leaves as it is, and the                  showed plumbago's final DEF and     saturation-eco)
+     frozen check refuses a start equal            routed netlist equal to release
+     to the final layout, so the                   1.2's.
+     release run failed on a correct
+     layout.
 ===  ==================================  ========  ==================================  ==================  ========================
 
-6. Closing a finding
+6. Review of release 1.4
+========================
+
+The review of the plan of release 1.4, which folds the saturation flags into
+the tree and lays out both levels anew with spare cells, gave five findings,
+three of them serious. The following table lists them and how each is
+closed.
+
+===  ==================================  ========  ==================================  ==================  ========================
+ID   Failing case                        Severity  Fix in the design                   Covered by          Status
+===  ==================================  ========  ==================================  ==================  ========================
+C1   No commit would hold release 1.3    serious   The E6 correction landed on the     runs 13 and 14 of   Met: SIGNOFF PASS at
+     signed off at the top. Folded in              release 1.3 line with its own       run record          both levels, commit
+     before E6 was corrected, the                  sign-off from a clean checkout and  saturation-eco      6f7d3f9
+     patches would take the ECO's                  its own release runs. Commit
+     configurations out of the tree                6f7d3f9 is release 1.3's, and only
+     while plumbago's still failed its             then were the patches folded in.
+     release run.
+C2   A spare flop could not reach a      serious   Reset and scan enable are           leaf rule of the    Leaf rule met on release
+     clock, reset or scan enable with              connected in the base layout. The   spare check (make   1.4: 123 of 123 flops
+     room. A change in metal alone                 clock pin is tied; after the tree   spare-check);       and 5 of 5 (ada7057).
+     cannot add a buffer, and every                each flop claims a slot on a leaf   release 1.5's       Use to be shown by
+     leaf of those trees near a spare              of its free clock nearby, or gets   sign-off            release 1.5
+     may already hold 8 sinks, the                 a leaf buffer of its own
+     kit's fanout limit.                           (floorplan, section 9.1.1).
+C3   A tied-clock flop stops the         serious   Clusters are made after the chains  flow-check          Met: tied spares pass;
+     project's own flow checks. The                are stitched and before the first   demonstrations      a used spare and a
+     stop check of constrained                     repair. The checks leave out        (make               functional flop with
+     endpoints takes a spare flop with             unused spares by their structure,   flow-checks-test)   its clock tied are
+     its clock tied for an unclocked               with the reason beside the rule                         caught (ada7057)
+     register, and the chain check                 (floorplan, sections 9.2 and 9.7).
+     finds a scan flop on no chain.
+C4   Name-based exclusions break once a  minor     Unused spares are told by           the spare check     Release 1.4's layouts:
+     spare is used. A check that leaves            structure, and used ones by the     and the chain       1,536 unused spares
+     out cells by their ``spare_``                 change's list of used spares,       check; release      pass (ada7057). Used
+     prefix also leaves out a spare                which makes them functional cells   1.5's layout        spares to be shown by
+     that a change has wired into the              to every check (floorplan, section                      release 1.5
+     logic.                                        9.7).
+C5   A changed lock fails the lock       minor     No change to the project. An        sign-off of each    No change needed
+     check of earlier commits. The fold            earlier release is rebuilt and      release from its
+     changes the locked testbench and              signed off from its own commit,     own commit
+     cases, so an earlier commit                   where make signoff runs without
+     checked against the new lock                  the lock, and the locked copy's
+     fails.                                        history keeps each earlier state.
+===  ==================================  ========  ==================================  ==================  ========================
+
+7. Closing a finding
 ====================
 
 A serious finding is closed only when its own test exists and passes. A minor
@@ -353,4 +409,12 @@ state hub, and P3 by the macro pin activity checks of the testbench and the
 SRAM clock advance of the routed solver.
 
 E1 to E5 are closed by the runs named in their rows (run record
-saturation-eco).
+saturation-eco). E6 is closed by the release run of plumbago's ECO
+configuration and C1 by the sign-off and release runs of commit 6f7d3f9
+(runs 13 and 14 of that record).
+
+C2 to C4 are closed once the spare check, the chain check and the
+flow-check demonstrations pass on release 1.4's layouts (clean checkout of
+commit ada7057, run record of the spare cells, section 6). A spare
+is first used by release 1.5, whose sign-off is to show C2 and C4 in use. C5
+needs no change to the project.

@@ -197,6 +197,14 @@ edge_ready its clamp in the always-on rows just south of the partition. The
 ``sample_`` pins are placed on the east edge, and clk on the south edge
 straight under the solver clock gate.
 
+From release 1.4 the die's signal pins do not follow the netlist: each
+stands where release 1.3 had it, as flow/plumbago/pins.tsv gives its layer,
+centre and size (written by scripts/pin_table.py from release 1.3's final
+DEF). A chip laid out against release 1.3 thus needs no new route to the
+block. The floorplan stops on a port that the table lacks, a row of the
+table that names no port, or a clk pin more than 5 um from the partition's
+clock pin.
+
 The partition has 240 signal pins. The ``edge_`` pins (34) are on its west
 edge next to the sequencer, the ``sample_`` pins (98) on its east edge at the
 height of the hub, and all others (108) on its south edge, with clk at the
@@ -596,3 +604,260 @@ flat utilization, and each band's channel was 330 um deep and held its three
 lanes (run record second-pass). The three-lane die is 7% smaller, the band
 channels hold only wrappers, and the lanes moved to the middle region beside
 the hub.
+
+9. Spare cells
+==============
+
+Both levels carry clusters of unused cells, from which a later change of
+function can be made in metal alone on release 1.4's layout. The clusters are
+made by the placement stage, placed and legalized with the other cells, and
+judged by the checks of section 9.7.
+
+9.1 Cluster
+-----------
+
+A cluster holds eleven gates and one scan flop, all of drive 1, and tie cells
+of its own. The following table gives its cells, their names in cluster k and
+the level to which each input is tied.
+
+===================  ================  ==========================  ==================
+Cell                 Type              Names                       Inputs
+===================  ================  ==========================  ==================
+Inverter (2)         sg13g2_inv_1      spare_<k>_inv_0, _inv_1     A low
+NAND2 (2)            sg13g2_nand2_1    spare_<k>_nand2_0, _1       A, B high
+NOR2 (2)             sg13g2_nor2_1     spare_<k>_nor2_0, _1        A, B low
+AOI21                sg13g2_a21oi_1    spare_<k>_aoi21             A1, A2, B1 high
+OAI21                sg13g2_o21ai_1    spare_<k>_oai21             A1, A2, B1 low
+2:1 multiplexer      sg13g2_mux2_1     spare_<k>_mux2              A0, A1, S low
+XOR2                 sg13g2_xor2_1     spare_<k>_xor2              A, B low
+Buffer               sg13g2_buf_1      spare_<k>_buf               A high
+Scan flop            sg13g2_sdfrbpq_1  spare_<k>_flop              D, SCD low
+Tie-low (3)          sg13g2_tielo      spare_<k>_tielow_<i>        .
+Tie-high             sg13g2_tiehi      spare_<k>_tiehigh_<i>       .
+===================  ================  ==========================  ==================
+
+Each tie cell drives a net of its own, spare_<k>_low_<i> or
+spare_<k>_high_<i>. The kit's fanout limit of 8 binds a tie cell as it binds
+any other, so the gates' 14 low inputs take two tie-low cells
+(spare_<k>_tielow_0 and _1) and their 8 high inputs one tie-high
+(spare_<k>_tiehigh_0). The flop has a tie-low cell of its own
+(spare_<k>_tielow_2) for D, SCD and CLK, which makes four tie cells a
+cluster. The flop is of the type that most of the level's scan flops have,
+which is sg13g2_sdfrbpq_1 at both levels.
+
+The gates, the tie cells and the tie nets are dont_touch, so that repair
+neither removes nor resizes them. The flop is left free, because the clock
+tree builder stops at a dont_touch flop. The following table gives the
+flop's connections in the base layout.
+
+=========  ===================================================================
+Pin        Net
+=========  ===================================================================
+D, SCD     The flop's own tie-low net
+RESET_B    The reset of the registers beside it
+SCE        scan_en, or a buffer of it that repair added
+CLK        The flop's own tie-low net, from the start
+Q          None
+=========  ===================================================================
+
+Reset and scan enable are connected in the base layout, because a change in
+metal alone cannot add a buffer to reach a leaf of those trees that is
+already full. Both nets are static in function mode. The clock pin is tied
+at every stage, so the spare never toggles, and the flop keeps a slot on a
+leaf of the free clock near it for the change that uses it (section 9.6).
+The flop is on no scan chain until a change stitches it in metal.
+
+A cluster takes the reset of the nearest register whose reset net has room
+for one more load; a cluster beside a unit (section 9.4) takes it from the
+unit's registers. Its flop stands beside the nearest sink of the free clock
+(an ungated register or a clock gate) within 100 um (SPARE_BESIDE), where
+there is one.
+
+9.1.1 Clock slot
+^^^^^^^^^^^^^^^^
+
+The plan made the spare flop a sink of the free clock while the tree is
+built and tied its clock pin after it. Built that way, release 1.4's solver
+drew 40.00 mW on the workload against a goal of at most 39.5 mW, and 39.07
+mW with no spares: the tree had branched with its strong buffers into
+regions that hold only gated registers, to reach flops that never toggle
+(run record of the spare cells, section 3.3). The tree is therefore built
+without the spare flops, and each claims a slot on a leaf of its
+neighbours' free clock once the tree stands (flow/spares.tcl), in this order:
+
+#. A leaf of that clock, that is a net into the clock pins of ungated
+   registers or clock gates, with fewer than 8 loads and its driver within
+   40 um (SPARE_LEAF), is claimed as it stands.
+#. Else such a leaf within 100 um (SPARE_BESIDE): the flop and its tie cell
+   move beside the leaf's driver and are legalized with the rest.
+#. Else a leaf buffer (sg13g2_buf_1, SPARE_LEAF_CELL, named
+   clkbuf_spare_<k>_flop) taps the nearest net of that clock with room for
+   it and one more, and stands beside the flop, which moves up to 100 um
+   toward the tap. Its own net (clknet_spare_<k>_flop) has no load and keeps
+   all 8 slots.
+
+Every claim takes one slot, so no two flops count on the same one. The
+claims come before the timing repair after the tree, which sees the leaf
+buffers' loads. The spare check then requires a leaf of the flop's free clock
+with fewer than 8 sinks within 50 um on the routed layout (section 9.7).
+
+9.2 Placement
+-------------
+
+The clusters are made in the placement stage after the scan chains are
+stitched, so they stay off the chains, and before the first repair, so their
+resets and scan enable are buffered with the rest. Every anchor is found by
+query of the floorplan and the global placement, and none is typed into a
+setting. A cluster's cells are put in a row from its anchor, and the
+legalization that follows places them with every other cell. The rows are
+cut at the macro halos, so no cluster lies in a halo. The solver's clusters
+lie in its switched rows and plumbago's in the always-on rows. Each
+cluster's anchor, clocks and nets are listed in the placement report
+reports/spares.txt of the level's build.
+
+9.3 Grid of the solver
+----------------------
+
+Every standard cell of the solver must have a cluster within 150 um
+(SPARE_REACH). Of this, 15 um (SPARE_MARGIN) is kept for legalization and for
+the cells that repair and the clock tree add later, so the grid is laid out
+for a radius r of 135 um. Its points lie sqrt(3) r apart in rows 1.5 r apart,
+and every other row is shifted by half a point pitch. This is a triangular
+lattice, in which the share of each point (the part of the core nearer to it
+than to any other point) is a regular hexagon with its corners at r from the
+point, so every point of the core lies within r of a grid point. The
+following table derives the pitches.
+
+========================================  ==========
+Item                                      Value
+========================================  ==========
+Reach (SPARE_REACH)                       150.0 um
+Margin (SPARE_MARGIN)                     -15.0
+Radius r                                  135.0 um
+Point pitch, sqrt(3) r                    233.8 um
+Row pitch, 1.5 r                          202.5 um
+Shift of every other row                  116.9 um
+========================================  ==========
+
+The grid starts at the core's south-west corner. A grid point whose share
+holds logic gets a cluster at the standard cell of that share nearest the
+point. Where a macro or its halo cuts a share, that cell can lie well off the
+point, and cells at the far side of the share can then be more than r from
+it. Each cell that is still more than r from every anchor gets one more
+anchor, taken greedily from the west, until every cell is covered.
+
+9.4 Clusters beside units
+-------------------------
+
+Further clusters stand beside the units where a fix at register level is
+likeliest. A unit is named by the prefix of its registers' names. Its first
+cluster is anchored at the unit's register with the most of the unit's
+registers within 100 um (SPARE_BESIDE), and a second at the next such
+register at least 50 um from the first. The following table gives the units
+of the solver and, for each cluster, the unit's registers within 100 um of
+its anchor.
+
+====================================  ====================  ========  ===================================
+Unit                                  Name prefix           Clusters  Registers within 100 um
+====================================  ====================  ========  ===================================
+Bank control                          ``u_bank.``           2         129 and 117 of 252
+Sequencer, descriptor registers       ``u_seq.desc_``       1         24 of 24
+State hub                             ``u_array.u_hub.``    1         65 of 330
+====================================  ====================  ========  ===================================
+
+plumbago has no grid (SPARE_REACH is 0). Its always-on rows hold one cluster
+beside each of the units in the following table.
+
+====================================  ====================  ========  ==========
+Unit                                  Name prefix           Clusters  Clock
+====================================  ====================  ========  ==========
+AXI slave                             ``u_axi.``            1         axi_clk
+Host bridge                           ``u_bridge.``         1         clk
+Power controller                      ``u_power.``          1         clk
+Fault latch                           ``u_power.fault_``    1         clk
+Sample register                       ``u_sample.``         1         clk
+====================================  ====================  ========  ==========
+
+9.5 Counts
+----------
+
+The following table gives the clusters of both levels. The solver's grid
+figures depend on the placement and come from the release build of release
+1.4 (clean checkout of commit ada7057, run record of the spare cells,
+section 3). plumbago's follow from its settings.
+
+==================================  ==========  ==========
+Figure                              solver      plumbago
+==================================  ==========  ==========
+Grid points with logic              80          no grid
+Further anchors for cover           39          no grid
+Clusters beside units               4           5
+Clusters                            123         5
+Spare cells, 12 a cluster           1,476       60
+Tie cells, 4 a cluster              492         20
+Leaf buffers of spare flops         66          2
+Farthest cell from a cluster        139.4 um    .
+==================================  ==========  ==========
+
+9.6 Use in a change
+-------------------
+
+A change in metal alone uses the spares as follows, and no cell moves.
+
+* A gate's inputs are taken off the tie nets and connected to the logic, and
+  its output is connected.
+* A flop's clock pin is moved from its tie net to a leaf of the free clock
+  with fewer than 8 sinks within 50 um, which the spare check requires for
+  every spare flop (the leaf that the spare check names for it, or its own
+  leaf buffer's net). Its D is connected to the logic, and it is stitched
+  into a scan chain in metal, with SCD from the chain's previous flop and its
+  Q to the next flop's SCD. Its reset and scan enable stay as they are.
+* The change lists the spares it used in flow/solver/spares_used.txt or
+  flow/plumbago/spares_used.txt, and every check then judges them as
+  functional cells.
+* The [frozen] table of the change's sign-off configuration keeps the base
+  layers, the pins, the pin order and the outline of release 1.4's routed
+  solver.
+
+Release 1.5 is expected to be such a change, a fix of about a dozen gates
+and one flop in bank control's register block, which the two clusters beside
+bank control hold.
+
+9.7 Checks
+----------
+
+The spare check (``make spare-check``, scripts/check_spares.py) runs among the
+own checks of ``make signoff``. It lists the spares of each level by type,
+domain and position, and fails on any breach of the rules in the following
+table. ``make spare-check-test`` spoils a copy for each rule, and each copy
+must fail.
+
+========  ===================================================================
+Level     Rule
+========  ===================================================================
+both      Every cluster is complete, and each unit of the settings has its
+          clusters beside it
+both      An unused spare has its data inputs on tie nets and no load on its
+          output. An unused flop also has a driven reset, scan_en on its
+          scan enable, and its clock pin tied
+both      A used spare drives a load and every input of it is driven, and a
+          used flop's clock is a clock leaf
+both      Every spare lies in its domain's rows and outside every macro
+          halo, and at plumbago outside the partition and its halo
+solver    Every standard cell has a cluster within 150 um
+both      On a routed layout, every spare flop has a leaf of the free clock
+          of its neighbours (a net into clock pins of ungated registers or
+          clock gates, or a spare's own leaf) with fewer than 8 sinks within
+          50 um
+========  ===================================================================
+
+An unused spare is told by its structure (data inputs and clock on tie nets,
+no load on its output), not by its name. The prefix ``spare_`` only helps a
+reader find the cells. A spare that a change has used and listed is a
+functional cell to the spare check. The stop check of constrained endpoints
+(check_constrained) and the chain check leave out unused spares by the same
+structure, with the reason beside the rule, and hold a used spare to every
+rule of a functional flop. The demonstrations of the flow's stop checks
+(``make flow-checks-test``) take a placed database with spares as a good
+input, and a copy with a functional flop's clock tied as a bad input that
+must fail.

@@ -533,3 +533,56 @@ chip:
   points (VSS 0.431% at 1.25 times the power).
 * The scan chains keep their count and ports, and 12 new flops join chains
   of the solver: the 28 chains hold 296 to 306 flops (section 10.2).
+
+13. Changes in release 1.4
+==========================
+
+Release 1.4 has release 1.3's function on a new base layout of both levels,
+laid out from the tree into which release 1.3's patches are folded, with
+clusters of spare cells for later changes in metal alone (floorplan, section
+9). It is built from commit ada7057 and signed off at both levels
+under the same locked limits (clean checkout of commit ada7057, run record of the spare cells, section 6). ``make views`` builds its views into
+build/views. For the chip:
+
+* Pins, pin order, outline, supplies and the UPF are those of release 1.3,
+  and the software sees no change. The die's signal pins are placed from a
+  table of release 1.3's pin places (floorplan, section 3). Compared with
+  release 1.3's views, built from a checkout of 6f7d3f9
+  (``scripts/view_diff.py``), plumbago's LEF keeps every pin with the same
+  shapes, and only the antenna figures of 215 of its 314 pins and the
+  obstructions differ, since the routing is new. The chip's antenna check
+  must read the new LEF.
+* The timing models hold the same 311 pins at each corner. Of their 1,182
+  tables, 139 at the slow corner, 79 at the typical and 108 at the fast one
+  stand in one release's model alone, and the values move with the new
+  placement, clock tree, scan chains and routing: the largest delay change
+  is 0.52 ns at the slow corner (scan_out[27] from clk), and the largest
+  setup constraint change 1.08 ns (scan_in[14]), both on scan paths. The
+  flat timing of both levels gives +0.578 ns of setup and +0.060 ns of hold
+  (+0.395 and +0.059 ns in release 1.3), which sets the allowed offset
+  between axi_clk and clk at the ports (section 5.1). The latest clock
+  insertion at the slow corner is 2.262 ns from clk and 2.197 ns from
+  axi_clk (section 5.2). The chip balances against the new figures.
+* The merged GDS and the netlists hold the spare clusters, 123
+  in the solver and 5 at plumbago, each of eleven gates, one scan flop
+  (sg13g2_sdfrbpq_1) and four tie cells. Their cells are named
+  spare_<k>_inv_0 to spare_<k>_flop, their tie cells spare_<k>_tielow_<i>
+  and spare_<k>_tiehigh_<i>, and their tie nets spare_<k>_low_<i> and
+  spare_<k>_high_<i>, with k counted in each level. Every spare is unused.
+  Its inputs are on tie cells and its output drives nothing, and a spare
+  flop has its clock tied low, its reset and scan enable on the block's own
+  nets and no place on a scan chain. The chip's test tools therefore see
+  unscanned flops with a constant clock that drive nothing. The solver also
+  holds 66 leaf buffers of the free clock and plumbago 2
+  (clkbuf_spare_<k>_flop), whose nets have no load; they keep clock slots
+  for spare flops and toggle with the clock. The sign-off notes the RESET_B
+  pins of 18 of the solver's spare flops as timed in no mode, since their
+  clocks are tied; a change that clocks a flop brings its reset under
+  timing.
+* The spares add their leakage, and the leaf buffers their clock power. The
+  workload's power on the new layout is 39.16 mW in the solver and
+  41.32 mW at plumbago (39.20 and 41.37 mW in release 1.3), and the
+  memory BIST draws 17.65 mW. The summed drop of VSS, the worst rail,
+  is 0.452% at 1.25 times the power (0.431% in release 1.3).
+* The scan chains keep their count and ports, and no spare flop is on one.
+  The 28 chains hold 294 to 306 flops (section 10.2).

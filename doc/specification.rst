@@ -809,12 +809,60 @@ from this commit on.
 
 Release 1.3 changes the function by one field, the saturation flags of
 section 2.4, because a test rig could not tell a saturated emulated converter
-from a healthy one. rtl/ stays as release 1.2 froze it. The change stands as
+from a healthy one. rtl/ stayed as release 1.2 froze it. The change stood as
 patches in eco/, first committed at 08ee092 (the RTL change,
-eco/01_rtl.patch), which the build applies to a copy of the tree, and it was
+eco/01_rtl.patch), which the build applied to a copy of the tree, and it was
 made as a functional ECO on release 1.2's routed solver (run record
 saturation-eco). Release 1.3 is built from commit 6f7d3f9 and signed off at
-both levels there. Only the solver's layout is edited, so only the solver's
-ECO configuration holds a [frozen] table; plumbago's layout stays release
-1.2's (make eco-top-unchanged). The rule above holds for the patches as for
+both levels there. Only the solver's layout was edited, so only the solver's
+ECO configuration held a [frozen] table; plumbago's layout stayed release
+1.2's (make eco-top-unchanged). The rule above held for the patches as for
 rtl/.
+
+Release 1.4 folds release 1.3's patches into the tree at commit
+13c7397. rtl/, the testbench, the model and the cases hold the
+saturation flags, and eco/, the ECO's sign-off configurations and its make
+targets and scripts have left the tree. The fold changes no function, so it
+needs no reason beyond release 1.3's, and release 1.4's function and ports
+are release 1.3's. Release 1.4 is a new base layout of both levels, built
+from rtl/ and carrying spare cells for later changes in metal alone
+(floorplan, section 9). signoff/solver.toml and signoff/plumbago.toml sign it
+off under the same locked limits. The rule above holds for rtl/ from the
+fold commit on. Release 1.4 is built from commit ada7057. Release
+1.3 stays buildable and signed off from commit 6f7d3f9, release 1.2 from
+4512d4e and release 1.1 from ff48b54.
+
+9. Spare cells
+==============
+
+From release 1.4 both levels carry clusters of unused cells, so that a fix
+found after tape-out can be made in metal alone. This section gives what the
+block promises; the floorplan document, section 9, gives the placement, the
+counts and the checks.
+
+A cluster holds twelve cells of drive 1: two inverters, two NAND2, two NOR2,
+an AOI21, an OAI21, a 2:1 multiplexer, an XOR2, a buffer, and one scan flop
+with reset of the design's own type (sg13g2_sdfrbpq_1), with four tie cells
+of its own. Every gate input is on a tie cell and every output is open. The
+gates and tie cells are dont_touch. The flop has its reset on the reset of
+the registers beside it, its scan enable on scan_en, and its D, SCD and
+clock pins tied low; it is on no scan chain. No spare toggles, so their cost
+in power is leakage, beside the clock power of the small leaf buffers that
+keep clock slots for some of the spare flops.
+
+Placement rule. In the solver the clusters lie in the VDD_SW rows, on a grid
+derived from the floorplan such that every standard cell has a cluster within
+150 um, with two more beside bank_ctrl's registers and one each beside the
+sequencer's descriptor registers and the state hub. At plumbago they lie in
+the always-on rows, one beside each of the AXI slave, the host bridge, the
+power controller, the fault latch and the sample register. No spare lies in a
+macro halo. Each spare flop has a leaf of its neighbours' free clock with
+fewer than 8 sinks within 50 um.
+
+Use in a change. A change in metal alone takes gate inputs off their tie
+nets onto the logic and connects the outputs. A flop's clock pin goes to
+its free leaf, its D to the logic, and it is stitched into a scan chain by
+metal. The change lists the spares it uses in flow/solver/spares_used.txt or
+flow/plumbago/spares_used.txt, and every check then holds them to the rules
+of functional cells. The base layers, pins, pin order and outline stay those
+of release 1.4.
