@@ -81,3 +81,17 @@ saturation-eco,solver,sign-off,0.364,0.000,0.073,,0,968783,396,run 13: clean che
 saturation-eco,plumbago,sign-off,1.280,0.000,0.096,,0,34435,2060,run 13: clean checkout of 6f7d3f9; no [frozen] table (layout is release 1.2's); SIGNOFF PASS (30 checks with lock and levels)
 saturation-eco,solver,release,0.364,0.000,0.073,,0,968783,396,run 14: signoff run --release on run 13's layouts: SIGNOFF PASS (31 checks with record and lock)
 saturation-eco,plumbago,release,1.280,0.000,0.096,,0,34435,2060,run 14: signoff run --release on run 13's layouts: SIGNOFF PASS (31 checks with record lock and levels)
+spare-cells,solver,sign-off,0.383,0.000,0.076,,0,988380,,clean checkout of 5cb971a (spare flops as tree sinks; 129 clusters): SIGNOFF FAIL on goals alone (power 40.00 mW; goal at most 39.5); 28 checks passed
+spare-cells,solver,power-try,,,,,,,,no spares on the same netlist: 39.069 mW (power check alone)
+spare-cells,solver,power-try,0.108,,0.060,,,,,spare flops as tree sinks and power recovery at global route: 39.681 mW
+spare-cells,solver,power-try,0.550,,0.069,,,,,spare flops as tree sinks and power recovery after the tree: 40.118 mW
+spare-cells,solver,power-try,0.464,,0.071,,,,,tree without spare flops; a leaf within 40 um else a leaf buffer on the nearest leaf with room (116 buffers): 39.672 mW
+spare-cells,solver,power-try,0.271,,0.067,,,,,as before with moves of up to 100 um to a leaf with room (97 buffers): 39.510 mW
+spare-cells,solver,power-try,0.424,,0.047,,,,,nets into clock gates count as leaves; no buffer on a spare's buffer (78 buffers): 39.480 mW
+spare-cells,solver,power-try,0.321,,0.086,,,,,taps on any net of the free clock; flop moved toward the tap; sg13g2_buf_1 (66 buffers): 39.111 mW
+spare-cells,solver,power-try,0.657,,0.070,,,,,as before with synthesis at effort high: 39.156 mW; synth_cells 42444
+spare-cells,solver,power-try,0.557,,0.061,,,,,synthesis leaving out rewrites hard to prove (spare flops as tree sinks): 41.371 mW; 45942 cells
+spare-cells,solver,sign-off,0.657,0.000,0.070,,0,986530,,clean checkout of a0d8aa1: SIGNOFF PASS (29 checks); 39.156 mW; every own check passed
+spare-cells,plumbago,sign-off,0.979,0.000,0.081,,0,35555,,clean checkout of a0d8aa1: SIGNOFF PASS (30 checks); 246 of 311 pins had moved from release 1.3's places; superseded by ada7057
+spare-cells,solver,sign-off,0.657,0.000,0.070,,0,986530,55392,clean checkout of ada7057: SIGNOFF PASS (29 checks); 39.156 mW; 123 clusters; every own check passed (flat timing +0.578/+0.060 ns)
+spare-cells,plumbago,sign-off,0.998,0.000,0.086,,0,35472,2143,clean checkout of ada7057: SIGNOFF PASS (30 checks); 41.316 mW; pins as release 1.3's; 5 clusters
