@@ -90,7 +90,7 @@ power controller 17 of 17, its fault latch 2 of 2 and the sample register
 
 The spare cells and their ties come to 1,968 of the solver's 55,392
 routed instances, about 3.6%, above the plan's estimate of about 1%: the
-150 um reach over a die of 2.1 by 2.0 mm sets the grid, and twelve cells a
+150 um reach over a die of 2.68 by 1.62 mm sets the grid, and twelve cells a
 cluster set the count.
 
 3.3 Clock slot of the spare flops
