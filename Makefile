@@ -405,6 +405,7 @@ bist-power:
 
 include flow/backend.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # ---------------------------------------------------------------------------
 # Final netlists
