@@ -189,7 +189,9 @@ Offset   Name                Access  Fields
 0x100    CTRL                RW      bit 0 RUN; bit 1 SWAP (write 1 requests a
                                      swap); bit 2 BIST_START (write 1); bit 3
                                      TABLES_LOADED (write 1 sets
-                                     STATUS.TABLES_VALID). Bits 1 to 3 read 0
+                                     STATUS.TABLES_VALID); bit 4 HALT_SAT
+                                     (release 1.5, RUN clears while a
+                                     SATURATED bit is set). Bits 1 to 3 read 0
 0x104    STATUS              RO,     bit 0 RUN, bit 1 BUSY, bit 2 SWAP_PENDING,
                              W1C     bit 3 ACTIVE_BANK (0 A, 1 B), bit 4
                                      TABLES_VALID, bit 5 BIST_BUSY, bit 6
@@ -220,6 +222,11 @@ sample output. Every field of these registers reads 0 after the solver reset,
 which every power-up and every core reset apply, so ACTIVE_BANK selects bank
 A, STEP_COUNT, SUBINTERVAL_COUNT, SWAP_STEP and LOOP_MAX start from 0 and the
 six states are zero.
+
+HALT_SAT reads back the value of the last accepted CTRL write, so a CTRL
+read returns it in bit 4 beside RUN in bit 0. The rule by which it clears RUN
+and the cycles in which the solver then stops are given in section 2.5 of
+the specification.
 
 SWAP_STEP keeps the value of the previous swap while a swap is pending, and a
 swap that takes effect while the solver is stopped sets it to STEP_COUNT. Memory

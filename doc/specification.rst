@@ -155,6 +155,42 @@ write cycle returns the value before the set. Plumbago's host bridge passes
 one request at a time to the solver, so the AXI transfer's cycle at plumbago
 sets h.
 
+2.5 Halt on saturation
+----------------------
+
+Release 1.5 lets the solver stop itself when a state saturates, so that the
+controller under test is not left acting on a plant that no longer follows
+its equations until the host's next poll. CTRL bit 4 is HALT_SAT (interface
+document, section 4.3). It is read-write, reads back the value last written
+and is cleared by the solver reset. Every accepted CTRL write loads it, so a
+write that requests a swap or sets TABLES_LOADED must carry HALT_SAT to keep
+it set. A refused write leaves it as it was.
+
+While HALT_SAT and any of STATUS bits 15:10 are set, RUN is cleared at the
+end of every cycle, whatever a CTRL write acting in that cycle carries for
+RUN. The solver then stops exactly as it does when the host clears RUN. The
+sequencer takes no further event and edge_ready goes low, while the
+sub-intervals that it has already taken run to their state writes and a
+step that they complete gives its sample.
+
+The rule reads HALT_SAT as the cycle leaves it, that is with the value that
+a CTRL write acting in the cycle gives it. A single CTRL write of 0x11 (RUN
+and HALT_SAT) while a flag is set therefore leaves RUN clear, and no
+sub-interval is issued. A single write of 0x01 (RUN, HALT_SAT clear) restarts
+the solver with the flag still set.
+
+A CTRL write with RUN set that acts in a cycle in which the rule clears RUN
+gets OKAY and leaves RUN clear. Its other bits act as in any accepted write:
+HALT_SAT takes the written value, SWAP requests a swap and TABLES_LOADED sets
+TABLES_VALID. The refusals of the interface document, section 4.4, read RUN
+as the write carries it, so a write of RUN with BIST_START is still refused
+with SLVERR, and a write of RUN while TABLES_VALID is clear too.
+
+After a halt the host restarts the solver by clearing the flags (a STATUS
+write of 1 to the bits that are set) or HALT_SAT, and then setting RUN. The
+states and the edge events still queued are kept, so the run continues from
+the last state write.
+
 3. Solver arithmetic
 ====================
 
@@ -831,6 +867,16 @@ off under the same locked limits. The rule above holds for rtl/ from the
 fold commit on. Release 1.4 is built from commit ada7057. Release
 1.3 stays buildable and signed off from commit 6f7d3f9, release 1.2 from
 4512d4e and release 1.1 from ff48b54.
+
+Release 1.5 changes the function by one field, HALT_SAT of section 2.5,
+because the flags of release 1.3 left the solver stepping on a saturated
+plant until the host's next poll. It is made as a metal-only ECO on release
+1.4's routed solver, so that the base layers of a tape-out of release 1.4
+stay valid. rtl/, the testbench, the model and the cases stay as release 1.4
+has them. The change stands as patches in eco/, which the build applies in
+name order to a copy of the tree: 01_rtl for the RTL, 02_bench for the
+testbench, 03_model for the reference model and, where the cases change,
+04_cases. The rule above holds for the patches as for rtl/.
 
 9. Spare cells
 ==============
