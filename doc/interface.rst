@@ -260,7 +260,12 @@ Host writes a shadow window at a step boundary     Written to the shadow of the
 with no swap pending                               tag in force. No sub-interval
                                                    reads it
 SWAP written again while a swap is pending         No effect, OKAY
-RUN cleared while a swap is pending                The swap takes effect once no
+RUN cleared by the host, or by the halt of the     The swap takes effect with the
+specification, section 2.5, while a swap is        first sub-interval of a step
+pending                                            that the sequencer has taken,
+                                                   if one is still to enter the
+                                                   exponential unit, and
+                                                   otherwise once no
                                                    sub-interval is in flight
 Table write or read while running or busy          SLVERR
 Solver access while off or in reset                SLVERR, not passed on
@@ -281,4 +286,25 @@ section 2.4)
 Read of STATUS acting in the cycle after a row's   The value before the set
 state write cycle (specification, section 2.4)
 Host write of STATEi with an end of the range      No SATURATED bit is set
+CTRL write of RUN and HALT_SAT acting, with RUN    OKAY. RUN reads 1 in the
+clear, in the cycle at whose end a flag is set     next cycle (W + 2) alone, in
+(the cycle after the row's state write cycle W)    which edge_ready is high and
+                                                   the sequencer can take one
+                                                   event. A sub-interval so
+                                                   issued runs
+HALT_SAT written 1 while the solver runs, acting   RUN reads 0 from W + 3, as
+in the cycle at whose end a flag is set or         with HALT_SAT set before
+earlier                                            (specification, section 2.5)
+HALT_SAT written 1 while a flag is set and the     OKAY. RUN reads 0 from the
+solver runs                                        next cycle, and the
+                                                   sub-intervals already taken
+                                                   run, at most one each in the
+                                                   lanes, the exponential unit
+                                                   and the descriptor register
+BIST_START in the CTRL write that sets HALT_SAT    Accepted only while the
+                                                   solver is stopped and the
+                                                   write carries no RUN. BIST
+                                                   starts and HALT_SAT reads 1.
+                                                   Otherwise SLVERR, and
+                                                   HALT_SAT keeps its value
 =================================================  =============================

@@ -191,6 +191,33 @@ write of 1 to the bits that are set) or HALT_SAT, and then setting RUN. The
 states and the edge events still queued are kept, so the run continues from
 the last state write.
 
+Stop cycles. The following table counts from the state write cycle W of the
+row whose write sets the first flag (section 2.4), and gives the cycle from
+which RUN reads 0, the sub-intervals that follow the flag's own, the last
+state write (rows 3 to 5 of the last of them), the cycle from which BUSY reads
+0 and the latest cycle in which a sample is first offered at plumbago's sample
+port. The figures hold with the events queued ahead and every sample taken at
+once, so that the sub-intervals run back to back and the most of them follow.
+
+============  ===========  ================  ===========  ===========  =============
+Flag of       RUN reads 0  Sub-intervals     Last state   BUSY reads   Last sample
+              from         that follow       write        0 from       offered
+============  ===========  ================  ===========  ===========  =============
+Rows 0 to 2   W + 3        2                 W + 142      W + 144      W + 144
+Rows 3 to 5   W + 3        3                 W + 195      W + 197      W + 197
+============  ===========  ================  ===========  ===========  =============
+
+A flag of rows 0 to 2 is set while the exponential unit holds the next
+sub-interval and the descriptor register the one after, and the flag's own
+sub-interval still writes rows 3 to 5 in cycle W + 12. By the state write of
+rows 3 to 5 the lanes have started the next sub-interval, and the sequencer
+takes a third in cycle W + 1, before RUN clears. Three sub-intervals can make
+up a whole step, whose sample then follows. A sample is offered only for a
+step whose last sub-interval runs, so the last sample comes at W + 144 or
+W + 197 where the last sub-interval that follows ends a step, and earlier
+otherwise. Where one sub-interval sets flags in both row groups, the flag of
+rows 0 to 2 sets the cycles.
+
 3. Solver arithmetic
 ====================
 
