@@ -288,9 +288,10 @@ state write cycle (specification, section 2.4)
 Host write of STATEi with an end of the range      No SATURATED bit is set
 CTRL write of RUN and HALT_SAT acting, with RUN    OKAY. RUN reads 1 in the
 clear, in the cycle at whose end a flag is set     next cycle (W + 2) alone, in
-(the cycle after the row's state write cycle W)    which edge_ready is high and
-                                                   the sequencer can take one
-                                                   event. A sub-interval so
+(the cycle after the row's state write cycle W)    which edge_ready is high
+                                                   unless the edge FIFO is full
+                                                   and the sequencer can take
+                                                   one event. A sub-interval so
                                                    issued runs
 HALT_SAT written 1 while the solver runs, acting   RUN reads 0 from W + 3, as
 in the cycle at whose end a flag is set or         with HALT_SAT set before
