@@ -249,8 +249,9 @@ plumbago-early: plumbago-synth solver-abstract
 # Own checks
 # ---------------------------------------------------------------------------
 
-# The floorplan check must refuse a layout with one macro turned away from
-# its channel.
+# The floorplan check must refuse copies of the placed solver with one macro
+# turned away from its channel, a chain grown by a quarter, a used spare flop
+# off the chains and cells added above the flat utilization.
 floorplan-check-test: solver-place
 	$(PYTHON) scripts/check_floorplan.py --self-test --level solver --def $(SOLVER)/4_place.def \
 		--settings flow/solver.mk
@@ -272,10 +273,14 @@ chain-check: solver-place plumbago-place
 		--solver-def $(SOLVER)/4_place.def --lef $(SOLVER)/views/solver.lef
 
 # Each stop check of the flow must refuse a spoiled copy of the solver's
-# constraints or placed database, and pass the real ones. It reads the placed
-# database as it stands, without running the flow up to it.
+# constraints or placed database, and pass the real ones. So must the flat
+# timing's parasitics check, on parasitics estimated from the placed
+# database. It reads the placed database as it stands, without running the
+# flow up to it.
+FLOW_CHECKS_OUT ?= $(BUILD)/flow_checks
+
 flow-checks-test: solver-place
-	FLOW_CHECKS_PLACED=$(SOLVER) FLOW_CHECKS_OUT=$(BUILD)/flow_checks \
+	FLOW_CHECKS_PLACED=$(SOLVER) FLOW_CHECKS_OUT=$(FLOW_CHECKS_OUT) \
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" THREADS=$(THREADS) tests/flow_checks/run.sh
 
 # Cell counts by unit, from syntheses that keep the unit modules

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -14,7 +15,7 @@ KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lef"
 MACROS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-FLAT_UTILIZATION = (47.0, 57.0)
+FLAT_UTILIZATION = (47.0, 52.0)
 CHAIN_SPREAD = 0.10
 
 # Ports by die edge at each level; the first pattern that matches holds.
@@ -184,6 +185,7 @@ class Report:
     def __init__(self):
         self.failed = []
         self.texts = {}
+        self.figures = {}
 
     def item(self, name, good, text):
         print(f"{'pass' if good else 'FAIL'}  {name:<14} {text}")
@@ -238,6 +240,7 @@ def check_utilization(report, solver, top, masters, plan):
         core = (float(plan["FLOOR_DIE_WIDTH"]) - 2 * margin) * (float(plan["FLOOR_DIE_HEIGHT"]) - 2 * margin)
         basis = "flat over the planned die, without the top's cells,"
     flat = 100.0 * (cells + macros) / core
+    report.figures["utilization"] = (flat, cells + macros)
     report.item("utilization", low <= flat <= high,
                 f"{basis} {flat:.1f}% (want {low:g} to {high:g}), {', '.join(words)}, "
                 f"cells {cells / 1e6:.3f} mm2, macros {macros / 1e6:.3f} mm2")
@@ -670,8 +673,44 @@ def spare_self_test(options):
     if "scan" in report.failed and re.search(rf"\b1 of \d+ flops are on no chain, such as {re.escape(spare)}\b",
                                              report.texts["scan"]):
         print(f"self-test: {spare} driving {term[0]}/{term[1]} off every chain was refused, as it must be")
-        return 0
+        return utilization_self_test(options)
     print(f"self-test: {spare} driving {term[0]}/{term[1]} off every chain was not refused")
+    return 1
+
+
+def utilization_self_test(options, target=55.0, master="sg13g2_buf_16"):
+    """A copy with cells added up to a flat figure of 55%, above the bound and below the former 57%, must fail."""
+    good = run(options, options.def_path)
+    if "utilization" not in good.figures:
+        print("self-test: no flat figure for the layout, so the utilization bound is not tested")
+        return 1
+    flat, area = good.figures["utilization"]
+    masters = {}
+    read_lef(PLATFORM / "sg13g2_stdcell.lef", masters)
+    width, height = masters[master]["size"]
+    count = math.ceil((target / flat - 1.0) * area / (width * height))
+    if count <= 0:
+        print(f"self-test: the layout is at {flat:.1f}% already, so the utilization bound is not tested")
+        return 1
+
+    # Placed on the layout's first cell: the figure counts area, not place.
+    text = Path(options.def_path).read_text()
+    layout = read_def(options.def_path)
+    scale = layout["units"]
+    x, y = next(one["at"] for one in layout["components"].values()
+                if one["at"] and not masters.get(one["master"], {"block": True})["block"])
+    lines = "".join(f"    - utilization_{index} {master} + PLACED ( {round(x * scale)} {round(y * scale)} ) N ;\n"
+                    for index in range(count))
+    end = text.index("END COMPONENTS")
+    with tempfile.TemporaryDirectory() as folder:
+        bad = Path(folder) / "crowded.def"
+        bad.write_text(text[:end] + lines + text[end:])
+        report = run(options, bad)
+    crowded, _ = report.figures.get("utilization", (0.0, 0.0))
+    if "utilization" in report.failed and crowded > FLAT_UTILIZATION[1]:
+        print(f"self-test: {count} {master} added, {flat:.1f}% to {crowded:.1f}%, were refused, as they must be")
+        return 0
+    print(f"self-test: {count} {master} added, {flat:.1f}% to {crowded:.1f}%, were not refused")
     return 1
 
 
@@ -686,8 +725,8 @@ def main():
     parser.add_argument("--solver-settings", default="flow/solver.mk")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition's abstract")
     parser.add_argument("--self-test", action="store_true",
-                        help="check that a flipped macro, a chain grown by a quarter and a used spare flop "
-                             "off the chains are refused")
+                        help="check that a flipped macro, a chain grown by a quarter, a used spare flop "
+                             "off the chains and a layout above the flat utilization are refused")
     options = parser.parse_args()
 
     if options.self_test:
