@@ -4,6 +4,7 @@
 
 source flow/kit.tcl
 source flow/checks.tcl
+source flow/annotation.tcl
 
 load_stage $::env(FLOW_CHECKS_STAGE)
 
@@ -16,6 +17,10 @@ switch $check {
     }
     check_macros      { check_macros }
     check_supplies    { check_supplies [split $::env(FLOW_SUPPLIES) ,] }
+    check_annotation  {
+        read_spef $::env(FLOW_CHECKS_SPEF)
+        check_annotation
+    }
     default           { error "no stop check $check" }
 }
 

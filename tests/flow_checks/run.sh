@@ -90,22 +90,37 @@ db_copy() {
   fi
 }
 
+# Parasitics estimated from the placed database, whole and without the net
+# on one flop's output
+# $1: name of the whole file, $2: name of the copy, $3: flop
+spef_copy() {
+  session "spoil_$2" "$here/parasitics.tcl" FLOW_BUILD=$placed FLOW_CHECKS_OUT="$out" FLOW_CHECKS_WHOLE="$1" \
+    FLOW_CHECKS_COPY="$2" FLOW_CHECKS_INSTANCE="$3"
+  if [ $? -ne 0 ] || [ ! -f "$out/$1.spef" ] || [ ! -f "$out/$2.spef" ]; then
+    echo "flow_checks: the fault $2 could not be planted, see ${out#$root/}/logs/spoil_$2.log"
+    rm -f "$out/$1.spef" "$out/$2.spef"
+  fi
+}
+
 # ---------------------------------------------------------------------------
 # Verdicts
 # ---------------------------------------------------------------------------
 
 # The check must return and say nothing of a flow error.
-# $1: check, $2: good copy of the placed database or nothing, $3: description,
-# $4: pattern of a line the log must hold besides
+# $1: check, $2: good copy of the placed database, a good SPEF or nothing,
+# $3: description, $4: pattern of a line the log must hold besides
 passes() {
   local check=$1 copy=${2:-} text=${3:-good input} also=${4:-} name=good_$1${2:+_$2}
   local log=$out/logs/$name.log input=(FLOW_BUILD=$placed FLOW_CHECKS_STAGE=4_place)
   if [ -n "$copy" ]; then
-    if [ ! -f "$out/$copy.odb" ]; then
+    if [ -f "$out/$copy.odb" ]; then
+      input=(FLOW_BUILD="$out" FLOW_CHECKS_STAGE="$copy")
+    elif [ -f "$out/$copy.spef" ]; then
+      input+=(FLOW_CHECKS_SPEF="$out/$copy.spef")
+    else
       report "$check" "$text" "NOT RUN"
       return
     fi
-    input=(FLOW_BUILD="$out" FLOW_CHECKS_STAGE="$copy")
   fi
   session "$name" "$here/check.tcl" "${input[@]}" FLOW_CHECKS_CHECK="$check"
   local status=$?
@@ -127,6 +142,8 @@ caught() {
     input=(FLOW_BUILD=$placed FLOW_CHECKS_STAGE=4_place FLOW_SDC="$out/$fault.sdc")
   elif [ -f "$out/$fault.odb" ]; then
     input=(FLOW_BUILD="$out" FLOW_CHECKS_STAGE="$fault")
+  elif [ -f "$out/$fault.spef" ]; then
+    input=(FLOW_BUILD=$placed FLOW_CHECKS_STAGE=4_place FLOW_CHECKS_SPEF="$out/$fault.spef")
   else
     report "$check" "$text" "NOT RUN"
     return
@@ -214,6 +231,19 @@ caught check_supplies open_macro "VDDARRAY! of bank A3 left open" \
   "1 supply pins are not on a supply net" "unconnected supply: u_coef_a3.u_macro/VDDARRAY!"
 caught check_supplies ground_pin "VDD of a lane clock gate on the ground net" \
   "1 supply pins are not on a supply net" "unconnected supply: u_array.u_cg_lane1.u_icg/VDD"
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+# Flat timing reads the extracted parasitics of the routed levels. The
+# placed database has none, so its estimated parasitics stand in here.
+spef_copy estimated unannotated 'u_seq.first_q$_DFF_PN1_'
+
+passes check_annotation estimated "estimated parasitics, unused spares bare" \
+  "check_annotation: [1-9][0-9]* unannotated drivers have no load"
+caught check_annotation unannotated "net of the sequencer's first flop dropped" \
+  '1 loaded drivers are left without parasitics: \{?u_seq\.first_q\$_DFF_PN1_/Q\}?'
 
 echo "flow_checks: logs and spoiled inputs in ${out#$root/}"
 [ $failures -eq 0 ] && verdict PASS
