@@ -52,17 +52,26 @@ PLACE_SEED       = 1
 # Spare cells
 # ---------------------------------------------------------------------------
 
-# No grid: a cluster beside each unit of the always-on rows, the AXI slave,
-# the host bridge, the power controller, its fault latch and the sample
-# register (name prefixes of their registers, with counts). Tie cells carry
-# SPARE_FANOUT loads at most, the kit's fanout limit. After the tree each
-# spare flop claims a slot on a leaf of its free clock within SPARE_LEAF,
-# moves up to SPARE_BESIDE to one, or gets a leaf buffer of type
-# SPARE_LEAF_CELL (flow/spares.tcl).
+# No grid of clusters, so no reach and no margin kept from it
 SPARE_REACH      = 0
 SPARE_MARGIN     = 0
+
+# A cluster lies beside a unit's registers within this distance, and a spare
+# flop moves at most this far to a clock sink or leaf (um)
 SPARE_BESIDE     = 100
+
+# A cluster beside each unit of the always-on rows, as prefix:count pairs of
+# their register names: the AXI slave, the host bridge, the power
+# controller, its fault latch and the sample register
 SPARE_UNITS      = u_axi.:1,u_bridge.:1,u_power.:1,u_power.fault_:1,u_sample.:1
+
+# Loads at most on a tie cell, and on a reset, scan enable or clock leaf net
+# that a spare joins, the kit's fanout limit
 SPARE_FANOUT     = 8
+
+# After the tree a spare flop takes a leaf with room this near as it stands
+# (um), else it moves up to SPARE_BESIDE to one
 SPARE_LEAF       = 40
+
+# Buffer of a spare flop's own leaf where no leaf has room within SPARE_BESIDE
 SPARE_LEAF_CELL  = sg13g2_buf_1

@@ -49,20 +49,31 @@ PLACE_SEED      = 1
 # Spare cells
 # ---------------------------------------------------------------------------
 
-# A grid of clusters over the rows that hold logic, so that every standard
-# cell has one within SPARE_REACH; SPARE_MARGIN of it is kept for
-# legalization and the cells that repair and the tree add later. Beside the
-# units where register-level fixes are likeliest, more clusters: two beside
-# the bank controller's registers, one beside the sequencer's descriptor
-# registers and one beside the state hub's (name prefixes of their
-# registers, with counts). Tie cells carry SPARE_FANOUT loads at most, the
-# kit's fanout limit. After the tree each spare flop claims a slot on a
-# leaf of its free clock within SPARE_LEAF, moves up to SPARE_BESIDE to one,
-# or gets a leaf buffer of type SPARE_LEAF_CELL (flow/spares.tcl).
+# Every standard cell has a cluster of the grid within this reach (um), and
+# 0 makes no grid
 SPARE_REACH     = 150
+
+# Part of the reach kept for legalization and for the cells that repair and
+# the tree add later (um)
 SPARE_MARGIN    = 15
+
+# A cluster lies beside a unit's registers within this distance, and a spare
+# flop moves at most this far to a clock sink or leaf (um)
 SPARE_BESIDE    = 100
+
+# More clusters beside the units where register-level fixes are likeliest,
+# as prefix:count pairs of their register names: two beside the bank
+# controller, one beside the sequencer's descriptor registers and one beside
+# the state hub
 SPARE_UNITS     = u_bank.:2,u_seq.desc_:1,u_array.u_hub.:1
+
+# Loads at most on a tie cell, and on a reset, scan enable or clock leaf net
+# that a spare joins, the kit's fanout limit
 SPARE_FANOUT    = 8
+
+# After the tree a spare flop takes a leaf with room this near as it stands
+# (um), else it moves up to SPARE_BESIDE to one
 SPARE_LEAF      = 40
+
+# Buffer of a spare flop's own leaf where no leaf has room within SPARE_BESIDE
 SPARE_LEAF_CELL = sg13g2_buf_1

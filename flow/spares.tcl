@@ -2,32 +2,7 @@
 # spares.tcl : spare-cell clusters for metal-only changes
 # ===========================================================================
 
-# Sourced by place.tcl, after the scan chains are stitched and before the
-# first repair, and by cts.tcl, once the clock tree stands and before the
-# timing repair. The procedures read the level's settings:
-#   SPARE_REACH   every standard cell has a cluster within this (um), or 0
-#                 for no grid
-#   SPARE_MARGIN  part of the reach kept for legalization (um)
-#   SPARE_BESIDE  a cluster is beside a unit when it lies this near (um)
-#   SPARE_UNITS   PREFIX:COUNT pairs, by commas: COUNT clusters beside the
-#                 registers whose names start with PREFIX
-#   SPARE_FANOUT  loads of one tie cell or clock leaf at most (the kit's
-#                 fanout limit)
-#   SPARE_LEAF    a spare flop's leaf lies this near (um)
-#   SPARE_LEAF_CELL  the buffer of a spare flop's own leaf
-#
-# A cluster holds twelve cells: two inverters, two NAND2, two NOR2, an AOI21,
-# an OAI21, a 2:1 multiplexer, an XOR2, a buffer and one scan flop of the
-# design's own type, with its own tie cells. Every gate input is tied, each
-# input to the level that the list below gives it. Gates and ties are
-# dont_touch, and so are the tie nets; the flop is left free, since the
-# clock tree builder stops at a dont_touch flop. The flop's reset is the
-# reset of the registers beside it and its scan enable is scan_en, both
-# static in function mode; its data inputs and its clock pin are tied low
-# and its output is unloaded. The flop stands beside the nearest sink of the
-# free clock of the registers beside it, and leave_spare_leaves gives it a
-# slot on a leaf of that clock once the tree stands.
-
+# Cluster gates, each input with the level of its tie
 set spare_gates {
     inv_0   sg13g2_inv_1    {A 0}
     inv_1   sg13g2_inv_1    {A 0}
@@ -346,6 +321,8 @@ proc spare_cluster {prefix x y flop_master clock reset enable} {
         }
         $inst setDoNotTouch 1
     }
+    # The flop is left free of dont_touch, since the tree builder stops at a
+    # dont_touch flop.
     set flop [odb::dbInst_create $block [$db findMaster $flop_master] ${prefix}_flop]
     lassign [spare_flop_place $clock $x $y] fx fy
     spare_place $flop $fx [expr {$fy - 3.78}]
