@@ -37,15 +37,16 @@ ci: function model-check sram-model budget-check ci-flow solver-equivalence floo
 # Sign-off: both levels to GDS, the sign-off command, the project's own checks
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff signoff-solver signoff-plumbago own-checks
+.PHONY: base-signoff signoff-solver signoff-plumbago own-checks
 
-# Both levels to GDS and their views, the sign-off command on each level,
-# the BIST power run and every own check. Every step runs even after a
+# Release 1.4's sign-off: both levels to GDS and their views, the sign-off
+# command on each level, the BIST power run and every own check; make
+# signoff (flow/eco.mk) signs off release 1.5. Every step runs even after a
 # failure, and the target fails at the end if any of them failed, so one
 # run gives every figure.
-signoff:
+base-signoff:
 	@status=0; \
-	$(MAKE) solver-finish solver-views plumbago-finish views || status=1; \
+	$(MAKE) solver-finish solver-views plumbago-finish base-views || status=1; \
 	$(MAKE) signoff-solver || status=1; \
 	$(MAKE) signoff-plumbago || status=1; \
 	$(MAKE) bist-power || status=1; \

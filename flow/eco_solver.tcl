@@ -12,7 +12,16 @@ file mkdir $reports
 # Layout and its checks
 # ---------------------------------------------------------------------------
 
-read_views
+# The corners come before any Liberty.
+define_corners slow fast
+foreach name {slow fast} {
+    lassign [dict get $corners $name] cells srams
+    read_liberty -corner $name $platform/lib/sg13g2_stdcell_$cells.lib
+    foreach macro $macros { read_liberty -corner $name $kit/sg13g2_sram/lib/${macro}_$srams.lib }
+}
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros { read_lef [macro_view $macro.lef lef] }
 read_def $::env(ECO_FINAL)
 set block [ord::get_db_block]
 
@@ -46,12 +55,6 @@ write_verilog $build/6_route.v
 # Timing at both corners
 # ---------------------------------------------------------------------------
 
-define_corners slow fast
-foreach name {slow fast} {
-    lassign [dict get $corners $name] cells srams
-    read_liberty -corner $name $platform/lib/sg13g2_stdcell_$cells.lib
-    foreach macro $macros { read_liberty -corner $name $kit/sg13g2_sram/lib/${macro}_$srams.lib }
-}
 set_wire_values
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)

@@ -254,6 +254,7 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--report", required=True)
     parser.add_argument("--tcl", required=True, help="edits as layout tool commands")
+    parser.add_argument("--used", required=True, help="list of the spare cells that the patch uses")
     args = parser.parse_args()
 
     directions = liberty_directions(args.liberty)
@@ -352,6 +353,9 @@ def main():
     for net, instance, pin in patch.anchors:
         commands.append(f"# anchor {{{net}}} {{{instance}}} {pin}")
     pathlib.Path(args.tcl).write_text("\n".join(commands) + "\n")
+    used = sorted({instance for instance, _ in patch.gates if instance.startswith("spare_")})
+    pathlib.Path(args.used).write_text("# Spare cells that the ECO uses, written by scripts/eco_patch.py\n"
+                                       + "".join(f"{name}\n" for name in used))
 
     lines.append("")
     for fault in faults:
