@@ -200,7 +200,15 @@ eco-plumbago-finish: eco-solver-finish eco-solver-views plumbago-finish
 		mkdir -p $(ECO_TOP) && cp $(ECO_TOP_START) $(ECO_TOP)/ && \
 		$(call open_layout,$(ECO_TOP_ROUTED),flow/finish.tcl,$(ECO_TOP)/logs/7_finish.log))
 
-eco-layout: eco-solver-finish eco-solver-views eco-plumbago-finish eco-audit
+eco-layout: eco-solver-finish eco-solver-views eco-plumbago-finish eco-audit eco-picture
+
+# The ECO's routed solver with the used spares and their new wires marked,
+# whole and in the window that holds the change
+.PHONY: eco-picture
+eco-picture: eco-solver-finish
+	$(VIEWS_PYTHON) scripts/eco_picture.py --eco-def $(ECO_SOLVER)/final/solver.def --start-def $(SOLVER_FINAL)/solver.def \
+		--used $(ECO_SOLVER)/spares_used.txt --png $(ECO_SOLVER)/final/solver_eco.png \
+		--zoom-png $(ECO_SOLVER)/final/solver_eco_window.png 2> $(ECO_SOLVER)/logs/picture.log
 
 # Release 1.5's hand-off views, from the ECO's layouts
 ECO_VIEWS       := $(ECO)/views
@@ -260,7 +268,8 @@ eco-scan-sim:
 
 eco-chain-check:
 	$(PYTHON) scripts/check_floorplan.py --level plumbago --def $(ECO_TOP)/final/plumbago.def --settings flow/plumbago.mk \
-		--solver-def $(ECO_SOLVER)/6_route.def --lef $(ECO_SOLVER)/final/solver.lef
+		--solver-def $(ECO_SOLVER)/6_route.def --lef $(ECO_SOLVER)/final/solver.lef \
+		--placed-solver-def $(SOLVER)/4_place.def --placed-top-def $(TOP)/4_place.def
 
 eco-solver-check:
 	$(PYTHON) scripts/check_floorplan.py --level solver --def $(ECO_SOLVER)/6_route.def --settings flow/solver.mk
@@ -335,3 +344,9 @@ signoff:
 	$(MAKE) eco-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN: FAILURES ABOVE"; exit 1; fi; \
 	echo "SIGN-OFF RUN: ALL PASSED"
+
+# Small pictures of the ECO for the documents
+.PHONY: eco-doc-images
+eco-doc-images: eco-picture
+	convert $(ECO_SOLVER)/final/solver_eco.png -resize 900x -colors 64 doc/images/solver_eco.png
+	convert $(ECO_SOLVER)/final/solver_eco_window.png -resize 900x -colors 64 doc/images/solver_eco_window.png

@@ -578,9 +578,17 @@ def run(options, def_path):
         top = (layout, settings)
         solver = (read_def(options.solver_def), settings_of(options.solver_settings)) if options.solver_def else None
 
+    # A metal-only change keeps every cell, so its flat figure is taken from
+    # the placed layouts of the release that it changes.
+    placed_solver, placed_top = solver, top
+    if options.placed_solver_def:
+        placed_solver = (read_def(options.placed_solver_def), settings_of(options.solver_settings))
+    if options.placed_top_def:
+        placed_top = (read_def(options.placed_top_def), plan)
+
     report = Report()
     print(f"{options.level}: {def_path}")
-    check_utilization(report, solver, top, masters, plan)
+    check_utilization(report, placed_solver, placed_top, masters, plan)
     check_keepouts(report, layout, masters, settings)
     check_pins(report, layout, options.level, masters)
     if any(one["master"] in MACROS for one in layout["components"].values()):
@@ -724,6 +732,8 @@ def main():
     parser.add_argument("--solver-def", help="the placed solver, for the flat utilization at the top level")
     parser.add_argument("--solver-settings", default="flow/solver.mk")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition's abstract")
+    parser.add_argument("--placed-solver-def", help="placed solver for the flat utilization, if not --solver-def")
+    parser.add_argument("--placed-top-def", help="placed top level for the flat utilization, if not --def")
     parser.add_argument("--self-test", action="store_true",
                         help="check that a flipped macro, a chain grown by a quarter, a used spare flop "
                              "off the chains and a layout above the flat utilization are refused")
