@@ -31,7 +31,7 @@ picture:     solver-picture
 ci-flow: solver-place solver-check
 
 ci: function model-check sram-model budget-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop \
-	lint lint-test
+	lint lint-test eco-ci
 
 # ---------------------------------------------------------------------------
 # Sign-off: both levels to GDS, the sign-off command, the project's own checks

@@ -78,7 +78,10 @@ eco-bench-test:
 eco-early: eco-synth
 	signoff run signoff/solver-eco.toml --early $(ECO_REFERENCE) --out $(BUILD)/ci/solver_eco_early
 
-eco-ci: eco-config-check eco-function eco-locked-bench eco-bench-test
+# Continuous integration runs one wrong variant, the halt that reads
+# HALT_SAT's old value (finding M1); make signoff runs them all.
+eco-ci: eco-config-check eco-function eco-locked-bench
+	$(MAKE) eco-bench-test ECO_VARIANTS=tests/eco/halt_oldvalue.patch
 
 # ---------------------------------------------------------------------------
 # Sign-off configurations
@@ -168,7 +171,7 @@ eco-solver-route: eco-patch solver-route
 # nets less their stubs, every change below Via3. The test spoils copies.
 eco-audit: eco-solver-route
 	$(PYTHON) scripts/eco_audit.py --start $(SOLVER)/6_route.def --final $(ECO_SOLVER)/6_route.def \
-		--edits $(ECO_EDITS) --report $(ECO_SOLVER)/audit.txt
+		--edits $(ECO_EDITS) --used $(ECO_SOLVER)/spares_used.txt --report $(ECO_SOLVER)/audit.txt
 
 eco-audit-test: eco-solver-route
 	$(PYTHON) scripts/eco_audit.py --self-test --start $(SOLVER)/6_route.def --final $(ECO_SOLVER)/6_route.def \

@@ -112,6 +112,29 @@ def audit(start_path, final_path, edits_path):
     return faults, report
 
 
+def spare_table(final_path, used_path):
+    """Each used spare: type, place and, for each pin, its net and the distance
+    to the nearest other pin of that net (um, Manhattan)."""
+    used = [line.strip() for line in open(used_path) if line.strip() and not line.startswith("#")]
+    lines = pathlib.Path(final_path).read_text().split("\n")
+    components = eco_route.read_components(lines)
+    _, _, _, nets = wiring.read_def_sections(final_path)
+    rows = [f"{'spare':<18} {'type':<16} {'x um':>8} {'y um':>8}  pins (net, nearest other pin in um)"]
+    for name in used:
+        master, (x, y), _ = components[name]
+        pins = []
+        for net in nets:
+            for term in net.conns:
+                if term[0] != name:
+                    continue
+                others = [components[other[0]][1] for other in net.conns
+                          if other[0] != name and other[0] in components]
+                span = min((abs(ox - x) + abs(oy - y)) / 1000 for ox, oy in others) if others else 0.0
+                pins.append(f"{term[1]} {net.name.replace(chr(92), '')} {span:.0f}")
+        rows.append(f"{name:<18} {master:<16} {x / 1000:>8.1f} {y / 1000:>8.1f}  " + "; ".join(sorted(pins)))
+    return rows
+
+
 def spoil(final_path, start_path, edits_path, folder):
     """Copies of the final DEF, each breaking one rule."""
     text = pathlib.Path(final_path).read_text()
@@ -161,6 +184,7 @@ def main():
     parser.add_argument("--edits", required=True, help="the patch as layout commands")
     parser.add_argument("--report", required=True)
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--used", help="list of the used spares, for a table of them in the report")
     args = parser.parse_args()
 
     if args.self_test:
@@ -175,6 +199,8 @@ def main():
         sys.exit(status)
 
     faults, report = audit(args.start, args.final, args.edits)
+    if args.used:
+        report += [""] + spare_table(args.final, args.used)
     report += [f"FAULT {fault}" for fault in faults]
     report.append(f"eco_audit: {'FAIL' if faults else 'PASS'}")
     pathlib.Path(args.report).write_text("\n".join(report) + "\n")
