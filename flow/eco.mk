@@ -58,8 +58,9 @@ eco-locked-bench:
 	signoff run signoff/plumbago-eco.toml --only lock,design,bench -D eco_tree=$(ECO_LOCKED_TREE) \
 		--out $(BUILD)/ci/plumbago_eco_locked_bench
 
-# Each wrong variant in tests/eco applies after the patches, and the patched
-# testbench must fail on every one.
+# Each wrong variant in tests/eco applies after the patches, and a run of the
+# patched testbench must fail on every one; a variant that stops the build
+# before any run counts as a miss.
 ECO_VARIANTS := $(sort $(wildcard tests/eco/*.patch))
 
 eco-bench-test:
@@ -70,7 +71,9 @@ eco-bench-test:
 		if signoff run signoff/plumbago-eco.toml --only bench -D eco_tree=$(ECO)/bad/$$name \
 			--out $(BUILD)/ci/eco_bad/$$name > $(ECO)/bad/$$name.log 2>&1; then \
 			echo "eco-bench-test: $$name passed the testbench, which must fail it"; status=1; \
-		else echo "eco-bench-test: $$name fails the testbench, as it must"; fi; \
+		elif grep -q "fail run/test=" $(ECO)/bad/$$name.log; then \
+			echo "eco-bench-test: $$name fails the testbench, as it must: $$(grep -m1 -o 'fail run/test=[^:]*' $(ECO)/bad/$$name.log)"; \
+		else echo "eco-bench-test: $$name stopped before any run failed (see $(ECO)/bad/$$name.log)"; status=1; fi; \
 	done; \
 	exit $$status
 
@@ -248,7 +251,7 @@ eco-bist-power:
 ECO_FINAL_NETLISTS := $(ECO)/final_netlists.f
 ECO_RTL_LIST       := $(ECO)/rtl.f
 
-ECO_CHECKS := eco-choose eco-dry-run eco-audit eco-audit-test eco-flat-timing eco-ir-sum eco-scan-sim eco-chain-check \
+ECO_CHECKS := eco-choose eco-patch eco-dry-run eco-audit eco-audit-test eco-locked-bench eco-bench-test eco-flat-timing eco-ir-sum eco-scan-sim eco-chain-check \
 	eco-solver-check eco-xprop eco-isolation-netlist eco-bist-netlist eco-lef-check eco-liberty-check eco-upf-check \
 	budget-check eco-spare-check eco-spare-check-test eco-top-unchanged
 .PHONY: $(ECO_CHECKS)
@@ -353,3 +356,11 @@ signoff:
 eco-doc-images: eco-picture
 	convert $(ECO_SOLVER)/final/solver_eco.png -resize 900x -colors 64 doc/images/solver_eco.png
 	convert $(ECO_SOLVER)/final/solver_eco_window.png -resize 900x -colors 64 doc/images/solver_eco_window.png
+
+# Release 1.5's hand-off views against release 1.4's, pin by pin and table by
+# table, for the integration notes
+.PHONY: eco-view-diff
+eco-view-diff: eco-views base-views
+	$(PYTHON) scripts/view_diff.py --lef lef $(VIEWS)/plumbago.lef $(ECO_VIEWS)/plumbago.lef \
+		$(foreach corner,$(VIEWS_CORNERS),--liberty $(corner) $(VIEWS)/plumbago_$(corner).lib $(ECO_VIEWS)/plumbago_$(corner).lib) \
+		| tee $(ECO)/view_diff.txt
