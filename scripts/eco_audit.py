@@ -140,6 +140,7 @@ def spoil(final_path, start_path, edits_path, folder):
     text = pathlib.Path(final_path).read_text()
     plan = eco_route.Plan(start_path, eco_route.PLATFORM / "sg13g2_stdcell.lef",
                           eco_route.read_edits(edits_path), eco_route.read_anchors(edits_path))
+    plan.work()
     tapped = next(name for name, entry in sorted(plan.result.items()) if entry["anchor"] and not entry["cut"])
     new = sorted(plan.new)[0]
     untouched = next(name for name in plan.order if name not in plan.result and plan.nets[name].paths)
