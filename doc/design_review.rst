@@ -381,7 +381,57 @@ C5   A changed lock fails the lock       minor     No change to the project. An 
      fails.                                        history keeps each earlier state.
 ===  ==================================  ========  ==================================  ==================  ========================
 
-7. Closing a finding
+7. Review of the metal-only ECO
+===============================
+
+The review of the plan of release 1.5, which adds HALT_SAT in metal alone on
+release 1.4's routed solver, gave six findings, three of them serious. The
+following table lists them and how each is closed.
+
+===  ==================================  ========  ==================================  ==================  ========================
+ID   Failing case                        Severity  Fix in the design                   Covered by          Status
+===  ==================================  ========  ==================================  ==================  ========================
+M1   The halt read HALT_SAT's old        serious   The halt term reads HALT_SAT's      test=halt of the    Met: the patched
+     value, so one CTRL write of RUN               next value, the output of its load  patched testbench;  testbench passes and
+     and HALT_SAT with a flag set                  term, so such a write never runs a  variant             halt_oldvalue fails it
+     started a sub-interval, and one               cycle and one write of RUN alone    halt_oldvalue       (make eco-bench-test)
+     write of RUN with HALT_SAT clear              restarts (specification, section
+     left RUN clear.                               2.5).
+M2   The clock_tree exception named      serious   The dry run chooses the flop and    make eco-choose;    Met: [frozen] 14 of
+     only the flop, and a flop on a                its leaf from release 1.4's         [frozen] of the     14 items; the spare
+     leaf buffer of its own would bring            database, an existing leaf first,   solver's ECO        check: each of 123 flops
+     that buffer into the tree; no                 refuses a leaf that another spare   configuration;      keeps a free leaf
+     record said which leaf a spare                flop needs, and writes the          make
+     relied on.                                    exception from the choice: spare    eco-spare-check
+                                                   flop spare_119_flop on the
+                                                   existing leaf clknet_leaf_108_clk,
+                                                   no leaf buffer.
+M3   The layer rule could not pass as    serious   Every net but the patch's is held   make eco-audit and  Met: five masks differ,
+     planned: a Via3 draws on Metal4,              as special wiring while the router  eco-audit-test;     the eight frozen layers
+     and rerouting a touched net whole             works, a tapped net keeps every     layer items of      pass, tapped nets lose
+     loses its upper wires.                        shape and gains a branch on Metal2  [frozen]            no shape
+                                                   and Metal3, a cut net loses only
+                                                   its stub, and the chain's cut
+                                                   point is chosen with its stub
+                                                   below Via3. Five masks change.
+M4   The halt stops two or three         minor     The specification states, for each  test=halt (halted   Met: both row groups
+     sub-intervals late.                           row group, the cycle in which RUN   runs of each row    stop as stated
+                                                   reads 0 and the last state write    group)
+                                                   and sample (section 2.5).
+M5   A planned meeting case could not    minor     The interface's section 5 names a   test=halt (sweeps   Met: sweep passes, and
+     occur, and one that can was                   flag's set pulse in the cycle of a  of CTRL writes      halt_late fails it
+     missing.                                      CTRL write of RUN or HALT_SAT       around the
+                                                   (RUN reads 1 for one cycle) and     saturating write)
+                                                   the other meeting rows.
+M6   The read-back of bit 4 needs a      minor     The select is built from the        make eco-patch;     Met: 4 gates of cluster
+     select that the routed netlist                offset decode _12409_ and the       nets_rerouted goal  119 (NAND2, two NOR2,
+     may lack.                                     register read term _01236_, both                        INV), proved; 39 nets
+                                                   proved against the reference, with                      rerouted
+                                                   gates of cluster 119; its tie nets
+                                                   count among the nets rerouted.
+===  ==================================  ========  ==================================  ==================  ========================
+
+8. Closing a finding
 ====================
 
 A serious finding is closed only when its own test exists and passes. A minor
@@ -415,6 +465,14 @@ configuration and C1 by the sign-off and release runs of commit 6f7d3f9
 
 C2 to C4 are closed once the spare check, the chain check and the
 flow-check demonstrations pass on release 1.4's layouts (clean checkout of
-commit ada7057, run record of the spare cells, section 6). A spare
-is first used by release 1.5, whose sign-off is to show C2 and C4 in use. C5
-needs no change to the project.
+commit ada7057, run record of the spare cells, section 6). Release 1.5
+uses 17 spares, among them a spare flop on its kept leaf slot, and its spare
+check and chain check hold them to the rules of logic (run record of the
+metal-only ECO, section 6), which shows C2 and C4 in use. C5 needs no change
+to the project.
+
+M1, M4 and M5 are closed by the run test=halt of the patched testbench and
+the wrong variants that fail it, M6 by the proved patch and the count of
+nets rerouted, and M2 and M3 by the frozen check of the solver's ECO
+configuration, the spare check and the audit of the ECO's layout (run record
+of the metal-only ECO).

@@ -586,3 +586,49 @@ build/views. For the chip:
   is 0.452% at 1.25 times the power (0.431% in release 1.3).
 * The scan chains keep their count and ports, and no spare flop is on one.
   The 28 chains hold 294 to 306 flops (section 10.2).
+
+14. Changes in release 1.5
+==========================
+
+Release 1.5 adds CTRL bit 4, HALT_SAT, with which the solver clears RUN
+while a saturation flag is set (specification, section 2.5; interface,
+sections 4 and 5). It is made in metal alone on release 1.4's routed solver,
+with 17 of its spare cells (run record of the metal-only ECO), and is built
+and signed off from commit 149c56b (same record, section 6). ``make
+views`` builds its views into build/eco/views; release 1.4's stay
+buildable as ``make base-views`` in this tree and from commit ada7057. For
+the chip:
+
+* The base layers of release 1.4 stand: every cell, its place and the fill
+  are release 1.4's, and so are the pins, their order, the outline, the
+  supplies, the clock tree (with one new sink) and the UPF. Only five masks
+  of the solver differ from release 1.4: Metal1, Via1, Metal2, Via2 and
+  Metal3. Metal1 changes where tie stubs to used spare inputs are cut. Via3
+  and every layer above it are release 1.4's, which the sign-off's frozen
+  check confirms layer by layer. plumbago's own layout is release 1.4's to
+  the byte (``make eco-top-unchanged``), and its merged GDS differs only
+  inside the solver.
+* The software sees one new register bit: CTRL bit 4 reads back HALT_SAT and
+  is 0 after the solver reset. A host that writes CTRL without bit 4 turns
+  the halt off, since every accepted CTRL write loads it. The stop cycles
+  are given in the specification, section 2.5.
+* The LEF of plumbago is release 1.4's, line for line. The timing models
+  hold the same 311 pins and 1,182 tables at each corner, and their values
+  differ by at most 6.9 ps of delay at the slow corner (edge_ready from clk,
+  which run_q drives), 3.7 ps at the typical and 2.0 ps at the fast one,
+  with no constraint moving by more than 0.1 ps and no pin capacitance
+  changing (``make eco-view-diff``, on the layouts of commit a237dc2 in the
+  working tree, which equal those of the clean checkout). The flat timing of
+  both levels gives +0.578 ns of setup and +0.060 ns of hold, and the latest
+  clock insertion 2.262 ns from clk and 2.197 ns from axi_clk, all as in
+  release 1.4.
+* The spare cells that the ECO uses are listed in
+  build/eco/solver/spares_used.txt and in the run record, section 4.2. spare_119_flop is the
+  HALT_SAT register, on the free-clock leaf clknet_leaf_108_clk and on the
+  scan chain between swap_step_q[4] and swap_step_q[2], so one chain of the
+  solver gains a flop (section 10.2). The other 122 spare flops of the
+  solver stay unused.
+* The workload's power is 39.16 mW in the solver and 41.32 mW at plumbago,
+  the memory BIST draws 17.66 mW, and the summed drop of VSS, the worst
+  rail, is 0.452% at 1.25 times the power, all as in release 1.4 to the
+  digits given.

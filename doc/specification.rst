@@ -903,7 +903,8 @@ stay valid. rtl/, the testbench, the model and the cases stay as release 1.4
 has them. The change stands as patches in eco/, which the build applies in
 name order to a copy of the tree: 01_rtl for the RTL, 02_bench for the
 testbench, 03_model for the reference model and, where the cases change,
-04_cases. The rule above holds for the patches as for rtl/.
+04_cases. The rule above holds for the patches as for rtl/. Release 1.5 is
+built from commit 149c56b, and release 1.4 stays buildable from ada7057.
 
 9. Spare cells
 ==============

@@ -95,3 +95,6 @@ spare-cells,solver,sign-off,0.657,0.000,0.070,,0,986530,,clean checkout of a0d8a
 spare-cells,plumbago,sign-off,0.979,0.000,0.081,,0,35555,,clean checkout of a0d8aa1: SIGNOFF PASS (30 checks); 246 of 311 pins had moved from release 1.3's places; superseded by ada7057
 spare-cells,solver,sign-off,0.657,0.000,0.070,,0,986530,55392,clean checkout of ada7057: SIGNOFF PASS (29 checks); 39.156 mW; 123 clusters; every own check passed (flat timing +0.578/+0.060 ns)
 spare-cells,plumbago,sign-off,0.998,0.000,0.086,,0,35472,2143,clean checkout of ada7057: SIGNOFF PASS (30 checks); 41.316 mW; pins as release 1.3's; 5 clusters
+halt-eco,solver,eco route,0.578,0.000,0.060,,0,,55392,working tree of 891eaa0: the held-net routing session closed with no rule violation; 39 nets rerouted; five masks; flow's own extraction
+halt-eco,solver,sign-off,0.657,0.000,0.070,,0,986533,55392,clean checkout of a237dc2 (own checks at 149c56b): SIGNOFF PASS solver-eco (30 checks); frozen 14 of 14; 39.163 mW; cells added 0; nets rerouted 39
+halt-eco,plumbago,sign-off,0.998,0.000,0.086,,0,35472,2143,clean checkout of a237dc2 (own checks at 149c56b): SIGNOFF PASS plumbago-eco (30 checks); 41.324 mW; layout equal to release 1.4's

@@ -14,19 +14,19 @@ plumbago,synth_cells,1227
 plumbago,timed_endpoints,3434
 plumbago,wire_length_um,115523
 plumbago-eco,bench_sub_interval_cycles,65
-plumbago-eco,cell_area_um2,34435.5
+plumbago-eco,cell_area_um2,35471.5
 plumbago-eco,core_area_um2,4.78077e+06
 plumbago-eco,die_area_um2,4.87895e+06
 plumbago-eco,excepted_endpoints,748
 plumbago-eco,exceptions,17
-plumbago-eco,hold_slack_ns,0.095574
+plumbago-eco,hold_slack_ns,0.086278
 plumbago-eco,max_delays_ns,74.999
 plumbago-eco,period_ns,8.333
-plumbago-eco,power_mw,41.3682
-plumbago-eco,setup_slack_ns,1.27963
+plumbago-eco,power_mw,41.324
+plumbago-eco,setup_slack_ns,0.998195
 plumbago-eco,synth_cells,1227
 plumbago-eco,timed_endpoints,3434
-plumbago-eco,wire_length_um,98986.5
+plumbago-eco,wire_length_um,115523
 solver,bench_sub_interval_cycles,65
 solver,cell_area_um2,986533
 solver,core_area_um2,4.25027e+06
@@ -42,16 +42,16 @@ solver,synth_cells,42444
 solver,timed_endpoints,38348
 solver,wire_length_um,4.34041e+06
 solver-eco,bench_sub_interval_cycles,65
-solver-eco,cell_area_um2,968783
+solver-eco,cell_area_um2,986533
 solver-eco,core_area_um2,4.25027e+06
 solver-eco,die_area_um2,4.34332e+06
-solver-eco,excepted_endpoints,4320
+solver-eco,excepted_endpoints,4324
 solver-eco,exceptions,8
-solver-eco,hold_slack_ns,0.073242
+solver-eco,hold_slack_ns,0.06955
 solver-eco,max_delays_ns,58.333
 solver-eco,period_ns,8.333
-solver-eco,power_mw,39.2001
-solver-eco,setup_slack_ns,0.3644
-solver-eco,synth_cells,42868
-solver-eco,timed_endpoints,38348
-solver-eco,wire_length_um,4.34668e+06
+solver-eco,power_mw,39.1635
+solver-eco,setup_slack_ns,0.657152
+solver-eco,synth_cells,42109
+solver-eco,timed_endpoints,38354
+solver-eco,wire_length_um,4.34264e+06
