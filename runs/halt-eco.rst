@@ -71,8 +71,12 @@ _05735_, _10493_ and _10494_, and _01236_ and _34287_ are the complements
 of _03901_ and _33987_. _01618_, the old read data of bit 4, has no
 reference net of its own and is covered by the proof of host_rdata[4]. The
 register taps (the six flags, wdata_q[4] and swap_step_q[4]) are register
-outputs matched by name. The CTRL read select of finding M6 takes four gates
-of grid cluster 119, 103 um from host_rdata[4].
+outputs matched by name. The CTRL read select of finding M6 takes two gates
+(a NAND2 of HALT_SAT and _12409_, a NOR2 with _01236_), and bit 4's merge
+two more (a NOR2 with _01618_ and an inverter). All four come from cluster
+119, one of the two beside bank_ctrl, whose inverter drives host_rdata[4]
+from about 100 um away; the grid cluster that the plan budgeted for the
+select was not needed.
 
 3. Spare flop, clock leaf and chain
 ===================================
