@@ -289,6 +289,26 @@ RTL, has 335 fewer cells than release 1.4's, so synthesis restructured
 some logic; the dry run's points show that no register but the three of the
 change differs.
 
+In the same checkout, ``signoff run --release`` then ran on each ECO
+configuration with its own --out, one after the other (44 and 15 minutes),
+and ``signoff lock`` with the shared folder beside it:
+
+.. code-block:: text
+
+   PASS  frozen       14 of 14 items passed, 508 s
+   PASS  drc          3 of 3 items passed, 1677 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS solver-eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS plumbago-eco: 31 passed; not applicable: frozen, rebuilt, faults
+   pass files: 0 of 116 locked files are missing or changed
+   pass pending: 0 pending rows are not on the locked list
+   LOCK PASS
+
+Continuous integration (.ci/run) passed on a clean clone of commit 149c56b
+with an empty HOME in 15.4 minutes at THREADS=4, while the sign-off run
+shared the machine.
+
 7. Function
 ===========
 
