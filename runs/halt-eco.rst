@@ -290,7 +290,7 @@ some logic; the dry run's points show that no register but the three of the
 change differs.
 
 In the same checkout, ``signoff run --release`` then ran on each ECO
-configuration with its own --out, one after the other (44 and 15 minutes),
+configuration with its own --out, one after the other (28 and 15 minutes),
 and ``signoff lock`` with the shared folder beside it:
 
 .. code-block:: text
