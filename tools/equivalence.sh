@@ -4,6 +4,7 @@
 # ===========================================================================
 #
 # usage: tools/equivalence.sh TOP 'FILES' SYNTH_NETLIST STAGES NETLIST FOLDER
+#        tools/equivalence.sh --netlists TOP GOLDEN_NETLIST NETLIST FOLDER
 #
 # Step 1 proves the synthesized netlist equal to the RTL, with the stages of
 # synthesis as hints. Step 2 proves the placed netlist equal to the
@@ -11,16 +12,28 @@
 # power-up of the second design acts as one of the first, so the two steps
 # together prove the placed netlist against the RTL. Timing repair at
 # placement restructures logic that the stage hints name, which left the
-# direct comparison of RTL and placed netlist without an answer.
+# direct comparison of RTL and placed netlist without an answer. With
+# --netlists only step 2 runs, with the first netlist as the golden one.
 
 set -eu
 
-top=$1
-files=$2
-synthesized=$3
-stages=$4
-netlist=$5
-folder=$6
+netlists_only=0
+if [ "$1" = "--netlists" ]; then
+  netlists_only=1
+  top=$2
+  files=
+  synthesized=$3
+  stages=
+  netlist=$4
+  folder=$5
+else
+  top=$1
+  files=$2
+  synthesized=$3
+  stages=$4
+  netlist=$5
+  folder=$6
+fi
 platform=$FLOW_HOME/platforms/ihp-sg13g2/lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 cells=$platform/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -33,7 +46,7 @@ mkdir -p "$folder"
 folder=$(readlink -f "$folder")
 rm -rf "$folder/rtl" "$folder/placed"
 mkdir -p "$folder/rtl/in" "$folder/placed/in"
-cp -r "$stages" "$folder/rtl/in/stages"
+[ $netlists_only -eq 1 ] || cp -r "$stages" "$folder/rtl/in/stages"
 
 # A netlist copy with scan_out turned into a wire. Until the chains are
 # stitched the scan inputs of the flops are open, and are tied low here.
@@ -75,6 +88,7 @@ JOB
 
 # Step 1: reference without the scan outputs, which the chains will drive,
 # against the synthesized netlist
+if [ $netlists_only -eq 0 ]; then
 libs=""
 for lib in $cells $macros; do libs="$libs --lib $lib"; done
 ${SYNTHESIS_TOOL:-gatesyn} ref --top "$top" $libs --remove-port scan_out \
@@ -86,6 +100,7 @@ job "$folder/rtl" "['in/reference.v', 'in/reference.v.boxes']" "['in/netlist.v',
 "
 echo "equivalence: RTL against the synthesized netlist"
 (cd "$folder/rtl" && ${EQUIVALENCE_TOOL:-eqcheck} --config job.yaml)
+fi
 
 # Step 2: synthesized netlist against the placed netlist
 strip_scan "$synthesized" "$folder/placed/in/golden.v"

@@ -35,6 +35,10 @@ lay_out = mkdir -p $(dir $(3)) && \
 prove = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
 	tools/equivalence.sh $(1) "$(2)" $(3) $(4) $(5) $(6)
 
+# $(call prove_netlists,TOP,GOLDEN_NETLIST,NETLIST,FOLDER)
+prove_netlists = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
+	tools/equivalence.sh --netlists $(1) $(2) $(3) $(4)
+
 # $(call prove_mutant,TOP,FILES,PATCH,FOLDER,OPTIONS)
 prove_mutant = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
 	tools/mutant_proof.sh --top $(1) --files "$(2)" --patch $(3) --folder $(4) $(5)
