@@ -30,23 +30,22 @@ picture:     solver-picture
 
 ci-flow: solver-place solver-check
 
-ci: function model-check sram-model budget-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop \
-	lint lint-test eco-ci
+ci: fold-check function model-check sram-model budget-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop \
+	lint lint-test halt-variant-ci
 
 # ---------------------------------------------------------------------------
 # Sign-off: both levels to GDS, the sign-off command, the project's own checks
 # ---------------------------------------------------------------------------
 
-.PHONY: base-signoff signoff-solver signoff-plumbago own-checks
+.PHONY: signoff signoff-solver signoff-plumbago own-checks
 
-# Release 1.4's sign-off: both levels to GDS and their views, the sign-off
-# command on each level, the BIST power run and every own check; make
-# signoff (flow/eco.mk) signs off release 1.5. Every step runs even after a
+# Both levels to GDS and their views, the sign-off command on each level,
+# the BIST power run and every own check. Every step runs even after a
 # failure, and the target fails at the end if any of them failed, so one
 # run gives every figure.
-base-signoff:
+signoff:
 	@status=0; \
-	$(MAKE) solver-finish solver-views plumbago-finish base-views || status=1; \
+	$(MAKE) solver-finish solver-views plumbago-finish views || status=1; \
 	$(MAKE) signoff-solver || status=1; \
 	$(MAKE) signoff-plumbago || status=1; \
 	$(MAKE) bist-power || status=1; \
@@ -67,7 +66,7 @@ signoff-plumbago:
 own-checks:
 	@status=0; \
 	for target in flat-timing ir-sum scan-sim chain-check solver-check xprop isolation-netlist bist-netlist \
-		lef-check liberty-check upf-check budget-check spare-check spare-check-test; do \
+		lef-check liberty-check upf-check budget-check spare-check spare-check-test halt-variants; do \
 		$(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -112,6 +111,62 @@ lint-test:
 # copy without write-through, which must fail.
 sram-model:
 	tests/unit/sram_model/run.sh $(if $(BAD),--bad)
+
+# Wrong variants of HALT_SAT (specification, section 2.5), in tests/halt_variants.
+# Each applies to a copy of the tree, and the testbench's run test=halt must
+# fail on it; a variant that passes, or stops the build before any run
+# fails, fails the target. Continuous integration runs one of them, the halt
+# that reads HALT_SAT's old value; make signoff runs all seven.
+# ---------------------------------------------------------------------------
+# Fold of release 1.5
+# ---------------------------------------------------------------------------
+
+.PHONY: fold-check fold-proof
+
+# Release 1.5 kept HALT_SAT as four patches on release 1.4's tree; release
+# 1.6 holds them in the tree. The check exports release 1.5's commit,
+# applies its patches and compares rtl/, tb/, model/ and tests/cases/ file for
+# file, and the two design files apart from the clock periods. BAD=1
+# compares a copy of the tree with one byte of bank_ctrl.sv changed, which
+# must fail.
+FOLD_RELEASE ?= 149c56b
+
+fold-check:
+	$(PYTHON) scripts/fold_check.py --release $(FOLD_RELEASE) --work $(BUILD)/fold/check$(if $(BAD),_bad) \
+		$(if $(BAD),--spoil rtl/bank_ctrl.sv)
+
+# Release 1.5's final solver netlist (the routed netlist of its metal-only
+# ECO, made by make eco-solver-finish in a checkout of 149c56b) against the
+# synthesized netlist of the tree, gate against gate, as the second step of
+# the placed check.
+FOLD_NETLIST ?= $(BUILD)/fold/release15_solver.v
+
+fold-proof: solver-synth
+	@test -f $(FOLD_NETLIST) || { echo "fold-proof: $(FOLD_NETLIST) is missing"; exit 1; }
+	$(call prove_netlists,solver,$(SOLVER)/synth/solver.v,$(FOLD_NETLIST),$(BUILD)/fold/proof)
+
+.PHONY: halt-variants halt-variant-ci
+
+VARIANTS      := $(BUILD)/variants
+HALT_VARIANTS ?= $(sort $(wildcard tests/halt_variants/*.patch))
+VARIANT_COPY  := rtl tb tests/cases model designs design.json
+
+halt-variants:
+	@status=0; \
+	for variant in $(HALT_VARIANTS); do \
+		name=$$(basename $$variant .patch); \
+		$(PYTHON) scripts/variant_tree.py --tree $(VARIANTS)/$$name --copy "$(VARIANT_COPY)" $$variant || { status=1; continue; }; \
+		if signoff run signoff/plumbago.toml --only bench -D tree=$(VARIANTS)/$$name \
+			--out $(VARIANTS)/$$name.signoff > $(VARIANTS)/$$name.log 2>&1; then \
+			echo "halt-variants: $$name passed the testbench, which must fail it"; status=1; \
+		elif grep -q "fail run/test=halt" $(VARIANTS)/$$name.log; then \
+			echo "halt-variants: $$name fails the testbench, as it must: $$(grep -m1 -o 'fail run/test=[^:]*' $(VARIANTS)/$$name.log)"; \
+		else echo "halt-variants: $$name did not fail run test=halt (see $(VARIANTS)/$$name.log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+halt-variant-ci:
+	$(MAKE) halt-variants HALT_VARIANTS=tests/halt_variants/halt_oldvalue.patch
 
 # ---------------------------------------------------------------------------
 # Shift-mode port budgets
@@ -411,7 +466,6 @@ bist-power:
 
 include flow/backend.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 # ---------------------------------------------------------------------------
 # Final netlists

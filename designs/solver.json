@@ -63,7 +63,8 @@
       "+test=power",
       "+test=bist",
       "+test=axi",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=halt"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,7 @@
 # Included by the Makefile after backend.mk, whose stages and variables it
 # uses.
 
-.PHONY: base-views lef-check liberty-check upf-check
+.PHONY: views lef-check liberty-check upf-check
 
 # ---------------------------------------------------------------------------
 # Views
@@ -19,9 +19,9 @@ VIEWS_FILES   := $(VIEWS)/plumbago.gds $(VIEWS)/plumbago.lef $(VIEWS)/plumbago.v
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS)/plumbago_$(mode).sdc)
 VIEWS_ENV      = $(TOP_ROUTED) VIEWS_DIR=$(VIEWS) VIEWS_MODES="$(VIEWS_MODES)" VIEWS_SDC_STEM=constraints/plumbago
 
-# Release 1.4's hand-off views of plumbago. One session a corner, or the fast model would get the
+# The hand-off views of plumbago. One session a corner, or the fast model would get the
 # slow clock to output. The merged GDS and the UPF are copied as they stand.
-base-views: plumbago-finish
+views: plumbago-finish
 	$(call stage,$(TOP)/8_views.stamp,$(TOP)/7_finish.stamp $(SOLVER)/8_views.stamp flow/handoff.mk flow/handoff.tcl \
 		$(FLOW_SCRIPTS) $(foreach mode,$(VIEWS_MODES),constraints/plumbago_$(mode).sdc) upf/plumbago.upf,,$(VIEWS_FILES),\
 		mkdir -p $(VIEWS) && cp $(TOP)/final/plumbago.gds upf/plumbago.upf $(VIEWS)/ && \
@@ -38,7 +38,7 @@ VIEWS_PYTHON  := $(or $(PYTHON_EXE),python3)
 
 # LEF pins and supply taps against the routed DEF and the merged GDS.
 # BAD=1 moves one VDD_SW tap of a copy 1 um east.
-lef-check: base-views
+lef-check: views
 	$(VIEWS_PYTHON) scripts/check_lef.py --lef $(VIEWS)/plumbago.lef --def $(TOP)/final/plumbago.def \
 		--gds $(VIEWS)/plumbago.gds --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		--supplies $(call setting_of,FLOW_SUPPLIES) --taps $(call setting_of,GRID_TAPS) \
@@ -51,7 +51,7 @@ LIBERTY_DIR  = $(TOP)/liberty_check$(if $(BAD),/bad)
 LIBERTY_ENV  = $(TOP_ROUTED) MODEL_DIR=$(LIBERTY_DIR) VIEWS_DIR=$(VIEWS)
 liberty_of   = $(VIEWS)/plumbago_$(if $(and $(BAD),$(filter fast,$(1))),slow,$(1)).lib
 
-liberty-check: base-views
+liberty-check: views
 	@rm -rf $(LIBERTY_DIR)
 	@status=0; \
 	$(foreach corner,$(VIEWS_CORNERS),\
@@ -64,7 +64,7 @@ liberty-check: base-views
 
 # Supplies, switched domain and isolation rules of the UPF against the clamps
 # at plumbago. BAD=1 turns the clamp value of a copy to 1.
-upf-check: base-views
+upf-check: views
 	$(PYTHON) scripts/check_upf.py --upf $(VIEWS)/plumbago.upf --lef $(VIEWS)/plumbago.lef --rtl rtl/plumbago.sv \
 		--netlist $(VIEWS)/plumbago.v --partition-lef $(SOLVER_FINAL)/solver.lef \
 		--partition-netlist $(SOLVER_FINAL)/solver.v $(if $(BAD),--bad $(TOP)/spoiled)

@@ -3,13 +3,15 @@
 # ===========================================================================
 
 include = "signoff/plumbago.limits.toml"
-design  = "design.json"
+design  = "$tree/design.json"
 
 # clk and axi_clk come from one source outside, axi_clk divided by two in phase
 related_clocks = [["clk", "axi_clk"]]
 
 [vars]
 solver_views = "build/solver/final"
+# A patched copy of the tree for the wrong variants (make halt-variants)
+tree         = "."
 
 [files]
 synth = "build/plumbago/synth/plumbago.v"

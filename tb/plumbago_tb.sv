@@ -35,6 +35,7 @@ module plumbago_tb;
   localparam logic [31:0] CTRL_SWAP        = 32'h2;
   localparam logic [31:0] CTRL_BIST        = 32'h4;
   localparam logic [31:0] CTRL_LOADED      = 32'h8;
+  localparam logic [31:0] CTRL_HALT_SAT    = 32'h10;
 
   localparam int ST_RUN                    = 0;
   localparam int ST_BUSY                   = 1;
@@ -622,6 +623,14 @@ module plumbago_tb;
   bit          edge_hs     = 0;
   longint      edge_hs_cycle = 0;
   bit          run_flag    = 0;
+  bit          halt_flag   = 0;
+
+  // Cycle of every handshake, and edge_ready in every cycle while the log
+  // is on. With room in the edge FIFO, edge_ready shows RUN.
+  int          edge_hs_count = 0;
+  longint      edge_hs_at[int];
+  bit          ready_log_on  = 0;
+  bit          ready_at[longint];
 
   // Expected sequencer state, advanced by every event the design accepts
   int          model_t         = 0;
@@ -680,7 +689,12 @@ module plumbago_tb;
       end
       #(settle_ns);
       edge_hs = edge_valid && edge_ready;
-      if (edge_hs) edge_hs_cycle = cycle;
+      if (edge_hs) begin
+        edge_hs_cycle = cycle;
+        edge_hs_at[edge_hs_count] = cycle;
+        edge_hs_count++;
+      end
+      if (ready_log_on) ready_at[cycle] = edge_ready;
       if (monitors_on && edge_ready && !rail_req) fail("edge_ready high while rail_req is low");
       if (monitors_on && edge_ready && !run_flag) fail("edge_ready high while RUN is clear");
     end
@@ -904,11 +918,19 @@ module plumbago_tb;
     reg_read(REG_STATUS, status, OKAY, "(STATUS)");
   endtask
 
+  // A write that leaves HALT_SAT set while a flag is set leaves RUN clear.
   task automatic ctrl_write(logic [31:0] value, logic [1:0] expected = OKAY, string what = "");
-    bit run_before = run_flag;
-    if (value[0]) run_flag = 1;
+    bit run_before  = run_flag;
+    bit halt_before = halt_flag;
+    bit runs        = value[0] && !(value[4] && sat_expected != 6'h0);
+    if (runs) run_flag = 1;
     host_access(1, REG_CTRL, value, 4'hF, expected, 0, '0, {"(CTRL) ", what});
-    run_flag = (acc_resp === OKAY) ? value[0] : run_before;
+    run_flag  = (acc_resp === OKAY) ? runs : run_before;
+    halt_flag = (acc_resp === OKAY) ? value[4] : halt_before;
+  endtask
+
+  task automatic expect_ctrl(string what);
+    expect_read(REG_CTRL, {27'd0, halt_flag, 3'd0, run_flag}, '1, what);
   endtask
 
   task automatic wait_idle(int max_polls = 400);
@@ -959,6 +981,7 @@ module plumbago_tb;
     b_open      = 0;
     r_open      = 0;
     run_flag    = 0;
+    halt_flag   = 0;
     clk_wait(8);
     rst_n       = 1'b1;
     axi_rst_n   = 1'b1;
@@ -994,7 +1017,8 @@ module plumbago_tb;
         fail($sformatf("solver released only %0d cycles after rail_good rose",
                        reached - rail_good_rise_cycle));
     end
-    run_flag = 0;
+    run_flag  = 0;
+    halt_flag = 0;
     model_reset();
     sat_expected = '0;
   endtask
@@ -2682,37 +2706,63 @@ module plumbago_tb;
     sat_expected = '0;
   endtask
 
-  // One run of step 0 with one host access placed by advance: the end event
-  // meets the edge port advance cycles before the access is offered on AXI.
-  // d counts the cycles from the event's handshake to the access's AXI
+  // Events queued by placed_access, and the handshakes that it saw
+  logic [31:0] placed_events[$];
+  longint      placed_event_hs = 0;
+  longint      placed_hs       = 0;
+  longint      early_hs        = 0;
+
+  // Queues placed_events so that the first one meets the edge port advance
+  // cycles before a host access is offered on AXI, and makes the access.
+  // d counts the cycles from that event's handshake to the access's AXI
   // handshake, after which the clk side takes the access at a fixed latency
-  // (specification, section 6.2). value is the read data or, for a write,
-  // STATUS once the step is done.
-  task automatic sat_probe(bit is_write, logic [15:0] addr, logic [31:0] data, int advance,
-                           output logic [31:0] value);
+  // (specification, section 6.2). An early CTRL write, where asked for, is
+  // made once the first event is taken and ends before the access starts.
+  task automatic placed_access(bit is_write, logic [15:0] addr, logic [31:0] data, int advance,
+                               output logic [31:0] value, input bit early = 0,
+                               input logic [31:0] early_value = '0);
     longint     launch;
+    longint     offer;
     logic [1:0] resp;
     int         target;
-    int         first = got_sample.size();
+    int         hs_base = edge_hs_count;
     int         d;
-    ctrl_write(CTRL_RUN, OKAY, "(RUN for a probe)");
     axi_tick();
     #(2.0 * settle_ns);
     launch = cycle + 2 * (SAT_LEAD_MAX / 2 + 2);
-    push_event(ev_end(), launch - advance);
-    repeat (SAT_LEAD_MAX / 2 + 1) axi_tick();
+    offer  = cycle + 2 * (SAT_LEAD_MAX / 2 + 1);
+    foreach (placed_events[i]) push_event(placed_events[i], launch - advance);
+    while (cycle < offer) begin
+      axi_tick();
+      if (early && edge_hs_count > hs_base) begin
+        early  = 0;
+        target = b_count + 1;
+        start_write(REG_CTRL, early_value);
+        wait_b(target, resp);
+        early_hs = (aw_hs_cycle > w_hs_cycle) ? aw_hs_cycle : w_hs_cycle;
+        if (resp !== OKAY) fail($sformatf("early CTRL write 0x%08h: %s", early_value, resp_name(resp)));
+        if (cycle >= offer) fail($sformatf("early CTRL write at advance %0d still open when the access is due", advance));
+      end
+    end
     #(2.0 * settle_ns);
+    if (early) fail($sformatf("no event taken before the access at advance %0d", advance));
     if (is_write) begin
       target = b_count + 1;
       start_write(addr, data);
       wait_b(target, resp);
-      d = int'(((aw_hs_cycle > w_hs_cycle) ? aw_hs_cycle : w_hs_cycle) - edge_hs_cycle);
+      placed_hs = (aw_hs_cycle > w_hs_cycle) ? aw_hs_cycle : w_hs_cycle;
     end else begin
       target = r_count + 1;
       start_read(addr);
       wait_r(target, value, resp);
-      d = int'(ar_hs_cycle - edge_hs_cycle);
+      placed_hs = ar_hs_cycle;
     end
+    if (!edge_hs_at.exists(hs_base)) begin
+      fail($sformatf("access at advance %0d made before the first event was taken", advance));
+      return;
+    end
+    placed_event_hs = edge_hs_at[hs_base];
+    d = int'(placed_hs - placed_event_hs);
     if (resp !== OKAY) fail($sformatf("probe %s 0x%04h at advance %0d: %s", is_write ? "write" : "read", addr, advance,
                                       resp_name(resp)));
     if (!sat_offset_known) begin
@@ -2722,6 +2772,16 @@ module plumbago_tb;
       fail($sformatf("probe at advance %0d: %0d cycles from the event to the access, expected %0d", advance, d,
                      advance + sat_offset));
     end
+  endtask
+
+  // One run of step 0 with one host access placed by advance. value is the
+  // read data or, for a write, STATUS once the step is done.
+  task automatic sat_probe(bit is_write, logic [15:0] addr, logic [31:0] data, int advance,
+                           output logic [31:0] value);
+    int first = got_sample.size();
+    ctrl_write(CTRL_RUN, OKAY, "(RUN for a probe)");
+    placed_events = '{ev_end()};
+    placed_access(is_write, addr, data, advance, value);
     wait_samples(first + 1, 2000, "probe step");
     ctrl_write(32'h0, OKAY, "(stop after a probe)");
     wait_idle();
@@ -2739,15 +2799,32 @@ module plumbago_tb;
                      sat_init[32*row +: 32], sat_after[32*row +: 32]));
   endtask
 
+  // The least advance at which a read of STATE<row> returns the state after
+  // step 0, so a read placed by it acts in W + 1.
+  task automatic sat_find_lead(int row, output int lead);
+    int lo = 0;
+    int hi = SAT_LEAD_MAX;
+    int mid;
+    bit is_new;
+    sat_state_probe(row, lo, is_new);
+    if (is_new) fail("STATE read at advance 0 already new: the probes cannot find the state write");
+    sat_state_probe(row, hi, is_new);
+    if (!is_new) fail($sformatf("STATE%0d still old %0d cycles after the event", row, hi));
+    while (hi - lo > 1) begin
+      mid = (lo + hi) / 2;
+      sat_state_probe(row, mid, is_new);
+      if (is_new) hi = mid;
+      else        lo = mid;
+    end
+    lead = hi;
+  endtask
+
   // Finds the state write cycles W of both rows of lanes from reads of a
   // state of each (new from a read acting in W + 1 on), then sweeps reads of
   // STATUS and clearing writes over the cycles around both: a read sees a
   // flag from a read acting in W + 2, and a clearing write taking effect at
   // the end of W + 1, with the set, leaves the flag set.
   task automatic sat_sweeps();
-    int          lo = 0;
-    int          hi = SAT_LEAD_MAX;
-    int          mid;
     int          lead_a;
     int          lead_b;
     bit          is_new;
@@ -2756,17 +2833,7 @@ module plumbago_tb;
     logic [5:0]  group_b = sat_first & 6'h38;
     logic [5:0]  expected;
 
-    sat_state_probe(sat_row_a, lo, is_new);
-    if (is_new) fail("STATE read at advance 0 already new: the probes cannot find the state write");
-    sat_state_probe(sat_row_a, hi, is_new);
-    if (!is_new) fail($sformatf("STATE%0d still old %0d cycles after the event", sat_row_a, hi));
-    while (hi - lo > 1) begin
-      mid = (lo + hi) / 2;
-      sat_state_probe(sat_row_a, mid, is_new);
-      if (is_new) hi = mid;
-      else        lo = mid;
-    end
-    lead_a = hi;
+    sat_find_lead(sat_row_a, lead_a);
     lead_b = lead_a + ((LANES == 6) ? 0 : 12);
     sat_lead_a = lead_a;
     note($sformatf("state write of rows 0 to 2 seen at advance %0d, %0d cycles from the event's handshake to the read's",
@@ -2920,21 +2987,51 @@ module plumbago_tb;
     sat_reload();
   endtask
 
-  // Flags set by step 0, an ordered power-down, and a power-up with STATUS
-  // read back to back from shortly before the solver leaves reset and
-  // isolation. Every read is refused until then; the first one taken reads
-  // no flag. The load switch's hook holds rail_good low past the rail's rise
-  // and lets it rise a cycle later in each power-up, and the reads start a
-  // cycle later every second one, so that over the runs the first read taken
-  // meets the first cycle in which the solver takes accesses.
+  // An ordered power-down, and a power-up with addr read back to back from
+  // shortly before the solver leaves reset and isolation. Every read is
+  // refused until then. The load switch's hook holds rail_good low past the
+  // rail's rise and lets it rise a cycle later for each k, and the reads
+  // start a cycle later for every second k, so that over twelve power-ups
+  // the first read taken meets the first cycle in which the solver takes
+  // accesses. value is the data of the first read taken.
+  task automatic first_read_after_power_up(int k, logic [15:0] addr, output logic [31:0] value,
+                                           inout longint refused_last, inout longint taken_first);
+    logic [1:0] resp;
+    longint     rose;
+    int         polls;
+    power_off();
+    wait_rail_good(0, 400);
+    clk_wait(4);
+    rail_drop = 1;
+    power_on_requested = 1;
+    reg_write(REG_POWER_CTRL, 32'h1, OKAY, "(POWER_CTRL.ON)");
+    clk_wait(60 + k);
+    #(1.7 * settle_ns);
+    rail_drop = 0;
+    wait_rail_good(1, 400);
+    rose = cycle;
+    while (cycle < rose + RAMP_CYCLES - 12 + k / 2) @(negedge clk);
+    polls = 0;
+    forever begin
+      axi_read(addr, value, resp);
+      if (resp === OKAY) break;
+      if (resp !== SLVERR) fail($sformatf("read of 0x%04h during power-up: %s", addr, resp_name(resp)));
+      if (ar_hs_cycle - rose > refused_last) refused_last = ar_hs_cycle - rose;
+      if (++polls > 100) begin
+        fail($sformatf("reads of 0x%04h still refused 100 reads into the power-up", addr));
+        break;
+      end
+    end
+    if (polls == 0) fail($sformatf("power-up %0d: the first read of 0x%04h was already taken; start earlier", k, addr));
+    if (taken_first < 0 || ar_hs_cycle - rose < taken_first) taken_first = ar_hs_cycle - rose;
+  endtask
+
+  // Flags set by step 0 before every power-down, and the first STATUS read
+  // taken after the power-up reads no flag.
   task automatic sat_power_cycles();
     logic [31:0] value;
-    logic [1:0]  resp;
-    longint      rose;
     longint      refused_last = 0;
-    longint      taken_first  = 0;
-    int          polls;
-    bit          any = 0;
+    longint      taken_first  = -1;
     for (int k = 0; k < 12; k++) begin
       ctrl_write(CTRL_RUN, OKAY, "(RUN for step 0)");
       push_event(ev_end());
@@ -2943,32 +3040,7 @@ module plumbago_tb;
       wait_idle();
       sat_expected = sat_first;
       expect_read(REG_STATUS, {16'h0, sat_expected, 10'h0}, SAT_BITS, "(SATURATED before the rail is turned off)");
-      power_off();
-      wait_rail_good(0, 400);
-      clk_wait(4);
-      rail_drop = 1;
-      power_on_requested = 1;
-      reg_write(REG_POWER_CTRL, 32'h1, OKAY, "(POWER_CTRL.ON)");
-      clk_wait(60 + k);
-      #(1.7 * settle_ns);
-      rail_drop = 0;
-      wait_rail_good(1, 400);
-      rose = cycle;
-      while (cycle < rose + RAMP_CYCLES - 12 + k / 2) @(negedge clk);
-      polls = 0;
-      forever begin
-        axi_read(REG_STATUS, value, resp);
-        if (resp === OKAY) break;
-        if (resp !== SLVERR) fail($sformatf("STATUS read during power-up: %s", resp_name(resp)));
-        if (ar_hs_cycle - rose > refused_last) refused_last = ar_hs_cycle - rose;
-        if (++polls > 100) begin
-          fail("STATUS reads still refused 100 reads into the power-up");
-          break;
-        end
-      end
-      if (polls == 0) fail($sformatf("power-up %0d: the first STATUS read was already taken; start earlier", k));
-      if (!any || ar_hs_cycle - rose < taken_first) taken_first = ar_hs_cycle - rose;
-      any = 1;
+      first_read_after_power_up(k, REG_STATUS, value, refused_last, taken_first);
       check_sat(value, 6'h0, $sformatf("first STATUS read taken after power-up %0d", k));
       power_on();
       sat_reload();
@@ -2985,6 +3057,7 @@ module plumbago_tb;
     int          polls;
     bring_up();
     load_tables();
+    expect_ctrl("(HALT_SAT clear after power-up)");
     case_begin("saturation");
     for (int i = 0; i < 6; i++) sat_init[32*i +: 32] = init_mem[i + 1];
     sat_after = states_mem[1];
@@ -3038,7 +3111,9 @@ module plumbago_tb;
     // rst_n alone around both state writes of step 0
     for (int advance = sat_lead_a; advance <= sat_lead_a + 20; advance += 2) sat_core_reset(advance);
 
-    // Memory BIST leaves them
+    // Memory BIST leaves them. BIST starts in the write that sets HALT_SAT
+    // (release 1.5), and a CTRL write while it runs is refused and leaves
+    // HALT_SAT set.
     ctrl_write(CTRL_RUN, OKAY, "(RUN for step 0)");
     push_event(ev_end());
     wait_samples(got_sample.size() + 1, 2000, "step 0 before BIST");
@@ -3046,9 +3121,11 @@ module plumbago_tb;
     wait_idle();
     sat_expected = sat_first;
     expect_read(REG_STATUS, {16'h0, sat_expected, 10'h0}, SAT_BITS, "(SATURATED before BIST)");
-    ctrl_write(CTRL_BIST, OKAY, "(BIST_START)");
+    ctrl_write(CTRL_BIST | CTRL_HALT_SAT, OKAY, "(BIST_START and HALT_SAT)");
     expect_read(REG_STATUS, {16'h0, sat_expected, 10'h0} | (32'h1 << ST_BIST_BUSY),
                 SAT_BITS | (32'h1 << ST_BIST_BUSY), "(SATURATED while BIST runs)");
+    ctrl_write(32'h0, SLVERR, "(CTRL while BIST runs)");
+    expect_ctrl("(HALT_SAT while BIST runs)");
     clk_wait(BIST_CYCLES - 300);
     polls = 0;
     do begin
@@ -3059,6 +3136,7 @@ module plumbago_tb;
       end
     end while (!status[ST_BIST_DONE]);
     check_sat(status, sat_expected, "after BIST");
+    expect_ctrl("(HALT_SAT after BIST)");
     clear_sticky();
   endtask
 
@@ -3274,6 +3352,863 @@ module plumbago_tb;
   endtask
 
   // =========================================================================
+  // Run: halt (release 1.5)
+  // =========================================================================
+
+  // Stop cycles of the specification, section 2.5, at three lanes, counted
+  // from the state write cycle W of the row whose write sets the first flag.
+  // Index 0 is a flag of rows 0 to 2, index 1 one of rows 3 to 5, whose
+  // state write comes ROW_GROUP_GAP cycles later.
+  localparam int HALT_RUN_CLEAR     = 3;
+  localparam int HALT_FOLLOW    [2] = '{2, 3};
+  localparam int HALT_LAST_WRITE[2] = '{142, 195};
+  localparam int HALT_IDLE      [2] = '{144, 197};
+  localparam int ROW_GROUP_GAP      = 12;
+  localparam int HALT_WATCH         = 40;
+
+  // The halt case comes in parts, each queued at once on an idle solver.
+  // substates_mem[n] holds the states after its first n sub-intervals, and
+  // halts_mem[1] and [2] those at which the model's halt stops parts 1 and 2.
+  // Parts are counted from 0 below.
+  logic [191:0] substates_mem [0:MAX_SUBS];
+  logic [191:0] halts_mem     [0:2];
+  logic [31:0]  parts_mem     [0:3];
+  logic [191:0] halt_init    = '0;
+  int           part_first [3];
+  int           part_last  [3];
+  int           part_sub   [3];
+  int           part_steps [3];
+  int           ctrl_delay = 0;
+
+  // Registers that a halted solver must leave alone
+  logic [31:0]  held_subs   = '0;
+  logic [31:0]  held_status = '0;
+  logic [191:0] held_states = '0;
+
+  // Sub-intervals and steps that events first to last end, from a step's start
+  function automatic int subs_in(int first, int last);
+    int t     = 0;
+    int count = 0;
+    for (int i = first; i <= last; i++) begin
+      if (events_mem[i][31]) begin
+        count++;
+        t = 0;
+      end else if (int'(events_mem[i][15:0]) > t) begin
+        count++;
+        t = int'(events_mem[i][15:0]);
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int steps_in(int first, int last);
+    int count = 0;
+    for (int i = first; i <= last; i++) if (events_mem[i][31]) count++;
+    return count;
+  endfunction
+
+  // The event of part p that ends its n-th sub-interval
+  function automatic int event_ending(int p, int n);
+    for (int i = part_first[p]; i <= part_last[p]; i++)
+      if (subs_in(part_first[p], i) == n) return i;
+    return -1;
+  endfunction
+
+  function automatic logic [4:0] mode_before(int p);
+    logic [4:0] mode = '0;
+    for (int i = 1; i < part_first[p]; i++) if (!events_mem[i][31]) mode = events_mem[i][20:16];
+    return mode;
+  endfunction
+
+  function automatic logic [191:0] substates(int n);
+    return (n == 0) ? halt_init : substates_mem[n];
+  endfunction
+
+  function automatic logic [5:0] flags_of(int first, int count);
+    logic [5:0] flags = '0;
+    for (int n = first + 1; n <= first + count; n++) flags |= flags_mem[n][5:0];
+    return flags;
+  endfunction
+
+  task automatic halt_load_case();
+    string dir = {case_root, "halt/"};
+    int    count;
+    require_file({dir, "substates.hex"});
+    require_file({dir, "parts.hex"});
+    require_file({dir, "halts.hex"});
+    substates_mem[0] = '1;
+    $readmemh({dir, "substates.hex"}, substates_mem);
+    parts_mem[0] = '1;
+    $readmemh({dir, "parts.hex"}, parts_mem);
+    halts_mem[0] = '1;
+    $readmemh({dir, "halts.hex"}, halts_mem);
+    if (substates_mem[0] != 192'(sat_subs) || parts_mem[0] != 32'd3 || halts_mem[0] != 192'd2) begin
+      fail($sformatf("%s: %0d states, %0d parts and %0d halts for %0d sub-intervals", dir, substates_mem[0],
+                     parts_mem[0], halts_mem[0], sat_subs));
+      finish_bench();
+    end
+    for (int i = 0; i < 6; i++) halt_init[32*i +: 32] = init_mem[i + 1];
+    count = 0;
+    for (int p = 0; p < 3; p++) begin
+      part_first[p] = count + 1;
+      count += int'(parts_mem[p + 1]);
+      part_last[p]  = count;
+      part_sub[p]   = subs_in(1, part_first[p] - 1);
+      part_steps[p] = steps_in(1, part_first[p] - 1);
+    end
+    if (count != case_events) begin
+      fail($sformatf("%s: parts of %0d events in all, the case has %0d", dir, count, case_events));
+      finish_bench();
+    end
+  endtask
+
+  // =========================================================================
+  // RUN as edge_ready shows it
+  // =========================================================================
+
+  function automatic string from_w(longint offset);
+    return $sformatf("W %s %0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+  endfunction
+
+  // Writes of CTRL that act in cycles rule_acts[i], for rule_run
+  longint      rule_acts[$];
+  logic [31:0] rule_values[$];
+
+  // RUN in cycle t by the rule of the specification, section 2.5, from RUN
+  // and HALT_SAT in cycle from and a flag that reads 1 from cycle flagged on
+  function automatic bit rule_run(longint t, longint from, bit run, bit halt, longint flagged);
+    bit halt_next;
+    bit run_next;
+    for (longint c = from; c < t; c++) begin
+      halt_next = halt;
+      run_next  = run;
+      foreach (rule_acts[i])
+        if (rule_acts[i] == c) begin
+          halt_next = rule_values[i][4];
+          run_next  = rule_values[i][0];
+        end
+      if (halt_next && c >= flagged) run_next = 0;
+      run  = run_next;
+      halt = halt_next;
+    end
+    return run;
+  endfunction
+
+  // The edge FIFO has room in every run checked so, so edge_ready is RUN.
+  function automatic void check_run_trace(longint from, longint last, bit run, bit halt, longint flagged,
+                                          longint w, string what);
+    bit expected;
+    for (longint t = from; t <= last; t++) begin
+      expected = rule_run(t, from, run, halt, flagged);
+      if (!ready_at.exists(t)) begin
+        fail($sformatf("%s: no edge_ready seen in cycle %s", what, from_w(t - w)));
+        return;
+      end
+      if (ready_at[t] !== expected) begin
+        fail($sformatf("%s: edge_ready %0d in cycle %s, and RUN must read %0d", what, ready_at[t], from_w(t - w), expected));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic longint first_ready(longint from, bit value);
+    for (longint t = from; t < from + 400; t++) if (ready_at.exists(t) && ready_at[t] == value) return t;
+    return -1;
+  endfunction
+
+  // Cycles from a CTRL write's AXI handshake to the first cycle in which
+  // RUN has the written value, seen at edge_ready with no event queued
+  task automatic halt_ctrl_delay();
+    longint hs;
+    longint on;
+    longint off;
+    ready_at.delete();
+    ready_log_on = 1;
+    ctrl_write(CTRL_RUN, OKAY, "(RUN with no event)");
+    hs = (aw_hs_cycle > w_hs_cycle) ? aw_hs_cycle : w_hs_cycle;
+    clk_wait(4);
+    on = first_ready(hs, 1) - hs;
+    ctrl_write(32'h0, OKAY, "(stop)");
+    hs = (aw_hs_cycle > w_hs_cycle) ? aw_hs_cycle : w_hs_cycle;
+    clk_wait(4);
+    off = first_ready(hs, 0) - hs;
+    ready_log_on = 0;
+    if (on != off || on < 2)
+      fail($sformatf("RUN follows a CTRL write %0d cycles after its handshake when set, %0d when cleared", on, off));
+    ctrl_delay = int'(on);
+    note($sformatf("RUN follows a CTRL write %0d cycles after its AXI handshake", ctrl_delay));
+  endtask
+
+  // W of a part's first sub-interval, from its event's handshake
+  function automatic longint halt_w(longint hs, int group);
+    return hs + sat_lead_a + sat_offset + ctrl_delay - 2 + group * ROW_GROUP_GAP;
+  endfunction
+
+  // =========================================================================
+  // Parts of the halt case
+  // =========================================================================
+
+  task automatic wait_first_take(int hs_base, string what);
+    int waited = 0;
+    while (edge_hs_count == hs_base) begin
+      @(negedge clk);
+      if (++waited > 400) begin
+        fail($sformatf("%s: no event taken", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_states_only(logic [191:0] states);
+    for (int i = 0; i < 6; i++) reg_write(REG_STATE0 + 16'(4 * i), states[32*i +: 32], OKAY, "(state)");
+  endtask
+
+  // Everything still queued run with HALT_SAT clear, then stopped
+  task automatic halt_drain();
+    logic [31:0] status;
+    int          polls = 0;
+    ctrl_write(CTRL_RUN, OKAY, "(RUN to drain the queue)");
+    wait_edges_sent(4000);
+    do begin
+      read_status(status);
+      if (++polls > 400) begin
+        fail($sformatf("queue not drained (STATUS 0x%08h)", status));
+        break;
+      end
+    end while (status[ST_BUSY] || status[19:16] != 4'd0);
+    ctrl_write(32'h0, OKAY, "(stop)");
+    wait_idle();
+  endtask
+
+  // The states and mode at the start of part p, and no flag
+  task automatic halt_rewind(int p);
+    ctrl_write(CTRL_RUN, OKAY, "(RUN for a mode change)");
+    push_event(ev_edge(0, int'(mode_before(p))));
+    wait_edges_sent(400);
+    ctrl_write(32'h0, OKAY, "(stop)");
+    wait_idle();
+    write_states_only(substates(part_sub[p]));
+    reg_write(REG_STATUS, SAT_BITS, OKAY, "(clear SATURATED)");
+    sat_expected = '0;
+  endtask
+
+  // Part p queued at once with RUN and HALT_SAT set and no flag. Its first
+  // sub-interval sets the flag of the given row group, and the stop follows
+  // the table of the specification, section 2.5.
+  task automatic halt_part(int p, int group);
+    string       what = $sformatf("halt case part %0d, flag of rows %s", p + 1, group ? "3 to 5" : "0 to 2");
+    int          ran = 1 + HALT_FOLLOW[group];
+    int          stop_event = event_ending(p, ran);
+    int          steps;
+    int          sample_base = got_sample.size();
+    int          hs_base;
+    longint      w;
+    logic [31:0] steps_before;
+    logic [31:0] subs_before;
+    logic [31:0] value;
+    logic [31:0] status;
+
+    if (stop_event < 0 || !events_mem[stop_event][31] || stop_event == part_last[p]) begin
+      fail($sformatf("%s: the case must end a step with the last sub-interval that follows and queue more", what));
+      return;
+    end
+    steps = steps_in(part_first[p], stop_event);
+    reg_read(REG_STEP_COUNT, steps_before);
+    reg_read(REG_SUB_COUNT, subs_before);
+    mark_macros();
+    ctrl_write(CTRL_RUN | CTRL_HALT_SAT, OKAY, "(RUN and HALT_SAT, no flag)");
+    expect_ctrl("(RUN and HALT_SAT)");
+    ready_at.delete();
+    ready_log_on = 1;
+    hs_base = edge_hs_count;
+    for (int i = part_first[p]; i <= part_last[p]; i++) push_event(events_mem[i]);
+    wait_first_take(hs_base, what);
+    w = halt_w(edge_hs_at[hs_base], group);
+    while (cycle <= w + HALT_IDLE[group] + HALT_WATCH) @(negedge clk);
+    ready_log_on = 0;
+    rule_acts.delete();
+    rule_values.delete();
+    check_run_trace(edge_hs_at[hs_base], w + HALT_IDLE[group] + HALT_WATCH, 1, 1, w + HALT_RUN_CLEAR - 1, w, what);
+    run_flag     = 0;
+    sat_expected = flags_of(part_sub[p], ran);
+
+    // Samples of the steps that ended, the last at the stated cycle
+    if (got_sample.size() - sample_base != steps)
+      fail($sformatf("%s: %0d samples after the halt, expected %0d", what, got_sample.size() - sample_base, steps));
+    for (int i = 0; i < steps && sample_base + i < got_sample.size(); i++)
+      if (got_sample[sample_base + i] !== samples_mem[part_steps[p] + i + 1])
+        fail($sformatf("%s: sample %0d is %h, expected %h", what, i, got_sample[sample_base + i],
+                       samples_mem[part_steps[p] + i + 1]));
+    if (got_sample.size() - sample_base == steps && got_cycle[got_sample.size() - 1] != w + HALT_IDLE[group])
+      fail($sformatf("%s: last sample offered in cycle %s, expected W + %0d", what,
+                     from_w(got_cycle[got_sample.size() - 1] - w), HALT_IDLE[group]));
+
+    // Registers once stopped
+    read_status(status);
+    if (status[ST_RUN] || status[ST_BUSY] || status[19:16] != 4'(part_last[p] - stop_event))
+      fail($sformatf("%s: STATUS 0x%08h after the halt, expected RUN and BUSY clear and %0d events queued", what,
+                     status, part_last[p] - stop_event));
+    check_sat(status, sat_expected, {what, ": after the halt"});
+    reg_read(REG_SUB_COUNT, value);
+    if (value - subs_before != 32'(ran))
+      fail($sformatf("%s: %0d sub-intervals ran, expected the flag's own and %0d more", what, value - subs_before,
+                     HALT_FOLLOW[group]));
+    reg_read(REG_STEP_COUNT, value);
+    if (value - steps_before != 32'(steps))
+      fail($sformatf("%s: STEP_COUNT advanced by %0d, expected %0d", what, value - steps_before, steps));
+    check_states(halts_mem[p + 1], {what, ": states where the model's halt stops"});
+    if (halts_mem[p + 1] !== substates(part_sub[p] + ran))
+      fail($sformatf("%s: the model stops after other than %0d sub-intervals", what, ran));
+    expect_ctrl("(HALT_SAT after the halt)");
+    check_table_reads(ran, what);
+  endtask
+
+  // A CTRL write while halted with the result that RUN stays clear: the
+  // queue, the counters and the states stay as they were.
+  task automatic halt_hold_mark();
+    read_status(held_status);
+    reg_read(REG_SUB_COUNT, held_subs);
+    for (int i = 0; i < 6; i++) reg_read(REG_STATE0 + 16'(4 * i), held_states[32*i +: 32]);
+  endtask
+
+  task automatic halt_held(logic [31:0] value, string what);
+    logic [31:0] status;
+    logic [31:0] subs;
+    ctrl_write(value, OKAY, what);
+    if (run_flag) fail($sformatf("%s: the bench expects RUN set", what));
+    clk_wait(HALT_WATCH);
+    read_status(status);
+    if (status[ST_RUN] || status[ST_BUSY] || status[19:16] != held_status[19:16])
+      fail($sformatf("%s: STATUS 0x%08h, expected RUN and BUSY clear and the FIFO at %0d", what, status,
+                     held_status[19:16]));
+    reg_read(REG_SUB_COUNT, subs);
+    if (subs != held_subs) fail($sformatf("%s: %0d sub-intervals ran", what, subs - held_subs));
+    check_states(held_states, {what, ": states"});
+    expect_ctrl(what);
+  endtask
+
+  // Writes of CTRL while part 1 is halted on SATURATED0 (finding M1 among them)
+  task automatic halt_writes_halted();
+    logic [31:0] earlier;
+    logic [31:0] status;
+    halt_hold_mark();
+    halt_held(CTRL_RUN | CTRL_HALT_SAT, "(RUN and HALT_SAT while halted)");
+
+    // Other bits act
+    for (int i = 0; i < 2; i++) begin
+      read_status(earlier);
+      ctrl_write(CTRL_RUN | CTRL_SWAP | CTRL_HALT_SAT, OKAY, "(RUN, SWAP and HALT_SAT while halted)");
+      read_status(status);
+      if (status[ST_RUN] || status[ST_SWAP_PENDING] || status[ST_ACTIVE_BANK] == earlier[ST_ACTIVE_BANK])
+        fail($sformatf("swap while halted: STATUS 0x%08h before, 0x%08h after", earlier, status));
+      check_swap_step("swap while halted");
+    end
+    ctrl_write(CTRL_RUN | CTRL_LOADED | CTRL_HALT_SAT, OKAY, "(RUN, TABLES_LOADED and HALT_SAT while halted)");
+    expect_read(REG_STATUS, 32'h1 << ST_TABLES_VALID, (32'h1 << ST_TABLES_VALID) | (32'h1 << ST_RUN),
+                "(TABLES_VALID set, RUN clear)");
+
+    // Refused writes leave HALT_SAT as it was
+    ctrl_write(CTRL_RUN | CTRL_BIST, SLVERR, "(RUN and BIST_START, HALT_SAT clear, while halted)");
+    expect_ctrl("(HALT_SAT after a refused write)");
+    ctrl_write(32'h0, OKAY, "(HALT_SAT cleared)");
+    expect_ctrl("(HALT_SAT cleared while a flag is set)");
+    ctrl_write(CTRL_RUN | CTRL_BIST | CTRL_HALT_SAT, SLVERR, "(RUN, BIST_START and HALT_SAT)");
+    expect_ctrl("(HALT_SAT after a refused write)");
+    expect_read(REG_STATUS, 32'h0, (32'h1 << ST_BIST_BUSY) | (32'h1 << ST_RUN), "(no BIST, RUN clear)");
+
+    // One write of RUN and HALT_SAT with a flag set starts no cycle
+    halt_held(CTRL_RUN | CTRL_HALT_SAT, "(RUN and HALT_SAT with SATURATED0 set and HALT_SAT clear)");
+  endtask
+
+  // Part 3 runs with a flag set and HALT_SAT clear, and a write of HALT_SAT
+  // after its first sample stops it.
+  task automatic halt_part_three();
+    string       what = "halt case part 3, HALT_SAT written while running";
+    int          sample_base = got_sample.size();
+    int          hs_base;
+    int          done;
+    longint      hs;
+    logic [31:0] subs_before;
+    logic [31:0] value;
+    logic [31:0] status;
+
+    reg_read(REG_SUB_COUNT, subs_before);
+    if (sat_expected == 6'h0 || halt_flag || !run_flag) fail({what, ": must start running with a flag set"});
+    ready_at.delete();
+    ready_log_on = 1;
+    hs_base = edge_hs_count;
+    for (int i = part_first[2]; i <= part_last[2]; i++) push_event(events_mem[i]);
+    wait_samples(sample_base + 1, 2000, what);
+    ctrl_write(CTRL_RUN | CTRL_HALT_SAT, OKAY, "(HALT_SAT while running with a flag set)");
+    hs = (aw_hs_cycle > w_hs_cycle) ? aw_hs_cycle : w_hs_cycle;
+    wait_idle();
+    clk_wait(HALT_WATCH);
+    ready_log_on = 0;
+    for (longint t = edge_hs_at[hs_base]; t <= hs + ctrl_delay + HALT_WATCH; t++)
+      if (ready_at[t] !== (t < hs + ctrl_delay)) begin
+        fail($sformatf("%s: edge_ready %0d in cycle %0d after the write's handshake; RUN reads 0 from cycle %0d", what,
+                       ready_at[t], t - hs, ctrl_delay));
+        break;
+      end
+
+    // A step's sample is offered two cycles after its state write.
+    done = 0;
+    for (int i = sample_base; i < got_sample.size(); i++) if (got_cycle[i] <= hs + ctrl_delay + 1) done++;
+    reg_read(REG_SUB_COUNT, value);
+    value = value - subs_before;
+    if (value < 32'(done) || value > 32'(done + 3) || value >= 32'(part_last[2] - part_first[2] + 1))
+      fail($sformatf("%s: %0d sub-intervals ran, %0d of them done when the write acted", what, value, done));
+    read_status(status);
+    if (status[ST_RUN] || status[19:16] != 4'(part_last[2] - part_first[2] + 1 - int'(value)))
+      fail($sformatf("%s: STATUS 0x%08h after %0d sub-intervals", what, status, value));
+    check_states(substates(part_sub[2] + int'(value)), {what, ": states"});
+    expect_ctrl(what);
+  endtask
+
+  // The whole case, run in its parts with the halts between them, against
+  // the model
+  task automatic halt_case();
+    logic [31:0] status;
+    int          sample_base = got_sample.size();
+
+    // Part 1 halts on SATURATED0, and one write of RUN alone restarts it with the flag set
+    halt_part(0, 0);
+    halt_writes_halted();
+    ctrl_write(CTRL_RUN, OKAY, "(RUN alone with SATURATED0 set)");
+    expect_ctrl("(RUN restarted)");
+    wait_samples(sample_base + part_steps[1], 2000, "rest of part 1");
+    wait_edges_sent(100);
+    read_status(status);
+    check_sat(status, sat_expected, "rest of part 1");
+    check_states(substates(part_sub[1]), "rest of part 1");
+
+    // Part 2 halts on SATURATED4 and is restarted the same way
+    reg_write(REG_STATUS, SAT_BITS, OKAY, "(clear SATURATED)");
+    sat_expected = '0;
+    halt_part(1, 1);
+    ctrl_write(CTRL_RUN, OKAY, "(RUN alone with SATURATED4 set)");
+    wait_samples(sample_base + part_steps[2], 2000, "rest of part 2");
+    clk_wait(20);
+    check_states(substates(part_sub[2]), "rest of part 2");
+
+    // Part 3 is stopped by HALT_SAT, and restarted by clearing the flag
+    halt_part_three();
+    reg_write(REG_STATUS, SAT_BITS, OKAY, "(clear SATURATED)");
+    sat_expected = '0;
+    ctrl_write(CTRL_RUN | CTRL_HALT_SAT, OKAY, "(RUN and HALT_SAT after the flag was cleared)");
+    wait_samples(sample_base + case_steps, 4000, "rest of part 3");
+    clk_wait(20);
+    ctrl_write(32'h0, OKAY, "(stop)");
+    wait_idle();
+    read_status(status);
+    check_sat(status, 6'h0, "halt case at its end");
+
+    // Every sample and the final states as in a run without a halt
+    for (int i = 0; i < case_steps && sample_base + i < got_sample.size(); i++)
+      if (got_sample[sample_base + i] !== samples_mem[i + 1])
+        fail($sformatf("halt case step %0d: sample %h, expected %h", i, got_sample[sample_base + i], samples_mem[i + 1]));
+    if (got_sample.size() - sample_base != case_steps)
+      fail($sformatf("halt case: %0d samples, expected %0d", got_sample.size() - sample_base, case_steps));
+    check_states(states_mem[case_steps], "halt case final state");
+  endtask
+
+  // =========================================================================
+  // Stop cycles and meeting writes
+  // =========================================================================
+
+  // Part p rerun from its start with a host access placed to act in cycle
+  // W + k, where W is the state write of the part's first flag
+  task automatic halt_part_probe(int p, int group, bit is_write, logic [15:0] addr, logic [31:0] data, int k,
+                                 output logic [31:0] value, output longint w);
+    halt_rewind(p);
+    ctrl_write(CTRL_RUN | CTRL_HALT_SAT, OKAY, "(RUN and HALT_SAT for a probe)");
+    placed_events.delete();
+    for (int i = part_first[p]; i <= part_last[p]; i++) placed_events.push_back(events_mem[i]);
+    placed_access(is_write, addr, data, sat_lead_a + k - 1 + group * ROW_GROUP_GAP, value);
+    w = halt_w(placed_event_hs, group);
+    if (placed_hs + ctrl_delay - 1 - w != k)
+      fail($sformatf("probe meant for cycle W + %0d acts in %s", k, from_w(placed_hs + ctrl_delay - 1 - w)));
+    while (cycle <= w + HALT_IDLE[group] + 8) @(negedge clk);
+    run_flag = 0;
+    halt_drain();
+  endtask
+
+  // Reads at both sides of the stated cycles: RUN, the last state write
+  // (state 4 changes in it) and BUSY
+  task automatic halt_stop_probes();
+    logic [31:0]  value;
+    longint       w;
+    logic [191:0] old_states;
+    logic [191:0] new_states;
+    for (int group = 0; group < 2; group++) begin
+      old_states = substates(part_sub[group] + HALT_FOLLOW[group]);
+      new_states = substates(part_sub[group] + HALT_FOLLOW[group] + 1);
+      if (old_states[128 +: 32] == new_states[128 +: 32]) fail("halt case: state 4 must change in the last state write");
+      for (int k = HALT_RUN_CLEAR - 1; k <= HALT_RUN_CLEAR; k++) begin
+        halt_part_probe(group, group, 0, REG_STATUS, '0, k, value, w);
+        if (value[ST_RUN] !== (k < HALT_RUN_CLEAR))
+          fail($sformatf("STATUS read acting in W + %0d, flag of rows %s: RUN %0d", k, group ? "3 to 5" : "0 to 2",
+                         value[ST_RUN]));
+      end
+      for (int k = HALT_LAST_WRITE[group]; k <= HALT_LAST_WRITE[group] + 1; k++) begin
+        halt_part_probe(group, group, 0, REG_STATE0 + 16'h10, '0, k, value, w);
+        if (value !== ((k > HALT_LAST_WRITE[group]) ? new_states[128 +: 32] : old_states[128 +: 32]))
+          fail($sformatf("STATE4 read acting in W + %0d, flag of rows %s: 0x%08h, last state write stated in W + %0d",
+                         k, group ? "3 to 5" : "0 to 2", value, HALT_LAST_WRITE[group]));
+      end
+      for (int k = HALT_IDLE[group] - 1; k <= HALT_IDLE[group]; k++) begin
+        halt_part_probe(group, group, 0, REG_STATUS, '0, k, value, w);
+        if (value[ST_BUSY] !== (k < HALT_IDLE[group]))
+          fail($sformatf("STATUS read acting in W + %0d, flag of rows %s: BUSY %0d, stated to read 0 from W + %0d",
+                         k, group ? "3 to 5" : "0 to 2", value[ST_BUSY], HALT_IDLE[group]));
+      end
+    end
+  endtask
+
+  // CTRL writes swept over the cycles around the state write of rows 0 to 2
+  // that sets SATURATED0, in three cases: HALT_SAT written while running;
+  // RUN and HALT_SAT written after a write of HALT_SAT alone has stopped the
+  // solver with the sub-interval in flight (RUN then reads 1 in W + 2 alone
+  // for a write acting in W + 1, and the event that the sequencer takes in
+  // it runs); RUN alone written while running with HALT_SAT set. edge_ready
+  // must follow the rule in every cycle.
+  localparam int SWEEP_FROM = -2;
+  localparam int SWEEP_TO   = 4;
+
+  task automatic halt_sweeps();
+    logic [31:0] setup  [3] = '{CTRL_RUN, CTRL_RUN | CTRL_HALT_SAT, CTRL_RUN | CTRL_HALT_SAT};
+    logic [31:0] swept  [3] = '{CTRL_RUN | CTRL_HALT_SAT, CTRL_RUN | CTRL_HALT_SAT, CTRL_RUN};
+    string       names  [3] = '{"HALT_SAT written while running", "RUN and HALT_SAT written while stopped",
+                                "RUN alone written while running with HALT_SAT"};
+    logic [31:0] value;
+    logic [31:0] subs_before;
+    logic [31:0] status;
+    longint      w;
+    longint      act;
+    int          expected_subs;
+    string       what;
+    string       seen;
+
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      for (int k = SWEEP_FROM; k <= SWEEP_TO; k++) begin
+        what = $sformatf("%s, acting in %s", names[sweep], from_w(k));
+        halt_rewind(0);
+        reg_read(REG_SUB_COUNT, subs_before);
+        ctrl_write(setup[sweep], OKAY, "(CTRL before a sweep probe)");
+        run_flag = 1;
+        placed_events = '{ev_end(), ev_end(), ev_end()};
+        ready_at.delete();
+        ready_log_on = 1;
+        placed_access(1, REG_CTRL, swept[sweep], sat_lead_a + k - 1, value, sweep == 1, CTRL_HALT_SAT);
+        w   = halt_w(placed_event_hs, 0);
+        act = placed_hs + ctrl_delay - 1;
+        if (act - w != k) fail($sformatf("%s: the write acts in %s", what, from_w(act - w)));
+        while (cycle <= w + HALT_WATCH) @(negedge clk);
+        ready_log_on = 0;
+        rule_acts.delete();
+        rule_values.delete();
+        if (sweep == 1) begin
+          rule_acts.push_back(early_hs + ctrl_delay - 1);
+          rule_values.push_back(CTRL_HALT_SAT);
+        end
+        rule_acts.push_back(act);
+        rule_values.push_back(swept[sweep]);
+        check_run_trace(placed_event_hs, w + HALT_WATCH, 1, setup[sweep][4], w + HALT_RUN_CLEAR - 1, w, what);
+        seen = "";
+        for (longint t = w - 3; t <= w + 6; t++) seen = {seen, ready_at[t] ? "1" : "0"};
+        note($sformatf("%s: edge_ready %s from W - 3 to W + 6", what, seen));
+
+        // The third event is taken only while RUN is set after the first
+        // sub-interval has reached the lanes
+        wait_idle();
+        expected_subs = (sweep != 1 || rule_run(w + 2, placed_event_hs, 1, 1, w + HALT_RUN_CLEAR - 1)) ? 3 : 2;
+        reg_read(REG_SUB_COUNT, value);
+        read_status(status);
+        if (value - subs_before != 32'(expected_subs) || status[19:16] != 4'(3 - expected_subs))
+          fail($sformatf("%s: %0d sub-intervals ran and %0d events wait, expected %0d and %0d", what,
+                         value - subs_before, status[19:16], expected_subs, 3 - expected_subs));
+        if (status[ST_RUN] !== rule_run(w + HALT_WATCH, placed_event_hs, 1, setup[sweep][4], w + HALT_RUN_CLEAR - 1))
+          fail($sformatf("%s: STATUS 0x%08h", what, status));
+        run_flag     = status[ST_RUN];
+        halt_flag    = swept[sweep][4];
+        sat_expected = 6'h01;
+        halt_drain();
+      end
+    end
+  endtask
+
+  // A swap requested while part 1 runs toward its halt, and one requested
+  // once RUN is clear with sub-intervals in flight. Both banks hold the halt
+  // case's point. With a step's first sub-interval still to enter the
+  // exponential unit when RUN clears, the swap takes effect with it, and
+  // otherwise once no sub-interval is in flight (interface, section 5).
+  task automatic halt_swap_probes();
+    int          k_swap     [2] = '{-20, 20};
+    int          swap_steps [2] = '{2, 3};
+    logic [31:0] value;
+    logic [31:0] steps_before;
+    logic [31:0] earlier;
+    logic [31:0] status;
+    longint      w;
+    string       what;
+    for (int i = 0; i < 2; i++) begin
+      what = $sformatf("SWAP written in %s with three steps queued", from_w(k_swap[i]));
+      halt_rewind(0);
+      reg_read(REG_STEP_COUNT, steps_before);
+      read_status(earlier);
+      ctrl_write(CTRL_RUN | CTRL_HALT_SAT, OKAY, "(RUN and HALT_SAT for a swap probe)");
+      run_flag = 1;
+      placed_events = '{ev_end(), ev_end(), ev_end()};
+      ready_at.delete();
+      ready_log_on = 1;
+      placed_access(1, REG_CTRL, CTRL_RUN | CTRL_SWAP | CTRL_HALT_SAT, sat_lead_a + k_swap[i] - 1, value);
+      w = halt_w(placed_event_hs, 0);
+      while (cycle <= w + HALT_WATCH) @(negedge clk);
+      ready_log_on = 0;
+      rule_acts.delete();
+      rule_values.delete();
+      check_run_trace(placed_event_hs, w + HALT_WATCH, 1, 1, w + HALT_RUN_CLEAR - 1, w, what);
+      run_flag     = 0;
+      sat_expected = 6'h01;
+      wait_idle();
+      read_status(status);
+      if (status[ST_SWAP_PENDING] || status[ST_ACTIVE_BANK] == earlier[ST_ACTIVE_BANK])
+        fail($sformatf("%s: STATUS 0x%08h before, 0x%08h once idle", what, earlier, status));
+      reg_read(REG_SWAP_STEP, value);
+      if (value - steps_before != 32'(swap_steps[i]))
+        fail($sformatf("%s: SWAP_STEP is %0d steps on, expected %0d", what, value - steps_before, swap_steps[i]));
+      halt_drain();
+    end
+  endtask
+
+  // Each flag alone stops RUN. Mode 4 of the halt case sets all six, and
+  // the others are cleared.
+  task automatic halt_each_flag();
+    logic [31:0] status;
+    push_event(ev_edge(0, 4));
+    push_event(ev_end());
+    for (int i = 0; i < 6; i++) begin
+      ctrl_write(CTRL_RUN, OKAY, "(RUN, HALT_SAT clear)");
+      wait_samples(got_sample.size() + 1, 2000, "a whole step of mode 4");
+      ctrl_write(32'h0, OKAY, "(stop)");
+      wait_idle();
+      sat_expected = 6'h3F;
+      read_status(status);
+      check_sat(status, sat_expected, "a whole step of mode 4");
+      reg_write(REG_STATUS, SAT_BITS & ~(32'h1 << (ST_SATURATED + i)), OKAY, "(clear all SATURATED bits but one)");
+      sat_expected = 6'(1 << i);
+      push_event(ev_end());
+      halt_hold_mark();
+      check_sat(held_status, sat_expected, "one flag left");
+      halt_held(CTRL_RUN | CTRL_HALT_SAT, $sformatf("(RUN and HALT_SAT with SATURATED%0d alone)", i));
+    end
+    ctrl_write(CTRL_RUN, OKAY, "(RUN, HALT_SAT clear)");
+    wait_samples(got_sample.size() + 1, 2000, "a whole step of mode 4");
+    ctrl_write(32'h0, OKAY, "(stop)");
+    wait_idle();
+    reg_write(REG_STATUS, SAT_BITS, OKAY, "(clear SATURATED)");
+    sat_expected = '0;
+  endtask
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+
+  // Steps of mode 3 from the case's initial states, which set no flag,
+  // running with RUN and HALT_SAT set. After a power-up the tables and mode 3
+  // of the point are loaded again.
+  task automatic halt_traffic();
+    logic [31:0] status;
+    logic [15:0] addr;
+    read_status(status);
+    if (!status[ST_TABLES_VALID]) begin
+      load_min_tables();
+      for (int i = 1; i <= case_writes; i++) begin
+        addr = writes_mem[i][47:32];
+        if ((addr >= WIN_COEF && addr[10:6] == 5'd3) || (addr < WIN_EXP && addr[11:7] == 5'd3))
+          reg_write(addr, writes_mem[i][31:0], OKAY, "(halt point, mode 3)");
+      end
+      swap_in();
+    end
+    write_states_only(halt_init);
+    reg_write(REG_STATUS, SAT_BITS, OKAY, "(clear SATURATED)");
+    sat_expected = '0;
+    push_event(ev_edge(0, 3));
+    for (int s = 0; s < 6; s++) push_event(ev_end());
+    ctrl_write(CTRL_RUN | CTRL_HALT_SAT, OKAY, "(RUN and HALT_SAT)");
+    wait_samples(got_sample.size() + 1, 2000, "steps before a reset");
+  endtask
+
+  // axi_rst_n alone while stepping, with a CTRL read just accepted, and a
+  // CTRL read in the first cycle after it: HALT_SAT and RUN stay.
+  task automatic halt_axi_reset();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int          count;
+    halt_traffic();
+    count = ar_count + 1;
+    start_read(REG_CTRL);
+    wait_ticks_for(ar_count, count, "CTRL read before axi_rst_n");
+    count = r_count;
+    axi_reset_pulse(6);
+    start_read(REG_CTRL);
+    for (int edges = 1; edges <= 3; edges++) begin
+      axi_tick();
+      #(2.0 * settle_ns);
+      if (s_axi_arready !== (edges == 3))
+        fail($sformatf("ARREADY %b at axi_clk edge %0d after axi_rst_n rose, expected high from edge 3",
+                       s_axi_arready, edges));
+    end
+    wait_r(count + 1, value, resp);
+    if (resp !== OKAY || value !== (CTRL_RUN | CTRL_HALT_SAT))
+      fail($sformatf("CTRL read in the first cycle after axi_rst_n: %s 0x%08h, expected OKAY 0x00000011",
+                     resp_name(resp), value));
+    wait_edges_sent(4000);
+    halt_drain();
+  endtask
+
+  // rst_n alone while stepping, cutting a CTRL read, with another waiting
+  // on AXI that is taken in the first cycle after rst_n ends and refused,
+  // since the solver is off. After the next power-up HALT_SAT reads 0.
+  task automatic halt_core_reset();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int          target;
+    halt_traffic();
+    cut_by_core_reset(0, REG_CTRL, 32'h0, "CTRL read");
+    halt_flag = 0;
+    clk_wait(2);
+    edge_flush();
+    target = r_count + 1;
+    start_read(REG_CTRL);
+    clk_wait(10);
+    @(negedge clk);
+    #(1.5 * settle_ns);
+    rst_n = 1'b1;
+    wait_r(target, value, resp);
+    if (resp !== SLVERR || value !== 32'h0)
+      fail($sformatf("CTRL read taken in the first cycle after rst_n: %s 0x%08h, expected SLVERR 0", resp_name(resp),
+                     value));
+    clk_wait(4);
+    model_reset();
+    power_on();
+    expect_ctrl("(first access after a core reset with HALT_SAT set)");
+  endtask
+
+  // HALT_SAT set before every power-down, the first while stepping, and the
+  // first CTRL read that the solver takes after the power-up reads it clear.
+  task automatic halt_power_cycles();
+    logic [31:0] value;
+    longint      refused_last = 0;
+    longint      taken_first  = -1;
+    for (int k = 0; k < 12; k++) begin
+      if (k == 0) begin
+        halt_traffic();
+      end else begin
+        ctrl_write(CTRL_HALT_SAT, OKAY, "(HALT_SAT before a power-down)");
+        expect_ctrl("(HALT_SAT before a power-down)");
+      end
+      first_read_after_power_up(k, REG_CTRL, value, refused_last, taken_first);
+      edge_flush();
+      model_reset();
+      if (value !== 32'h0)
+        fail($sformatf("first CTRL read taken after power-up %0d: 0x%08h, expected 0", k, value));
+      power_on();
+    end
+    note($sformatf("power-ups: CTRL reads refused up to %0d cycles after rail_good rose, first taken at %0d",
+                   refused_last, taken_first));
+    if (taken_first - refused_last != 1)
+      fail($sformatf("no power-up placed a CTRL read near the first cycle the solver takes: refused up to %0d, taken from %0d",
+                     refused_last, taken_first));
+  endtask
+
+  // =========================================================================
+  // Run
+  // =========================================================================
+
+  // CTRL bit 4 reads back, bits 1 to 3 read 0, every accepted write loads
+  // HALT_SAT and a refused one leaves it.
+  task automatic halt_ctrl_bits();
+    logic [31:0] earlier;
+    logic [31:0] status;
+    expect_ctrl("(CTRL after power-up)");
+    ctrl_write(CTRL_HALT_SAT, OKAY, "(HALT_SAT)");
+    expect_ctrl("(HALT_SAT)");
+    ctrl_write(32'hFFFF_FFF8, OKAY, "(all bits but RUN, SWAP and BIST_START)");
+    expect_ctrl("(bits 31:3 written 1)");
+    ctrl_write(CTRL_LOADED, OKAY, "(TABLES_LOADED alone)");
+    expect_ctrl("(HALT_SAT cleared by a write without it)");
+    for (int i = 0; i < 2; i++) begin
+      read_status(earlier);
+      ctrl_write(CTRL_SWAP | (i == 0 ? CTRL_HALT_SAT : 32'h0), OKAY, "(SWAP)");
+      read_status(status);
+      if (status[ST_ACTIVE_BANK] == earlier[ST_ACTIVE_BANK]) fail("SWAP with HALT_SAT did not swap");
+      expect_ctrl("(SWAP)");
+    end
+    ctrl_write(CTRL_RUN | CTRL_HALT_SAT, OKAY, "(RUN and HALT_SAT, no flag)");
+    expect_ctrl("(RUN and HALT_SAT)");
+    expect_read(REG_STATUS, 32'h1 << ST_RUN, 32'h1 << ST_RUN, "(RUN with HALT_SAT and no flag)");
+    ctrl_write(CTRL_BIST, SLVERR, "(BIST_START while RUN is set)");
+    expect_ctrl("(HALT_SAT after a refused write)");
+    ctrl_write(CTRL_HALT_SAT, OKAY, "(HALT_SAT alone)");
+    expect_ctrl("(HALT_SAT alone)");
+    wait_idle();
+    ctrl_write(CTRL_RUN | CTRL_BIST, SLVERR, "(RUN and BIST_START)");
+    expect_ctrl("(HALT_SAT after a refused write)");
+    ctrl_write(32'h0, OKAY, "(HALT_SAT clear)");
+    ctrl_write(CTRL_RUN | CTRL_BIST | CTRL_HALT_SAT, SLVERR, "(RUN, BIST_START and HALT_SAT)");
+    expect_ctrl("(HALT_SAT after a refused write)");
+  endtask
+
+  task automatic run_halt();
+    logic [31:0] status;
+    if (LANES != 3) begin
+      fail("the stop cycles of the specification are given for three lanes");
+      finish_bench();
+    end
+    bring_up();
+    load_min_tables();
+    halt_ctrl_bits();
+
+    // The point goes into both banks, so that a swap changes no result.
+    case_begin("halt");
+    write_all("(halt operating point, other bank)");
+    halt_load_case();
+    sat_init  = halt_init;
+    sat_after = substates(1);
+    halt_ctrl_delay();
+    sat_find_lead(0, sat_lead_a);
+    note($sformatf("state write of rows 0 to 2 seen at advance %0d; W is %0d cycles after the event's handshake",
+                   sat_lead_a, halt_w(0, 0)));
+
+    // The case against the model, with its halts
+    halt_case();
+    note($sformatf("case halt: %0d steps checked in three parts", case_steps));
+
+    // The stated cycles and the writes that meet the flag's set
+    halt_stop_probes();
+    halt_sweeps();
+    halt_swap_probes();
+    halt_each_flag();
+
+    // Resets
+    halt_axi_reset();
+    halt_core_reset();
+    halt_power_cycles();
+
+    // With HALT_SAT set and cleared again the saturation case runs as
+    // before, flags and all.
+    load_min_tables();
+    ctrl_write(CTRL_LOADED | CTRL_HALT_SAT, OKAY, "(TABLES_LOADED and HALT_SAT)");
+    ctrl_write(CTRL_LOADED, OKAY, "(TABLES_LOADED, HALT_SAT clear)");
+    expect_ctrl("(HALT_SAT clear)");
+    case_full("saturation");
+    read_status(status);
+    if (status[ST_RUN] || sat_expected == 6'h0) fail($sformatf("saturation case without HALT_SAT: STATUS 0x%08h", status));
+    clear_sticky();
+  endtask
+
+  // =========================================================================
   // Main
   // =========================================================================
 
@@ -3296,7 +4231,7 @@ module plumbago_tb;
     if (!$value$plusargs("feed=%s", feed_name)) feed_name = "queued";
     case_root = {tree_root(), "tests/cases/"};
     if (!(test_name inside {"workload", "resets", "swap", "modes", "lossless", "edges", "power", "bist", "axi",
-                            "saturation"})) begin
+                            "saturation", "halt"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_bench();
     end
@@ -3390,6 +4325,15 @@ module plumbago_tb;
     wait (started);
     if (test_name == "saturation") begin
       run_saturation();
+      clk_wait(10);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "halt") begin
+      run_halt();
       clk_wait(10);
       finish_bench();
     end

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# eco_tree.py : the patched copy of the tree for an ECO
+# variant_tree.py : a patched copy of the tree
 # ===========================================================================
 
 """Copy parts of the tree, apply patches to the copy, and root its design files.
@@ -63,12 +63,12 @@ def main():
                                     capture_output=True, text=True)
             if result.returncode != 0:
                 sys.stderr.write(result.stderr)
-                sys.exit(f"eco_tree: {patch} does not apply")
-        print(f"eco_tree: applied {patch}")
+                sys.exit(f"variant_tree: {patch} does not apply")
+        print(f"variant_tree: applied {patch}")
 
     for name in ("designs/solver.json", "design.json"):
         root_design(tree / name, args.tree)
-    print(f"eco_tree: {tree} holds the patched copy")
+    print(f"variant_tree: {tree} holds the patched copy")
 
 
 if __name__ == "__main__":
