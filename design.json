@@ -31,13 +31,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.407,
+      "target_ns": 7.407
     },
     {
       "port": "axi_clk",
-      "period_ns": 16.667,
-      "target_ns": 16.667
+      "period_ns": 14.814,
+      "target_ns": 14.814
     }
   ],
   "reset": {

@@ -3,9 +3,9 @@
 # ===========================================================================
 
 # axi_clk is clk divided by two outside, in phase with it. Its period is
-# written as exactly twice that of clk (16.666 ns, within the 16.667 ns of
-# the specification), or the timer would find edges 1 ps apart.
-set core_period 8.333
+# written as exactly twice that of clk (14.814 ns, as the specification
+# gives it), so that the timer finds the edges in phase.
+set core_period 7.407
 set host_period [expr {2 * $core_period}]
 
 # ---------------------------------------------------------------------------

@@ -15,17 +15,17 @@ top_layer = "Metal5"
 
 [timing]
 
-# Clocks by mode
+# Clocks by mode, 135 MHz grade
 [[timing.clock]]
 name           = "clk"
 modes          = ["func", "standby"]
-period_ns      = 8.333
+period_ns      = 7.407
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name           = "axi_clk"
 modes          = ["func", "standby"]
-period_ns      = 16.667
+period_ns      = 14.814
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -54,10 +54,10 @@ input_pct  = [0, 50]
 output_pct = [0, 50]
 
 # Throughput: longest time between state writes of back-to-back sub-intervals,
-# at three lanes
+# at three lanes. Three of them fit a 1.6 us step of 216 cycles at 135 MHz.
 [[goal]]
 figure = "bench_sub_interval_cycles"
-max    = 76
+max    = 72
 
 # Outline at RTL freeze: 2,799.8 x 1,742.6 um, the die that 52% flat
 # utilization gives at three lanes

@@ -14,11 +14,11 @@ top_layer = "Metal5"
 
 [timing]
 
-# Clocks by mode
+# Clocks by mode, 135 MHz grade
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
-period_ns      = 8.333
+period_ns      = 7.407
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

@@ -143,16 +143,16 @@
   // =========================================================================
 
   // axi_clk toggles on every rising edge of clk, so the two rise together.
-  // The halves alternate by a picosecond to keep the 8.333 ns period exact.
+  // The halves alternate by a picosecond to keep the 7.407 ns period exact.
   longint cycle = 0;
 
   initial begin
     forever begin
-      #4.166;
+      #3.703;
       clk     = 1'b1;
       axi_clk = ~axi_clk;
       cycle++;
-      #4.167;
+      #3.704;
       clk     = 1'b0;
     end
   end

@@ -21,7 +21,7 @@ module tb;
   logic rst_n     = 1'b0;
   logic test_mode = 1'b0;
 
-  always #4.1665 clk = !clk;
+  always #3.7035 clk = !clk;
 
   logic [3:0]  fifo_level   = 4'd0;
   logic        order_error  = 1'b0;

@@ -50,7 +50,7 @@ module tb;
   logic [5:0]  ex_real;
   logic        busy;
 
-  always #4.1665 clk = ~clk;
+  always #3.7035 clk = ~clk;
 
   exp_unit dut (.*);
 

@@ -24,7 +24,7 @@ module tb;
   logic        desc_last;
   logic        desc_first;
 
-  always #4.1665 clk = ~clk;
+  always #3.7035 clk = ~clk;
 
   sequencer dut (.*);
 
