@@ -11,7 +11,8 @@ plumbago-sse switched state-space solver
 
 plumbago-sse computes the switched state-space model of a resonant or dual
 active bridge converter in real time, for a hardware-in-the-loop emulator. The
-plant steps every 2 us (section 4.4). Gate edges arrive as timestamped events
+plant steps every 1.6 us at the core clock of 135 MHz, and every 2 us at
+120 MHz (section 4.4). Gate edges arrive as timestamped events
 and split each step into sub-intervals, each in one switch mode. For a
 sub-interval of length h in switch mode m, the six-element state x is advanced
 exactly by the exponential integrator, in incremental form:
@@ -75,9 +76,9 @@ The following operations are used throughout.
 ----------------------
 
 The following table gives the stored form of every value that the host loads.
-T is the plant step, 2 us as built with three lanes and 1 us at six lanes
-(section 4.4). Exponents are 8-bit signed fields, and the host keeps them
-within -64 to 63.
+T is the plant step of section 4.4: 1.6 us as built with three lanes at
+135 MHz, 2 us with three lanes at 120 MHz and 1 us at six lanes. Exponents
+are 8-bit signed fields, and the host keeps them within -64 to 63.
 
 ======================  ===========================  ===========================
 Value                   Stored as                    Meaning
@@ -92,11 +93,14 @@ b_k (real mode)         re, im mantissas, eg         b_k T = (re + j im) 2^eg
 
 eI and eV are shared by one row of Vinv and one row of V of one switch mode.
 Edge times are fractions of the step, so sigma and omega are loaded per step.
-At the 2 us step the host loads sigma_k T and omega_k T for T = 2 us, and one
-turn per step of omega is 500 kHz. The same operating point at a 1 us step has
-es, eo and, for a real mode, eg lower by one. c_k, V and Vinv do not depend on
-T. sigma_k must be zero or negative. A positive sigma_k is taken as zero. For
-a real mode omega is ignored and the imaginary parts of its row of Vinv, its
+At the 1.6 us step the host loads sigma_k T and omega_k T for T = 1.6 us, and
+one turn per step of omega is 625 kHz (500 kHz at the 2 us step). An operating
+point written for the 2 us step takes 4/5 of its sigma_k T, omega_k T and
+b_k T at 1.6 us, so their mantissas must be computed again for the new step.
+The same operating point at a 1 us step has es, eo and, for a real mode, eg
+lower by one than at 2 us. c_k, V and Vinv do not depend on T. sigma_k must
+be zero or negative. A positive sigma_k is taken as zero. For a real mode
+omega is ignored and the imaginary parts of its row of Vinv, its
 column of V and b must be zero. The conjugate modes of a complex pair are
 loaded as two modes. For a complex mode k, the magnitudes of the c_re and c_im
 mantissas times 2^(eg - eI), with eI of row k, must stay below 2^44. A larger
@@ -105,14 +109,16 @@ small.
 
 The decay argument of section 3.2 is clamped at 511/64 of a step, so a real
 mode must keep sigma_k T >= -511/64, which is a time constant of at least
-64/511 T. The following table gives that bound at each legal lane count.
+64/511 T. The following table gives that bound at each legal lane count and
+core clock.
 
-==========  ==========  ===============================
-Lanes       Step T      Shortest real time constant
-==========  ==========  ===============================
-3 (built)   2 us        250.5 ns
-6           1 us        125.2 ns
-==========  ==========  ===============================
+==========  ==========  ==========  ===============================
+Lanes       Clock       Step T      Shortest real time constant
+==========  ==========  ==========  ===============================
+3 (built)   135 MHz     1.6 us      200.4 ns
+3           120 MHz     2 us        250.5 ns
+6           120 MHz     1 us        125.2 ns
+==========  ==========  ==========  ===============================
 
 A faster real mode is run with the clamped argument, so it decays more slowly
 than it should. F is formed from the same clamped argument, and the mode
@@ -227,8 +233,9 @@ follows it, and the RTL must give exactly the same states.
 3.1 Sub-interval length
 -----------------------
 
-A sub-interval's length is dt in units of 2^-16 T (30.5 ps at the 2 us step),
-an unsigned 17-bit integer from 1 to 65536. h = dt 2^-16 T.
+A sub-interval's length is dt in units of 2^-16 T (24.4 ps at the 1.6 us
+step, 30.5 ps at 2 us), an unsigned 17-bit integer from 1 to 65536.
+h = dt 2^-16 T.
 
 3.2 Exponential unit
 --------------------
@@ -407,7 +414,7 @@ The following cases have a defined outcome.
   edge's time, and sets the sticky ORDER_ERROR status bit.
 * A step may hold any number of edges. Each adds a sub-interval of 65 core
   cycles in the lanes, so a step with more than three sub-intervals takes
-  longer than its 240 core cycles.
+  longer than its 216 core cycles at 135 MHz (240 at 120 MHz).
 * The edge FIFO holds eight events. edge_ready is low while it is full, while
   RUN is clear, and while the solver is in reset or isolated.
 * The mode after reset is 0.
@@ -441,20 +448,22 @@ while the solver is stopped and idle takes effect at once.
 4.4 Schedule
 ------------
 
-NUM_LANES may be 3 or 6, and the block is built with 3. The lane count sets
-the sub-interval's length in the lanes, the plant step and the throughput
-limit, as the following table gives.
+NUM_LANES may be 3 or 6, and the block is built with 3. The lane count and
+the core clock set the sub-interval's length in the lanes, the plant step and
+the throughput limit, as the following table gives. Release 1.6 is built for
+135 MHz and release 1.5 for 120 MHz (section 6.1). In each column the step
+holds three sub-intervals at the throughput limit.
 
-======================================  ===============  ===============
-Figure                                  Three lanes      Six lanes
-                                        (built)
-======================================  ===============  ===============
-Rows and modes served by lane l         l and l + 3      l
-Sub-interval in the lanes               65 cycles        39 cycles
-Throughput figure, limit                76 cycles        40 cycles
-Plant step T                            2 us, 240        1 us, 120
-                                        cycles           cycles
-======================================  ===============  ===============
+======================================  ===============  ===============  ===============
+Figure                                  Three lanes,     Three lanes,     Six lanes,
+                                        135 MHz (built)  120 MHz          120 MHz
+======================================  ===============  ===============  ===============
+Rows and modes served by lane l         l and l + 3      l and l + 3      l
+Sub-interval in the lanes               65 cycles        65 cycles        39 cycles
+Throughput figure, limit                72 cycles        76 cycles        40 cycles
+Plant step T                            1.6 us, 216      2 us, 240        1 us, 120
+                                        cycles           cycles           cycles
+======================================  ===============  ===============  ===============
 
 The following table gives the schedule of one sub-interval on every lane, in
 core cycles. Cycle 0 is the start, which may coincide with the previous
@@ -493,6 +502,13 @@ therefore shows in the figure. The exponential unit as built gives its
 results 58 cycles after it accepts a sub-interval, which the 65-cycle loop of
 three lanes hides but the 39 cycles of six would not. The testbench run
 test=workload measures 65 cycles at three lanes.
+
+The testbench feeds events in real time in one run (test=swap
++feed=realtime), and it paces that run at 240 cycles a step, the 2 us step
+at 120 MHz. The testbench is locked at that pace, so the 1.6 us step of 216
+cycles is not simulated in real time. It rests on the back-to-back figure,
+since three sub-intervals of the measured 65 cycles take 195 of the step's
+216 cycles.
 
 5. Memories
 ===========
@@ -597,15 +613,25 @@ Exponential table   12     words i0 and i1 of each mode
 6.1 Clocks
 ----------
 
-The two functional clocks are listed in the following table.
+Release 1.6 is a speed grade of release 1.5, closed at 135 MHz. The two
+functional clocks are listed in the following table, with release 1.5's
+periods beside the grade's.
 
-=========  =========  ==============================================
-Clock      Period     Use
-=========  =========  ==============================================
-clk        8.333 ns   Core clock, 120 MHz
-axi_clk    16.667 ns  AXI4-Lite port, divided from clk outside and in
-                      phase with it
-=========  =========  ==============================================
+=========  =========  ===========  ==============================================
+Clock      Period     Release 1.5  Use
+=========  =========  ===========  ==============================================
+clk        7.407 ns   8.333 ns     Core clock, 135 MHz (120 MHz)
+axi_clk    14.814 ns  16.667 ns    AXI4-Lite port, 67.5 MHz (60 MHz), divided
+                                   from clk outside and in phase with it
+=========  =========  ===========  ==============================================
+
+Every register and port behaves cycle for cycle as in release 1.5. The
+schedule of section 4.4, the exponential unit's 58 cycles, the latency from
+an edge event to its sample and the stop cycles of section 2.5 are the same
+counts at either clock, and only the times that follow from them change. A
+part closed at 135 MHz meets every budget at 120 MHz, since each budget is a
+fraction of the period or independent of it, so it may also run at release
+1.5's clocks with the 2 us step.
 
 clk feeds the always-on registers and, through the power controller's clock
 gate, u_solver. axi_clk feeds only the AXI slave and its staging registers.
@@ -897,14 +923,33 @@ fold commit on. Release 1.4 is built from commit ada7057. Release
 
 Release 1.5 changes the function by one field, HALT_SAT of section 2.5,
 because the flags of release 1.3 left the solver stepping on a saturated
-plant until the host's next poll. It is made as a metal-only ECO on release
+plant until the host's next poll. It was made as a metal-only ECO on release
 1.4's routed solver, so that the base layers of a tape-out of release 1.4
-stay valid. rtl/, the testbench, the model and the cases stay as release 1.4
-has them. The change stands as patches in eco/, which the build applies in
+stayed valid. rtl/, the testbench, the model and the cases stayed as release
+1.4 had them. The change stood as patches in eco/, which the build applied in
 name order to a copy of the tree: 01_rtl for the RTL, 02_bench for the
 testbench, 03_model for the reference model and, where the cases change,
-04_cases. The rule above holds for the patches as for rtl/. Release 1.5 is
-built from commit 149c56b, and release 1.4 stays buildable from ada7057.
+04_cases. The rule above held for the patches as for rtl/. Release 1.5 is
+built from commit 149c56b.
+
+Release 1.6 is release 1.5 closed at 135 MHz (section 6.1), and changes no
+function. Release 1.5's four HALT_SAT patches are folded into the tree,
+applied whole at commit 36cd714, so the testbench's run lists of both levels
+hold test=halt and run twelve tests each. make fold-check applies the
+patches to a copy of commit 149c56b and shows that rtl/, tb/, model/ and
+tests/cases/ equal that copy file for file, and that the two design files
+equal it apart from their clock periods. eco/, the ECO's sign-off
+configurations and its make targets have left the tree. The seven wrong
+variants of HALT_SAT stay in tests/halt_variants and must each fail
+test=halt (make halt-variants). The fold needs no reason beyond release
+1.5's, and the rule above holds for rtl/ from the fold commit on. A path
+that misses at 135 MHz is fixed in its unit by restructuring, or by retiming
+across the registers that are already there, and never by a stage that the
+ports would see.
+
+Release 1.5 stays buildable from commit 149c56b and release 1.4 from
+ada7057. Each is signed off there against its own limits files, since the
+limits of release 1.6 carry the new clock periods.
 
 9. Spare cells
 ==============
