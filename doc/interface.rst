@@ -16,7 +16,7 @@ clock.
 =====================  ===  =====  ========  =====================================
 Port                   Dir  Width  Clock     Description
 =====================  ===  =====  ========  =====================================
-clk                    in   1      .         Core clock, 120 MHz
+clk                    in   1      .         Core clock, 135 MHz
 rst_n                  in   1      async     Core reset, active low
 axi_clk                in   1      .         AXI clock, clk / 2, in phase
 axi_rst_n              in   1      async     AXI reset, active low
@@ -56,6 +56,15 @@ scan_out               out  28     .         Scan chain outputs
 
 Scan chain 0 is the always-on chain at plumbago. Chains 1 to 27 run through
 the solver. In functional mode test_mode and scan_en are low.
+
+Release 1.6 runs clk at 135 MHz (7.407 ns) and axi_clk at 67.5 MHz
+(14.814 ns). Release 1.5 runs them at 120 and 60 MHz, and a part of release
+1.6 may run there too (specification, section 6.1). Scan shift runs at
+20 MHz on both clock ports. Every figure in core cycles in this document
+holds at either clock. The plant step is 1.6 us, 216 core cycles, at
+135 MHz and 2 us, 240 core cycles, at 120 MHz. The testbench feeds the edge
+port in real time only at 240 cycles a step, and the 216-cycle step rests on
+the measured back-to-back figure (specification, section 4.4).
 
 2. Ports of the solver
 ======================
