@@ -48,6 +48,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set host [at_mean_arrival axi_clk]
 
+# u_solver is timed by its views, which carry the partition's budgets in ns.
+# Its edge and scan pins have 3.753 ns outside (45% here, port buffer, clamp
+# and wire), and its host and sample pins leave 2.20 ns to this level
+# (register, clamp, 1.2 mm of wire and uncertainty).
+
 # Edge port
 set edge_inputs [get_ports {edge_valid edge_data[*]}]
 set_input_delay  {*}$core -max [expr {0.45 * $core_period}] $edge_inputs

@@ -55,6 +55,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set host [at_mean_arrival axi_clk]
 
+# The partition's budgets of the functional mode (3.753 ns at its edge and
+# scan pins, 2.20 ns kept here on its host and sample paths) time nothing in
+# this mode, since its clock is stopped and its outputs are clamped.
+
 # Edge port
 set edge_inputs [get_ports {edge_valid edge_data[*]}]
 set_input_delay  {*}$core -max [expr {0.45 * $core_period}] $edge_inputs

@@ -41,43 +41,51 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# The edge and scan ports pass plumbago without a register, so their share
-# there is the chip budget of 45% and 5% (0.42 ns) for the port buffer, the
-# isolation clamp and the short wire between the partition and the die edge.
-set passing_share 0.50
+# Budgets are set in ns, not as shares of the period, because plumbago's
+# clamps and wires keep their delay when the clock gets faster.
 
-# The sample and host ports meet registers of plumbago on the same clock.
-# plumbago keeps 30% of the period for clock to output or setup of its
-# register (0.45 ns at the slow corner), the clamp (0.2 ns), up to 1.2 mm of
-# buffered wire (1.3 ns) and its share of the uncertainty.
-set plumbago_share 0.30
+# Edge and scan ports, through plumbago without a register
+#   chip budget, 45% of 7.407      3.333
+#   port buffer                    0.170
+#   isolation clamp                0.200
+#   wire to the die pin            0.050
+#   sum                            3.753 ns
+set passing_budget 3.753
+
+# Host and sample ports, to and from plumbago's registers
+#   clock to output or setup       0.45
+#   isolation clamp                0.20
+#   buffered wire, up to 1.2 mm    1.30
+#   share of the uncertainty       0.25
+#   sum                            2.20 ns
+set plumbago_budget 2.20
 
 # Edge port
 set edge_inputs [get_ports {edge_valid edge_data[*]}]
-set_input_delay  {*}$core -max [expr {$passing_share * $core_period}] $edge_inputs
+set_input_delay  {*}$core -max $passing_budget $edge_inputs
 set_input_delay  {*}$core -min 0.0 $edge_inputs
-set_output_delay {*}$core -max [expr {$passing_share * $core_period}] [get_ports edge_ready]
+set_output_delay {*}$core -max $passing_budget [get_ports edge_ready]
 set_output_delay {*}$core -min 0.0 [get_ports edge_ready]
 
 # Sample port
 set sample_outputs [get_ports {sample_valid sample_data[*]}]
-set_input_delay  {*}$core -max [expr {$plumbago_share * $core_period}] [get_ports sample_ready]
+set_input_delay  {*}$core -max $plumbago_budget [get_ports sample_ready]
 set_input_delay  {*}$core -min 0.0 [get_ports sample_ready]
-set_output_delay {*}$core -max [expr {$plumbago_share * $core_period}] $sample_outputs
+set_output_delay {*}$core -max $plumbago_budget $sample_outputs
 set_output_delay {*}$core -min 0.0 $sample_outputs
 
 # Host port
 set host_inputs  [get_ports {host_valid host_write host_addr[*] host_wdata[*]}]
 set host_outputs [get_ports {host_done host_rdata[*] host_error}]
-set_input_delay  {*}$core -max [expr {$plumbago_share * $core_period}] $host_inputs
+set_input_delay  {*}$core -max $plumbago_budget $host_inputs
 set_input_delay  {*}$core -min 0.0 $host_inputs
-set_output_delay {*}$core -max [expr {$plumbago_share * $core_period}] $host_outputs
+set_output_delay {*}$core -max $plumbago_budget $host_outputs
 set_output_delay {*}$core -min 0.0 $host_outputs
 
 # Scan port
-set_input_delay  {*}$core -max [expr {$passing_share * $core_period}] [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -max $passing_budget [get_ports {scan_in[*]}]
 set_input_delay  {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max [expr {$passing_share * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $passing_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------------------
