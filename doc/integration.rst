@@ -17,13 +17,16 @@ The solver and its sixteen SRAM macros sit on a switched rail that the board
 removes in standby, while the AXI port, the registers, the power controller,
 the fault latch and the sample register stay on the always-on rail.
 
-The solver is built with three lanes. The plant steps every 2 us (240 core
-cycles), and a step holds up to three sub-intervals, or two gate edges,
-without running late (section 4 of the specification).
+The solver is built with three lanes. Release 1.6 runs the core at 135 MHz,
+and the plant steps every 1.6 us (216 core cycles). Release 1.5 and the
+releases before it run at 120 MHz and step every 2 us (240 core cycles).
+Either step holds up to three sub-intervals, or two gate edges, without
+running late (section 4 of the specification).
 
-Figures of the final layout come from ``make signoff`` on a clean checkout
-of commit 4512d4e, release 1.2 (run record clock-gating). The die is
-2,799.8 x 1,742.6 um. Section 11 lists what changed for the chip since
+Figures of the final layout in sections 2 to 10 come from ``make signoff``
+on a clean checkout of commit 4512d4e, release 1.2 (run record
+clock-gating), and were measured at 120 MHz. The die is 2,799.8 x 1,742.6
+um. Sections 11 to 15 list what changed for the chip in each release since
 release 1.1.
 
 2. Hand-off views
@@ -205,7 +208,7 @@ The tap centres lie at x = 279.985, 839.950, 1,399.920, 1,959.890 and 2,519.855 
 
 The block's limit is 2% of 1.2 V per rail at 1.25 times the peak workload's
 power, counted from the taps. The peak workload is three sub-intervals in
-every 2 us step while the host loads the shadow banks, as in the testbench run
+every step while the host loads the shadow banks, as in the testbench run
 test=workload (600 such steps). Static drop scales with current, so the limit
 is 1.6% at the workload's own power, shared as 1.0% inside the solver and 0.6%
 at plumbago (section 5 of the floorplan document). Each level's sign-off run
@@ -213,10 +216,9 @@ measures its drop at the typical corner in the func mode. ``make ir-sum``
 adds the worst node of the two levels per rail, which bounds the rail's drop
 from above.
 
-The workload's power is 39.1 mW in the solver and
-41.3 mW with the solver's counted at plumbago (57.4 and 59.6 mW in release
-1.1). The following table gives the drop of
-each rail at each level and the sums.
+At 120 MHz the workload's power is 39.1 mW in the solver and 41.3 mW with
+the solver's counted at plumbago (57.4 and 59.6 mW in release 1.1). The
+following table gives the drop of each rail at each level and the sums.
 
 =======  =====================  =====================  =====================  ======================
 Rail     Solver                 plumbago               Sum                    Sum at 1.25 times
@@ -233,32 +235,43 @@ Memory BIST runs in groups so that its power stays below the workload's
 typical corner was run, and current density is not judged. The chip's drop
 up to the taps is outside this budget and must come from the chip's.
 
+Release 1.6 is held to the same limits at the workload's power at 135 MHz,
+which is higher than at 120 MHz, so the power and drops of this section do
+not hold for it.
+
 5. Clocks
 =========
 
 5.1 Clock ports
 ---------------
 
-The block has two functional clocks and one asynchronous input.
+The block has two functional clocks and one asynchronous input. The
+following table gives release 1.6's periods, with release 1.5's beside them.
 
-=========  =========  ========================  ================================
-Signal     Period     Source                    Use
-=========  =========  ========================  ================================
-clk        8.333 ns   Chip clock                Core clock, 120 MHz
-axi_clk    16.667 ns  Divided from clk outside  AXI port, 60 MHz, rising with
-                      the block                 every other rising edge of clk
-rail_good  none       Board                     Switched rail is up,
-                                                asynchronous, synchronized
-                                                inside
-=========  =========  ========================  ================================
+=========  =========  ===========  ========================  ================================
+Signal     Period     Release 1.5  Source                    Use
+=========  =========  ===========  ========================  ================================
+clk        7.407 ns   8.333 ns     Chip clock                Core clock, 135 MHz (120 MHz)
+axi_clk    14.814 ns  16.667 ns    Divided from clk outside  AXI port, 67.5 MHz (60 MHz),
+                                   the block                 rising with every other rising
+                                                             edge of clk
+rail_good  none       none         Board                     Switched rail is up,
+                                                             asynchronous, synchronized
+                                                             inside
+=========  =========  ===========  ========================  ================================
+
+A part of release 1.6 may also run at release 1.5's clocks. A part closed at
+135 MHz meets every budget at 120 MHz, since each budget is a fraction of the
+period or independent of it.
 
 Transfers between axi_clk and clk use no synchronizer and rely on the fixed
 phase. The block is timed with the two clocks aligned at its ports. Any offset
 between them at the ports comes out of the slack of the crossing paths inside,
 which the models do not show. The chip must keep that offset, in either
-direction, below the flat slack of those paths. make flat-timing reports
-the worst slack of all paths, +0.060 ns (hold, fast corner), which bounds it
-from below, so an offset under 60 ps is safe.
+direction, below the flat slack of those paths. For release 1.5, make
+flat-timing reports the worst slack of all paths, +0.060 ns (hold, fast
+corner), which bounds it from below, so an offset under 60 ps is safe. For
+release 1.6 the bound is the worst slack of its own flat timing at 7.407 ns.
 
 In shift mode both clock ports run at 20 MHz, so the chip must bypass its
 divider in shift or drive axi_clk from the tester.
@@ -292,29 +305,52 @@ logic outside the block. It counts from the mean clock arrival at the block's
 port registers. An input must arrive at its pin within the budget after that
 arrival, and an output leaves the budget to the outside before the next edge.
 The least delay is 0 in both directions. The following table gives the
-budgets that the SDC of each mode times the block with.
+budgets that the SDC of each mode times the block with, and release 1.5's
+budgets in func and standby at 120 MHz.
 
-========================  =======  ======  ===========  ===========  ===========
-Ports                     Clock    Budget  func         standby      shift
-========================  =======  ======  ===========  ===========  ===========
-``edge_``                 clk      45%     3.750 ns     3.750 ns     22.500 ns
-``sample_``               clk      40%     3.333 ns     3.333 ns     20.000 ns
-``s_axi_``                axi_clk  50%     8.333 ns     8.333 ns     25.000 ns
-rail_req, fault_irq       clk      40%     3.333 ns     3.333 ns     20.000 ns
-scan_in, scan_out         clk      45%     3.750 ns     3.750 ns     22.500 ns
-========================  =======  ======  ===========  ===========  ===========
+========================  =======  ======  ===============  ===============  ===========
+Ports                     Clock    Budget  func, standby    func, standby    shift
+                                                            (release 1.5)
+========================  =======  ======  ===============  ===============  ===========
+``edge_``                 clk      45%     3.333 ns         3.750 ns         22.500 ns
+``sample_``               clk      40%     2.963 ns         3.333 ns         20.000 ns
+``s_axi_``                axi_clk  50%     7.407 ns         8.333 ns         25.000 ns
+rail_req, fault_irq       clk      40%     2.963 ns         3.333 ns         20.000 ns
+scan_in, scan_out         clk      45%     3.333 ns         3.750 ns         22.500 ns
+========================  =======  ======  ===============  ===============  ===========
 
 Scan shift runs at the production tester's rate of 20 MHz, and every port
 keeps its functional share of the period there. Each level's shift SDC sets
 these shares once. The shift-mode budgets of the sign-off configuration are
 written from them (``make port-budgets``), and ``make budget-check`` fails
-where the two differ. Inside the solver partition the edge and scan ports keep
-50% and the other ports 30% in both modes.
+where the two differ.
+
+Inside the solver partition the budgets of the func mode are set in
+nanoseconds, because plumbago's clamps and wires keep their delay when the
+clock gets faster. The edge and scan ports pass plumbago without a register,
+and the host and sample ports meet plumbago's registers on clk. The
+following table gives the delay outside each group of the solver's ports,
+its parts and what the solver keeps of the 7.407 ns period, with release
+1.5's share at 8.333 ns beside it.
+
+========================  =======================================  ========  ========  =============
+Solver ports              Parts of the delay outside               Outside   Solver    Release 1.5,
+                                                                                       outside
+========================  =======================================  ========  ========  =============
+``edge_``, ``scan_``      Chip's 45% 3.333 ns, port buffer 0.170,  3.753 ns  3.654 ns  50%, 4.167 ns
+                          clamp 0.200, wire to the die pin 0.050
+``sample_``, ``host_``    Register 0.45 ns, clamp 0.20, wire of    2.20 ns   5.207 ns  30%, 2.500 ns
+                          up to 1.2 mm 1.30, uncertainty 0.25
+========================  =======================================  ========  ========  =============
+
+In shift the solver's edge and scan ports keep 50% of the 50 ns period and
+its other ports 30%, as in release 1.5.
 
 rail_req and fault_irq change on clk edges and are used as levels. rst_n and
 rail_good have no clock outside. The path from their pins is bounded to one
-clk period (8.333 ns, 50 ns in shift), and the path from axi_rst_n to one
-axi_clk period (16.667 ns, 50 ns in shift). test_mode and scan_en are static
+clk period (7.407 ns, 8.333 ns in release 1.5, 50 ns in shift), and the path
+from axi_rst_n to one axi_clk period (14.814 ns, 16.667 ns in release 1.5,
+50 ns in shift). test_mode and scan_en are static
 in every mode.
 
 The AXI4-Lite slave handles one access at a time and answers every access
@@ -353,7 +389,8 @@ domain are on VDD. VDD_SW is switched only through rail_req.
 The host starts power-up and power-down by writing POWER_CTRL (section 4.2 of
 the interface document), and the power controller runs the sequence of
 section 6.3 of the specification. The following table gives the handshake
-with the board at 120 MHz.
+with the board in core cycles, with the times at 135 MHz and, in
+parentheses, at 120 MHz.
 
 =============================  ==============================================
 Event                          Timing
@@ -361,11 +398,11 @@ Event                          Timing
 POWER_CTRL.ON set              rail_req rises once the synchronized rail_good
                                has been seen low
 rail_good rises                Passes a two-stage synchronizer, then must stay
-                               high for 64 cycles (533 ns)
+                               high for 64 cycles, 474 ns (533 ns)
 Solver clock opens             After the 64 cycles, with the solver reset held
 Solver reset released          4 cycles later
-Isolation released             4 cycles after that, about 0.6 us after
-                               rail_good rose
+Isolation released             4 cycles after that, about 0.55 us (0.6 us)
+                               after rail_good rose
 POWER_CTRL.ON cleared          Isolation asserted, solver reset asserted,
                                solver clock stopped and rail_req dropped, in
                                that order, one cycle apart
@@ -433,10 +470,12 @@ The block has the following modes, each with its own constraints.
 =======  =========  =======  ================================  ============
 Mode     test_mode  scan_en  Clocks                            Solver rail
 =======  =========  =======  ================================  ============
-func     0          0        clk 120 MHz, axi_clk 60 MHz       on
+func     0          0        clk 135 MHz, axi_clk 67.5 MHz     on
 shift    1          1        20 MHz on both clock ports        on
-standby  0          0        clk 120 MHz, axi_clk 60 MHz       off
+standby  0          0        clk 135 MHz, axi_clk 67.5 MHz     off
 =======  =========  =======  ================================  ============
+
+Release 1.5 runs func and standby at clk 120 MHz and axi_clk 60 MHz.
 
 In test_mode the solver is held powered, clocked and out of isolation, as
 section 7 of the specification gives, so VDD_SW must be supplied in shift.
@@ -465,10 +504,12 @@ Spread over all 28           3.9%
 
 The memory BIST is started and read over AXI (CTRL.BIST_START and
 BIST_RESULT). It runs only while the solver is stopped, leaves the tables
-invalid and keeps its engine busy for 35,871 core cycles, or 298.9 us at
-120 MHz (section 7 of the specification). STATUS.BIST_BUSY is set for one
-cycle more. BIST draws 17.2 mW against the workload's
-39.1 mW in the solver (``make bist-power``).
+invalid and keeps its engine busy for 35,871 core cycles, 265.7 us at
+135 MHz or 298.9 us at 120 MHz (section 7 of the specification).
+STATUS.BIST_BUSY is set for one cycle more. In release 1.2 at 120 MHz, BIST
+drew 17.2 mW against the workload's 39.1 mW in the solver (``make
+bist-power``). BIST runs on the core clock, so release 1.6 measures its power
+again at 135 MHz against the workload's.
 
 11. Changes in release 1.2
 ==========================
@@ -632,3 +673,63 @@ the chip:
   the memory BIST draws 17.66 mW, and the summed drop of VSS, the worst
   rail, is 0.452% at 1.25 times the power, all as in release 1.4 to the
   digits given.
+
+15. Changes in release 1.6
+==========================
+
+Release 1.6 is release 1.5 closed at 135 MHz, a speed grade for rigs that
+emulate converters switching faster. clk runs at 7.407 ns and axi_clk at
+14.814 ns (67.5 MHz, in phase with clk), scan shift stays at 20 MHz, and the
+plant step is 1.6 us, 216 core cycles (specification, sections 4.4 and 6.1).
+Release 1.5's HALT_SAT is folded into the RTL at commit 36cd714, and every
+register and port behaves cycle for cycle as in release 1.5. Both levels are
+laid out anew from the tree. For the chip:
+
+* The chip's constraints define clk at 7.407 ns and axi_clk at 14.814 ns,
+  divided from clk and in phase with it. The port budgets are 45%, 40% and
+  50% of the new periods, and the solver partition's budgets are set in
+  nanoseconds (section 6). The Liberty models, SPEF and SDC of
+  sections 2.1 and 2.2 are written from the new layout at these periods, and
+  release 1.5's views do not apply to a part of release 1.6. The chip
+  balances its clocks against the insertion of the new models.
+* Release 1.6 is a new base layout of both levels, so every mask is new. It
+  keeps release 1.4's outline of 2,799.8 x 1,742.6 um, its macro placement
+  and plumbago's pin table (floorplan, section 3), so that the chip's routes
+  to the pins and its grid taps (section 4.2) stay where they are. The
+  obstructions and antenna figures of the LEF follow the new routing, and the
+  chip's antenna check must read the new LEF.
+* HALT_SAT is a register of bank_ctrl in the RTL, synthesized with the rest
+  and on a scan chain like every other flop. It is no longer a patch of
+  spare cells, and release 1.5's ECO masks do not apply. The spare clusters
+  are placed by release 1.4's rules, and none of them is used.
+* The software sees release 1.5's registers, reset values and cycle counts,
+  HALT_SAT included. Edge times and the eigen bank's sigma, omega and b are
+  given per step, so a rig that moves to the 1.6 us step computes its
+  operating points and edge times again for that step (specification,
+  section 2.2). The shortest real time constant is then 200.4 ns, against
+  250.5 ns at 2 us.
+* Waits in nanoseconds are recomputed at 7.407 ns. rail_good must stay high
+  for 474 ns before the solver clock opens, isolation is released about
+  0.55 us after rail_good rises (section 8.2), memory BIST keeps its engine
+  busy for 265.7 us (section 10.3), and the paths from the asynchronous
+  inputs are bounded to 7.407 ns and 14.814 ns (section 6).
+* Power and IR drop are given at 135 MHz against the same limits of 2% per
+  rail at 1.25 times the peak workload's power, shared as 1.0% in the solver
+  and 0.6% at plumbago (section 4.3). The memory BIST's power is measured at
+  135 MHz against the workload's. Release 1.5's 39.16 and 41.32 mW and its
+  drops were measured at 120 MHz and do not hold for release 1.6.
+* A part closed at 135 MHz meets every budget at 120 MHz, since each budget
+  is a fraction of the period or independent of it. Such a part can run at
+  release 1.5's clocks with the 2 us step.
+* The testbench feeds events in real time only at 240 cycles a step, the
+  2 us step at 120 MHz, and is locked at that pace. No real-time run of the
+  216-cycle step is simulated. The 1.6 us step rests on the back-to-back
+  figure, whose 65 cycles a sub-interval give 195 of the step's 216 cycles
+  (specification, section 4.4).
+* Release 1.5 stays buildable and signed off from commit 149c56b, with its
+  views in build/eco/views of that checkout, and release 1.4 from ada7057.
+  Each is signed off there against its own limits files.
+
+The figures of the layout in sections 2 to 14 belong to the releases that
+those sections name and were measured at 120 MHz. None of them is release
+1.6's.
