@@ -234,8 +234,8 @@ solver-grid: solver-scan
 
 solver-place: solver-grid
 	$(call stage,$(SOLVER)/4_place.stamp,$(SOLVER)/3_grid.stamp flow/place.tcl flow/stitch.tcl $(FLOW_SCRIPTS),\
-		$(filter PLACE_% SPARE_%,$(SOLVER_SETTINGS)),$(SOLVER)/4_place.odb $(SOLVER)/4_place.v,\
-		$(call lay_out,$(SOLVER_ENV),flow/place.tcl,$(SOLVER)/logs/4_place.log))
+		$(filter PLACE_% SPARE_%,$(SOLVER_SETTINGS)) CTS_MACRO_ADVANCE=$(CTS_MACRO_ADVANCE),$(SOLVER)/4_place.odb $(SOLVER)/4_place.v,\
+		$(call lay_out,$(SOLVER_ENV) CTS_MACRO_ADVANCE=$(CTS_MACRO_ADVANCE),flow/place.tcl,$(SOLVER)/logs/4_place.log))
 
 SOLVER_VIEWS := $(SOLVER)/views/solver.lef $(foreach corner,slow typical fast,$(SOLVER)/views/solver_$(corner).lib)
 

@@ -9,6 +9,21 @@ load_stage 3_grid
 read_constraints $::env(FLOW_SDC)
 check_constrained
 
+# The tree will clock every SRAM ahead of its wrapper's registers. Until it
+# stands, placement and repair see that advance as ideal latency on the
+# macros' clock pins, or every read capture sits inside the repair margin.
+set macro_clock_pins {}
+foreach inst [block_instances] {
+    if {[[$inst getMaster] getName] in $macros} {
+        lappend macro_clock_pins [get_pins [$inst getName]/A_CLK]
+    }
+}
+if {[llength $macro_clock_pins] > 0} {
+    set_clock_latency -[expr {double($::env(CTS_MACRO_ADVANCE))}] $macro_clock_pins
+    puts [format "place: %d macro clock pins at an ideal latency of -%.3f ns" \
+        [llength $macro_clock_pins] $::env(CTS_MACRO_ADVANCE)]
+}
+
 set reports $build/reports
 file mkdir $reports
 
@@ -56,21 +71,48 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
 
-# Failing endpoints by the unit that holds them, from the register names
-set units {}
-foreach pin [concat [all_registers -data_pins] [all_outputs]] {
-    set slack [get_property $pin slack_max]
-    if {$slack eq "INF" || $slack >= 0} continue
-    set name [regsub {\$.*$} [get_full_name $pin] ""]
-    set name [regsub {/[^/]*$} $name ""]
-    set unit [expr {[string first . $name] < 0 ? "ports" : [join [lrange [split $name .] 0 end-1] .]}]
-    dict lappend units $unit $slack
+# SRAM read captures, with the planned advance
+if {[llength $macro_clock_pins] > 0} {
+    set macro_cells [lmap pin $macro_clock_pins { get_property $pin instance }]
+    report_checks -path_delay max -from $macro_cells -group_path_count 16 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 3 > $reports/place_reads.rpt
+    report_checks -path_delay max -to $macro_cells -group_path_count 5 -digits 3 > $reports/place_macro_inputs.rpt
+}
+
+# Failing and near paths by unit and kind. The unit is the endpoint's
+# register name less its last part; the kind comes from the start and end
+# (register, SRAM read, SRAM input, port).
+set near $::env(PLACE_NEAR)
+set groups {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $near] {
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    set start_cell [expr {[get_property $start is_port] ? "" : [get_property $start instance]}]
+    set end_cell   [expr {[get_property $end is_port] ? "" : [get_property $end instance]}]
+    set start_ref  [expr {$start_cell eq "" ? "" : [get_property $start_cell ref_name]}]
+    set end_ref    [expr {$end_cell eq "" ? "" : [get_property $end_cell ref_name]}]
+    if {$start_cell eq ""} {
+        set kind input_port
+    } elseif {$end_cell eq ""} {
+        set kind output_port
+    } elseif {$start_ref in $macros} {
+        set kind sram_read
+    } elseif {$end_ref in $macros} {
+        set kind sram_input
+    } else {
+        set kind register
+    }
+    set name [expr {$end_cell eq "" ? "ports" : [regsub {\$.*$} [get_full_name $end_cell] ""]}]
+    set unit [expr {[string first . $name] < 0 ? $name : [join [lrange [split $name .] 0 end-1] .]}]
+    dict lappend groups [list $unit $kind] $slack
 }
 set out [open $reports/place_units.txt w]
-puts $out [format "%-28s %9s %10s %10s" unit endpoints worst_ns total_ns]
-dict for {unit slacks} $units {
-    puts $out [format "%-28s %9d %10.3f %10.3f" $unit [llength $slacks] \
-        [tcl::mathfunc::min {*}$slacks] [tcl::mathop::+ {*}$slacks]]
+puts $out [format "paths within %.3f ns of failing, by unit and kind" $near]
+puts $out [format "%-36s %-12s %9s %10s" unit kind endpoints worst_ns]
+foreach key [lsort -index 0 [dict keys $groups]] {
+    set slacks [dict get $groups $key]
+    puts $out [format "%-36s %-12s %9d %10.3f" {*}$key [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
 }
 close $out
 

@@ -45,6 +45,9 @@ ROUTE_LAYERS    = Metal2-Metal5
 PLACE_DENSITY   = 0.62
 PLACE_SEED      = 1
 
+# Paths up to this slack (ns) are reported by unit and kind as near
+PLACE_NEAR      = 0.5
+
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
