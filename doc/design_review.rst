@@ -431,7 +431,71 @@ M6   The read-back of bit 4 needs a      minor     The select is built from the 
                                                    count among the nets rerouted.
 ===  ==================================  ========  ==================================  ==================  ========================
 
-8. Closing a finding
+8. Review of the 135 MHz speed grade
+====================================
+
+The plan of release 1.6, which closes release 1.5 at 135 MHz with HALT_SAT
+folded into the RTL, was reviewed against the requirements, the plan, the
+design and constraints of release 1.5 and the sign-off's timing rules, with
+every budget recomputed at 7.407 ns and 14.814 ns. It gave five findings,
+two of them serious, and the plan takes in the fix of each. The following
+table lists them and how each is closed.
+
+===  ==================================  ========  ==================================  ==================  ========================
+ID   Failing case                        Severity  Fix in the design                   Covered by          Status
+===  ==================================  ========  ==================================  ==================  ========================
+G1   Placement times ideal clocks, and   serious   Until the tree is built, placement  placed timing       Open. Advance in
+     the 0.6 ns macro clock advance                and its repair see the planned      report of the read  placement at f06ce0c
+     exists only once the tree is                  advance as ideal latency on the     captures, and
+     built. At 7.407 ns a 512x64 read              macro clock pins (flow/place.tcl),  their routed slack
+     leaves +0.011 ns and a 512x32 read            and the placed check judges the
+     +0.042 ns before wire, so all 608             read paths with it, about +0.61 ns
+     read captures sit inside the                  (512x64) and +0.64 ns (512x32)
+     repair margin and no fix at their             before wire.
+     cause helps.
+G2   Release 1.5's bench patch also      serious   The four patches are applied        the bench's twelve  Open. Fold in the tree
+     adds test=halt to the run lists of            whole, so each bench list runs      runs at each        at 36cd714
+     both design files. A fold of the              twelve tests with test=halt, and    level, make
+     four folders alone leaves a locked            make fold-check compares rtl/,      halt-variants
+     test that sign-off never runs, and            tb/, model/ and tests/cases/ with
+     no mutant lies in the HALT_SAT                release 1.5's patched copy file
+     logic, so a bank_ctrl that cleared            for file. The seven wrong variants
+     RUN a cycle late would pass every             stay in tests/halt_variants (make
+     check.                                        halt-variants), and continuous
+                                                   integration runs halt_oldvalue.
+G3   The fold lands before any timing    minor     The fold's landing takes the new    early sign-off and  Open. Limits and periods
+     work. Its SDC would still say                 limits and sets 7.407 and 14.814    bench runs of       in the tree at d596892
+     8.333 ns against a lock of 7.407              ns in every functional and standby  continuous
+     ns, so the early sign-off fails               SDC and in the bench's clock        integration
+     its sdc item, and the bench's                 periods of both design files.
+     clock period, from which the power            Release 1.5 signs off from its own
+     figure comes, would disagree with             commit, 149c56b, against its own
+     the SDC. Release 1.5's commit                 limits files.
+     fails the new lock.
+G4   plumbago's share of a host or       minor     The partition budgets are derived   the solver's sdc    Open. Budgets in ns in
+     sample path is 0.45 + 0.20 + 1.30             in ns at 7.407 ns and written in    check               the tree at 3b89846
+     + 0.25 = 2.20 ns, 29.7% of 7.407              the SDC of each level with their
+     ns. The solver configuration's bar            sums (3.753 ns outside the edge
+     of 30% (2.222 ns) then refuses                and scan ports, 2.20 ns outside
+     every host and sample port.                   the host and sample ports), and
+                                                   the solver configuration's port
+                                                   bars become input_ns and output_ns
+                                                   with the same figures.
+G5   Figures tied to the 2 us step were  minor     The specification, the interface    the                 Open. Documents at
+     wrong for the grade. The step is              and the integration notes give the  specification's     635b25b, ea04211 and
+     216 cycles, the shortest real time            grade's figures beside release      tables (sections    ea51c9b
+     constant 200.4 ns, and the waits              1.5's and say that the real-time    2.2 and 4.4), the
+     in ns are shorter. The locked                 feed is simulated at 240 cycles     run record's path
+     testbench paces its real-time run             only. The paths that must gain are  groups
+     at 240 cycles, so no run simulates            grouped by kind, since a core
+     the 216-cycle step.                           register path loses 0.926 ns, an
+                                                   edge port path about 0.51 ns, a
+                                                   host or sample path about 0.63 ns
+                                                   and a path inside axi_clk 1.852
+                                                   ns.
+===  ==================================  ========  ==================================  ==================  ========================
+
+9. Closing a finding
 ====================
 
 A serious finding is closed only when its own test exists and passes. A minor
@@ -476,3 +540,10 @@ the wrong variants that fail it, M6 by the proved patch and the count of
 nets rerouted, and M2 and M3 by the frozen check of the solver's ECO
 configuration, the spare check and the audit of the ECO's layout (run record
 of the metal-only ECO).
+
+G1 to G5 are open, since no run of release 1.6 is recorded yet. Each is
+closed when the test named in its row passes on release 1.6 and the run that
+shows it is recorded: the placed and routed timing of the read captures
+(G1), the bench's twelve runs at each level and make halt-variants (G2), the
+early sign-off and bench runs of continuous integration (G3), the solver's
+sdc check (G4) and the run record's path groups (G5).
