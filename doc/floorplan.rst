@@ -210,6 +210,70 @@ edge next to the sequencer, the ``sample_`` pins (98) on its east edge at the
 height of the hub, and all others (108) on its south edge, with clk at the
 middle.
 
+3.1 Partition budgets
+---------------------
+
+The solver is timed on its own against a budget at each of its pins, which
+stands for the part of the path that lies at plumbago. The edge and scan
+ports pass plumbago without a register, so the delay outside the partition
+is the chip's budget of 45% and plumbago's port buffer, clamp and wire. The
+host and sample ports meet plumbago's registers on clk, and plumbago keeps
+its register, clamp, wire and a share of the uncertainty. Up to release 1.5
+both budgets were shares of the period (50% and 30%). Clamp and wire delays
+do not shrink with the period, so from release 1.6 the budgets are set in
+nanoseconds as the sums of the two tables below, at the slow corner. The
+solver's functional SDC sets each sum as the delay outside its ports, and
+the solver's sign-off configuration requires at least the same figures
+(input_ns and output_ns). Shift mode keeps its shares of the 50 ns period.
+
+The following table derives the budget of the edge and scan ports. The
+Basis column says whether a part is read from the kit's slow Liberty or is
+the plan's figure.
+
+==================================  ============  ============  ==============
+Part                                Release 1.6   Release 1.5   Basis
+==================================  ============  ============  ==============
+Period                              7.407 ns      8.333 ns      .
+Chip's budget, 45% of the period    3.333         3.750         Chip
+Port buffer                         0.170         .             Kit
+Isolation clamp                     0.200         .             Plan
+Wire to the die pin                 0.050         .             Plan
+plumbago's part                     0.420         0.417 (5%)    .
+Outside the partition               3.753 ns      4.167 ns      .
+Share of the period                 50.7%         50%           .
+==================================  ============  ============  ==============
+
+The port buffer is sg13g2_buf_1 driving the port's 10 fF, 0.158 ns at 0.1 ns
+input transition and 0.17 ns with 5% late derate. The kit's sg13g2_and2_1
+takes 0.184 ns into 10 fF, which the plan's 0.20 ns for the clamp covers with
+its derate. The wire is 50 to 220 um long, and its own RC delay is a few
+picoseconds. Its capacitance slows the gates that drive it, which the 0.05 ns
+covers. The top level routed at 8.333 ns bears the sum out. Its slow-corner
+route report gives plumbago's part of edge_valid as 0.310 ns (buffer 0.107,
+clamp 0.198), of edge_ready as 0.352 ns and of scan_out[26] as 0.392 ns.
+edge_ready has the longest wire, because its die pin keeps release 1.3's
+place about 160 um south of its partition pin.
+
+The following table derives plumbago's share of the host and sample paths.
+
+==================================  ============  ============  ==============
+Part                                Release 1.6   Release 1.5   Basis
+==================================  ============  ============  ==============
+Period                              7.407 ns      8.333 ns      .
+Register, clock to Q or setup       0.45          .             Plan, kit
+Isolation clamp                     0.20          .             Plan
+Buffered wire, up to 1.2 mm         1.30          .             Plan
+Share of the setup uncertainty      0.25          .             Plan
+plumbago's share                    2.20 ns       2.500 ns      .
+Share of the period                 29.7%         30%           .
+==================================  ============  ============  ==============
+
+The register's 0.45 ns is the plan's figure for sg13g2_sdfrbpq_1, whose
+clock to output is 0.44 ns and setup 0.34 ns in the kit (section 7.1). At
+8.333 ns the 30% share left 0.30 ns beyond the parts. At 7.407 ns a bar of
+30% would ask for 2.222 ns and refuse the budget of 2.20 ns, so the sign-off
+bar is set in nanoseconds too.
+
 4. Power grid
 =============
 
@@ -320,6 +384,58 @@ and shrinks with them at the fast corner to about half (the kit's sg13g2_buf_8
 at 0.097 ns input transition and 187 fF takes 0.241 ns at the slow corner and
 0.119 ns at the fast corner). Section 8.5 gives the advance as built.
 
+6.3 Clock gating checks
+-----------------------
+
+Every clock gate (sg13g2_slgcp_1) latches its enable while the clock is low,
+and the enable's setup is checked against the next rising edge, one whole
+period after the register that launches it. The following table derives the
+time left for the enable's logic at the slow corner. The flop and gate
+figures come from the kit's standard-cell Liberty.
+
+=============================================  ============  ============
+Item                                           Release 1.6   Release 1.5
+=============================================  ============  ============
+Period                                          7.407 ns      8.333 ns
+Setup uncertainty                              -0.250        -0.250
+Enable register CLK to Q, 5% late derate       -0.462        -0.462
+GATE setup of sg13g2_slgcp_1                   -0.191        -0.191
+Left for logic, wire and the gate's offset      6.504 ns      7.430 ns
+=============================================  ============  ============
+
+The GATE setup is the larger of rise and fall at the smallest point of the
+kit's table. A gate sits higher in the tree than the registers that launch
+its enable, so its clock arrives earlier, and that difference also comes out
+of the figure. Release 1.4's flat timing found the worst gating setup at
++1.377 ns over its 116 gates at 8.333 ns (run record spare-cells, section 6).
+A gating check loses the full 0.926 ns of the shorter period, so the same
+enables keep about +0.45 ns at 7.407 ns. Gating hold (+0.881 ns in the same
+run) does not depend on the period.
+
+6.4 AXI crossing
+----------------
+
+axi_clk runs at half the core clock (14.814 ns in release 1.6, 16.667 ns in
+release 1.5) and rises with every other rising edge of clk. A path between
+the two clocks is therefore timed between in-phase edges one core period
+apart, in both directions, and a path inside axi_clk has the whole axi_clk
+period. The following table derives the time left on a crossing path at the
+slow corner, with the flop figures of section 7.1.
+
+=============================================  ============  ============
+Item                                           Release 1.6   Release 1.5
+=============================================  ============  ============
+Launch to capture, one clk period               7.407 ns      8.333 ns
+Setup uncertainty                              -0.250        -0.250
+Launch flop CLK to Q, 5% late derate           -0.462        -0.462
+Capture flop setup                             -0.342        -0.342
+Left for logic, wire and the trees' offset      6.353 ns      7.279 ns
+=============================================  ============  ============
+
+A crossing path loses 0.926 ns at 7.407 ns, as a core path does, and a path
+inside axi_clk loses 1.852 ns. The two trees are balanced to the same arrival
+at the bridge (section 6.1), so their offset there is the only extra cost.
+
 7. SRAM timing
 ==============
 
@@ -369,26 +485,43 @@ the cycle before and after its change is kept by the BIST's sequence
 -------------
 
 A read is captured at the macro's pin edge on the next clock edge. The
-following table derives the margin at the slow corner with a period of
-8.333 ns, 250 ps of setup uncertainty and 5% late derate on the macro's
-clock-to-output arc.
+following table derives the margin at the slow corner with 250 ps of setup
+uncertainty and 5% late derate on the macro's clock-to-output arc, at release
+1.6's period of 7.407 ns and release 1.5's of 8.333 ns.
 
-=============================================  ==========  ==========
-Item                                           512x32      512x64
-=============================================  ==========  ==========
-Period                                          8.333 ns    8.333 ns
-Setup uncertainty                              -0.250      -0.250
-A_CLK to A_DOUT, 5% late derate                -6.773      -6.804
-Capture flop setup                             -0.342      -0.342
-Left at a common clock                          0.968 ns    0.937 ns
-Macro clock advance                            +0.600      +0.600
-Left with the advance                           1.568 ns    1.537 ns
-=============================================  ==========  ==========
+=================================  =========  =========  =========  =========
+Item                               512x32     512x64     512x32     512x64
+                                   7.407 ns   7.407 ns   8.333 ns   8.333 ns
+=================================  =========  =========  =========  =========
+Period                              7.407      7.407      8.333      8.333
+Setup uncertainty                  -0.250     -0.250     -0.250     -0.250
+A_CLK to A_DOUT, 5% late derate    -6.773     -6.804     -6.773     -6.804
+Capture flop setup                 -0.342     -0.342     -0.342     -0.342
+Left at a common clock             +0.042     +0.011     +0.968     +0.937
+Macro clock advance                +0.600     +0.600     +0.600     +0.600
+Left with the advance              +0.642     +0.611     +1.568     +1.537
+=================================  =========  =========  =========  =========
+
+The clock-to-output figures are the kit's 6.45 and 6.48 ns of section 7.1
+with 5% added, and the capture setup is the fall constraint of
+sg13g2_sdfrbpq_1's D pin at the smallest point of its table, 0.342 ns. Read
+without rounding, the kit's A_CLK to A_DOUT tables at 0.107 ns and 10 fF give
+6.447 ns for the 512x32 and 6.481 ns for the 512x64 (the rising output; the
+falling one is 6.331 and 6.366 ns). With the derate that is 6.769 and
+6.805 ns, which moves the margins at a common clock to +0.046 and +0.010 ns.
 
 What is left pays for the wire from A_DOUT to the capture flop, slew, and the
 derate on the unshared part of the two clock paths, which costs about 0.05 ns
-for every 0.5 ns of unshared path. At a common clock that leaves about 0.9 ns,
-and with the advance about 1.5 ns.
+for every 0.5 ns of unshared path. At 8.333 ns that left about 0.9 ns at a
+common clock and about 1.5 ns with the advance. At 7.407 ns the read path
+needs the advance. At a common clock 42 and 11 ps lie inside placement
+repair's margin of 0.05 ns, and 20 to 40 ps of wire take the 512x64 reads
+below zero. With the advance about 0.59 ns (512x32) and 0.56 ns (512x64) are
+left after the clock derate, so every A_DOUT bit still goes straight into its
+capture flop at the macro's pin edge. Placement times ideal clocks, so until
+the tree is built, placement and its repair see the planned advance as ideal
+latency on the macro clock pins, and the placed timing judges the read
+captures with it.
 
 7.3 Input hold
 --------------
@@ -414,10 +547,11 @@ hold at a common clock, but the data and address inputs, most of the roughly
 With the advance the 512x32 inputs meet it with about 0.1 ns to spare, and the
 512x64 data inputs are left about 30 ps short before wire delay, which hold
 repair covers. At the fast corner the slack at a common clock is about
--0.23 ns and the advance is about 0.3 ns. Setup into the macros gives up the
-0.6 ns and still leaves about 6.5 ns for the wire (A_MEN setup 0.45 ns, CLK
-to Q 0.46 ns late-derated), since each input comes straight from its
-register.
+-0.23 ns and the advance is about 0.3 ns. None of this depends on the
+period. Setup into the macros gives up the 0.6 ns and still leaves about
+5.6 ns for the wire at 7.407 ns (6.5 ns at 8.333 ns, with A_MEN setup
+0.45 ns, CLK to Q 0.46 ns late-derated and 0.25 ns of uncertainty), since
+each input comes straight from its register.
 
 8. As built
 ===========
@@ -576,6 +710,31 @@ plumbago cells, routed (sign-off)              2,086, 0.035 mm2       three-lane
 Instances of both levels, routed               64,155                 three-lanes
 Flat utilization, both levels placed           51.6%                  three-lanes
 =============================================  =====================  ====================
+
+Timing repair at 7.407 ns will size up and buffer more cells than at
+8.333 ns. The following table derives how much cell area the placed layout
+can gain before the flat figure passes 52%, from the die of section 8.1 and
+the macros of section 1.1, against release 1.4's placed layout, the last one
+laid out from RTL (run record spare-cells, section 6).
+
+=============================================  =====================================
+Figure                                         Value
+=============================================  =====================================
+Die                                            2,799.8 x 1,742.6 um
+Area of the flat figure                        2,779.8 x 1,722.6 um, 4.788 mm2,
+                                               the die less its 10 um margin
+Macros                                         1.487 mm2
+Cells at 52% flat, 0.52 x 4.788 - 1.487        1.003 mm2
+Cells of both levels placed, release 1.4       0.941 mm2, 50.7% flat
+Headroom                                       0.062 mm2, 6.6% of release 1.4's
+                                               cells
+=============================================  =====================================
+
+The flat figure of ``make chain-check`` counts the placed cells of both
+levels, about 0.03 mm2 of them plumbago's, and leaves out the clock tree and
+the hold buffers, which come after placement. It divides by the die less its
+margin, not by the row core of section 8.1 (2,779.7 x 1,719.9 um), over
+which the headroom would be 0.058 mm2.
 
 8.8 Routed timing
 -----------------
