@@ -42,8 +42,9 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Shift runs at the production tester's rate, and every port keeps its
-# functional share of the period there. These shares are the only place the
+# Shift runs at the production tester's rate, and every port keeps the share
+# of the period that release 1.5 gave it in functional mode (the functional
+# budgets are now in ns at 7.407 ns). These shares are the only place the
 # shift figures are set: scripts/port_budgets.py writes the shift-mode
 # budgets of the sign-off configuration from them.
 array set share {
