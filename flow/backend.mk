@@ -34,6 +34,12 @@ ROUTE_ADJUSTMENTS    ?= Metal2:0.3,Metal3:0.3,Metal4:0.0,Metal5:0.1
 ROUTE_ANTENNA_MARGIN ?= 20
 ROUTE_UNTIL          ?= detail
 
+# The flat timing reads the top's port paths against the mean clock arrival
+# of both levels' registers, which at the fast corner lies about 0.08 ns
+# ahead of the top's own mean, since the solver's registers are clocked
+# earlier. The top's hold repair therefore aims higher.
+TOP_HOLD_MARGIN      ?= 0.25
+
 REPAIR_NAMES := SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS
 CTS_NAMES    := CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BUFFERS CTS_MACRO_ADVANCE CTS_CHAIN_CELL CTS_CHAIN_LENGTH \
 	CTS_TOOL_OPTIONS $(REPAIR_NAMES)
@@ -89,13 +95,13 @@ TOP_ROUTED  := $(TOP_ENV) FLOW_BLOCKS=$(SOLVER_FINAL)/solver
 
 plumbago-cts: plumbago-place solver-views
 	$(call stage,$(TOP)/5_cts.stamp,$(TOP)/4_place.stamp $(SOLVER)/8_views.stamp flow/cts.tcl $(FLOW_SCRIPTS) $(TOP_SDC),\
-		$(filter ROUTE_% SPARE_%,$(TOP_SETTINGS)) $(CTS_VALUES),$(TOP)/5_cts.odb,\
-		$(call lay_out,$(TOP_ROUTED) $(CTS_VALUES),flow/cts.tcl,$(TOP)/logs/5_cts.log))
+		$(filter ROUTE_% SPARE_%,$(TOP_SETTINGS)) $(CTS_VALUES) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN),$(TOP)/5_cts.odb,\
+		$(call lay_out,$(TOP_ROUTED) $(CTS_VALUES) HOLD_MARGIN=$(TOP_HOLD_MARGIN),flow/cts.tcl,$(TOP)/logs/5_cts.log))
 
 plumbago-route: plumbago-cts
 	$(call stage,$(TOP)/6_route.stamp,$(TOP)/5_cts.stamp flow/route.tcl $(FLOW_SCRIPTS) $(TOP_SDC),\
-		$(filter ROUTE_%,$(TOP_SETTINGS)) $(ROUTE_VALUES),$(TOP)/6_route.odb $(TOP)/6_route.def,\
-		$(call lay_out,$(TOP_ROUTED) $(ROUTE_VALUES),flow/route.tcl,$(TOP)/logs/6_route.log))
+		$(filter ROUTE_%,$(TOP_SETTINGS)) $(ROUTE_VALUES) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN),$(TOP)/6_route.odb $(TOP)/6_route.def,\
+		$(call lay_out,$(TOP_ROUTED) $(ROUTE_VALUES) HOLD_MARGIN=$(TOP_HOLD_MARGIN),flow/route.tcl,$(TOP)/logs/6_route.log))
 
 plumbago-finish: plumbago-route solver-finish
 	$(call stage,$(TOP)/7_finish.stamp,$(TOP)/6_route.stamp $(SOLVER)/7_finish.stamp $(SOLVER)/8_views.stamp flow/finish.tcl $(FLOW_SCRIPTS),,\
