@@ -76,6 +76,13 @@ solver-finish: solver-route
 		$(SOLVER_FINAL)/solver.gds $(SOLVER_FINAL)/solver.def $(SOLVER_FINAL)/solver.png,\
 		$(call open_layout,$(SOLVER_ENV),flow/finish.tcl,$(SOLVER)/logs/7_finish.log))
 
+# The worst read capture of every SRAM on the routed solver, slow corner,
+# with the views' extracted parasitics
+.PHONY: solver-read-paths
+solver-read-paths: solver-views
+	$(call lay_out,$(SOLVER_ENV),flow/read_paths.tcl,$(SOLVER)/logs/read_paths.log)
+	cat $(SOLVER)/reports/route_reads.txt
+
 # One session a corner, or the fast view would get the slow clock to output.
 solver-views: solver-route
 	$(call stage,$(SOLVER)/8_views.stamp,$(SOLVER)/6_route.stamp flow/views.tcl $(FLOW_SCRIPTS) $(SOLVER_SDC),,\
