@@ -66,9 +66,12 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # At the default effort the RTL of release 1.4 was built with products in
 # the exponential unit and two lanes whose proof against the RTL stayed open
 # after 1,800 s (108 bits undecided, with the stages as hints). Effort high
-# builds at medium too and keeps the better netlist; its netlist is proved in
-# under a minute, and came out with fewer cells and more setup slack.
-synthesize -effort high -stages $out/stages
+# builds at medium too and keeps the better netlist, and at 8.333 ns its
+# netlist was proved in under a minute. At 7.407 ns it was not: 76 compare
+# points, bits of a wide product, stayed open after 1,800 s. -provable leaves
+# out the rewrites that are hardest to prove, and its netlist at 7.407 ns is
+# proved in under a minute, for 5% more cells (45,133 against 42,999).
+synthesize -effort high -provable -stages $out/stages
 
 report_results          > $out/results.rpt
 report_checks -path_count 20 > $out/paths.rpt
