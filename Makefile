@@ -121,7 +121,7 @@ sram-model:
 # Fold of release 1.5
 # ---------------------------------------------------------------------------
 
-.PHONY: fold-check fold-proof
+.PHONY: fold-check fold-proof fold-proof-direct
 
 # Release 1.5 kept HALT_SAT as four patches on release 1.4's tree; release
 # 1.6 holds them in the tree. The check exports release 1.5's commit,
@@ -135,14 +135,20 @@ fold-check:
 	$(PYTHON) scripts/fold_check.py --release $(FOLD_RELEASE) --work $(BUILD)/fold/check$(if $(BAD),_bad) \
 		$(if $(BAD),--spoil rtl/bank_ctrl.sv)
 
-# Release 1.5's final solver netlist (the routed netlist of its metal-only
-# ECO, made by make eco-solver-finish in a checkout of 149c56b) against the
-# synthesized netlist of the tree, gate against gate, as the second step of
-# the placed check.
+# Release 1.5's final solver layout (build/eco/solver/final of make signoff
+# in a checkout of 149c56b, its DEF and GDS copied to FOLD_FINAL) against the
+# synthesized netlist of the tree, by the sign-off command's equivalence
+# check, in which an undecided point fails. fold-proof-direct compares the
+# two netlists gate against gate with the project's own equivalence script.
+FOLD_FINAL   ?= $(BUILD)/fold/release15
 FOLD_NETLIST ?= $(BUILD)/fold/release15_solver.v
 
 fold-proof: solver-synth
-	@test -f $(FOLD_NETLIST) || { echo "fold-proof: $(FOLD_NETLIST) is missing"; exit 1; }
+	@test -f $(FOLD_FINAL)/solver.def || { echo "fold-proof: $(FOLD_FINAL)/solver.def is missing"; exit 1; }
+	signoff run signoff/solver.toml --only equiv -D final=$(FOLD_FINAL) --out $(BUILD)/fold/equiv
+
+fold-proof-direct: solver-synth
+	@test -f $(FOLD_NETLIST) || { echo "fold-proof-direct: $(FOLD_NETLIST) is missing"; exit 1; }
 	$(call prove_netlists,solver,$(SOLVER)/synth/solver.v,$(FOLD_NETLIST),$(BUILD)/fold/proof)
 
 .PHONY: halt-variants halt-variant-ci
