@@ -93,8 +93,13 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 # ---------------------------------------------------------------------------
 
 # rst_n is released by a clk register of plumbago but reaches every register
-# here, so its tree is bounded to one period from the pin instead of being
-# timed as a port budget.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# here, so its tree is bounded from the pin instead of being timed as a port
+# budget. plumbago takes 2.9 ns of the period before the pin (clock
+# insertion to its synchronizer 2.3 ns, clock to output and test
+# multiplexer 0.6 ns), which leaves the tree 4.5 ns. A bound of one period
+# let repair string the tree out to 7 ns, and plumbago then missed recovery
+# at this pin by 0.575 ns.
+set reset_budget 4.5
+set_max_delay $reset_budget -ignore_clock_latency -from [get_ports rst_n]
 # Assertion is asynchronous and the release is bounded above, so no hold check.
 set_false_path -hold -from [get_ports rst_n]
