@@ -29,10 +29,19 @@ SETUP_MARGIN         ?= 0.3
 HOLD_MARGIN          ?= 0.1
 HOLD_DELAY_CELLS     ?= sg13g2_dlygate4sd1_1,sg13g2_dlygate4sd2_1,sg13g2_dlygate4sd3_1
 
-# Routing
-ROUTE_ADJUSTMENTS    ?= Metal2:0.3,Metal3:0.3,Metal4:0.0,Metal5:0.1
+# Routing. Metal5 is left whole: at 7.407 ns the solver's global route
+# overflowed by one or two horizontal tracks over 15 gcells where the
+# coefficient read buses meet the lanes (x 1,430 to 1,470 um), with a tenth
+# of Metal5 held back.
+ROUTE_ADJUSTMENTS    ?= Metal2:0.3,Metal3:0.3,Metal4:0.0,Metal5:0.0
 ROUTE_ANTENNA_MARGIN ?= 20
 ROUTE_UNTIL          ?= detail
+
+# A round of repair on the extracted layout runs when setup or hold slack
+# is below this (ns). At 7.407 ns the detailed route lost 0.35 ns against
+# the global routes on the solver, where a weak gate was left driving
+# 0.1 pF at the end of a lane path, and a margin of zero let that stand.
+ROUTE_REPAIR_BELOW   ?= 0.1
 
 # The flat timing reads the top's port paths against the mean clock arrival
 # of both levels' registers, which at the fast corner lies about 0.08 ns
@@ -43,7 +52,7 @@ TOP_HOLD_MARGIN      ?= 0.25
 REPAIR_NAMES := SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS
 CTS_NAMES    := CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BUFFERS CTS_MACRO_ADVANCE CTS_CHAIN_CELL CTS_CHAIN_LENGTH \
 	CTS_TOOL_OPTIONS $(REPAIR_NAMES)
-ROUTE_NAMES  := ROUTE_ADJUSTMENTS ROUTE_ANTENNA_MARGIN ROUTE_UNTIL $(REPAIR_NAMES)
+ROUTE_NAMES  := ROUTE_ADJUSTMENTS ROUTE_ANTENNA_MARGIN ROUTE_UNTIL ROUTE_REPAIR_BELOW $(REPAIR_NAMES)
 CTS_VALUES    = $(foreach name,$(CTS_NAMES),$(name)=$($(name)))
 ROUTE_VALUES  = $(foreach name,$(ROUTE_NAMES),$(name)=$($(name)))
 

@@ -229,8 +229,9 @@ proc read_extraction {} {
 }
 
 proc missed {} {
-    expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 ||
-          [sta::worst_slack_scene [sta::find_scene fast] min] < 0}
+    set below [expr {$::env(ROUTE_REPAIR_BELOW) * 1e-9}]
+    expr {[sta::worst_slack_scene [sta::find_scene slow] max] < $below ||
+          [sta::worst_slack_scene [sta::find_scene fast] min] < $below}
 }
 
 set violations [route_in_detail]
@@ -244,7 +245,8 @@ write_summary route "[timing_summary route] overflow=$overflow drc=$violations"
 # ---------------------------------------------------------------------------
 
 # Long wires can come out of the detailed route slower than their global
-# routes promised. Where the extracted layout misses, one round of repair runs
+# routes promised. Where the extracted layout comes within
+# ROUTE_REPAIR_BELOW of a miss, one round of repair runs
 # on the extracted parasitics, and the nets that it touched are routed again.
 if {[missed]} {
     remove_fillers
