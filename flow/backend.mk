@@ -20,9 +20,12 @@ CTS_MAX_SKEW         ?= 0.15
 CTS_MACRO_ADVANCE    ?= 0.6
 CTS_CHAIN_CELL       ?= sg13g2_buf_4
 CTS_CHAIN_LENGTH     ?= 2
-# Only the strong buffers and inverters: with the small ones in the list the
-# solver's tree reached 2.22 ns inside the partition, over its 2.2 ns share.
-CTS_BUFFERS          ?= sg13g2_buf_8,sg13g2_buf_16,sg13g2_inv_8,sg13g2_inv_16
+# No buffer or inverter under size 4. At 7.407 ns the tree of sizes 8 and 16
+# alone drew 10.6 mW of the solver's 46.3 mW, over the workload goal; with
+# size 4 in the list the solver drew 44.7 mW, and its registers' latest
+# clock arrival was 2.13 ns inside the partition, within the 2.2 ns share.
+# With size 2 in it too, an earlier tree reached 2.22 ns.
+CTS_BUFFERS          ?= sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16,sg13g2_inv_4,sg13g2_inv_8,sg13g2_inv_16
 
 # Timing repair after the tree and on global routes
 SETUP_MARGIN         ?= 0.3
