@@ -5,6 +5,9 @@
 #
 # usage: tools/equivalence.sh TOP 'FILES' SYNTH_NETLIST STAGES NETLIST FOLDER
 #        tools/equivalence.sh --netlists TOP GOLDEN_NETLIST NETLIST FOLDER
+#        tools/equivalence.sh --rtl TOP 'FILES' NETLIST STAGES FOLDER
+#
+# EQUIVALENCE_BUDGET sets the time of each step in seconds (default 1800).
 #
 # Step 1 proves the synthesized netlist equal to the RTL, with the stages of
 # synthesis as hints. Step 2 proves the placed netlist equal to the
@@ -13,12 +16,23 @@
 # together prove the placed netlist against the RTL. Timing repair at
 # placement restructures logic that the stage hints name, which left the
 # direct comparison of RTL and placed netlist without an answer. With
-# --netlists only step 2 runs, with the first netlist as the golden one.
+# --netlists only step 2 runs, with the first netlist as the golden one;
+# with --rtl only step 1 runs, on the netlist given, with the stages given
+# as hints.
 
 set -eu
 
 netlists_only=0
-if [ "$1" = "--netlists" ]; then
+rtl_only=0
+if [ "$1" = "--rtl" ]; then
+  rtl_only=1
+  top=$2
+  files=$3
+  synthesized=$4
+  stages=$5
+  netlist=$4
+  folder=$6
+elif [ "$1" = "--netlists" ]; then
   netlists_only=1
   top=$2
   files=
@@ -79,7 +93,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
-${4:-}budget_wall_s: 1800
+${4:-}budget_wall_s: ${EQUIVALENCE_BUDGET:-1800}
 threads: ${THREADS:-8}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
@@ -101,6 +115,8 @@ job "$folder/rtl" "['in/reference.v', 'in/reference.v.boxes']" "['in/netlist.v',
 echo "equivalence: RTL against the synthesized netlist"
 (cd "$folder/rtl" && ${EQUIVALENCE_TOOL:-eqcheck} --config job.yaml)
 fi
+
+[ $rtl_only -eq 0 ] || exit 0
 
 # Step 2: synthesized netlist against the placed netlist
 strip_scan "$synthesized" "$folder/placed/in/golden.v"

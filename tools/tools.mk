@@ -39,6 +39,10 @@ prove = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(E
 prove_netlists = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
 	tools/equivalence.sh --netlists $(1) $(2) $(3) $(4)
 
+# $(call prove_rtl,TOP,FILES,NETLIST,STAGES,FOLDER)
+prove_rtl = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
+	tools/equivalence.sh --rtl $(1) "$(2)" $(3) $(4) $(5)
+
 # $(call prove_mutant,TOP,FILES,PATCH,FOLDER,OPTIONS)
 prove_mutant = THREADS=$(THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
 	tools/mutant_proof.sh --top $(1) --files "$(2)" --patch $(3) --folder $(4) $(5)
