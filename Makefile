@@ -135,17 +135,28 @@ fold-check:
 	$(PYTHON) scripts/fold_check.py --release $(FOLD_RELEASE) --work $(BUILD)/fold/check$(if $(BAD),_bad) \
 		$(if $(BAD),--spoil rtl/bank_ctrl.sv)
 
-# Release 1.5's final solver layout (build/eco/solver/final of make signoff
-# in a checkout of 149c56b, its DEF and GDS copied to FOLD_FINAL) against the
-# synthesized netlist of the tree, by the sign-off command's equivalence
-# check, in which an undecided point fails. fold-proof-direct compares the
-# two netlists gate against gate with the project's own equivalence script.
-FOLD_FINAL   ?= $(BUILD)/fold/release15
-FOLD_NETLIST ?= $(BUILD)/fold/release15_solver.v
+# Release 1.5's final solver netlist against the synthesized netlist of the
+# tree, in three proofs through the tree's RTL, which equals release 1.5's
+# patched RTL (fold-check): the final layout against release 1.5's reference
+# netlist by the sign-off command's equivalence check, that reference
+# against the RTL with its synthesis stages as hints, and the tree's
+# synthesized netlist against the RTL (solver-equivalence). The inputs come
+# from make signoff in a checkout of 149c56b: FOLD_FINAL holds the DEF and
+# GDS of build/eco/solver/final, FOLD_REFERENCE the netlist solver.v and the
+# folder stages of build/eco/synth. fold-proof-direct compares the two
+# netlists gate against gate.
+FOLD_FINAL     ?= $(BUILD)/fold/release15
+FOLD_REFERENCE ?= $(BUILD)/fold/release15_reference
+FOLD_NETLIST   ?= $(BUILD)/fold/release15_solver.v
+# The reference's proof against the RTL was left open after 1,800 s.
+FOLD_BUDGET    ?= 9000
 
-fold-proof: solver-synth
+fold-proof: solver-equivalence
 	@test -f $(FOLD_FINAL)/solver.def || { echo "fold-proof: $(FOLD_FINAL)/solver.def is missing"; exit 1; }
-	signoff run signoff/solver.toml --only equiv -D final=$(FOLD_FINAL) --out $(BUILD)/fold/equiv
+	@test -d $(FOLD_REFERENCE)/stages || { echo "fold-proof: $(FOLD_REFERENCE)/stages is missing"; exit 1; }
+	signoff run signoff/solver.toml --only equiv -D final=$(FOLD_FINAL) -D synthesized=$(FOLD_REFERENCE)/solver.v \
+		--out $(BUILD)/fold/equiv
+	EQUIVALENCE_BUDGET=$(FOLD_BUDGET) $(call prove_rtl,solver,$(SOLVER_FILES),$(FOLD_REFERENCE)/solver.v,$(FOLD_REFERENCE)/stages,$(BUILD)/fold/proof_reference)
 
 fold-proof-direct: solver-synth
 	@test -f $(FOLD_NETLIST) || { echo "fold-proof-direct: $(FOLD_NETLIST) is missing"; exit 1; }
