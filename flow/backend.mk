@@ -32,11 +32,12 @@ SETUP_MARGIN         ?= 0.3
 HOLD_MARGIN          ?= 0.1
 HOLD_DELAY_CELLS     ?= sg13g2_dlygate4sd1_1,sg13g2_dlygate4sd2_1,sg13g2_dlygate4sd3_1
 
-# Routing. Metal5 is left whole: at 7.407 ns the solver's global route
-# overflowed by one or two horizontal tracks over 15 gcells where the
-# coefficient read buses meet the lanes (x 1,430 to 1,470 um), with a tenth
-# of Metal5 held back.
-ROUTE_ADJUSTMENTS    ?= Metal2:0.3,Metal3:0.3,Metal4:0.0,Metal5:0.0
+# Routing. Metal3 keeps a fifth of its tracks for pin access and vias, and
+# Metal5 none: at 7.407 ns the solver's global route overflowed by one or two
+# horizontal tracks where the coefficient read buses meet the lanes (x 1,430
+# to 1,500 um, y 620 to 790 um), with 30% of Metal3 and 10% of Metal5 held
+# back, and by one track on three edges with Metal5 whole.
+ROUTE_ADJUSTMENTS    ?= Metal2:0.3,Metal3:0.2,Metal4:0.0,Metal5:0.0
 ROUTE_ANTENNA_MARGIN ?= 20
 ROUTE_UNTIL          ?= detail
 

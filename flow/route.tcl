@@ -125,7 +125,7 @@ check_placement
 # Global route
 # ---------------------------------------------------------------------------
 
-# Metal2 and Metal3 keep 30% of their tracks for pin access and vias.
+# Metal2 and Metal3 keep part of their tracks for pin access and vias.
 # Metal4 holds no cell or macro pin and is left whole, since the vertical
 # routes through the solver's bank gaps need all of it.
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
