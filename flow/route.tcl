@@ -267,4 +267,28 @@ if {[missed]} {
     write_summary route_repair "[timing_summary route_repair] overflow=$overflow drc=$violations"
 }
 
+# Nets named in ROUTE_AGAIN lose their wires and are routed once more in the
+# finished layout. Sign-off's extraction read such a net of the solver as
+# open at a junction of two Metal2 segments and a via, where the layout
+# tool's own extraction and the layout are whole.
+if {[info exists ::env(ROUTE_AGAIN)] && $::env(ROUTE_AGAIN) ne ""} {
+    remove_fillers
+    global_route -start_incremental
+    foreach name [split $::env(ROUTE_AGAIN) ,] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { flow_error "ROUTE_AGAIN names $name, which is no net" }
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    set violations [route_in_detail]
+    filler_placement $fillers
+    global_connect
+    check_placement
+    check_supplies [split $::env(FLOW_SUPPLIES) ,]
+    save_stage 6_route
+    write_verilog $build/6_route.v
+    read_extraction
+    write_summary route_again "[timing_summary route_again] overflow=$overflow drc=$violations"
+}
+
 if {$violations} { flow_error "$violations router violations are left, listed in $reports/route_drc.rpt" }

@@ -42,6 +42,10 @@ GRID_MACRO_M5_PITCH = 20.0
 # ---------------------------------------------------------------------------
 
 ROUTE_LAYERS    = Metal2-Metal5
+
+# Nets routed once more after the detailed route (comma-separated): the
+# spare cluster's tie net that sign-off's extraction read as open
+ROUTE_AGAIN     = spare_51_low_1
 PLACE_DENSITY   = 0.62
 PLACE_SEED      = 1
 
