@@ -148,7 +148,8 @@ fold-check:
 FOLD_FINAL     ?= $(BUILD)/fold/release15
 FOLD_REFERENCE ?= $(BUILD)/fold/release15_reference
 FOLD_NETLIST   ?= $(BUILD)/fold/release15_solver.v
-# The reference's proof against the RTL was left open after 1,800 s.
+# The reference's proof against the RTL was left open after 1,800 s, and
+# after 9,000 s with 71 points of a product still undecided.
 FOLD_BUDGET    ?= 9000
 
 fold-proof: solver-equivalence

@@ -98,3 +98,11 @@ spare-cells,plumbago,sign-off,0.998,0.000,0.086,,0,35472,2143,clean checkout of 
 halt-eco,solver,eco route,0.578,0.000,0.060,,0,,55392,working tree of 891eaa0: the held-net routing session closed with no rule violation; 39 nets rerouted; five masks; flow's own extraction
 halt-eco,solver,sign-off,0.657,0.000,0.070,,0,986533,55392,clean checkout of a237dc2 (own checks at 149c56b): SIGNOFF PASS solver-eco (30 checks); frozen 14 of 14; 39.163 mW; cells added 0; nets rerouted 39
 halt-eco,plumbago,sign-off,0.998,0.000,0.086,,0,35472,2143,clean checkout of a237dc2 (own checks at 149c56b): SIGNOFF PASS plumbago-eco (30 checks); 41.324 mW; layout equal to release 1.4's
+speed-grade,solver,placement,0.349,0.000,,,,2410482,,working tree at 7.407 ns: synthesis of effort high; placement with the 0.6 ns SRAM advance as ideal latency; -0.251 ns without it
+speed-grade,solver,route,0.249,0.000,0.055,5,0,2486698,,working tree: first route at 7.407 ns (effort high); flow's own extraction
+speed-grade,solver,route,0.045,0.000,0.052,6,0,2508215,,working tree: provable synthesis; plumbago then -0.575 ns at the solver's rst_n (reset tree 7 ns)
+speed-grade,solver,placement,0.300,0.000,,,,2435586,,working tree: provable synthesis and 4.5 ns reset bound; the placement of the signed-off layout
+speed-grade,solver,route,0.300,0.000,0.117,5,0,2524998,,clean checkout of 70af89b: global route 0 overflow and 5 edges after repair; repair round under 0.1 ns, size-4 tree buffers, sink slew bound, net routed again
+speed-grade,solver,sign-off,0.293,0.000,0.062,,0,1038330,62293,clean checkout of 70af89b: SIGNOFF PASS (29 checks); 44.991 mW at 135 MHz; synth cells 45585
+speed-grade,plumbago,sign-off,0.818,0.000,0.225,,0,39746,2413,clean checkout of 70af89b: SIGNOFF PASS (30 checks); 47.202 mW at 135 MHz
+speed-grade,flat,flat timing,0.300,0.000,0.117,,,,,clean checkout of 70af89b: every mode and corner; clk 2.252 ns latest register; solver pin 0.343 ns; inside 1.910 ns
