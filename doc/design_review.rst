@@ -444,7 +444,7 @@ table lists them and how each is closed.
 ===  ==================================  ========  ==================================  ==================  ========================
 ID   Failing case                        Severity  Fix in the design                   Covered by          Status
 ===  ==================================  ========  ==================================  ==================  ========================
-G1   Placement times ideal clocks, and   serious   Until the tree is built, placement  placed timing       Open. Advance in
+G1   Placement times ideal clocks, and   serious   Until the tree is built, placement  placed timing       Closed. Advance in
      the 0.6 ns macro clock advance                and its repair see the planned      report of the read  placement at f06ce0c
      exists only once the tree is                  advance as ideal latency on the     captures, and
      built. At 7.407 ns a 512x64 read              macro clock pins (flow/place.tcl),  their routed slack
@@ -453,7 +453,7 @@ G1   Placement times ideal clocks, and   serious   Until the tree is built, plac
      read captures sit inside the                  (512x64) and +0.64 ns (512x32)
      repair margin and no fix at their             before wire.
      cause helps.
-G2   Release 1.5's bench patch also      serious   The four patches are applied        the bench's twelve  Open. Fold in the tree
+G2   Release 1.5's bench patch also      serious   The four patches are applied        the bench's twelve  Closed. Fold in the tree
      adds test=halt to the run lists of            whole, so each bench list runs      runs at each        at 36cd714
      both design files. A fold of the              twelve tests with test=halt, and    level, make
      four folders alone leaves a locked            make fold-check compares rtl/,      halt-variants
@@ -463,7 +463,7 @@ G2   Release 1.5's bench patch also      serious   The four patches are applied 
      RUN a cycle late would pass every             stay in tests/halt_variants (make
      check.                                        halt-variants), and continuous
                                                    integration runs halt_oldvalue.
-G3   The fold lands before any timing    minor     The fold's landing takes the new    early sign-off and  Open. Limits and periods
+G3   The fold lands before any timing    minor     The fold's landing takes the new    early sign-off and  Closed. Limits and periods
      work. Its SDC would still say                 limits and sets 7.407 and 14.814    bench runs of       in the tree at d596892
      8.333 ns against a lock of 7.407              ns in every functional and standby  continuous
      ns, so the early sign-off fails               SDC and in the bench's clock        integration
@@ -472,7 +472,7 @@ G3   The fold lands before any timing    minor     The fold's landing takes the 
      figure comes, would disagree with             commit, 149c56b, against its own
      the SDC. Release 1.5's commit                 limits files.
      fails the new lock.
-G4   plumbago's share of a host or       minor     The partition budgets are derived   the solver's sdc    Open. Budgets in ns in
+G4   plumbago's share of a host or       minor     The partition budgets are derived   the solver's sdc    Closed. Budgets in ns in
      sample path is 0.45 + 0.20 + 1.30             in ns at 7.407 ns and written in    check               the tree at 3b89846
      + 0.25 = 2.20 ns, 29.7% of 7.407              the SDC of each level with their
      ns. The solver configuration's bar            sums (3.753 ns outside the edge
@@ -481,7 +481,7 @@ G4   plumbago's share of a host or       minor     The partition budgets are der
                                                    the solver configuration's port
                                                    bars become input_ns and output_ns
                                                    with the same figures.
-G5   Figures tied to the 2 us step were  minor     The specification, the interface    the                 Open. Documents at
+G5   Figures tied to the 2 us step were  minor     The specification, the interface    the                 Closed. Documents at
      wrong for the grade. The step is              and the integration notes give the  specification's     635b25b, ea04211 and
      216 cycles, the shortest real time            grade's figures beside release      tables (sections    ea51c9b
      constant 200.4 ns, and the waits              1.5's and say that the real-time    2.2 and 4.4), the
@@ -494,6 +494,16 @@ G5   Figures tied to the 2 us step were  minor     The specification, the interf
                                                    and a path inside axi_clk 1.852
                                                    ns.
 ===  ==================================  ========  ==================================  ==================  ========================
+
+Each row is closed by the clean-checkout sign-off run of commit 70af89b
+(run record speed-grade). G1: the placed read captures had +0.307 ns at
+worst with the advance modelled, and the routed ones +0.385 ns. G2: the
+bench check ran twelve runs at each level, and all seven wrong variants
+failed test=halt in ``make halt-variants``. G3: continuous integration's
+early sign-off and bench runs passed on a clean clone at the new periods.
+G4: the solver's sdc check passed with the budgets in ns, and a copy at
+2.1 ns failed it. G5: the documents state the grade's figures, and the run
+record groups the placed paths by unit and kind.
 
 9. Closing a finding
 ====================

@@ -732,4 +732,19 @@ laid out anew from the tree. For the chip:
 
 The figures of the layout in sections 2 to 14 belong to the releases that
 those sections name and were measured at 120 MHz. None of them is release
-1.6's.
+1.6's. The following table gives release 1.6's, from the clean-checkout
+sign-off run of commit 70af89b (run record speed-grade, section 8).
+
+=======================================  ==========================================
+Figure                                   Release 1.6 at 135 MHz
+=======================================  ==========================================
+Setup and hold, solver (sign-off)        +0.293 ns, +0.062 ns
+Setup and hold, plumbago (sign-off)      +0.818 ns, +0.225 ns
+Flat setup and hold, every mode          +0.300 ns, +0.117 ns
+Insertion, flat, clk and axi_clk         2.252 ns, 2.286 ns (latest register, slow)
+clk to the solver pin, inside            0.343 ns, 1.910 ns (slow)
+Workload power, solver and plumbago      44.99 mW, 47.20 mW
+Memory BIST power, solver                19.48 mW
+IR at 1.25x workload: VSS, VDD_SW, VDD   0.499%, 0.245%, 0.101%
+Placed flat utilization                  51.5%
+=======================================  ==========================================
