@@ -945,7 +945,8 @@ test=halt (make halt-variants). The fold needs no reason beyond release
 1.5's, and the rule above holds for rtl/ from the fold commit on. A path
 that misses at 135 MHz is fixed in its unit by restructuring, or by retiming
 across the registers that are already there, and never by a stage that the
-ports would see.
+ports would see. No path needed an RTL change: release 1.6 is signed off at
+both levels from commit 70af89b with rtl/ as folded (run record speed-grade).
 
 Release 1.5 stays buildable from commit 149c56b and release 1.4 from
 ada7057. Each is signed off there against its own limits files, since the
