@@ -170,7 +170,13 @@ the IR sum, the scan shift simulation, the chain and floorplan checks, the
 four-state reset run, the isolation and BIST runs on the final netlists, the
 views checks, the shift budgets, the spare check and its spoiled copies, and
 all seven wrong HALT_SAT variants failing test=halt. runs/signoff.csv holds
-the recorded figures.
+the recorded figures. In the same checkout ``signoff run --release`` gave::
+
+    SIGNOFF PASS solver: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS plumbago: 31 passed; not applicable: frozen, rebuilt, faults
+
+and ``signoff lock`` gave LOCK PASS (0 of 125 locked files missing or
+changed).
 
 The solver's global route has no overflow. The incremental global route
 after the repairs on global routes reports five gcell edges at one track
