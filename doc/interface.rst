@@ -131,8 +131,9 @@ the state of the solver.
 
 While axi_rst_n is low all AXI outputs are low. While the core reset is seen
 in the AXI domain, AWREADY, WREADY and ARREADY are low, and an access that was
-taken before the core reset and not completed receives SLVERR. An access in
-the first cycle after either reset ends is taken normally. After axi_rst_n
+taken before the core reset and not yet answered receives SLVERR. A response
+already offered stays until it is taken. An access in the first cycle after
+either reset ends is taken normally. After axi_rst_n
 rises, its synchronizer holds the slave for two rising edges of axi_clk, and
 the ready of an access already waiting rises at the third.
 
@@ -163,13 +164,13 @@ Byte address       Contents                                       Access
 other              none: DECERR
 =================  =============================================  ===============
 
-In the coefficient and exponential windows, byte address bits 10:2 are the
-word address {mode, entry} or j. In the eigen and sine-cosine windows, bits
-11:3 are the word address and bit 2 selects the half: 0 for bits 31:0 of the
-64-bit word and 1 for bits 63:32. Every window access is refused with SLVERR
-while memory BIST runs. "Solver stopped" means that RUN is clear and no
-sub-interval is in flight. Unused addresses inside the register windows give
-DECERR.
+Byte address bits 1:0 are ignored. In the coefficient and exponential windows,
+byte address bits 10:2 are the word address {mode, entry} or j. In the eigen
+and sine-cosine windows, bits 11:3 are the word address and bit 2 selects the
+half: 0 for bits 31:0 of the 64-bit word and 1 for bits 63:32. Every window
+access is refused with SLVERR while memory BIST runs. "Solver stopped" means
+that RUN is clear and no sub-interval is in flight. Unused addresses inside the
+register windows give DECERR.
 
 4.2 Always-on registers
 -----------------------
@@ -187,7 +188,9 @@ Offset   Name          Access  Fields
 0x010    IRQ_ENABLE    RW      bit 0: fault_irq follows FAULT.RAIL_LOST
 =======  ============  ======  ==================================================
 
-A write to ID or POWER_STATUS changes nothing and gets OKAY.
+A write to ID or POWER_STATUS changes nothing and gets OKAY. fault_irq is
+FAULT.RAIL_LOST and IRQ_ENABLE, registered, so it follows either one cycle
+later.
 
 4.3 Solver registers
 --------------------
@@ -213,12 +216,15 @@ Offset   Name                Access  Fields
                                      u_coef_a0..a5, 6 to 11 u_coef_b0..b5,
                                      12 u_eigen_a, 13 u_eigen_b, 14
                                      u_exp_table, 15 u_sincos_table)
-0x10C    STEP_COUNT          RO      Steps completed, wraps
+0x10C    STEP_COUNT          RO      Steps completed
 0x110    LOOP_MAX            RW      Longest gap in core cycles between the
                                      state writes of two back-to-back
                                      sub-intervals (specification, section
                                      4.4). Holds at 65535. A write clears it
-0x114    SUBINTERVAL_COUNT   RO      Sub-intervals run, wraps
+                                     at the end of cycle h + 2 (specification,
+                                     section 2.4), after an update of that
+                                     cycle
+0x114    SUBINTERVAL_COUNT   RO      Sub-intervals run
 0x118    SWAP_STEP           RO      STEP_COUNT at the start of the first step
                                      that used the bank of the last swap
 0x120 +  STATE0 .. STATE5    RW      State x_i at offset 0x120 + 4 i. Writes
@@ -227,20 +233,28 @@ Offset   Name                Access  Fields
 
 BUSY is set while a sub-interval is in flight, from its issue by the sequencer
 until its state write, and so also while a last sub-interval waits for the
-sample output. Every field of these registers reads 0 after the solver reset,
-which every power-up and every core reset apply, so ACTIVE_BANK selects bank
-A, STEP_COUNT, SUBINTERVAL_COUNT, SWAP_STEP and LOOP_MAX start from 0 and the
-six states are zero.
+sample output. For an end event accepted in cycle E by an idle solver, BUSY
+reads 1 from cycle E + 2 (specification, section 4.2).
+
+STEP_COUNT and SUBINTERVAL_COUNT are 32-bit and wrap. A write to BIST_RESULT,
+STEP_COUNT, SUBINTERVAL_COUNT or SWAP_STEP changes nothing and gets OKAY. Every
+field of these registers reads 0 after the solver reset, which every power-up
+and every core reset apply, so ACTIVE_BANK selects bank A, STEP_COUNT,
+SUBINTERVAL_COUNT, SWAP_STEP and LOOP_MAX start from 0 and the six states are
+zero.
 
 HALT_SAT reads back the value of the last accepted CTRL write, so a CTRL
 read returns it in bit 4 beside RUN in bit 0. The rule by which it clears RUN
 and the cycles in which the solver then stops are given in section 2.5 of
 the specification.
 
-SWAP_STEP keeps the value of the previous swap while a swap is pending, and a
-swap that takes effect while the solver is stopped sets it to STEP_COUNT. Memory
-BIST keeps its engine busy for 35,871 core cycles, as section 7 of the
-specification counts them, and STATUS.BIST_BUSY is set for one cycle more.
+SWAP_PENDING reads 0 from the third cycle after the state write cycle of the
+last sub-interval with the old tag, or from the second cycle after the active
+bank toggles when none is in flight. SWAP_STEP keeps the value of the previous
+swap while a swap is pending, and a swap that takes effect while the solver is
+stopped sets it to STEP_COUNT. Memory BIST keeps its engine busy for 35,871
+core cycles, as section 7 of the specification counts them, and
+STATUS.BIST_BUSY is set for one cycle more.
 
 4.4 Refused writes
 ------------------
@@ -269,6 +283,8 @@ Host writes a shadow window at a step boundary     Written to the shadow of the
 with no swap pending                               tag in force. No sub-interval
                                                    reads it
 SWAP written again while a swap is pending         No effect, OKAY
+SWAP acting in the cycle in which a step's first   Takes effect with the next
+sub-interval enters the exponential unit           step's first sub-interval
 RUN cleared by the host, or by the halt of the     The swap takes effect with the
 specification, section 2.5, while a swap is        first sub-interval of a step
 pending                                            that the sequencer has taken,
@@ -292,6 +308,8 @@ AXI write and read waiting together                Write first
 Clearing write of SATURATEDi and its set taking    The bit stays set
 effect at the end of one cycle (specification,
 section 2.4)
+Clearing write of ORDER_ERROR or SAMPLE_STALL and  The bit stays set
+its set taking effect at the end of one cycle
 Read of STATUS acting in the cycle after a row's   The value before the set
 state write cycle (specification, section 2.4)
 Host write of STATEi with an end of the range      No SATURATED bit is set

@@ -158,8 +158,11 @@ stands in cycle h + 1, and a write takes effect at the end of cycle h + 1.
 Where a clearing write of bit 10 + i and a set of that bit take effect at the
 end of one cycle, the bit stays set. A read in the cycle after the state
 write cycle returns the value before the set. Plumbago's host bridge passes
-one request at a time to the solver, so the AXI transfer's cycle at plumbago
-sets h.
+one request at a time to the solver. Counting the core cycle that ends with
+the axi_clk edge of the AXI handshake as cycle A (for a write, the handshake of
+its address and data), an always-on register access acts in cycle A + 1. A
+solver access is refused unless the power controller is in ON in cycle A + 1,
+and otherwise reaches the solver's host port in cycle h = A + 2.
 
 2.5 Halt on saturation
 ----------------------
@@ -205,13 +208,21 @@ state write (rows 3 to 5 of the last of them), the cycle from which BUSY reads
 port. The figures hold with the events queued ahead and every sample taken at
 once, so that the sub-intervals run back to back and the most of them follow.
 
-============  ===========  ================  ===========  ===========  =============
-Flag of       RUN reads 0  Sub-intervals     Last state   BUSY reads   Last sample
-              from         that follow       write        0 from       offered
-============  ===========  ================  ===========  ===========  =============
-Rows 0 to 2   W + 3        2                 W + 142      W + 144      W + 144
-Rows 3 to 5   W + 3        3                 W + 195      W + 197      W + 197
-============  ===========  ================  ===========  ===========  =============
+============  ===========  ======================  ==========  ==========  ===========
+Flag of       RUN reads 0  Sub-intervals that      Last state  BUSY reads  Last sample
+              from         follow                  write       0 from      offered
+============  ===========  ======================  ==========  ==========  ===========
+Rows 0 to 2   W + 3        2, not all the last of  W + 142     W + 144     W + 144
+                           their step
+Rows 3 to 5   W + 3        3, not all the last of  W + 195     W + 197     W + 197
+                           their step
+Rows 0 to 2   W + 3        2, each a step of one   W + 144     W + 146     W + 146
+                           sub-interval
+Rows 3 to 5   W + 3        3, each a step of one   W + 198     W + 200     W + 200
+                           sub-interval
+============  ===========  ======================  ==========  ==========  ===========
+
+The rows of steps of one sub-interval give the latest cycles.
 
 A flag of rows 0 to 2 is set while the exponential unit holds the next
 sub-interval and the descriptor register the one after, and the flag's own
@@ -219,10 +230,10 @@ sub-interval still writes rows 3 to 5 in cycle W + 12. By the state write of
 rows 3 to 5 the lanes have started the next sub-interval, and the sequencer
 takes a third in cycle W + 1, before RUN clears. Three sub-intervals can make
 up a whole step, whose sample then follows. A sample is offered only for a
-step whose last sub-interval runs, so the last sample comes at W + 144 or
-W + 197 where the last sub-interval that follows ends a step, and earlier
-otherwise. Where one sub-interval sets flags in both row groups, the flag of
-rows 0 to 2 sets the cycles.
+step whose last sub-interval runs, so the last sample comes in the cycle
+that the table gives where the last sub-interval that follows ends a step,
+and earlier otherwise. Where one sub-interval sets flags in both row groups,
+the flag of rows 0 to 2 sets the cycles.
 
 3. Solver arithmetic
 ====================
@@ -294,9 +305,10 @@ word.
    S2 = (S * S) >>> 29                                   2 sin^2(theta/2)
    SC = (S * C) >>> 29                                   sin(theta)
 
-The stored half angle keeps the magnitude of 1 + D within about delta^4 of
-exp(sigma h) for a residual delta, so a lossless mode neither grows nor decays
-over a long run.
+Before rounding, the magnitude of 1 + D is within about delta^4 of
+exp(sigma h) for a residual delta. The 16-bit mantissas of Re D and Im D leave
+it within 3.3e-5, the most near half a turn, so a lossless mode can grow or
+decay by that fraction in each sub-interval.
 
 Results. D and F are normalized to floating values.
 
@@ -427,9 +439,16 @@ exponential unit computes D and F of the next sub-interval while the lanes run
 the current one, and hands them over when the lanes start it. The lanes start a
 sub-interval once its D and F are ready and the previous state write is done,
 so that queued sub-intervals run back to back. The last sub-interval of a step
-starts only while the solver's sample output is empty, so a sample that the
-receiver has not taken by then stalls the solver and, once the FIFO is full,
-the edge port. The sticky SAMPLE_STALL status bit records such a stall.
+starts in a cycle in which the solver's sample output is empty or hands its
+sample to the sample register, and in which no other last sub-interval writes
+its states. A last sub-interval that is ready while the output holds a sample
+not handed over in that cycle waits and sets the sticky SAMPLE_STALL status
+bit. The wait stalls the solver and, once the FIFO is full, the edge port.
+
+Steps of one sub-interval, queued back to back, therefore write their states
+66 cycles apart, and the sub-intervals of longer steps 65 cycles apart. An end
+event accepted in cycle E by an idle solver gives its sample, first offered at
+the sample port, in cycle E + 127 (E + 101 at six lanes).
 
 4.3 Operating-point swap
 ------------------------
@@ -465,6 +484,10 @@ Plant step T                            1.6 us, 216      2 us, 240        1 us, 
                                         cycles           cycles           cycles
 ======================================  ===============  ===============  ===============
 
+At six lanes, the exponential unit as built runs back-to-back sub-intervals 59
+cycles apart, over the limit of 40, so a six-lane build cannot hold three
+sub-intervals in a 1 us step.
+
 The following table gives the schedule of one sub-interval on every lane, in
 core cycles. Cycle 0 is the start, which may coincide with the previous
 sub-interval's state write.
@@ -494,14 +517,15 @@ ends the sub-interval.
 
 Coefficient reads do not depend on data and are issued three cycles ahead of
 use, which hides the memory latency. Two sub-intervals are back to back when
-the second has entered the exponential unit by the first one's state write.
+the second has entered the exponential unit before the cycle of the first
+one's state write.
 The throughput figure is the longest time in core cycles between the state
 writes of two back-to-back sub-intervals, with the events queued ahead, and
 must not exceed the limit of the table. A late result of the exponential unit
 therefore shows in the figure. The exponential unit as built gives its
 results 58 cycles after it accepts a sub-interval, which the 65-cycle loop of
-three lanes hides but the 39 cycles of six would not. The testbench run
-test=workload measures 65 cycles at three lanes.
+three lanes hides. The testbench run test=workload, whose steps hold three
+sub-intervals, measures 65 cycles at three lanes.
 
 The testbench feeds events in real time in one run (test=swap
 +feed=realtime), and it paces that run at 240 cycles a step, the 2 us step
@@ -649,7 +673,8 @@ asynchronously and released through a two-stage synchronizer in its domain.
   in reset. The power controller returns to OFF, which asserts isolation and
   drops rail_req. The AXI slave keeps running: while the core reset is seen,
   AWREADY, WREADY and ARREADY stay low, and an access that was accepted before
-  the reset and not yet completed receives SLVERR.
+  the reset and not yet answered receives SLVERR. A response already offered
+  stays until it is taken.
 * axi_rst_n alone: the AXI slave is reset and drops every valid and ready.
   The clk side takes an access at the first clk edge after the AXI handshake
   that accepts it, or later if a solver access cut off by an earlier
@@ -679,7 +704,11 @@ pin, so the solver leaves reset 2 cycles after the controller releases it and
 
 Power-down starts when the host clears POWER_CTRL.ON. The controller asserts
 isolation, then the solver reset, then closes the solver clock gate, and only
-then drops rail_req, one cycle apart.
+then drops rail_req, one cycle apart. If the host clears ON in WAIT_LOW or
+RAMP, the controller returns to OFF at the next edge and drops rail_req. In
+CLOCK or RELEASE it runs the power-down sequence from its first step not yet
+done: the solver reset where it has been released, then the clock gate, then
+rail_req, one cycle apart.
 
 If the synchronized rail_good falls while rail_req is high and the controller
 is past its ramp wait, isolation and the solver reset assert, the clock gate
@@ -832,6 +861,11 @@ domain. The 28 chains are balanced within 10% in length. Each chain ends on a
 flop that is known after reset. test_mode forces every clock gate on, bypasses
 the reset synchronizers, keeps isolation released and the solver clock open,
 takes the solver reset from rst_n alone and holds rail_req high.
+
+test_mode serves scan alone. With every clock gate open, the gated registers
+load in every cycle, so the solver does not compute and LOOP_MAX and the
+states do not hold. The solver window opens only while the power controller
+is in ON, as in functional mode.
 
 The memory BIST runs March C- over all sixteen macros through their BIST
 ports, in seven groups of about three 512x32 equivalents each, so that its
