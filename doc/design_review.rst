@@ -204,10 +204,15 @@ S6   A stored 2 sin^2 table with linear  serious   The table holds sine and cosi
      to 7.5e-5 in the magnitude of 1 +             to second order from the same       mode), model check
      D at the largest residual (half a             word, and 2 sin^2 and 2 sin cos
      table step, pi/512 rad). A                    are formed from the corrected
-     lossless mode whose angle repeats             pair, which keeps the magnitude of
-     every step grows by up to about               1 + D within about delta^4 of
-     25% per millisecond at three                  exp(sigma h) (specification,
-     sub-intervals per step.                       section 3.2).
+     lossless mode whose angle repeats             pair. Before rounding, the
+     every step grows by up to about               magnitude of 1 + D is within about
+     25% per millisecond at three                  delta^4 of exp(sigma h). The
+     sub-intervals per step.                       16-bit mantissas of Re D and Im D
+                                                   leave it within 3.3e-5, the most
+                                                   near half a turn, so a lossless
+                                                   mode can grow or decay by that
+                                                   fraction in each sub-interval
+                                                   (specification, section 3.2).
 ===  ==================================  ========  ==================================  ==================  ========================
 
 3. Review of the three-lane change
