@@ -6,11 +6,11 @@ module host_bridge
   import plumbago_pkg::*;
 (
   input  logic        axi_clk,
-  input  logic        link_axi_rst_n,
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        link_rst_n,
 
+  input  logic        axi_clear,
+  input  logic        axi_core_down,
   input  logic        request,
   input  logic        access_write,
   input  logic [13:0] access_addr,
@@ -56,6 +56,9 @@ module host_bridge
   localparam logic [5:0] REG_STATE0       = 6'd8;
   localparam logic [5:0] REG_STATE5       = 6'd13;
 
+  logic        rst_q;
+  logic        core_clear;
+  logic        link_up;
   logic        req_q;
   logic        ack_q;
   logic        active_q;
@@ -87,12 +90,27 @@ module host_bridge
   logic        solver_end;
   logic        top_write;
 
+  // Link resets
+  // rst_n asserts asynchronously, so the link registers below clear
+  // synchronously, and only once its registered copy has fallen too, as the
+  // AXI slave does with its own reset. While one side is in reset, the other
+  // side's toggle follows it, which drops an access that was not taken and
+  // leaves no stale request. Both clear when both sides are in reset.
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  assign core_clear = ~rst_n & ~rst_q;
+  assign link_up    = ~core_clear & ~axi_clear;
+
   // Request toggle on axi_clk
   // axi_clk is clk / 2 in phase, so both sides read each other's toggle
-  // directly. Either reset clears both toggles to avoid a stale request.
-  always_ff @(posedge axi_clk or negedge link_axi_rst_n) begin
-    if (!link_axi_rst_n)
+  // directly.
+  always_ff @(posedge axi_clk) begin
+    if (axi_clear & axi_core_down)
       req_q <= 1'b0;
+    else if (axi_clear)
+      req_q <= ack_q;
     else if (request)
       req_q <= ~req_q;
   end
@@ -125,7 +143,7 @@ module host_bridge
   end
 
   // Access taken on clk
-  assign take        = pending & ~busy_q;
+  assign take        = pending & ~busy_q & link_up;
   assign take_top    = take & top_mapped & (~access_write | access_full);
   assign take_solver = take & solver_mapped & (~access_write | access_full) & solver_on;
   assign finish_now  = take & ~take_solver;
@@ -180,17 +198,18 @@ module host_bridge
   end
 
   // Acknowledge and response
-  // The response resets to SLVERR. A core reset clears both toggles, which
-  // ends the AXI side's wait, and the access that it cut off reads SLVERR.
-  // active_q marks an access still owned by the AXI side. After an AXI reset
-  // the access runs to its end on clk, but its response is dropped and the
-  // toggle left alone, so that it cannot be taken for a new request.
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      ack_q    <= 1'b0;
+  // A core reset answers the access in flight with the reset response,
+  // SLVERR with zero data. active_q marks an access still owned by the AXI
+  // side. After an AXI reset the access runs to its end on clk, but its
+  // response is dropped and the toggle left alone.
+  always_ff @(posedge clk) begin
+    if (core_clear) begin
+      ack_q    <= axi_clear ? 1'b0 : req_q;
       active_q <= 1'b0;
       resp_q   <= RESP_SLVERR;
       rdata_q  <= '0;
+    end else if (axi_clear) begin
+      active_q <= 1'b0;
     end else if (finish_now) begin
       ack_q   <= ~ack_q;
       resp_q  <= now_resp;

@@ -52,9 +52,7 @@ module plumbago
 
   logic core_rst_n;
   logic axi_side_rst_n;
-  logic link_rst_n_in;
-  logic link_core_rst_n;
-  logic link_axi_rst_n;
+  logic core_rst_axi_n;
 
   reset_sync u_rst_core (
     .clk       (clk),
@@ -70,21 +68,12 @@ module plumbago
     .rst_n_out (axi_side_rst_n)
   );
 
-  // Link registers between the clocks clear on either reset
-  assign link_rst_n_in = rst_n & axi_rst_n;
-
-  reset_sync u_rst_link_core (
-    .clk       (clk),
-    .rst_n_in  (link_rst_n_in),
-    .test_mode (test_mode),
-    .rst_n_out (link_core_rst_n)
-  );
-
-  reset_sync u_rst_link_axi (
+  // The core reset as the AXI side sees it
+  reset_sync u_rst_core_axi (
     .clk       (axi_clk),
-    .rst_n_in  (link_rst_n_in),
+    .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (link_axi_rst_n)
+    .rst_n_out (core_rst_axi_n)
   );
 
   // ==========================================================================
@@ -123,13 +112,13 @@ module plumbago
   logic [31:0] host_rdata;
   logic        host_error;
 
-  // The link reset doubles as the AXI side's view of the core reset. It is
-  // asserted with the link toggles, so that an access it cuts off reads the
-  // bridge's reset response (SLVERR) whichever the slave sees first.
+  logic        axi_clear;
+  logic        axi_core_down;
+
   axi_slave u_axi (
     .clk            (axi_clk),
     .rst_n          (axi_side_rst_n),
-    .link_up        (link_axi_rst_n),
+    .core_rst_n     (core_rst_axi_n),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
@@ -147,6 +136,8 @@ module plumbago
     .s_axi_rresp    (s_axi_rresp),
     .s_axi_rvalid   (s_axi_rvalid),
     .s_axi_rready   (s_axi_rready),
+    .clear          (axi_clear),
+    .core_down      (axi_core_down),
     .request        (request),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -159,10 +150,10 @@ module plumbago
 
   host_bridge u_bridge (
     .axi_clk          (axi_clk),
-    .link_axi_rst_n   (link_axi_rst_n),
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .link_rst_n       (link_core_rst_n),
+    .axi_clear        (axi_clear),
+    .axi_core_down    (axi_core_down),
     .request          (request),
     .access_write     (access_write),
     .access_addr      (access_addr),
