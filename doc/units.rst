@@ -22,8 +22,7 @@ plumbago                  plumbago             Top level, always-on domain
  u_power                  power_ctrl           Power sequencing and fault latch
  u_sample                 sample_reg           Sample register
  u_rst_core, u_rst_axi,   reset_sync           Reset synchronizers
- u_rst_link_core,
- u_rst_link_axi
+ u_rst_core_axi
  u_rail_sync              sync_2ff             rail_good synchronizer
  u_cg_solver              clock_gate           Solver clock gate
  u_iso_*                  iso_and              Isolation clamps (AND to 0)
@@ -166,7 +165,9 @@ schedule of the six-lane design (commit 95d436a) would be needed there.
 
 u_loop runs the 65-cycle schedule of section 4.4 of the specification. It
 starts a sub-interval when ex_valid is set and the previous state write is
-done, and, for a last sub-interval, while the hub's sample output is empty. It
+done. A last sub-interval starts only in a cycle in which the hub's sample
+output is empty or hands its sample on, and in which no other last
+sub-interval writes its states (section 4.2 of the specification). It
 issues coefficient reads (one {mode, entry} address to all rows of the
 sub-interval's tag), steps the lanes and the hub through their phases and
 reports to u_bank. Lane l takes the words of rows l and l + 3 and the
