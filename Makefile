@@ -124,16 +124,18 @@ sram-model:
 .PHONY: fold-check fold-proof fold-proof-direct
 
 # Release 1.5 kept HALT_SAT as four patches on release 1.4's tree; release
-# 1.6 holds them in the tree. The check exports release 1.5's commit,
-# applies its patches and compares rtl/, tb/, model/ and tests/cases/ file for
-# file, and the two design files apart from the clock periods. BAD=1
-# compares a copy of the tree with one byte of bank_ctrl.sv changed, which
-# must fail.
+# 1.6 holds them in its tree. The check exports release 1.5's commit,
+# applies its patches and compares rtl/, tb/, model/ and tests/cases/ of
+# release 1.6's commit file for file, and the two design files apart from
+# the clock periods. Release 1.7 changed the host path's RTL, so the
+# checkout itself no longer equals the patched copy. BAD=1 compares a copy
+# with one byte of bank_ctrl.sv changed, which must fail.
 FOLD_RELEASE ?= 149c56b
+FOLD_TREE    ?= 70af89b
 
 fold-check:
-	$(PYTHON) scripts/fold_check.py --release $(FOLD_RELEASE) --work $(BUILD)/fold/check$(if $(BAD),_bad) \
-		$(if $(BAD),--spoil rtl/bank_ctrl.sv)
+	$(PYTHON) scripts/fold_check.py --release $(FOLD_RELEASE) --tree $(FOLD_TREE) \
+		--work $(BUILD)/fold/check$(if $(BAD),_bad) $(if $(BAD),--spoil rtl/bank_ctrl.sv)
 
 # Release 1.5's final solver netlist against the synthesized netlist of the
 # tree, in three proofs through the tree's RTL, which equals release 1.5's

@@ -16,6 +16,10 @@ and then requires:
   clock periods, which the speed grade sets (each difference is printed);
   nothing else in them may differ.
 
+--tree REVISION compares that commit's tree instead of the checkout, for
+releases after the fold that change the RTL on purpose (release 1.7 changes
+the host path's resets).
+
 --spoil NAME changes one byte of the tree's copy of NAME before comparing,
 and the check must then fail (make fold-check BAD=1).
 """
@@ -118,6 +122,7 @@ def main():
     parser.add_argument("--release", required=True, help="commit of the release whose patches are folded")
     parser.add_argument("--patches", default="eco", help="folder of the patches in the release's commit")
     parser.add_argument("--work", required=True, help="scratch folder")
+    parser.add_argument("--tree", help="commit whose tree is compared instead of the checkout")
     parser.add_argument("--spoil", help="a file of the tree to spoil in a copy (self-test)")
     args = parser.parse_args()
 
@@ -133,7 +138,18 @@ def main():
     apply_patches(release, patches)
 
     tree = pathlib.Path(".")
-    if args.spoil:
+    if args.tree:
+        tree = work / "tree"
+        tree.mkdir(parents=True)
+        export(args.tree, [*FOLDERS, *DESIGNS], tree)
+        print(f"fold_check: comparing the tree of {args.tree}")
+    if args.spoil and args.tree:
+        spoiled = tree / args.spoil
+        data = bytearray(spoiled.read_bytes())
+        data[len(data) // 2] ^= 0x01
+        spoiled.write_bytes(bytes(data))
+        print(f"fold_check: spoiled one byte of {args.spoil} in the copy of {args.tree}")
+    elif args.spoil:
         tree = work / "tree"
         for name in [*FOLDERS, *DESIGNS]:
             target = tree / name
@@ -152,7 +168,8 @@ def main():
     if failures:
         print(f"FOLD CHECK FAIL: {failures} differences from {args.release}'s patched copy")
         sys.exit(1)
-    print(f"FOLD CHECK PASS: the tree equals {args.release}'s patched copy ({len(patches)} patches)")
+    which = f"the tree of {args.tree}" if args.tree else "the tree"
+    print(f"FOLD CHECK PASS: {which} equals {args.release}'s patched copy ({len(patches)} patches)")
 
 
 if __name__ == "__main__":
