@@ -129,13 +129,15 @@ the state of the solver.
 3.2 Resets
 ----------
 
-While axi_rst_n is low all AXI outputs are low. While the core reset is seen
-in the AXI domain, AWREADY, WREADY and ARREADY are low, and an access that was
-taken before the core reset and not yet answered receives SLVERR. A response
-already offered stays until it is taken. An access in the first cycle after
-either reset ends is taken normally. After axi_rst_n
-rises, its synchronizer holds the slave for two rising edges of axi_clk, and
-the ready of an access already waiting rises at the third.
+While axi_rst_n is low all AXI outputs are low. AWREADY, WREADY and ARREADY
+are low from the second rising edge of axi_clk after rst_n asserts, and can
+rise again from the fourth after its release. An access that is not yet
+answered when rst_n asserts receives SLVERR with zero data, and so does one
+that a ready still high at the second edge accepts. A response already
+offered stays until it is taken. An access in the first cycle after either
+reset ends is taken normally. After axi_rst_n rises, its synchronizer holds
+the slave for two rising edges of axi_clk, and the ready of an access already
+waiting rises at the third.
 
 3.3 Solver accesses
 -------------------

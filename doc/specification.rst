@@ -668,23 +668,33 @@ synchronizer. Scan shift runs at 20 MHz on both clock ports.
 
 rst_n resets the clk domain and axi_rst_n the axi_clk domain. Each is asserted
 asynchronously and released through a two-stage synchronizer in its domain.
+rst_n has a second synchronizer on axi_clk, which gives the AXI slave its view
+of the core reset.
 
 * rst_n alone: every clk register at plumbago is reset and the solver is held
   in reset. The power controller returns to OFF, which asserts isolation and
-  drops rail_req. The AXI slave keeps running: while the core reset is seen,
-  AWREADY, WREADY and ARREADY stay low, and an access that was accepted before
-  the reset and not yet answered receives SLVERR. A response already offered
-  stays until it is taken.
+  drops rail_req. The AXI slave keeps running. AWREADY, WREADY and ARREADY
+  are low from the second rising edge of axi_clk after rst_n asserts, and can
+  rise again from the fourth after its release. An access that is not yet
+  answered when rst_n asserts receives SLVERR with zero data, and so does one
+  that a ready still high at the second edge accepts. A response already
+  offered stays until it is taken.
 * axi_rst_n alone: the AXI slave is reset and drops every valid and ready.
   The clk side takes an access at the first clk edge after the AXI handshake
   that accepts it, or later if a solver access cut off by an earlier
-  axi_rst_n is still running. An access taken before axi_rst_n asserts is
-  completed on clk and its response is dropped, and an access not yet taken
-  is dropped without effect. The clk domain, the solver and the sample port
+  axi_rst_n is still running. An access that the clk side takes up to the
+  first rising edge of axi_clk after axi_rst_n asserts is completed on clk
+  and its response is dropped, and an access not taken by then is dropped
+  without effect. The clk domain, the solver and the sample port
   keep running.
 
-The handshake registers between the two clocks are reset by either reset, so
-that neither side sees a stale request after the other's reset.
+The registers that pass an access between the two clocks (request and
+acknowledge toggles, staging registers, response and read data) are never
+cleared asynchronously. They clear on a clock edge once the reset has been
+seen at two edges, so the other clock never samples one of them half
+cleared. While one side is in reset, the other side's toggle follows its own,
+so that neither side sees a stale request after the other's reset. The AXI
+outputs are held low from the assertion of axi_rst_n, ahead of that clear.
 
 6.3 Power sequencing
 --------------------
