@@ -1,0 +1,825 @@
+// ===========================================================================
+// tb.sv : host path across a reset of one domain
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module bench #(
+  parameter string   ORDER          = "equal delays",
+  parameter realtime CLK_SIDE_DELAY = 0.2,
+  parameter realtime AXI_SIDE_DELAY = 0.2,
+  parameter realtime STAGING_DELAY  = 0.2
+) (
+  input  logic clk,
+  input  logic axi_clk,
+  output int   passed,
+  output int   failed,
+  output logic done
+);
+  import plumbago_pkg::*;
+
+  localparam realtime SYNC_DELAY = 0.2;
+  localparam longint  AXI_PERIOD = 14814;
+  localparam int      TIMEOUT    = 64;
+  localparam int      READY_WAIT = 2;
+
+  localparam logic [15:0] ADDR_ID         = 16'h0000;
+  localparam logic [15:0] ADDR_FAULT      = 16'h000C;
+  localparam logic [15:0] ADDR_CTRL       = 16'h0100;
+  localparam logic [15:0] ADDR_STATE0     = 16'h0120;
+  localparam logic [15:0] ADDR_STATE1     = 16'h0124;
+  localparam logic [15:0] ADDR_STATE2     = 16'h0128;
+  localparam logic [31:0] ID_VALUE        = 32'h504C_4D01;
+
+  typedef struct packed {
+    logic        write;
+    logic [13:0] addr;
+    logic [31:0] data;
+  } access_t;
+
+  typedef enum logic [1:0] {
+    TOP_POWER_CTRL = 2'd1,
+    TOP_FAULT      = 2'd2,
+    TOP_IRQ_ENABLE = 2'd3
+  } top_kind_t;
+
+  typedef struct packed {
+    top_kind_t kind;
+    logic      data;
+  } top_write_t;
+
+  logic        rst_n;
+  logic        axi_rst_n;
+  logic        core_rst_n;
+
+  logic [15:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+
+  logic        on_write;
+  logic        on_wdata;
+  logic        fault_clear;
+  logic        irq_enable_write;
+  logic        irq_enable_wdata;
+
+  logic        host_valid;
+  logic        host_write;
+  logic [13:0] host_addr;
+  logic [31:0] host_wdata;
+  logic        host_done;
+  logic [31:0] host_rdata;
+
+  host_path #(
+    .SYNC_DELAY     (SYNC_DELAY),
+    .CLK_SIDE_DELAY (CLK_SIDE_DELAY),
+    .AXI_SIDE_DELAY (AXI_SIDE_DELAY),
+    .STAGING_DELAY  (STAGING_DELAY)
+  ) u_path (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .axi_clk            (axi_clk),
+    .axi_rst_n          (axi_rst_n),
+    .s_axi_awaddr       (s_axi_awaddr),
+    .s_axi_awvalid      (s_axi_awvalid),
+    .s_axi_awready      (s_axi_awready),
+    .s_axi_wdata        (s_axi_wdata),
+    .s_axi_wstrb        (s_axi_wstrb),
+    .s_axi_wvalid       (s_axi_wvalid),
+    .s_axi_wready       (s_axi_wready),
+    .s_axi_bresp        (s_axi_bresp),
+    .s_axi_bvalid       (s_axi_bvalid),
+    .s_axi_bready       (s_axi_bready),
+    .s_axi_araddr       (s_axi_araddr),
+    .s_axi_arvalid      (s_axi_arvalid),
+    .s_axi_arready      (s_axi_arready),
+    .s_axi_rdata        (s_axi_rdata),
+    .s_axi_rresp        (s_axi_rresp),
+    .s_axi_rvalid       (s_axi_rvalid),
+    .s_axi_rready       (s_axi_rready),
+    .core_rst_n         (core_rst_n),
+    .on_write           (on_write),
+    .on_wdata           (on_wdata),
+    .fault_clear        (fault_clear),
+    .irq_enable_write   (irq_enable_write),
+    .irq_enable_wdata   (irq_enable_wdata),
+    .power_on           (1'b1),
+    .rail_lost          (1'b0),
+    .irq_enable         (1'b0),
+    .power_state        (PWR_ON),
+    .rail_good_sync     (1'b1),
+    .isolation          (1'b0),
+    .power_solver_reset (1'b0),
+    .rail_req           (1'b1),
+    .solver_on          (1'b1),
+    .host_valid         (host_valid),
+    .host_write         (host_write),
+    .host_addr          (host_addr),
+    .host_wdata         (host_wdata),
+    .host_done          (host_done),
+    .host_rdata         (host_rdata),
+    .host_error         (1'b0)
+  );
+
+  // ==========================================================================
+  // Bookkeeping
+  // ==========================================================================
+
+  string      point;
+  int         point_errors;
+  bit         armed;
+
+  access_t    accepted[$];
+  access_t    solver_seen[$];
+  top_write_t top_seen[$];
+  bit         outstanding[$];
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic void fail(string what);
+    point_errors++;
+    if (point_errors <= 3)
+      $display("host_reset: FAIL %s, %s: %s", point, ORDER, what);
+  endfunction
+
+  function automatic string resp_name(logic [1:0] resp);
+    case (resp)
+      RESP_OKAY:   return "OKAY";
+      RESP_SLVERR: return "SLVERR";
+      RESP_DECERR: return "DECERR";
+      2'b01:       return "EXOKAY";
+      default:     return $sformatf("%b", resp);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] solver_data(logic [13:0] addr);
+    return {14'h1695, addr, 4'hC};
+  endfunction
+
+  function automatic string describe(access_t access);
+    if (access.write)
+      return $sformatf("write of 0x%08h to 0x%04h", access.data, {access.addr, 2'b00});
+    return $sformatf("read of 0x%04h", {access.addr, 2'b00});
+  endfunction
+
+  function automatic string top_name(top_write_t entry);
+    case (entry.kind)
+      TOP_POWER_CTRL: return $sformatf("POWER_CTRL write (on_write, ON = %0d)", entry.data);
+      TOP_FAULT:      return "FAULT clear (fault_clear)";
+      default:        return $sformatf("IRQ_ENABLE write (irq_enable_write, %0d)", entry.data);
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Solver host port
+  // ==========================================================================
+
+  logic        solver_rst_n;
+  int          solver_latency;
+  int          solver_count;
+  logic        solver_write;
+  logic [13:0] solver_addr;
+
+  assign #(CLK_SIDE_DELAY) solver_rst_n = core_rst_n;
+
+  // Held in reset with the core, which drops an access in flight
+  always @(posedge clk or negedge solver_rst_n) begin
+    if (!solver_rst_n) begin
+      solver_count <= 0;
+      host_done    <= 1'b0;
+      host_rdata   <= '0;
+    end else begin
+      host_done  <= 1'b0;
+      host_rdata <= '0;
+      if (host_valid) begin
+        solver_count <= solver_latency;
+        solver_write <= host_write;
+        solver_addr  <= host_addr;
+      end else if (solver_count == 1) begin
+        solver_count <= 0;
+        host_done    <= 1'b1;
+        host_rdata   <= solver_write ? 32'd0 : solver_data(solver_addr);
+      end else if (solver_count > 1) begin
+        solver_count <= solver_count - 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Recorders
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (armed) begin
+      if (host_valid === 1'b1)
+        solver_seen.push_back('{host_write, host_addr, host_write ? host_wdata : 32'd0});
+      if (on_write === 1'b1)
+        top_seen.push_back('{TOP_POWER_CTRL, on_wdata});
+      if (fault_clear === 1'b1)
+        top_seen.push_back('{TOP_FAULT, 1'b1});
+      if (irq_enable_write === 1'b1)
+        top_seen.push_back('{TOP_IRQ_ENABLE, irq_enable_wdata});
+      if (host_valid === 1'bx || on_write === 1'bx || fault_clear === 1'bx || irq_enable_write === 1'bx)
+        fail("unknown strobe toward the solver or the always-on registers");
+    end
+  end
+
+  // Every solver access and always-on write must belong to an accepted access,
+  // in order, each at most once
+  function automatic void check_records();
+    top_write_t expected[$];
+    int         next;
+    int         found;
+
+    next = 0;
+    foreach (solver_seen[i]) begin
+      found = -1;
+      for (int j = next; j < accepted.size(); j++)
+        if (accepted[j].addr[13:6] != 0 && accepted[j] == solver_seen[i]) begin
+          found = j;
+          break;
+        end
+      if (found < 0)
+        fail($sformatf("solver received a %s that no accepted access accounts for", describe(solver_seen[i])));
+      else
+        next = found + 1;
+    end
+
+    foreach (accepted[i])
+      if (accepted[i].write && accepted[i].addr[13:6] == 0)
+        case (accepted[i].addr[5:0])
+          6'd1: expected.push_back('{TOP_POWER_CTRL, accepted[i].data[0]});
+          6'd3: if (accepted[i].data[0]) expected.push_back('{TOP_FAULT, 1'b1});
+          6'd4: expected.push_back('{TOP_IRQ_ENABLE, accepted[i].data[0]});
+          default: ;
+        endcase
+
+    next = 0;
+    foreach (top_seen[i]) begin
+      found = -1;
+      for (int j = next; j < expected.size(); j++)
+        if (expected[j] == top_seen[i]) begin
+          found = j;
+          break;
+        end
+      if (found < 0)
+        fail($sformatf("%s that no accepted access accounts for", top_name(top_seen[i])));
+      else
+        next = found + 1;
+    end
+
+    if (outstanding.size() != 0)
+      fail($sformatf("%0d accepted access(es) never answered", outstanding.size()));
+  endfunction
+
+  // ==========================================================================
+  // Port checks
+  // ==========================================================================
+
+  longint core_fall;
+  longint core_arrival;
+  longint core_release;
+  longint rvalid_rise;
+  int     core_edges;
+  int     release_edges;
+  bit     core_ready_check;
+  bit     axi_reset_seen;
+  bit     held_b;
+  bit     held_r;
+  logic [1:0]  held_bresp;
+  logic [1:0]  held_rresp;
+  logic [31:0] held_rdata;
+
+  always @(negedge axi_rst_n) begin
+    axi_reset_seen = 1'b1;
+    outstanding.delete();
+  end
+
+  always @(posedge s_axi_rvalid)
+    if (rvalid_rise < 0)
+      rvalid_rise = now_ps();
+
+  always @(posedge axi_clk) begin
+    if (armed) begin
+      if (held_b && !axi_reset_seen && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== held_bresp))
+        fail($sformatf("write response %s changed to BVALID %b %s before it was taken",
+                       resp_name(held_bresp), s_axi_bvalid, resp_name(s_axi_bresp)));
+      if (held_r && !axi_reset_seen
+          && (s_axi_rvalid !== 1'b1 || s_axi_rresp !== held_rresp || s_axi_rdata !== held_rdata))
+        fail($sformatf("read response %s 0x%08h changed to RVALID %b %s 0x%08h before it was taken",
+                       resp_name(held_rresp), held_rdata, s_axi_rvalid, resp_name(s_axi_rresp), s_axi_rdata));
+
+      if (s_axi_awready !== s_axi_wready)
+        fail($sformatf("AWREADY %b and WREADY %b differ", s_axi_awready, s_axi_wready));
+      if (core_ready_check && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
+        if (rst_n === 1'b0)
+          fail($sformatf("AWREADY %b WREADY %b ARREADY %b after the edge %0d after the core reset reached the AXI side",
+                         s_axi_awready, s_axi_wready, s_axi_arready, core_edges));
+        else
+          fail($sformatf("AWREADY %b WREADY %b ARREADY %b after the edge %0d after rst_n rose, expected low until the fourth",
+                         s_axi_awready, s_axi_wready, s_axi_arready, release_edges));
+      end
+
+      if (s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wvalid && s_axi_wready === 1'b1) begin
+        accepted.push_back('{1'b1, s_axi_awaddr[15:2], s_axi_wdata});
+        outstanding.push_back(1'b1);
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        accepted.push_back('{1'b0, s_axi_araddr[15:2], 32'd0});
+        outstanding.push_back(1'b0);
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        if (outstanding.size() == 0 || outstanding[0] != 1'b1)
+          fail($sformatf("write response %s with no accepted write", resp_name(s_axi_bresp)));
+        else
+          void'(outstanding.pop_front());
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        if (outstanding.size() == 0 || outstanding[0] != 1'b0)
+          fail($sformatf("read response %s 0x%08h with no accepted read", resp_name(s_axi_rresp), s_axi_rdata));
+        else
+          void'(outstanding.pop_front());
+      end
+    end
+
+    held_b     = s_axi_bvalid === 1'b1 && !s_axi_bready;
+    held_bresp = s_axi_bresp;
+    held_r     = s_axi_rvalid === 1'b1 && !s_axi_rready;
+    held_rresp = s_axi_rresp;
+    held_rdata = s_axi_rdata;
+
+    axi_reset_seen = !axi_rst_n;
+
+    // Readies low from the second edge after the core reset reaches the AXI
+    // side until the fourth after rst_n rises
+    if (rst_n === 1'b0 && now_ps() > core_arrival)
+      core_edges++;
+    if (rst_n === 1'b1 && now_ps() > core_release)
+      release_edges++;
+    core_ready_check = core_edges >= 2 && release_edges < 4;
+  end
+
+  // Every AXI output low while axi_rst_n is low, past the tree's delay
+  logic axi_rst_late_n;
+
+  assign #(SYNC_DELAY + STAGING_DELAY + 0.05) axi_rst_late_n = axi_rst_n;
+
+  always @(axi_rst_late_n or s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_bresp
+           or s_axi_arready or s_axi_rvalid or s_axi_rresp or s_axi_rdata)
+    if (armed && axi_rst_n === 1'b0 && axi_rst_late_n === 1'b0
+        && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
+            s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata} !== '0)
+      fail("an AXI output is not low while axi_rst_n is low");
+
+  // ==========================================================================
+  // Master
+  // ==========================================================================
+
+  longint ar_edge;
+  longint b_edge;
+
+  task automatic wait_until(longint when);
+    if (when > now_ps())
+      #((when - now_ps()) / 1000.0);
+  endtask
+
+  task automatic master_idle();
+    s_axi_awaddr  = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata   = '0;
+    s_axi_wstrb   = '0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_araddr  = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+  endtask
+
+  // Responses are taken READY_WAIT cycles after they are offered, so that
+  // an offered response is seen to hold
+  task automatic write_access(input logic [15:0] addr, input logic [31:0] data,
+                              output logic [1:0] resp, output bit answered);
+    int waited;
+
+    answered = 1'b0;
+    resp     = 'x;
+    @(posedge axi_clk);
+    #1;
+    s_axi_awaddr  = addr;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+    end while (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1) && waited < TIMEOUT);
+    b_edge = now_ps();
+    #1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    if (waited >= TIMEOUT) begin
+      fail($sformatf("write of 0x%08h to 0x%04h never accepted", data, addr));
+      return;
+    end
+
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+    end while (s_axi_bvalid !== 1'b1 && waited < TIMEOUT);
+    if (s_axi_bvalid !== 1'b1)
+      return;
+    repeat (READY_WAIT) @(posedge axi_clk);
+    #1 s_axi_bready = 1'b1;
+    @(posedge axi_clk);
+    b_edge   = now_ps();
+    resp     = s_axi_bresp;
+    answered = s_axi_bvalid === 1'b1;
+    #1 s_axi_bready = 1'b0;
+  endtask
+
+  task automatic read_access(input logic [15:0] addr, output logic [1:0] resp,
+                             output logic [31:0] data, output bit answered);
+    int waited;
+
+    answered = 1'b0;
+    resp     = 'x;
+    data     = 'x;
+    @(posedge axi_clk);
+    #1;
+    s_axi_araddr  = addr;
+    s_axi_arvalid = 1'b1;
+
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+    end while (s_axi_arready !== 1'b1 && waited < TIMEOUT);
+    rvalid_rise = -1;
+    ar_edge     = now_ps();
+    #1 s_axi_arvalid = 1'b0;
+    if (waited >= TIMEOUT) begin
+      fail($sformatf("read of 0x%04h never accepted", addr));
+      return;
+    end
+
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+    end while (s_axi_rvalid !== 1'b1 && waited < TIMEOUT);
+    if (s_axi_rvalid !== 1'b1)
+      return;
+    repeat (READY_WAIT) @(posedge axi_clk);
+    #1 s_axi_rready = 1'b1;
+    @(posedge axi_clk);
+    resp     = s_axi_rresp;
+    data     = s_axi_rdata;
+    answered = s_axi_rvalid === 1'b1;
+    #1 s_axi_rready = 1'b0;
+  endtask
+
+  task automatic write_expect(input logic [15:0] addr, input logic [31:0] data, input logic [1:0] expected);
+    logic [1:0] resp;
+    bit         answered;
+
+    write_access(addr, data, resp, answered);
+    if (!answered)
+      fail($sformatf("write of 0x%08h to 0x%04h never answered", data, addr));
+    else if (resp !== expected)
+      fail($sformatf("write of 0x%08h to 0x%04h answered %s, expected %s",
+                     data, addr, resp_name(resp), resp_name(expected)));
+  endtask
+
+  task automatic read_expect(input logic [15:0] addr, input logic [1:0] expected, input logic [31:0] value);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    bit          answered;
+
+    read_access(addr, resp, data, answered);
+    if (!answered)
+      fail($sformatf("read of 0x%04h never answered", addr));
+    else if (resp !== expected || data !== value)
+      fail($sformatf("read of 0x%04h answered %s 0x%08h, expected %s 0x%08h",
+                     addr, resp_name(resp), data, resp_name(expected), value));
+  endtask
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  task automatic full_reset();
+    @(posedge axi_clk);
+    #2;
+    master_idle();
+    core_fall    = now_ps();
+    core_arrival = core_fall + longint'((SYNC_DELAY + AXI_SIDE_DELAY) * 1000.0);
+    core_edges   = 0;
+    rst_n        = 1'b0;
+    axi_rst_n    = 1'b0;
+    repeat (5) @(posedge axi_clk);
+    #2;
+    core_release  = now_ps();
+    release_edges = 0;
+    rst_n         = 1'b1;
+    axi_rst_n     = 1'b1;
+    repeat (5) @(posedge axi_clk);
+    #1;
+    accepted.delete();
+    solver_seen.delete();
+    top_seen.delete();
+    outstanding.delete();
+    solver_latency = 3;
+  endtask
+
+  // Case 1: rst_n alone while a solver read waits. The core reset falls at
+  // the axi_clk edge `edges` after the read's handshake plus `offset` ps,
+  // and a write is presented from the next edge. A negative `edges` runs
+  // the sequence without the reset.
+  int response_edges;
+
+  task automatic core_reset_case(input int edges, input longint offset);
+    logic [1:0]  cut_resp;
+    logic [31:0] cut_data;
+    bit          cut_answered;
+    logic [1:0]  write_resp;
+    bit          write_answered;
+    logic [31:0] expected_data;
+    string       offered;
+
+    full_reset();
+    read_expect(ADDR_STATE0, RESP_OKAY, solver_data(ADDR_STATE0[15:2]));
+    read_expect(ADDR_STATE2, RESP_OKAY, solver_data(ADDR_STATE2[15:2]));
+    solver_latency = 14;
+    ar_edge        = -1;
+
+    fork
+      read_access(ADDR_STATE1, cut_resp, cut_data, cut_answered);
+
+      if (edges >= 0) begin
+        wait (ar_edge >= 0);
+        wait_until(ar_edge + edges * AXI_PERIOD + offset);
+        core_fall    = now_ps();
+        core_arrival = core_fall + longint'((SYNC_DELAY + AXI_SIDE_DELAY) * 1000.0);
+        core_edges   = 0;
+        rst_n        = 1'b0;
+        repeat (6) @(posedge axi_clk);
+        #2;
+        core_release  = now_ps();
+        release_edges = 0;
+        rst_n         = 1'b1;
+      end
+
+      if (edges >= 0) begin
+        wait (rst_n === 1'b0);
+        write_access(ADDR_STATE1, 32'h0000_0777, write_resp, write_answered);
+      end
+    join
+    solver_latency = 3;
+
+    if (edges < 0) begin
+      response_edges = int'((rvalid_rise - ar_edge) / AXI_PERIOD);
+      if (!cut_answered || cut_resp !== RESP_OKAY || cut_data !== solver_data(ADDR_STATE1[15:2]))
+        fail("slow read without a reset not answered OKAY with its data");
+      return;
+    end
+
+    // A response offered before the core reset reaches the AXI side may
+    // still be the solver's own
+    expected_data = solver_data(ADDR_STATE1[15:2]);
+
+    if (rvalid_rise < core_fall)
+      offered = $sformatf("offered %0.3f ns before rst_n fell", (core_fall - rvalid_rise) / 1000.0);
+    else
+      offered = $sformatf("offered %0.3f ns after rst_n fell", (rvalid_rise - core_fall) / 1000.0);
+
+    if (!cut_answered)
+      fail("read of 0x0124 cut off by the core reset never answered");
+    else if (rvalid_rise < core_fall) begin
+      if (cut_resp !== RESP_OKAY || cut_data !== expected_data)
+        fail($sformatf("read of 0x0124 answered %s 0x%08h (%s), expected OKAY 0x%08h",
+                       resp_name(cut_resp), cut_data, offered, expected_data));
+    end else if (rvalid_rise <= core_arrival) begin
+      if (!(cut_resp === RESP_SLVERR && cut_data === 32'd0)
+          && !(cut_resp === RESP_OKAY && cut_data === expected_data))
+        fail($sformatf("read of 0x0124 answered %s 0x%08h (%s), expected SLVERR 0 or OKAY 0x%08h",
+                       resp_name(cut_resp), cut_data, offered, expected_data));
+    end else if (cut_resp !== RESP_SLVERR || cut_data !== 32'd0)
+      fail($sformatf("read of 0x0124 answered %s 0x%08h (%s), expected SLVERR 0",
+                     resp_name(cut_resp), cut_data, offered));
+
+    if (!write_answered)
+      fail("write presented during the core reset never answered");
+    else if (write_resp !== RESP_OKAY)
+      fail($sformatf("write presented during the core reset answered %s, expected OKAY", resp_name(write_resp)));
+
+    read_expect(ADDR_STATE2, RESP_OKAY, solver_data(ADDR_STATE2[15:2]));
+    repeat (8) @(posedge axi_clk);
+    check_records();
+  endtask
+
+  // Case 2: axi_rst_n alone after a completed write, `offset` ps from the
+  // axi_clk edge four cycles after the write's response was taken
+  task automatic axi_reset_case(input bit fault, input longint offset);
+    full_reset();
+    if (fault)
+      write_expect(ADDR_FAULT, 32'h0000_0001, RESP_OKAY);
+    else
+      write_expect(ADDR_CTRL, 32'h0000_0002, RESP_OKAY);
+
+    wait_until(b_edge + 4 * AXI_PERIOD + offset);
+    axi_rst_n = 1'b0;
+    repeat (4) @(posedge axi_clk);
+    #2 axi_rst_n = 1'b1;
+    repeat (4) @(posedge axi_clk);
+
+    if (fault)
+      read_expect(ADDR_ID, RESP_OKAY, ID_VALUE);
+    else
+      read_expect(ADDR_STATE2, RESP_OKAY, solver_data(ADDR_STATE2[15:2]));
+    repeat (8) @(posedge axi_clk);
+    check_records();
+  endtask
+
+  task automatic finish_point();
+    if (point_errors == 0)
+      passed++;
+    else
+      failed++;
+  endtask
+
+  // ==========================================================================
+  // Sweep
+  // ==========================================================================
+
+  // Reset times in ps from an axi_clk edge: 0.1 ns steps around the edge and
+  // around the clk edge between, and points across the rest of the period
+  longint offsets[$];
+
+  initial begin
+    passed = 0;
+    failed = 0;
+    done   = 1'b0;
+    armed  = 1'b0;
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    core_fall    = 0;
+    core_arrival = 0;
+    core_release = 0;
+    core_edges   = 0;
+    release_edges = 0;
+    rvalid_rise  = -1;
+    solver_latency = 3;
+    master_idle();
+
+    for (longint step = -1000; step <= 1000; step += 100)
+      offsets.push_back(step);
+    for (longint step = 6400; step <= 8400; step += 100)
+      offsets.push_back(step);
+    for (longint step = 2000; step <= 13000; step += 1000)
+      if (step < 6000 || step > 9000)
+        offsets.push_back(step);
+
+    point = "start";
+    full_reset();
+    armed = 1'b1;
+
+    point        = "case 1 without reset";
+    point_errors = 0;
+    core_reset_case(-1, 0);
+    finish_point();
+
+    foreach (offsets[i]) begin
+      point        = $sformatf("case 1 offset %0.1f ns from wait edge 3", offsets[i] / 1000.0);
+      point_errors = 0;
+      core_reset_case(3, offsets[i]);
+      finish_point();
+    end
+
+    for (longint step = -1000; step <= 1000; step += 100) begin
+      point        = $sformatf("case 1 offset %0.1f ns from response edge %0d", step / 1000.0, response_edges);
+      point_errors = 0;
+      core_reset_case(response_edges, step);
+      finish_point();
+    end
+
+    foreach (offsets[i]) begin
+      point        = $sformatf("case 2 CTRL offset %0.1f ns", offsets[i] / 1000.0);
+      point_errors = 0;
+      axi_reset_case(1'b0, offsets[i]);
+      finish_point();
+    end
+
+    foreach (offsets[i]) begin
+      point        = $sformatf("case 2 FAULT offset %0.1f ns", offsets[i] / 1000.0);
+      point_errors = 0;
+      axi_reset_case(1'b1, offsets[i]);
+      finish_point();
+    end
+
+    $display("host_reset: %s: %0d passed, %0d failed", ORDER, passed, failed);
+    done = 1'b1;
+  end
+
+endmodule
+
+module tb;
+
+  logic clk;
+  logic axi_clk;
+  int   passed [6];
+  int   failed [6];
+  logic done [6];
+
+  // axi_clk rises on every second rising edge of clk
+  initial begin
+    clk     = 1'b0;
+    axi_clk = 1'b0;
+    #1;
+    forever begin
+      clk     = 1'b1;
+      axi_clk = ~axi_clk;
+      #3.704;
+      clk = 1'b0;
+      #3.703;
+    end
+  end
+
+  bench #(
+    .ORDER ("equal delays")
+  ) u_equal (.clk(clk), .axi_clk(axi_clk), .passed(passed[0]), .failed(failed[0]), .done(done[0]));
+
+  bench #(
+    .ORDER          ("clk side late 0.2"),
+    .CLK_SIDE_DELAY (0.4)
+  ) u_clk_late (.clk(clk), .axi_clk(axi_clk), .passed(passed[1]), .failed(failed[1]), .done(done[1]));
+
+  bench #(
+    .ORDER          ("AXI side late 0.2"),
+    .AXI_SIDE_DELAY (0.4),
+    .STAGING_DELAY  (0.4)
+  ) u_axi_late (.clk(clk), .axi_clk(axi_clk), .passed(passed[2]), .failed(failed[2]), .done(done[2]));
+
+  bench #(
+    .ORDER          ("staging late 0.2"),
+    .STAGING_DELAY  (0.4)
+  ) u_staging_late (.clk(clk), .axi_clk(axi_clk), .passed(passed[3]), .failed(failed[3]), .done(done[3]));
+
+  bench #(
+    .ORDER          ("clk side and staging late 0.2"),
+    .CLK_SIDE_DELAY (0.4),
+    .STAGING_DELAY  (0.4)
+  ) u_clk_staging_late (.clk(clk), .axi_clk(axi_clk), .passed(passed[4]), .failed(failed[4]), .done(done[4]));
+
+  bench #(
+    .ORDER          ("staging first, AXI side 0.2 later, clk side 0.4 later"),
+    .STAGING_DELAY  (0.2),
+    .AXI_SIDE_DELAY (0.4),
+    .CLK_SIDE_DELAY (0.6)
+  ) u_staging_first (.clk(clk), .axi_clk(axi_clk), .passed(passed[5]), .failed(failed[5]), .done(done[5]));
+
+  int total_passed;
+  int total_failed;
+
+  initial begin
+    wait (done[0] === 1'b1 && done[1] === 1'b1 && done[2] === 1'b1
+          && done[3] === 1'b1 && done[4] === 1'b1 && done[5] === 1'b1);
+    total_passed = 0;
+    total_failed = 0;
+    foreach (passed[i]) begin
+      total_passed += passed[i];
+      total_failed += failed[i];
+    end
+    $display("host_reset: %0d passed, %0d failed", total_passed, total_failed);
+    if (total_failed != 0)
+      $error("host_reset: %0d sweep points failed", total_failed);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #5ms;
+    $display("host_reset: FAIL watchdog: the sweep did not finish");
+    $error("host_reset: watchdog");
+    $finish;
+  end
+
+endmodule
