@@ -30,7 +30,7 @@ picture:     solver-picture
 
 ci-flow: solver-place solver-check
 
-ci: fold-check function model-check sram-model budget-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop \
+ci: fold-check function model-check sram-model host-reset budget-check ci-flow solver-equivalence floorplan-check-test flow-checks-test early xprop \
 	lint lint-test halt-variant-ci
 
 # ---------------------------------------------------------------------------
@@ -75,7 +75,7 @@ own-checks:
 # Function: testbench, mutants, model
 # ---------------------------------------------------------------------------
 
-.PHONY: function model-check xprop isolation bist-sim sram-model
+.PHONY: function model-check xprop isolation bist-sim sram-model host-reset
 
 # The testbench and the mutants, judged by the sign-off command
 function:
@@ -111,6 +111,12 @@ lint-test:
 # copy without write-through, which must fail.
 sram-model:
 	tests/unit/sram_model/run.sh $(if $(BAD),--bad)
+
+# The AXI slave, host bridge and reset synchronizers with unequal reset tree
+# delays, through a reset of either domain alone. BAD=1 runs the release
+# before the reset mend, which must fail.
+host-reset:
+	tests/unit/host_reset/run.sh $(if $(BAD),--before)
 
 # Wrong variants of HALT_SAT (specification, section 2.5), in tests/halt_variants.
 # Each applies to a copy of the tree, and the testbench's run test=halt must
