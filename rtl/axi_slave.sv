@@ -50,6 +50,7 @@ module axi_slave
   state_t      state_q;
   logic        rst_q;
   logic        core_rst_q;
+  logic        core_up;
   logic        cut_q;
   logic        write_ready_q;
   logic        read_ready_q;
@@ -70,13 +71,15 @@ module axi_slave
   // synchronously, and only once the registered copy of the reset has
   // fallen too, so that no edge samples a clear half done: the first edge
   // after rst_n falls sees rst_q still high, and the next sees both low.
-  // The release is not delayed, since rst_n itself rises on an edge.
+  // The release is not delayed, since rst_n itself rises on an edge. The
+  // core reset's view for the readies is formed the same way.
   always_ff @(posedge clk) begin
     rst_q      <= rst_n;
     core_rst_q <= core_rst_n;
   end
 
   assign clear     = ~rst_n & ~rst_q;
+  assign core_up   = core_rst_n | core_rst_q;
   assign core_down = ~core_rst_q;
 
   // Handshakes
@@ -100,10 +103,10 @@ module axi_slave
     end else begin
       case (state_q)
         IDLE: begin
-          if (core_rst_q & s_axi_awvalid & s_axi_wvalid) begin
+          if (core_up & s_axi_awvalid & s_axi_wvalid) begin
             write_ready_q <= 1'b1;
             state_q       <= TAKE_WRITE;
-          end else if (core_rst_q & s_axi_arvalid) begin
+          end else if (core_up & s_axi_arvalid) begin
             read_ready_q <= 1'b1;
             state_q      <= TAKE_READ;
           end
