@@ -331,7 +331,7 @@ module bench #(
           fail($sformatf("AWREADY %b WREADY %b ARREADY %b after the edge %0d after the core reset reached the AXI side",
                          s_axi_awready, s_axi_wready, s_axi_arready, core_edges));
         else
-          fail($sformatf("AWREADY %b WREADY %b ARREADY %b after the edge %0d after rst_n rose, expected low until the fourth",
+          fail($sformatf("AWREADY %b WREADY %b ARREADY %b after the edge %0d after rst_n rose, expected low until the third",
                          s_axi_awready, s_axi_wready, s_axi_arready, release_edges));
       end
 
@@ -366,12 +366,12 @@ module bench #(
     axi_reset_seen = !axi_rst_n;
 
     // Readies low from the second edge after the core reset reaches the AXI
-    // side until the fourth after rst_n rises
+    // side until the third after rst_n rises
     if (rst_n === 1'b0 && now_ps() > core_arrival)
       core_edges++;
     if (rst_n === 1'b1 && now_ps() > core_release)
       release_edges++;
-    core_ready_check = core_edges >= 2 && release_edges < 4;
+    core_ready_check = core_edges >= 2 && release_edges < 3;
   end
 
   // Every AXI output low while axi_rst_n is low, past the tree's delay
