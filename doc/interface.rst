@@ -131,9 +131,11 @@ the state of the solver.
 
 While axi_rst_n is low all AXI outputs are low. AWREADY, WREADY and ARREADY
 are low from the second rising edge of axi_clk after rst_n asserts, and can
-rise again from the fourth after its release. An access that is not yet
+rise again from the third after its release. An access that is not yet
 answered when rst_n asserts receives SLVERR with zero data, and so does one
-that a ready still high at the second edge accepts. A response already
+that a ready still high at the second edge accepts. Where rst_n falls less
+than the clear delay of the AXI side's synchronizer and a setup time before
+the edge that offers an answer, the answer can be either. A response already
 offered stays until it is taken. An access in the first cycle after either
 reset ends is taken normally. After axi_rst_n rises, its synchronizer holds
 the slave for two rising edges of axi_clk, and the ready of an access already
