@@ -50,7 +50,10 @@ module bench #(
 
   logic        rst_n;
   logic        axi_rst_n;
+  logic        test_mode;
   logic        core_rst_n;
+  logic [2:0]  sync_rst_n_in;
+  logic [2:0]  sync_rst_n_out;
 
   logic [15:0] s_axi_awaddr;
   logic        s_axi_awvalid;
@@ -93,6 +96,7 @@ module bench #(
     .rst_n              (rst_n),
     .axi_clk            (axi_clk),
     .axi_rst_n          (axi_rst_n),
+    .test_mode          (test_mode),
     .s_axi_awaddr       (s_axi_awaddr),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
@@ -111,6 +115,8 @@ module bench #(
     .s_axi_rvalid       (s_axi_rvalid),
     .s_axi_rready       (s_axi_rready),
     .core_rst_n         (core_rst_n),
+    .sync_rst_n_in      (sync_rst_n_in),
+    .sync_rst_n_out     (sync_rst_n_out),
     .on_write           (on_write),
     .on_wdata           (on_wdata),
     .fault_clear        (fault_clear),
@@ -144,6 +150,8 @@ module bench #(
 
   access_t    accepted[$];
   access_t    solver_seen[$];
+  longint     solver_taken_at[$];
+  longint     solver_done_at[$];
   top_write_t top_seen[$];
   bit         outstanding[$];
 
@@ -226,8 +234,12 @@ module bench #(
 
   always @(posedge clk) begin
     if (armed) begin
-      if (host_valid === 1'b1)
+      if (host_valid === 1'b1) begin
         solver_seen.push_back('{host_write, host_addr, host_write ? host_wdata : 32'd0});
+        solver_taken_at.push_back(now_ps());
+      end
+      if (host_done === 1'b1)
+        solver_done_at.push_back(now_ps());
       if (on_write === 1'b1)
         top_seen.push_back('{TOP_POWER_CTRL, on_wdata});
       if (fault_clear === 1'b1)
@@ -295,6 +307,7 @@ module bench #(
   longint core_arrival;
   longint core_release;
   longint rvalid_rise;
+  longint bvalid_rise;
   int     core_edges;
   int     release_edges;
   bit     core_ready_check;
@@ -313,6 +326,22 @@ module bench #(
   always @(posedge s_axi_rvalid)
     if (rvalid_rise < 0)
       rvalid_rise = now_ps();
+
+  always @(posedge s_axi_bvalid)
+    if (bvalid_rise < 0)
+      bvalid_rise = now_ps();
+
+  // With test_mode high every synchronizer output follows its input
+  localparam string SYNC_NAMES [3] = '{"u_rst_core", "u_rst_axi", "u_rst_core_axi"};
+
+  always @(test_mode or sync_rst_n_in or sync_rst_n_out) begin
+    #0.001;
+    if (armed && test_mode === 1'b1)
+      foreach (SYNC_NAMES[i])
+        if (sync_rst_n_out[i] !== sync_rst_n_in[i])
+          fail($sformatf("%s gives rst_n_out %b for rst_n_in %b with test_mode high",
+                         SYNC_NAMES[i], sync_rst_n_out[i], sync_rst_n_in[i]));
+  end
 
   always @(posedge axi_clk) begin
     if (armed) begin
@@ -391,6 +420,7 @@ module bench #(
   // ==========================================================================
 
   longint ar_edge;
+  longint aw_edge;
   longint b_edge;
 
   task automatic wait_until(longint when);
@@ -431,7 +461,9 @@ module bench #(
       @(posedge axi_clk);
       waited++;
     end while (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1) && waited < TIMEOUT);
-    b_edge = now_ps();
+    bvalid_rise = -1;
+    aw_edge     = now_ps();
+    b_edge      = now_ps();
     #1;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid  = 1'b0;
@@ -530,6 +562,7 @@ module bench #(
     @(posedge axi_clk);
     #2;
     master_idle();
+    test_mode    = 1'b0;
     core_fall    = now_ps();
     core_arrival = core_fall + longint'((SYNC_DELAY + AXI_SIDE_DELAY) * 1000.0);
     core_edges   = 0;
@@ -545,38 +578,53 @@ module bench #(
     #1;
     accepted.delete();
     solver_seen.delete();
+    solver_taken_at.delete();
+    solver_done_at.delete();
     top_seen.delete();
     outstanding.delete();
     solver_latency = 3;
   endtask
 
-  // Case 1: rst_n alone while a solver read waits. The core reset falls at
-  // the axi_clk edge `edges` after the read's handshake plus `offset` ps,
-  // and a write is presented from the next edge. A negative `edges` runs
-  // the sequence without the reset.
-  int response_edges;
+  // Cases 1 and 3: rst_n alone while a solver read (case 1) or write (case
+  // 3) waits. The core reset falls at the axi_clk edge `edges` after the
+  // access's handshake plus `offset` ps, and the other kind of access to
+  // 0x0124 is presented from the next edge. A negative `edges` runs the
+  // sequence without the reset.
+  localparam logic [31:0] CUT_WDATA = 32'h0000_0555;
 
-  task automatic core_reset_case(input int edges, input longint offset);
+  int response_edges [2];
+
+  task automatic core_reset_case(input bit cut_write, input int edges, input longint offset);
     logic [1:0]  cut_resp;
     logic [31:0] cut_data;
     bit          cut_answered;
-    logic [1:0]  write_resp;
-    bit          write_answered;
+    logic [1:0]  other_resp;
+    logic [31:0] other_data;
+    bit          other_answered;
     logic [31:0] expected_data;
+    longint      handshake;
+    longint      offered_at;
+    string       name;
+    string       other_name;
     string       offered;
+    string       answer;
 
     full_reset();
     read_expect(ADDR_STATE0, RESP_OKAY, solver_data(ADDR_STATE0[15:2]));
     read_expect(ADDR_STATE2, RESP_OKAY, solver_data(ADDR_STATE2[15:2]));
     solver_latency = 14;
     ar_edge        = -1;
+    aw_edge        = -1;
 
     fork
-      read_access(ADDR_STATE1, cut_resp, cut_data, cut_answered);
+      if (cut_write)
+        write_access(ADDR_STATE1, CUT_WDATA, cut_resp, cut_answered);
+      else
+        read_access(ADDR_STATE1, cut_resp, cut_data, cut_answered);
 
       if (edges >= 0) begin
-        wait (ar_edge >= 0);
-        wait_until(ar_edge + edges * AXI_PERIOD + offset);
+        wait ((cut_write ? aw_edge : ar_edge) >= 0);
+        wait_until((cut_write ? aw_edge : ar_edge) + edges * AXI_PERIOD + offset);
         core_fall    = now_ps();
         core_arrival = core_fall + longint'((SYNC_DELAY + AXI_SIDE_DELAY) * 1000.0);
         core_edges   = 0;
@@ -590,46 +638,59 @@ module bench #(
 
       if (edges >= 0) begin
         wait (rst_n === 1'b0);
-        write_access(ADDR_STATE1, 32'h0000_0777, write_resp, write_answered);
+        if (cut_write)
+          read_access(ADDR_STATE1, other_resp, other_data, other_answered);
+        else
+          write_access(ADDR_STATE1, 32'h0000_0777, other_resp, other_answered);
       end
     join
     solver_latency = 3;
 
+    handshake  = cut_write ? aw_edge : ar_edge;
+    offered_at = cut_write ? bvalid_rise : rvalid_rise;
+    name       = cut_write ? "write to 0x0124" : "read of 0x0124";
+    other_name = cut_write ? "read" : "write";
+
+    // Writes answer with zero data, so the data compare holds for them too
+    expected_data = cut_write ? 32'd0 : solver_data(ADDR_STATE1[15:2]);
+    if (cut_write)
+      cut_data = 32'd0;
+    answer = cut_write ? resp_name(cut_resp) : $sformatf("%s 0x%08h", resp_name(cut_resp), cut_data);
+
     if (edges < 0) begin
-      response_edges = int'((rvalid_rise - ar_edge) / AXI_PERIOD);
-      if (!cut_answered || cut_resp !== RESP_OKAY || cut_data !== solver_data(ADDR_STATE1[15:2]))
-        fail("slow read without a reset not answered OKAY with its data");
+      response_edges[cut_write] = int'((offered_at - handshake) / AXI_PERIOD);
+      if (!cut_answered || cut_resp !== RESP_OKAY || cut_data !== expected_data)
+        fail($sformatf("slow %s without a reset answered %s, expected OKAY", name, answer));
       return;
     end
 
     // A response offered before the core reset reaches the AXI side may
     // still be the solver's own
-    expected_data = solver_data(ADDR_STATE1[15:2]);
-
-    if (rvalid_rise < core_fall)
-      offered = $sformatf("offered %0.3f ns before rst_n fell", (core_fall - rvalid_rise) / 1000.0);
+    if (offered_at < core_fall)
+      offered = $sformatf("offered %0.3f ns before rst_n fell", (core_fall - offered_at) / 1000.0);
     else
-      offered = $sformatf("offered %0.3f ns after rst_n fell", (rvalid_rise - core_fall) / 1000.0);
+      offered = $sformatf("offered %0.3f ns after rst_n fell", (offered_at - core_fall) / 1000.0);
 
     if (!cut_answered)
-      fail("read of 0x0124 cut off by the core reset never answered");
-    else if (rvalid_rise < core_fall) begin
+      fail($sformatf("%s cut off by the core reset never answered", name));
+    else if (offered_at < core_fall) begin
       if (cut_resp !== RESP_OKAY || cut_data !== expected_data)
-        fail($sformatf("read of 0x0124 answered %s 0x%08h (%s), expected OKAY 0x%08h",
-                       resp_name(cut_resp), cut_data, offered, expected_data));
-    end else if (rvalid_rise <= core_arrival) begin
+        fail($sformatf("%s answered %s (%s), expected OKAY%s", name, answer, offered,
+                       cut_write ? "" : $sformatf(" 0x%08h", expected_data)));
+    end else if (offered_at <= core_arrival) begin
       if (!(cut_resp === RESP_SLVERR && cut_data === 32'd0)
           && !(cut_resp === RESP_OKAY && cut_data === expected_data))
-        fail($sformatf("read of 0x0124 answered %s 0x%08h (%s), expected SLVERR 0 or OKAY 0x%08h",
-                       resp_name(cut_resp), cut_data, offered, expected_data));
+        fail($sformatf("%s answered %s (%s), expected SLVERR%s or OKAY%s", name, answer, offered,
+                       cut_write ? "" : " 0", cut_write ? "" : $sformatf(" 0x%08h", expected_data)));
     end else if (cut_resp !== RESP_SLVERR || cut_data !== 32'd0)
-      fail($sformatf("read of 0x0124 answered %s 0x%08h (%s), expected SLVERR 0",
-                     resp_name(cut_resp), cut_data, offered));
+      fail($sformatf("%s answered %s (%s), expected SLVERR%s", name, answer, offered, cut_write ? "" : " 0"));
 
-    if (!write_answered)
-      fail("write presented during the core reset never answered");
-    else if (write_resp !== RESP_OKAY)
-      fail($sformatf("write presented during the core reset answered %s, expected OKAY", resp_name(write_resp)));
+    if (!other_answered)
+      fail($sformatf("%s presented during the core reset never answered", other_name));
+    else if (other_resp !== RESP_OKAY
+             || (cut_write && other_data !== solver_data(ADDR_STATE1[15:2])))
+      fail($sformatf("%s presented during the core reset answered %s, expected OKAY",
+                     other_name, resp_name(other_resp)));
 
     read_expect(ADDR_STATE2, RESP_OKAY, solver_data(ADDR_STATE2[15:2]));
     repeat (8) @(posedge axi_clk);
@@ -659,6 +720,165 @@ module bench #(
     check_records();
   endtask
 
+  // Solver accesses of a kind and address seen by the solver stub
+  function automatic int solver_count_of(access_t access);
+    int count;
+
+    count = 0;
+    foreach (solver_seen[i])
+      if (solver_seen[i] == access)
+        count++;
+    return count;
+  endfunction
+
+  // Case 4: axi_rst_n `offset` ps after the handshake of a solver write,
+  // before the clk edge that takes it. The write must still reach the
+  // solver, once, and its response is dropped.
+  localparam logic [31:0] TAKE_WDATA = 32'h0000_0999;
+
+  task automatic axi_take_case(input longint offset);
+    logic [1:0] resp;
+    bit         answered;
+    access_t    write;
+    int         count;
+
+    full_reset();
+    aw_edge = -1;
+
+    fork
+      write_access(ADDR_STATE1, TAKE_WDATA, resp, answered);
+
+      begin
+        wait (aw_edge >= 0);
+        wait_until(aw_edge + offset);
+        axi_rst_n = 1'b0;
+        repeat (4) @(posedge axi_clk);
+        #2 axi_rst_n = 1'b1;
+      end
+    join
+
+    if (answered)
+      fail($sformatf("write cut by axi_rst_n answered %s, expected no response", resp_name(resp)));
+
+    write = '{1'b1, ADDR_STATE1[15:2], TAKE_WDATA};
+    count = solver_count_of(write);
+    if (count != 1)
+      fail($sformatf("solver received the write taken before axi_rst_n %0d times, expected once", count));
+
+    repeat (4) @(posedge axi_clk);
+    read_expect(ADDR_STATE2, RESP_OKAY, solver_data(ADDR_STATE2[15:2]));
+    repeat (8) @(posedge axi_clk);
+    check_records();
+  endtask
+
+  // Case 5: axi_rst_n while a solver write runs, `offset` ps from the second
+  // axi_clk edge after its handshake. A read presented after the release
+  // must wait for the write's host_done.
+  localparam int          LONG_LATENCY = 40;
+  localparam logic [31:0] LONG_WDATA   = 32'h0000_0bbb;
+
+  task automatic axi_running_case(input longint offset);
+    logic [1:0]  write_resp;
+    bit          write_answered;
+    logic [1:0]  read_resp;
+    logic [31:0] read_data;
+    bit          read_answered;
+    access_t     write;
+    access_t     read;
+    longint      write_taken;
+    longint      write_done;
+    longint      read_taken;
+
+    full_reset();
+    solver_latency = LONG_LATENCY;
+    aw_edge        = -1;
+
+    fork
+      write_access(ADDR_STATE1, LONG_WDATA, write_resp, write_answered);
+
+      begin
+        wait (aw_edge >= 0);
+        wait_until(aw_edge + 2 * AXI_PERIOD + offset);
+        axi_rst_n = 1'b0;
+        repeat (4) @(posedge axi_clk);
+        #2 axi_rst_n = 1'b1;
+        solver_latency = 3;
+        read_access(ADDR_STATE2, read_resp, read_data, read_answered);
+      end
+    join
+    solver_latency = 3;
+
+    if (write_answered)
+      fail($sformatf("write running at axi_rst_n answered %s, expected no response", resp_name(write_resp)));
+
+    write       = '{1'b1, ADDR_STATE1[15:2], LONG_WDATA};
+    read        = '{1'b0, ADDR_STATE2[15:2], 32'd0};
+    write_taken = -1;
+    read_taken  = -1;
+    write_done  = -1;
+    foreach (solver_seen[i]) begin
+      if (solver_seen[i] == write && write_taken < 0)
+        write_taken = solver_taken_at[i];
+      if (solver_seen[i] == read && read_taken < 0)
+        read_taken = solver_taken_at[i];
+    end
+    foreach (solver_done_at[i])
+      if (write_taken >= 0 && solver_done_at[i] > write_taken && write_done < 0)
+        write_done = solver_done_at[i];
+
+    if (solver_count_of(write) != 1)
+      fail($sformatf("solver received the running write %0d times, expected once", solver_count_of(write)));
+    else if (write_done < 0)
+      fail("write running at axi_rst_n never completed on clk");
+    if (solver_count_of(read) != 1)
+      fail($sformatf("solver received the read after axi_rst_n %0d times, expected once", solver_count_of(read)));
+    else if (write_done >= 0 && read_taken < write_done)
+      fail($sformatf("read after axi_rst_n taken %0.3f ns before the running write ended",
+                     (write_done - read_taken) / 1000.0));
+
+    if (!read_answered)
+      fail("read after axi_rst_n never answered");
+    else if (read_resp !== RESP_OKAY || read_data !== solver_data(ADDR_STATE2[15:2]))
+      fail($sformatf("read after axi_rst_n answered %s 0x%08h, expected OKAY 0x%08h",
+                     resp_name(read_resp), read_data, solver_data(ADDR_STATE2[15:2])));
+
+    repeat (8) @(posedge axi_clk);
+    check_records();
+  endtask
+
+  // Case 6: test_mode high. Accesses complete with both resets high, and
+  // each reset is pulsed `offset` ps after an axi_clk edge while the
+  // synchronizer taps are compared.
+  task automatic test_mode_case(input longint offset);
+    full_reset();
+    test_mode = 1'b1;
+    repeat (2) @(posedge axi_clk);
+    read_expect(ADDR_STATE0, RESP_OKAY, solver_data(ADDR_STATE0[15:2]));
+    write_expect(ADDR_STATE1, 32'h0000_0ccc, RESP_OKAY);
+    read_expect(ADDR_ID, RESP_OKAY, ID_VALUE);
+
+    @(posedge axi_clk);
+    wait_until(now_ps() + offset);
+    rst_n = 1'b0;
+    repeat (2) @(posedge axi_clk);
+    wait_until(now_ps() + offset);
+    rst_n = 1'b1;
+    repeat (4) @(posedge axi_clk);
+
+    wait_until(now_ps() + offset);
+    axi_rst_n = 1'b0;
+    repeat (2) @(posedge axi_clk);
+    wait_until(now_ps() + offset);
+    axi_rst_n = 1'b1;
+    repeat (4) @(posedge axi_clk);
+
+    read_expect(ADDR_STATE2, RESP_OKAY, solver_data(ADDR_STATE2[15:2]));
+    write_expect(ADDR_CTRL, 32'h0000_0002, RESP_OKAY);
+    repeat (8) @(posedge axi_clk);
+    test_mode = 1'b0;
+    check_records();
+  endtask
+
   task automatic finish_point();
     if (point_errors == 0)
       passed++;
@@ -673,6 +893,8 @@ module bench #(
   // Reset times in ps from an axi_clk edge: 0.1 ns steps around the edge and
   // around the clk edge between, and points across the rest of the period
   longint offsets[$];
+  longint take_offsets[$];
+  longint test_offsets[$] = '{100, 3700, 7300, 7500, 11000};
 
   initial begin
     passed = 0;
@@ -681,12 +903,14 @@ module bench #(
     armed  = 1'b0;
     rst_n     = 1'b0;
     axi_rst_n = 1'b0;
+    test_mode = 1'b0;
     core_fall    = 0;
     core_arrival = 0;
     core_release = 0;
     core_edges   = 0;
     release_edges = 0;
     rvalid_rise  = -1;
+    bvalid_rise  = -1;
     solver_latency = 3;
     master_idle();
 
@@ -698,27 +922,38 @@ module bench #(
       if (step < 6000 || step > 9000)
         offsets.push_back(step);
 
+    // Between the handshake edge and the clk edge 7.407 ns after it
+    for (longint step = 100; step <= 1000; step += 100)
+      take_offsets.push_back(step);
+    for (longint step = 2000; step <= 6000; step += 1000)
+      take_offsets.push_back(step);
+    for (longint step = 6400; step <= 7400; step += 100)
+      take_offsets.push_back(step);
+
     point = "start";
     full_reset();
     armed = 1'b1;
 
-    point        = "case 1 without reset";
-    point_errors = 0;
-    core_reset_case(-1, 0);
-    finish_point();
-
-    foreach (offsets[i]) begin
-      point        = $sformatf("case 1 offset %0.1f ns from wait edge 3", offsets[i] / 1000.0);
+    for (int kind = 0; kind < 2; kind++) begin
+      point        = kind ? "case 3 without reset" : "case 1 without reset";
       point_errors = 0;
-      core_reset_case(3, offsets[i]);
+      core_reset_case(kind, -1, 0);
       finish_point();
-    end
 
-    for (longint step = -1000; step <= 1000; step += 100) begin
-      point        = $sformatf("case 1 offset %0.1f ns from response edge %0d", step / 1000.0, response_edges);
-      point_errors = 0;
-      core_reset_case(response_edges, step);
-      finish_point();
+      foreach (offsets[i]) begin
+        point        = $sformatf("case %0d offset %0.1f ns from wait edge 3", kind ? 3 : 1, offsets[i] / 1000.0);
+        point_errors = 0;
+        core_reset_case(kind, 3, offsets[i]);
+        finish_point();
+      end
+
+      for (longint step = -1000; step <= 1000; step += 100) begin
+        point        = $sformatf("case %0d offset %0.1f ns from response edge %0d", kind ? 3 : 1,
+                                 step / 1000.0, response_edges[kind]);
+        point_errors = 0;
+        core_reset_case(kind, response_edges[kind], step);
+        finish_point();
+      end
     end
 
     foreach (offsets[i]) begin
@@ -732,6 +967,27 @@ module bench #(
       point        = $sformatf("case 2 FAULT offset %0.1f ns", offsets[i] / 1000.0);
       point_errors = 0;
       axi_reset_case(1'b1, offsets[i]);
+      finish_point();
+    end
+
+    foreach (take_offsets[i]) begin
+      point        = $sformatf("case 4 offset %0.1f ns after the write handshake", take_offsets[i] / 1000.0);
+      point_errors = 0;
+      axi_take_case(take_offsets[i]);
+      finish_point();
+    end
+
+    foreach (offsets[i]) begin
+      point        = $sformatf("case 5 offset %0.1f ns from running edge 2", offsets[i] / 1000.0);
+      point_errors = 0;
+      axi_running_case(offsets[i]);
+      finish_point();
+    end
+
+    foreach (test_offsets[i]) begin
+      point        = $sformatf("case 6 test_mode offset %0.1f ns", test_offsets[i] / 1000.0);
+      point_errors = 0;
+      test_mode_case(test_offsets[i]);
       finish_point();
     end
 

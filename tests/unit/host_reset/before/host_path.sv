@@ -14,6 +14,7 @@ module host_path #(
   input  logic        rst_n,
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        test_mode,
 
   input  logic [15:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -34,6 +35,8 @@ module host_path #(
   input  logic        s_axi_rready,
 
   output logic        core_rst_n,
+  output logic [2:0]  sync_rst_n_in,
+  output logic [2:0]  sync_rst_n_out,
 
   output logic        on_write,
   output logic        on_wdata,
@@ -58,10 +61,6 @@ module host_path #(
   input  logic [31:0] host_rdata,
   input  logic        host_error
 );
-
-  logic test_mode;
-
-  assign test_mode = 1'b0;
 
   // ==========================================================================
   // Resets
@@ -122,6 +121,11 @@ module host_path #(
     .test_mode (test_mode),
     .rst_n_out (link_axi_rst_n)
   );
+
+  // Synchronizer taps: u_rst_core, u_rst_axi, and u_rst_link_axi in place
+  // of the later u_rst_core_axi, since both carry rst_n onto axi_clk
+  assign sync_rst_n_in  = {link_axi_sync_rst_n, axi_sync_rst_n, core_sync_rst_n};
+  assign sync_rst_n_out = {link_axi_rst_n, axi_side_rst_n, core_rst_n};
 
   // ==========================================================================
   // Host access
