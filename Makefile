@@ -66,7 +66,7 @@ signoff-plumbago:
 own-checks:
 	@status=0; \
 	for target in flat-timing ir-sum scan-sim chain-check solver-check xprop isolation-netlist bist-netlist \
-		lef-check liberty-check upf-check budget-check spare-check spare-check-test halt-variants; do \
+		lef-check liberty-check upf-check budget-check spare-check spare-check-test halt-variants mutant-tests; do \
 		$(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -390,6 +390,34 @@ mutant-proofs:
 
 mutant-proofs-test:
 	$(call prove_mutant,exp_unit,$(EXP_FILES),tests/mutants/solver_2.patch,$(MUTANTS)/solver_2,--constant test_mode=0 --expect different)
+
+# Surviving mutants of the host path that the host reset test must catch.
+# Each patch applies to a copy of rtl/ and of the test in build/mutants, and
+# the test must fail on the copy. A mutant that passes fails the target.
+.PHONY: mutant-tests
+
+MUTANT_TESTS ?= tests/mutants/plumbago_18.patch tests/mutants/plumbago_105.patch
+
+mutant-tests:
+	@status=0; \
+	for mutant in $(MUTANT_TESTS); do \
+		name=$$(basename $$mutant .patch); \
+		tree=$(MUTANTS)/$$name; \
+		rm -rf $$tree; \
+		mkdir -p $$tree/tests/unit; \
+		cp -r rtl $$tree/rtl; \
+		cp -r tests/unit/host_reset $$tree/tests/unit/host_reset; \
+		if ! patch -d $$tree -p1 -s < $$mutant; then \
+			echo "mutant-tests: $$name does not apply"; status=1; continue; fi; \
+		if tests/unit/host_reset/run.sh --tree $$tree > $$tree.log 2>&1; then \
+			echo "mutant-tests: $$name passes the host reset test, which must fail it"; status=1; \
+		elif grep -q '^host_reset: FAIL' $$tree.log; then \
+			echo "mutant-tests: $$name caught: $$(grep -m1 '^host_reset: FAIL' $$tree.log)"; \
+			echo "mutant-tests: $$name $$(grep -E '^host_reset: [0-9]+ passed' $$tree.log)"; \
+		else \
+			echo "mutant-tests: $$name did not fail a check (see $$tree.log)"; status=1; fi; \
+	done; \
+	exit $$status
 
 # The changed units of the solver against release 1.1 at their ports, from
 # reset with test_mode low (the release's units get test_mode as an unread
