@@ -1,18 +1,18 @@
 name,figure,value
 plumbago,bench_sub_interval_cycles,65
-plumbago,cell_area_um2,39746.2
+plumbago,cell_area_um2,42056
 plumbago,core_area_um2,4.78077e+06
 plumbago,die_area_um2,4.87895e+06
-plumbago,excepted_endpoints,748
+plumbago,excepted_endpoints,947
 plumbago,exceptions,17
-plumbago,hold_slack_ns,0.225495
+plumbago,hold_slack_ns,0.225727
 plumbago,max_delays_ns,72.221
 plumbago,period_ns,7.407
-plumbago,power_mw,47.2015
-plumbago,setup_slack_ns,0.818371
-plumbago,synth_cells,1194
-plumbago,timed_endpoints,3434
-plumbago,wire_length_um,112601
+plumbago,power_mw,47.2802
+plumbago,setup_slack_ns,0.561852
+plumbago,synth_cells,1294
+plumbago,timed_endpoints,3054
+plumbago,wire_length_um,123464
 plumbago-eco,bench_sub_interval_cycles,65
 plumbago-eco,cell_area_um2,35471.5
 plumbago-eco,core_area_um2,4.78077e+06
