@@ -748,3 +748,48 @@ Memory BIST power, solver                19.48 mW
 IR at 1.25x workload: VSS, VDD_SW, VDD   0.499%, 0.245%, 0.101%
 Placed flat utilization                  51.5%
 =======================================  ==========================================
+
+16. Changes in release 1.7
+==========================
+
+Release 1.7 is release 1.6 with the resets of the host path mended. The
+registers that pass an access between axi_clk and clk are no longer cleared
+asynchronously, so a reset of one domain that asserts near a clock edge can
+no longer answer a cut read with an earlier read's data or let the clk side
+take an access again (specification, section 6.2). For the chip:
+
+* Both resets are still asserted asynchronously and released through
+  two-stage synchronizers, and either may be asserted alone at any time
+  (section 7).
+* After rst_n asserts, AWREADY, WREADY and ARREADY are low from the second
+  rising edge of axi_clk, and an access not yet answered receives SLVERR
+  with zero data. The readies can rise again from the third edge after
+  rst_n is released, as in release 1.6 (interface, section 3.2).
+* An access that the clk side takes up to the first rising edge of axi_clk
+  after axi_rst_n asserts is completed on clk, with its response dropped.
+  In release 1.6 the boundary was the assertion itself, blurred by the
+  reset trees' delays. Software that resets the AXI domain alone must
+  expect an access accepted just before it to take effect.
+* Only plumbago's logic changed. The solver partition is laid out by
+  release 1.6's flow and gives release 1.6's figures, and its views are
+  written again by that flow. Plumbago is laid out anew from
+  its new netlist with release 1.6's outline, pin table and grid, so its
+  top-level masks, SPEF and netlist are new.
+* Release 1.6 stays buildable and signed off from commit 70af89b.
+
+The following table gives release 1.7's figures, from the clean-checkout
+sign-off run of commit c80131a (run record host-reset, section 6).
+
+=======================================  ==========================================
+Figure                                   Release 1.7 at 135 MHz
+=======================================  ==========================================
+Setup and hold, solver (sign-off)        +0.293 ns, +0.062 ns
+Setup and hold, plumbago (sign-off)      +0.562 ns, +0.226 ns
+Flat setup and hold, every mode          +0.300 ns, +0.117 ns
+Insertion, flat, clk and axi_clk         2.409 ns, 2.474 ns (latest register, slow)
+clk to the solver pin, inside            0.368 ns, 1.910 ns (slow)
+Workload power, solver and plumbago      44.99 mW, 47.28 mW
+Memory BIST power, solver                19.48 mW
+IR at 1.25x workload: VSS, VDD_SW, VDD   0.489%, 0.245%, 0.114%
+Placed flat utilization                  51.5%
+=======================================  ==========================================

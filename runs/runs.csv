@@ -106,3 +106,7 @@ speed-grade,solver,route,0.300,0.000,0.117,5,0,2524998,,clean checkout of 70af89
 speed-grade,solver,sign-off,0.293,0.000,0.062,,0,1038330,62293,clean checkout of 70af89b: SIGNOFF PASS (29 checks); 44.991 mW at 135 MHz; synth cells 45585
 speed-grade,plumbago,sign-off,0.818,0.000,0.225,,0,39746,2413,clean checkout of 70af89b: SIGNOFF PASS (30 checks); 47.202 mW at 135 MHz
 speed-grade,flat,flat timing,0.300,0.000,0.117,,,,,clean checkout of 70af89b: every mode and corner; clk 2.252 ns latest register; solver pin 0.343 ns; inside 1.910 ns
+host-reset,solver,sign-off,0.293,0.000,0.062,,0,1038332,62293,clean checkout of c80131a: SIGNOFF PASS (29 checks); 44.991 mW; equal to release 1.6
+host-reset,plumbago,sign-off,0.562,0.000,0.226,,0,42056,2529,clean checkout of c80131a: SIGNOFF PASS (30 checks); 47.280 mW; worst setup edge_data[0] into u_solver
+host-reset,flat,flat timing,0.300,0.000,0.117,,,,,clean checkout of c80131a: every mode and corner; clk 2.409 ns latest register; solver pin 0.368 ns; inside 1.910 ns
+host-reset,plumbago,host path test,,,,,,,,make host-reset: 1950 of 1950 points pass; release 1.6's units fail 158
