@@ -7,7 +7,9 @@ module axi_slave
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_next,
   input  logic        core_rst_n,
+  input  logic        core_rst_n_next,
 
   input  logic [15:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -50,7 +52,7 @@ module axi_slave
   state_t      state_q;
   logic        rst_q;
   logic        core_rst_q;
-  logic        core_up;
+  logic        core_up_q;
   logic        cut_q;
   logic        write_ready_q;
   logic        read_ready_q;
@@ -67,19 +69,21 @@ module axi_slave
   logic        read_taken;
 
   // Reset views
-  // Both resets assert asynchronously. Every register here clears
-  // synchronously, and only once the registered copy of the reset has
-  // fallen too, so that no edge samples a clear half done: the first edge
-  // after rst_n falls sees rst_q still high, and the next sees both low.
-  // The release is not delayed, since rst_n itself rises on an edge. The
-  // core reset's view for the readies is formed the same way.
+  // Both resets assert asynchronously. The registers here read them through
+  // one register each, which loads the value that the synchronizer's output
+  // takes at the same edge: rst_q for the AXI reset and core_up_q for the
+  // core reset. Each releases with its synchronizer and asserts at the first
+  // edge after its reset falls, so the first edge after an assertion never
+  // clears, and no edge samples an assertion that is still under way, the
+  // cycle after a release included. core_rst_q is the registered copy of the
+  // core reset's synchronizer output, for the bridge.
   always_ff @(posedge clk) begin
-    rst_q      <= rst_n;
+    rst_q      <= rst_n_next;
+    core_up_q  <= core_rst_n_next;
     core_rst_q <= core_rst_n;
   end
 
-  assign clear     = ~rst_n & ~rst_q;
-  assign core_up   = core_rst_n | core_rst_q;
+  assign clear     = ~rst_q;
   assign core_down = ~core_rst_q;
 
   // Handshakes
@@ -103,10 +107,10 @@ module axi_slave
     end else begin
       case (state_q)
         IDLE: begin
-          if (core_up & s_axi_awvalid & s_axi_wvalid) begin
+          if (core_up_q & s_axi_awvalid & s_axi_wvalid) begin
             write_ready_q <= 1'b1;
             state_q       <= TAKE_WRITE;
-          end else if (core_up & s_axi_arvalid) begin
+          end else if (core_up_q & s_axi_arvalid) begin
             read_ready_q <= 1'b1;
             state_q      <= TAKE_READ;
           end
