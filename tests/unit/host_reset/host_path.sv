@@ -67,42 +67,54 @@ module host_path #(
   // ==========================================================================
 
   logic axi_side_rst_n;
+  logic axi_side_rst_n_next;
+  logic core_rst_n_next;
   logic core_rst_axi_n;
+  logic core_rst_axi_n_next;
 
   logic core_sync_rst_n;
   logic core_axi_sync_rst_n;
   logic axi_sync_rst_n;
   logic bridge_rst_n;
+  logic bridge_rst_n_next;
   logic slave_rst_n;
+  logic slave_rst_n_next;
   logic slave_core_rst_n;
+  logic slave_core_rst_n_next;
 
   // Tree delay of each reset net at each unit that reads it
-  assign #(SYNC_DELAY)     core_sync_rst_n     = rst_n;
-  assign #(SYNC_DELAY)     core_axi_sync_rst_n = rst_n;
-  assign #(SYNC_DELAY)     axi_sync_rst_n      = axi_rst_n;
-  assign #(CLK_SIDE_DELAY) bridge_rst_n        = core_rst_n;
-  assign #(STAGING_DELAY)  slave_rst_n         = axi_side_rst_n;
-  assign #(AXI_SIDE_DELAY) slave_core_rst_n    = core_rst_axi_n;
+  assign #(SYNC_DELAY)     core_sync_rst_n       = rst_n;
+  assign #(SYNC_DELAY)     core_axi_sync_rst_n   = rst_n;
+  assign #(SYNC_DELAY)     axi_sync_rst_n        = axi_rst_n;
+  assign #(CLK_SIDE_DELAY) bridge_rst_n          = core_rst_n;
+  assign #(CLK_SIDE_DELAY) bridge_rst_n_next     = core_rst_n_next;
+  assign #(STAGING_DELAY)  slave_rst_n           = axi_side_rst_n;
+  assign #(STAGING_DELAY)  slave_rst_n_next      = axi_side_rst_n_next;
+  assign #(AXI_SIDE_DELAY) slave_core_rst_n      = core_rst_axi_n;
+  assign #(AXI_SIDE_DELAY) slave_core_rst_n_next = core_rst_axi_n_next;
 
   reset_sync u_rst_core (
-    .clk       (clk),
-    .rst_n_in  (core_sync_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk        (clk),
+    .rst_n_in   (core_sync_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_n),
+    .rst_n_next (core_rst_n_next)
   );
 
   reset_sync u_rst_axi (
-    .clk       (axi_clk),
-    .rst_n_in  (axi_sync_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (axi_side_rst_n)
+    .clk        (axi_clk),
+    .rst_n_in   (axi_sync_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (axi_side_rst_n),
+    .rst_n_next (axi_side_rst_n_next)
   );
 
   reset_sync u_rst_core_axi (
-    .clk       (axi_clk),
-    .rst_n_in  (core_axi_sync_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_axi_n)
+    .clk        (axi_clk),
+    .rst_n_in   (core_axi_sync_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_axi_n),
+    .rst_n_next (core_rst_axi_n_next)
   );
 
   // Synchronizer taps: u_rst_core, u_rst_axi, u_rst_core_axi
@@ -125,42 +137,45 @@ module host_path #(
   logic        axi_core_down;
 
   axi_slave u_axi (
-    .clk            (axi_clk),
-    .rst_n          (slave_rst_n),
-    .core_rst_n     (slave_core_rst_n),
-    .s_axi_awaddr   (s_axi_awaddr),
-    .s_axi_awvalid  (s_axi_awvalid),
-    .s_axi_awready  (s_axi_awready),
-    .s_axi_wdata    (s_axi_wdata),
-    .s_axi_wstrb    (s_axi_wstrb),
-    .s_axi_wvalid   (s_axi_wvalid),
-    .s_axi_wready   (s_axi_wready),
-    .s_axi_bresp    (s_axi_bresp),
-    .s_axi_bvalid   (s_axi_bvalid),
-    .s_axi_bready   (s_axi_bready),
-    .s_axi_araddr   (s_axi_araddr),
-    .s_axi_arvalid  (s_axi_arvalid),
-    .s_axi_arready  (s_axi_arready),
-    .s_axi_rdata    (s_axi_rdata),
-    .s_axi_rresp    (s_axi_rresp),
-    .s_axi_rvalid   (s_axi_rvalid),
-    .s_axi_rready   (s_axi_rready),
-    .clear          (axi_clear),
-    .core_down      (axi_core_down),
-    .request        (request),
-    .access_write   (access_write),
-    .access_addr    (access_addr),
-    .access_wdata   (access_wdata),
-    .access_full    (access_full),
-    .pending        (pending),
-    .response       (response),
-    .response_rdata (response_rdata)
+    .clk             (axi_clk),
+    .rst_n           (slave_rst_n),
+    .rst_n_next      (slave_rst_n_next),
+    .core_rst_n      (slave_core_rst_n),
+    .core_rst_n_next (slave_core_rst_n_next),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .clear           (axi_clear),
+    .core_down       (axi_core_down),
+    .request         (request),
+    .access_write    (access_write),
+    .access_addr     (access_addr),
+    .access_wdata    (access_wdata),
+    .access_full     (access_full),
+    .pending         (pending),
+    .response        (response),
+    .response_rdata  (response_rdata)
   );
 
   host_bridge u_bridge (
     .axi_clk          (axi_clk),
     .clk              (clk),
     .rst_n            (bridge_rst_n),
+    .rst_n_next       (bridge_rst_n_next),
     .axi_clear        (axi_clear),
     .axi_core_down    (axi_core_down),
     .request          (request),
