@@ -8,7 +8,10 @@ module host_path #(
   parameter realtime SYNC_DELAY     = 0.2,
   parameter realtime CLK_SIDE_DELAY = 0.2,
   parameter realtime AXI_SIDE_DELAY = 0.2,
-  parameter realtime STAGING_DELAY  = 0.2
+  parameter realtime STAGING_DELAY  = 0.2,
+  parameter bit      GATES          = 1'b0,
+  parameter realtime READY_DELAY    = 0.0,
+  parameter realtime STATE_DELAY    = 0.0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -136,40 +139,36 @@ module host_path #(
   logic        axi_clear;
   logic        axi_core_down;
 
-  axi_slave u_axi (
-    .clk             (axi_clk),
-    .rst_n           (slave_rst_n),
-    .rst_n_next      (slave_rst_n_next),
-    .core_rst_n      (slave_core_rst_n),
-    .core_rst_n_next (slave_core_rst_n_next),
-    .s_axi_awaddr    (s_axi_awaddr),
-    .s_axi_awvalid   (s_axi_awvalid),
-    .s_axi_awready   (s_axi_awready),
-    .s_axi_wdata     (s_axi_wdata),
-    .s_axi_wstrb     (s_axi_wstrb),
-    .s_axi_wvalid    (s_axi_wvalid),
-    .s_axi_wready    (s_axi_wready),
-    .s_axi_bresp     (s_axi_bresp),
-    .s_axi_bvalid    (s_axi_bvalid),
-    .s_axi_bready    (s_axi_bready),
-    .s_axi_araddr    (s_axi_araddr),
-    .s_axi_arvalid   (s_axi_arvalid),
-    .s_axi_arready   (s_axi_arready),
-    .s_axi_rdata     (s_axi_rdata),
-    .s_axi_rresp     (s_axi_rresp),
-    .s_axi_rvalid    (s_axi_rvalid),
-    .s_axi_rready    (s_axi_rready),
-    .clear           (axi_clear),
-    .core_down       (axi_core_down),
-    .request         (request),
-    .access_write    (access_write),
-    .access_addr     (access_addr),
-    .access_wdata    (access_wdata),
-    .access_full     (access_full),
-    .pending         (pending),
-    .response        (response),
-    .response_rdata  (response_rdata)
-  );
+  // Slave as RTL, or as its gate netlist with the data of its readies' or
+  // its state's flops late by the delays. The other ports connect by name
+  // (.*). clk, rst_n and core_rst_n must stay explicit, since those names
+  // belong to other nets here.
+  if (GATES) begin : gates
+    axi_slave_gates #(
+      .READY_DELAY (READY_DELAY),
+      .STATE_DELAY (STATE_DELAY)
+    ) u_axi (
+      .clk             (axi_clk),
+      .rst_n           (slave_rst_n),
+      .rst_n_next      (slave_rst_n_next),
+      .core_rst_n      (slave_core_rst_n),
+      .core_rst_n_next (slave_core_rst_n_next),
+      .clear           (axi_clear),
+      .core_down       (axi_core_down),
+      .*
+    );
+  end else begin : rtl
+    axi_slave u_axi (
+      .clk             (axi_clk),
+      .rst_n           (slave_rst_n),
+      .rst_n_next      (slave_rst_n_next),
+      .core_rst_n      (slave_core_rst_n),
+      .core_rst_n_next (slave_core_rst_n_next),
+      .clear           (axi_clear),
+      .core_down       (axi_core_down),
+      .*
+    );
+  end
 
   host_bridge u_bridge (
     .axi_clk          (axi_clk),

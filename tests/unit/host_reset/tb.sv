@@ -8,7 +8,10 @@ module bench #(
   parameter string   ORDER          = "equal delays",
   parameter realtime CLK_SIDE_DELAY = 0.2,
   parameter realtime AXI_SIDE_DELAY = 0.2,
-  parameter realtime STAGING_DELAY  = 0.2
+  parameter realtime STAGING_DELAY  = 0.2,
+  parameter bit      GATES          = 1'b0,
+  parameter realtime READY_DELAY    = 0.0,
+  parameter realtime STATE_DELAY    = 0.0
 ) (
   input  logic clk,
   input  logic axi_clk,
@@ -25,6 +28,7 @@ module bench #(
 
   localparam logic [15:0] ADDR_ID         = 16'h0000;
   localparam logic [15:0] ADDR_FAULT      = 16'h000C;
+  localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h0010;
   localparam logic [15:0] ADDR_CTRL       = 16'h0100;
   localparam logic [15:0] ADDR_STATE0     = 16'h0120;
   localparam logic [15:0] ADDR_STATE1     = 16'h0124;
@@ -90,7 +94,10 @@ module bench #(
     .SYNC_DELAY     (SYNC_DELAY),
     .CLK_SIDE_DELAY (CLK_SIDE_DELAY),
     .AXI_SIDE_DELAY (AXI_SIDE_DELAY),
-    .STAGING_DELAY  (STAGING_DELAY)
+    .STAGING_DELAY  (STAGING_DELAY),
+    .GATES          (GATES),
+    .READY_DELAY    (READY_DELAY),
+    .STATE_DELAY    (STATE_DELAY)
   ) u_path (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -323,13 +330,21 @@ module bench #(
     outstanding.delete();
   end
 
+  // A response is offered at the edge that loads it. The gate netlist's
+  // outputs change a clock-to-output delay after that edge, so the edge's
+  // time is kept rather than that of the output.
+  longint axi_edge;
+
+  always @(posedge axi_clk)
+    axi_edge = now_ps();
+
   always @(posedge s_axi_rvalid)
     if (rvalid_rise < 0)
-      rvalid_rise = now_ps();
+      rvalid_rise = axi_edge;
 
   always @(posedge s_axi_bvalid)
     if (bvalid_rise < 0)
-      bvalid_rise = now_ps();
+      bvalid_rise = axi_edge;
 
   // With test_mode high every synchronizer output follows its input
   localparam string SYNC_NAMES [3] = '{"u_rst_core", "u_rst_axi", "u_rst_core_axi"};
@@ -879,11 +894,113 @@ module bench #(
     check_records();
   endtask
 
-  task automatic finish_point();
-    if (point_errors == 0)
+  // rst_n with the bookkeeping of the readies' check. An assertion also
+  // restarts the count of edges after the release, so that the readies are
+  // checked when it comes after the third.
+  task automatic drive_rst_n(input logic level);
+    if (level) begin
+      core_release = now_ps();
+    end else begin
+      core_fall    = now_ps();
+      core_arrival = core_fall + longint'((SYNC_DELAY + AXI_SIDE_DELAY) * 1000.0);
+      core_edges   = 0;
+    end
+    release_edges = 0;
+    rst_n         = level;
+  endtask
+
+  // Case 7: rst_n alone while a write of 1 to IRQ_ENABLE or a read of ID
+  // waits. rst_n rises 3 ns after an axi_clk edge and falls again so that
+  // u_rst_core_axi's output falls `offset` ps from the third edge after that
+  // one, the edge at which the readies may rise again.
+  task automatic release_again_case(input bit read, input longint offset);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    bit          answered;
+    longint      rise_edge;
+    longint      again_arrival;
+    longint      handshake;
+    string       name;
+    string       answer;
+    string       normal;
+    bit          is_normal;
+    bit          is_error;
+    top_write_t  irq_write;
+    int          irq_writes;
+
+    full_reset();
+    ar_edge = -1;
+    aw_edge = -1;
+    data    = '0;
+
+    @(posedge axi_clk);
+    #2 drive_rst_n(1'b0);
+
+    fork
+      if (read)
+        read_access(ADDR_ID, resp, data, answered);
+      else
+        write_access(ADDR_IRQ_ENABLE, 32'h0000_0001, resp, answered);
+
+      begin
+        repeat (4) @(posedge axi_clk);
+        rise_edge = now_ps();
+        #3 drive_rst_n(1'b1);
+        wait_until(rise_edge + 3 * AXI_PERIOD + offset - longint'(SYNC_DELAY * 1000.0));
+        drive_rst_n(1'b0);
+        again_arrival = core_arrival;
+        repeat (6) @(posedge axi_clk);
+        #2 drive_rst_n(1'b1);
+      end
+    join
+
+    handshake = read ? ar_edge : aw_edge;
+    name      = read ? "read of ID" : "write of 1 to IRQ_ENABLE";
+    normal    = read ? $sformatf("OKAY 0x%08h", ID_VALUE) : "OKAY";
+    answer    = read ? $sformatf("%s 0x%08h", resp_name(resp), data) : resp_name(resp);
+    is_normal = resp === RESP_OKAY && (!read || data === ID_VALUE);
+    is_error  = resp === RESP_SLVERR && data === 32'd0;
+
+    irq_write  = '{TOP_IRQ_ENABLE, 1'b1};
+    irq_writes = 0;
+    foreach (top_seen[i])
+      if (top_seen[i] == irq_write)
+        irq_writes++;
+
+    // The port checks record the handshake, and one that never came was
+    // reported by the access itself. An access accepted before the
+    // assertion reaches the AXI side may be answered either way, and one
+    // that a ready still high at the second edge after it accepts is cut off.
+    if (accepted.size() != 0) begin
+      if (!answered)
+        fail($sformatf("%s accepted %0.3f ns after the assertion reached the AXI side never answered",
+                       name, (handshake - again_arrival) / 1000.0));
+      else if (handshake > core_release && !is_normal)
+        fail($sformatf("%s accepted after the release answered %s, expected %s", name, answer, normal));
+      else if (handshake > core_release && !read && irq_writes != 1)
+        fail($sformatf("%s answered OKAY reached IRQ_ENABLE %0d times, expected once", name, irq_writes));
+      else if (handshake < again_arrival && !is_normal && !is_error)
+        fail($sformatf("%s accepted before the assertion reached the AXI side answered %s, expected %s or SLVERR%s",
+                       name, answer, normal, read ? " 0" : ""));
+      else if (handshake > again_arrival && handshake < core_release && !is_error)
+        fail($sformatf("%s accepted at the edge %0d after the assertion reached the AXI side answered %s, expected SLVERR%s",
+                       name, (handshake - again_arrival) / AXI_PERIOD + 1, answer, read ? " 0" : ""));
+    end
+
+    read_expect(ADDR_ID, RESP_OKAY, ID_VALUE);
+    repeat (8) @(posedge axi_clk);
+    check_records();
+  endtask
+
+  int failed_in_case [1:7];
+
+  task automatic finish_point(input int number);
+    if (point_errors == 0) begin
       passed++;
-    else
+    end else begin
       failed++;
+      failed_in_case[number]++;
+    end
   endtask
 
   // ==========================================================================
@@ -895,6 +1012,13 @@ module bench #(
   longint offsets[$];
   longint take_offsets[$];
   longint test_offsets[$] = '{100, 3700, 7300, 7500, 11000};
+
+  // Falls of u_rst_core_axi's output in ps from the third edge after the
+  // release, in 10 ps steps. The points lie 5 ps off the 10 ps grid, so that
+  // neither that output nor the slave's input falls at the same time as an
+  // edge, where the simulator's order of events would decide the outcome.
+  longint again_offsets[$];
+  string  summary;
 
   initial begin
     passed = 0;
@@ -930,6 +1054,9 @@ module bench #(
     for (longint step = 6400; step <= 7400; step += 100)
       take_offsets.push_back(step);
 
+    for (longint step = -655; step <= 655; step += 10)
+      again_offsets.push_back(step);
+
     point = "start";
     full_reset();
     armed = 1'b1;
@@ -938,13 +1065,13 @@ module bench #(
       point        = kind ? "case 3 without reset" : "case 1 without reset";
       point_errors = 0;
       core_reset_case(kind, -1, 0);
-      finish_point();
+      finish_point(kind ? 3 : 1);
 
       foreach (offsets[i]) begin
         point        = $sformatf("case %0d offset %0.1f ns from wait edge 3", kind ? 3 : 1, offsets[i] / 1000.0);
         point_errors = 0;
         core_reset_case(kind, 3, offsets[i]);
-        finish_point();
+        finish_point(kind ? 3 : 1);
       end
 
       for (longint step = -1000; step <= 1000; step += 100) begin
@@ -952,7 +1079,7 @@ module bench #(
                                  step / 1000.0, response_edges[kind]);
         point_errors = 0;
         core_reset_case(kind, response_edges[kind], step);
-        finish_point();
+        finish_point(kind ? 3 : 1);
       end
     end
 
@@ -960,38 +1087,51 @@ module bench #(
       point        = $sformatf("case 2 CTRL offset %0.1f ns", offsets[i] / 1000.0);
       point_errors = 0;
       axi_reset_case(1'b0, offsets[i]);
-      finish_point();
+      finish_point(2);
     end
 
     foreach (offsets[i]) begin
       point        = $sformatf("case 2 FAULT offset %0.1f ns", offsets[i] / 1000.0);
       point_errors = 0;
       axi_reset_case(1'b1, offsets[i]);
-      finish_point();
+      finish_point(2);
     end
 
     foreach (take_offsets[i]) begin
       point        = $sformatf("case 4 offset %0.1f ns after the write handshake", take_offsets[i] / 1000.0);
       point_errors = 0;
       axi_take_case(take_offsets[i]);
-      finish_point();
+      finish_point(4);
     end
 
     foreach (offsets[i]) begin
       point        = $sformatf("case 5 offset %0.1f ns from running edge 2", offsets[i] / 1000.0);
       point_errors = 0;
       axi_running_case(offsets[i]);
-      finish_point();
+      finish_point(5);
     end
 
     foreach (test_offsets[i]) begin
       point        = $sformatf("case 6 test_mode offset %0.1f ns", test_offsets[i] / 1000.0);
       point_errors = 0;
       test_mode_case(test_offsets[i]);
-      finish_point();
+      finish_point(6);
     end
 
-    $display("host_reset: %s: %0d passed, %0d failed", ORDER, passed, failed);
+    for (int kind = 0; kind < 2; kind++)
+      foreach (again_offsets[i]) begin
+        point        = $sformatf("case 7 %s offset %0.3f ns from release edge 3", kind ? "read" : "write",
+                                 again_offsets[i] / 1000.0);
+        point_errors = 0;
+        release_again_case(kind, again_offsets[i]);
+        finish_point(7);
+      end
+
+    summary = "";
+    foreach (failed_in_case[number])
+      if (failed_in_case[number] != 0)
+        summary = {summary, $sformatf(", case %0d: %0d", number, failed_in_case[number])};
+    $display("host_reset: %s: %0d passed, %0d failed%s", ORDER, passed, failed, summary);
     done = 1'b1;
   end
 
@@ -999,11 +1139,13 @@ endmodule
 
 module tb;
 
+  localparam int BENCHES = 11;
+
   logic clk;
   logic axi_clk;
-  int   passed [6];
-  int   failed [6];
-  logic done [6];
+  int   passed [BENCHES];
+  int   failed [BENCHES];
+  logic done [BENCHES];
 
   // axi_clk rises on every second rising edge of clk
   initial begin
@@ -1019,6 +1161,7 @@ module tb;
     end
   end
 
+  // Reset tree orders, with the RTL units
   bench #(
     .ORDER ("equal delays")
   ) u_equal (.clk(clk), .axi_clk(axi_clk), .passed(passed[0]), .failed(failed[0]), .done(done[0]));
@@ -1052,12 +1195,42 @@ module tb;
     .CLK_SIDE_DELAY (0.6)
   ) u_staging_first (.clk(clk), .axi_clk(axi_clk), .passed(passed[5]), .failed(failed[5]), .done(done[5]));
 
+  // Data paths inside the slave's gate netlist, with equal tree delays
+  bench #(
+    .ORDER ("gates, equal data"),
+    .GATES (1'b1)
+  ) u_gates_equal (.clk(clk), .axi_clk(axi_clk), .passed(passed[6]), .failed(failed[6]), .done(done[6]));
+
+  bench #(
+    .ORDER       ("gates, readies late 0.1"),
+    .GATES       (1'b1),
+    .READY_DELAY (0.1)
+  ) u_readies_late_1 (.clk(clk), .axi_clk(axi_clk), .passed(passed[7]), .failed(failed[7]), .done(done[7]));
+
+  bench #(
+    .ORDER       ("gates, readies late 0.2"),
+    .GATES       (1'b1),
+    .READY_DELAY (0.2)
+  ) u_readies_late_2 (.clk(clk), .axi_clk(axi_clk), .passed(passed[8]), .failed(failed[8]), .done(done[8]));
+
+  bench #(
+    .ORDER       ("gates, state late 0.1"),
+    .GATES       (1'b1),
+    .STATE_DELAY (0.1)
+  ) u_state_late_1 (.clk(clk), .axi_clk(axi_clk), .passed(passed[9]), .failed(failed[9]), .done(done[9]));
+
+  bench #(
+    .ORDER       ("gates, state late 0.2"),
+    .GATES       (1'b1),
+    .STATE_DELAY (0.2)
+  ) u_state_late_2 (.clk(clk), .axi_clk(axi_clk), .passed(passed[10]), .failed(failed[10]), .done(done[10]));
+
   int total_passed;
   int total_failed;
 
   initial begin
-    wait (done[0] === 1'b1 && done[1] === 1'b1 && done[2] === 1'b1
-          && done[3] === 1'b1 && done[4] === 1'b1 && done[5] === 1'b1);
+    foreach (done[i])
+      wait (done[i] === 1'b1);
     total_passed = 0;
     total_failed = 0;
     foreach (passed[i]) begin

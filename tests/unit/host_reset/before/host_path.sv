@@ -8,7 +8,10 @@ module host_path #(
   parameter realtime SYNC_DELAY     = 0.2,
   parameter realtime CLK_SIDE_DELAY = 0.2,
   parameter realtime AXI_SIDE_DELAY = 0.2,
-  parameter realtime STAGING_DELAY  = 0.2
+  parameter realtime STAGING_DELAY  = 0.2,
+  parameter bit      GATES          = 1'b0,
+  parameter realtime READY_DELAY    = 0.0,
+  parameter realtime STATE_DELAY    = 0.0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -140,36 +143,28 @@ module host_path #(
   logic [1:0]  response;
   logic [31:0] response_rdata;
 
-  axi_slave u_axi (
-    .clk            (axi_clk),
-    .rst_n          (slave_rst_n),
-    .link_up        (slave_link_up),
-    .s_axi_awaddr   (s_axi_awaddr),
-    .s_axi_awvalid  (s_axi_awvalid),
-    .s_axi_awready  (s_axi_awready),
-    .s_axi_wdata    (s_axi_wdata),
-    .s_axi_wstrb    (s_axi_wstrb),
-    .s_axi_wvalid   (s_axi_wvalid),
-    .s_axi_wready   (s_axi_wready),
-    .s_axi_bresp    (s_axi_bresp),
-    .s_axi_bvalid   (s_axi_bvalid),
-    .s_axi_bready   (s_axi_bready),
-    .s_axi_araddr   (s_axi_araddr),
-    .s_axi_arvalid  (s_axi_arvalid),
-    .s_axi_arready  (s_axi_arready),
-    .s_axi_rdata    (s_axi_rdata),
-    .s_axi_rresp    (s_axi_rresp),
-    .s_axi_rvalid   (s_axi_rvalid),
-    .s_axi_rready   (s_axi_rready),
-    .request        (request),
-    .access_write   (access_write),
-    .access_addr    (access_addr),
-    .access_wdata   (access_wdata),
-    .access_full    (access_full),
-    .pending        (pending),
-    .response       (response),
-    .response_rdata (response_rdata)
-  );
+  // Slave as RTL, or as its gate netlist with the data of its readies' or
+  // its state's flops late by the delays. The other ports connect by name
+  // (.*). clk and rst_n must stay explicit, since both names belong to other
+  // nets here.
+  if (GATES) begin : gates
+    axi_slave_gates #(
+      .READY_DELAY (READY_DELAY),
+      .STATE_DELAY (STATE_DELAY)
+    ) u_axi (
+      .clk     (axi_clk),
+      .rst_n   (slave_rst_n),
+      .link_up (slave_link_up),
+      .*
+    );
+  end else begin : rtl
+    axi_slave u_axi (
+      .clk     (axi_clk),
+      .rst_n   (slave_rst_n),
+      .link_up (slave_link_up),
+      .*
+    );
+  end
 
   host_bridge u_bridge (
     .axi_clk          (axi_clk),
