@@ -113,10 +113,20 @@ sram-model:
 	tests/unit/sram_model/run.sh $(if $(BAD),--bad)
 
 # The AXI slave, host bridge and reset synchronizers with unequal reset tree
-# delays, through a reset of either domain alone. BAD=1 runs the release
-# before the reset mend, which must fail.
+# delays, through a reset of either domain alone, and the slave's gate
+# netlist with its readies and state loading at different times. BAD=1 runs
+# releases 1.6 and 1.7, both of which must fail.
 host-reset:
-	tests/unit/host_reset/run.sh $(if $(BAD),--before)
+ifdef BAD
+	@passing=; \
+	for release in 1.6 1.7; do \
+		tests/unit/host_reset/run.sh --before $$release || continue; \
+		passing="$$passing $$release"; \
+	done; \
+	if [ -n "$$passing" ]; then echo "host-reset: release$$passing passes"; else exit 1; fi
+else
+	tests/unit/host_reset/run.sh
+endif
 
 # Wrong variants of HALT_SAT (specification, section 2.5), in tests/halt_variants.
 # Each applies to a copy of the tree, and the testbench's run test=halt must

@@ -2,13 +2,13 @@
 # ===========================================================================
 # run.sh : host path reset test with unequal reset tree delays
 # ===========================================================================
-# usage: run.sh [--before | --tree DIR]
+# usage: run.sh [--before [1.6 | 1.7] | --tree DIR]
 
 set -eu
 
 cd "$(dirname "$0")/../../.."
 root=$(pwd)
-usage="usage: tests/unit/host_reset/run.sh [--before | --tree DIR]"
+usage="usage: tests/unit/host_reset/run.sh [--before [1.6 | 1.7] | --tree DIR]"
 
 files=tests/unit/host_reset/files.f
 out=build/unit/host_reset
@@ -18,8 +18,17 @@ out=build/unit/host_reset
 case ${1:-} in
   "") ;;
   --before)
-    files=tests/unit/host_reset/before/files.f
-    out=$out/before
+    case ${2:-1.6} in
+      1.6)
+        files=tests/unit/host_reset/before/files.f
+        out=$out/before
+        ;;
+      1.7)
+        files=tests/unit/host_reset/before_1.7/files.f
+        out=$out/before_1.7
+        ;;
+      *) echo "$usage" >&2; exit 2 ;;
+    esac
     ;;
   --tree)
     [ -n "${2:-}" ] || { echo "$usage" >&2; exit 2; }
