@@ -6,10 +6,9 @@ module axi_slave
   import plumbago_pkg::*;
 (
   input  logic        clk,
+  input  logic        core_clk,
   input  logic        rst_n,
-  input  logic        rst_n_next,
   input  logic        core_rst_n,
-  input  logic        core_rst_n_next,
 
   input  logic [15:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -69,17 +68,18 @@ module axi_slave
   logic        read_taken;
 
   // Reset views
-  // Both resets assert asynchronously. The registers here read them through
-  // one register each, which loads the value that the synchronizer's output
-  // takes at the same edge: rst_q for the AXI reset and core_up_q for the
-  // core reset. Each releases with its synchronizer and asserts at the first
-  // edge after its reset falls, so the first edge after an assertion never
-  // clears, and no edge samples an assertion that is still under way, the
-  // cycle after a release included. core_rst_q is the registered copy of the
-  // core reset's synchronizer output, for the bridge.
+  // Both resets assert asynchronously, so the registers here read them only
+  // through rst_q and core_up_q, which sample the synchronizers' outputs on
+  // core_clk. core_clk is clk at plumbago, twice axi_clk's rate and in
+  // phase, so each view changes only at a clock edge, the cycle after a
+  // release included, and still passes a release on to the next axi_clk
+  // edge. core_rst_q is the core reset's registered copy on axi_clk.
+  always_ff @(posedge core_clk) begin
+    rst_q     <= rst_n;
+    core_up_q <= core_rst_n;
+  end
+
   always_ff @(posedge clk) begin
-    rst_q      <= rst_n_next;
-    core_up_q  <= core_rst_n_next;
     core_rst_q <= core_rst_n;
   end
 

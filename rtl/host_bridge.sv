@@ -8,7 +8,6 @@ module host_bridge
   input  logic        axi_clk,
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        rst_n_next,
 
   input  logic        axi_clear,
   input  logic        axi_core_down,
@@ -93,14 +92,13 @@ module host_bridge
 
   // Link resets
   // rst_n asserts asynchronously, so the link registers below clear
-  // synchronously from rst_q, one register that loads the value that rst_n's
-  // synchronizer takes at the same edge: it releases with rst_n and asserts
-  // at the first edge after rst_n falls, as the AXI slave's views of its
-  // resets do. While one side is in reset, the other side's toggle follows
-  // it, which drops an access that was not taken and leaves no stale
-  // request. Both clear when both sides are in reset.
+  // synchronously from its registered copy alone, so that all of them see
+  // an assertion at the same edge, the cycle after a release included. While
+  // one side is in reset, the other side's toggle follows it, which drops an
+  // access that was not taken and leaves no stale request. Both clear when
+  // both sides are in reset.
   always_ff @(posedge clk) begin
-    rst_q <= rst_n_next;
+    rst_q <= rst_n;
   end
 
   assign core_clear = ~rst_q;

@@ -51,35 +51,29 @@ module plumbago
   // ==========================================================================
 
   logic core_rst_n;
-  logic core_rst_n_next;
   logic axi_side_rst_n;
-  logic axi_side_rst_n_next;
   logic core_rst_axi_n;
-  logic core_rst_axi_n_next;
 
   reset_sync u_rst_core (
-    .clk        (clk),
-    .rst_n_in   (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_out  (core_rst_n),
-    .rst_n_next (core_rst_n_next)
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
   );
 
   reset_sync u_rst_axi (
-    .clk        (axi_clk),
-    .rst_n_in   (axi_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_out  (axi_side_rst_n),
-    .rst_n_next (axi_side_rst_n_next)
+    .clk       (axi_clk),
+    .rst_n_in  (axi_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (axi_side_rst_n)
   );
 
   // The core reset as the AXI side sees it
   reset_sync u_rst_core_axi (
-    .clk        (axi_clk),
-    .rst_n_in   (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_out  (core_rst_axi_n),
-    .rst_n_next (core_rst_axi_n_next)
+    .clk       (axi_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_axi_n)
   );
 
   // ==========================================================================
@@ -123,10 +117,9 @@ module plumbago
 
   axi_slave u_axi (
     .clk            (axi_clk),
-    .rst_n           (axi_side_rst_n),
-    .rst_n_next      (axi_side_rst_n_next),
-    .core_rst_n      (core_rst_axi_n),
-    .core_rst_n_next (core_rst_axi_n_next),
+    .core_clk       (clk),
+    .rst_n          (axi_side_rst_n),
+    .core_rst_n     (core_rst_axi_n),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
@@ -160,7 +153,6 @@ module plumbago
     .axi_clk          (axi_clk),
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .rst_n_next       (core_rst_n_next),
     .axi_clear        (axi_clear),
     .axi_core_down    (axi_core_down),
     .request          (request),
@@ -265,11 +257,10 @@ module plumbago
   assign solver_rst_request_n = core_rst_n & (~power_solver_reset | test_mode);
 
   reset_sync u_rst_solver (
-    .clk        (clk),
-    .rst_n_in   (solver_rst_request_n),
-    .test_mode  (test_mode),
-    .rst_n_out  (solver_rst_sync_n),
-    .rst_n_next ()
+    .clk       (clk),
+    .rst_n_in  (solver_rst_request_n),
+    .test_mode (test_mode),
+    .rst_n_out (solver_rst_sync_n)
   );
 
   assign solver_rst_n = test_mode ? rst_n : solver_rst_sync_n;

@@ -6,8 +6,7 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out,
-  output logic rst_n_next
+  output logic rst_n_out
 );
 
   logic stage1;
@@ -24,11 +23,5 @@ module reset_sync (
   end
 
   assign rst_n_out = test_mode ? rst_n_in : stage2;
-
-  // The value that rst_n_out takes at the next edge of clk. A register that
-  // loads it releases with rst_n_out, but asserts at the first edge after
-  // rst_n_in falls, so logic fed from that register alone never sees an
-  // assertion that is still under way.
-  assign rst_n_next = test_mode ? rst_n_in : stage1;
 
 endmodule
