@@ -70,54 +70,42 @@ module host_path #(
   // ==========================================================================
 
   logic axi_side_rst_n;
-  logic axi_side_rst_n_next;
-  logic core_rst_n_next;
   logic core_rst_axi_n;
-  logic core_rst_axi_n_next;
 
   logic core_sync_rst_n;
   logic core_axi_sync_rst_n;
   logic axi_sync_rst_n;
   logic bridge_rst_n;
-  logic bridge_rst_n_next;
   logic slave_rst_n;
-  logic slave_rst_n_next;
   logic slave_core_rst_n;
-  logic slave_core_rst_n_next;
 
   // Tree delay of each reset net at each unit that reads it
-  assign #(SYNC_DELAY)     core_sync_rst_n       = rst_n;
-  assign #(SYNC_DELAY)     core_axi_sync_rst_n   = rst_n;
-  assign #(SYNC_DELAY)     axi_sync_rst_n        = axi_rst_n;
-  assign #(CLK_SIDE_DELAY) bridge_rst_n          = core_rst_n;
-  assign #(CLK_SIDE_DELAY) bridge_rst_n_next     = core_rst_n_next;
-  assign #(STAGING_DELAY)  slave_rst_n           = axi_side_rst_n;
-  assign #(STAGING_DELAY)  slave_rst_n_next      = axi_side_rst_n_next;
-  assign #(AXI_SIDE_DELAY) slave_core_rst_n      = core_rst_axi_n;
-  assign #(AXI_SIDE_DELAY) slave_core_rst_n_next = core_rst_axi_n_next;
+  assign #(SYNC_DELAY)     core_sync_rst_n     = rst_n;
+  assign #(SYNC_DELAY)     core_axi_sync_rst_n = rst_n;
+  assign #(SYNC_DELAY)     axi_sync_rst_n      = axi_rst_n;
+  assign #(CLK_SIDE_DELAY) bridge_rst_n        = core_rst_n;
+  assign #(STAGING_DELAY)  slave_rst_n         = axi_side_rst_n;
+  assign #(AXI_SIDE_DELAY) slave_core_rst_n    = core_rst_axi_n;
 
   reset_sync u_rst_core (
-    .clk        (clk),
-    .rst_n_in   (core_sync_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_out  (core_rst_n),
-    .rst_n_next (core_rst_n_next)
+    .clk       (clk),
+    .rst_n_in  (core_sync_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
   );
 
   reset_sync u_rst_axi (
-    .clk        (axi_clk),
-    .rst_n_in   (axi_sync_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_out  (axi_side_rst_n),
-    .rst_n_next (axi_side_rst_n_next)
+    .clk       (axi_clk),
+    .rst_n_in  (axi_sync_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (axi_side_rst_n)
   );
 
   reset_sync u_rst_core_axi (
-    .clk        (axi_clk),
-    .rst_n_in   (core_axi_sync_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_out  (core_rst_axi_n),
-    .rst_n_next (core_rst_axi_n_next)
+    .clk       (axi_clk),
+    .rst_n_in  (core_axi_sync_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_axi_n)
   );
 
   // Synchronizer taps: u_rst_core, u_rst_axi, u_rst_core_axi
@@ -148,24 +136,22 @@ module host_path #(
       .READY_DELAY (READY_DELAY),
       .STATE_DELAY (STATE_DELAY)
     ) u_axi (
-      .clk             (axi_clk),
-      .rst_n           (slave_rst_n),
-      .rst_n_next      (slave_rst_n_next),
-      .core_rst_n      (slave_core_rst_n),
-      .core_rst_n_next (slave_core_rst_n_next),
-      .clear           (axi_clear),
-      .core_down       (axi_core_down),
+      .clk        (axi_clk),
+      .core_clk   (clk),
+      .rst_n      (slave_rst_n),
+      .core_rst_n (slave_core_rst_n),
+      .clear      (axi_clear),
+      .core_down  (axi_core_down),
       .*
     );
   end else begin : rtl
     axi_slave u_axi (
-      .clk             (axi_clk),
-      .rst_n           (slave_rst_n),
-      .rst_n_next      (slave_rst_n_next),
-      .core_rst_n      (slave_core_rst_n),
-      .core_rst_n_next (slave_core_rst_n_next),
-      .clear           (axi_clear),
-      .core_down       (axi_core_down),
+      .clk        (axi_clk),
+      .core_clk   (clk),
+      .rst_n      (slave_rst_n),
+      .core_rst_n (slave_core_rst_n),
+      .clear      (axi_clear),
+      .core_down  (axi_core_down),
       .*
     );
   end
@@ -174,7 +160,6 @@ module host_path #(
     .axi_clk          (axi_clk),
     .clk              (clk),
     .rst_n            (bridge_rst_n),
-    .rst_n_next       (bridge_rst_n_next),
     .axi_clear        (axi_clear),
     .axi_core_down    (axi_core_down),
     .request          (request),
