@@ -97,8 +97,9 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 # synchronizers assert their outputs asynchronously, and those outputs
 # clear asynchronously only registers that their own clock alone reads.
 # Every register read by the other clock or across the host link clears
-# synchronously, from one register that loads a synchronizer's first stage,
-# so each such clear is timed like the other paths between the clocks.
+# synchronously, from a register on clk that samples a synchronizer's
+# output, so each such clear is timed like the other paths between the
+# clocks.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rail_good rst_n}]
 set_max_delay $host_period -ignore_clock_latency -from [get_ports axi_rst_n]
 # Asynchronous edges have no hold relation to either clock.

@@ -673,21 +673,21 @@ of the core reset.
 
 * rst_n alone: every clk register at plumbago is reset and the solver is held
   in reset. The power controller returns to OFF, which asserts isolation and
-  drops rail_req. The AXI slave keeps running. AWREADY, WREADY and ARREADY
-  are low from the second rising edge of axi_clk after rst_n asserts, and can
-  rise again from the third after its release. An access that is not yet
-  answered when rst_n asserts receives SLVERR with zero data, and so does one
-  that a ready still high at the second edge accepts, unless rst_n has risen
-  again before the first edge, as the AXI side's synchronizer sees it; such
-  an access is taken normally. Where rst_n falls less
-  than the clear delay of the AXI side's synchronizer and a setup time before
-  the edge that offers an answer, the answer can be either. A response
-  already offered stays until it is taken.
+  drops rail_req. The AXI slave keeps running. AWREADY, WREADY and ARREADY are
+  low from the second rising edge of axi_clk after rst_n asserts, and can rise
+  again from the third after its release. An access that is not yet answered
+  when rst_n asserts receives SLVERR with zero data, and so does one that a
+  ready still high at the second edge accepts, unless rst_n has risen again
+  before the first edge, as the AXI side's synchronizer sees it; such an
+  access is taken normally. Where rst_n falls less than the clear delay of the
+  AXI side's synchronizer and a setup time before the edge that offers an
+  answer, the answer can be either. A response already offered stays until it
+  is taken.
 * axi_rst_n alone: the AXI slave is reset and drops every valid and ready.
   The clk side takes an access at the first clk edge after the AXI handshake
   that accepts it, or later if a solver access cut off by an earlier
   axi_rst_n is still running. An access that the clk side takes up to the
-  first rising edge of axi_clk after axi_rst_n asserts is completed on clk
+  first rising edge of clk after axi_rst_n asserts is completed on clk
   and its response is dropped, and an access not taken by then is dropped
   without effect. The clk domain, the solver and the sample port
   keep running.

@@ -16,7 +16,8 @@ the package ``plumbago_pkg`` (rtl/plumbago_pkg.sv).
 Instance                  Module               Function
 ========================  ===================  =================================
 plumbago                  plumbago             Top level, always-on domain
- u_axi                    axi_slave            AXI4-Lite slave on axi_clk
+ u_axi                    axi_slave            AXI4-Lite slave on axi_clk,
+                                               reset views on clk
  u_bridge                 host_bridge          Transfer to clk, address decode,
                                                always-on registers
  u_power                  power_ctrl           Power sequencing and fault latch
@@ -64,13 +65,9 @@ clock gate wrapper holds one sg13g2_slgcp_1, whose SCE pin is test_mode. Every s
 ``sync_2ff``: parameter RESET_VALUE; ports clk, rst_n, d, q. Two flip-flops
 named stage1 and stage2.
 
-``reset_sync``: ports clk, rst_n_in, test_mode, rst_n_out, rst_n_next.
-rst_n_out asserts asynchronously and releases after two clk edges.
-rst_n_next is the value that rst_n_out takes at the next clk edge (the first
-flip-flop). A register loading rst_n_next releases with rst_n_out and asserts
-at the first clk edge after rst_n_in falls. The AXI slave and the host bridge
-form every reset view that several of their registers read from such a
-register. In test_mode rst_n_out and rst_n_next follow rst_n_in directly.
+``reset_sync``: ports clk, rst_n_in, test_mode, rst_n_out. Asserts
+asynchronously, releases after two clk edges. In test_mode rst_n_out follows
+rst_n_in directly.
 
 ``iso_and``: parameter WIDTH; ports iso, d, q. q = d & ~iso for each bit.
 
