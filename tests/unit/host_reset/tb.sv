@@ -410,8 +410,10 @@ module bench #(
     axi_reset_seen = !axi_rst_n;
 
     // Readies low from the second edge after the core reset reaches the AXI
-    // side until the third after rst_n rises
-    if (rst_n === 1'b0 && now_ps() > core_arrival)
+    // side until the third after rst_n rises. Edges after the arrival count
+    // even once rst_n has risen again, so that a pulse shorter than two
+    // cycles is held to the same rule.
+    if (now_ps() > core_arrival)
       core_edges++;
     if (rst_n === 1'b1 && now_ps() > core_release)
       release_edges++;
@@ -992,7 +994,105 @@ module bench #(
     check_records();
   endtask
 
-  int failed_in_case [1:7];
+  // Case 8: rst_n pulsed low once while a write of 1 to IRQ_ENABLE or a read
+  // of ID waits. One or two reads of ID come first, so that the request and
+  // acknowledge toggles stand at odd or even parity. The access is presented
+  // 1 ns after an axi_clk edge, and rst_n falls `offset` ps after that edge
+  // and rises `width` ps later.
+  task automatic short_reset_case(input bit read, input bit odd, input longint offset, input longint width);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    bit          answered;
+    int          reads;
+    longint      start;
+    longint      first_edge;
+    longint      handshake;
+    int          edge_number;
+    bit          released_early;
+    bit          cut;
+    string       name;
+    string       answer;
+    string       normal;
+    string       when;
+    bit          is_normal;
+    bit          is_error;
+    top_write_t  irq_write;
+    int          irq_writes;
+
+    full_reset();
+    reads = odd ? 1 : 2;
+    repeat (reads) read_expect(ADDR_ID, RESP_OKAY, ID_VALUE);
+    ar_edge = -1;
+    aw_edge = -1;
+    data    = '0;
+
+    fork
+      if (read)
+        read_access(ADDR_ID, resp, data, answered);
+      else
+        write_access(ADDR_IRQ_ENABLE, 32'h0000_0001, resp, answered);
+
+      begin
+        @(posedge axi_clk);
+        start = now_ps();
+        wait_until(start + offset);
+        drive_rst_n(1'b0);
+        wait_until(start + offset + width);
+        drive_rst_n(1'b1);
+      end
+    join
+
+    // The exception for a release before the first edge is judged as
+    // u_rst_core_axi sees rst_n, 0.2 ns after the pin
+    first_edge     = start + ((core_fall + longint'(SYNC_DELAY * 1000.0) - start) / AXI_PERIOD + 1) * AXI_PERIOD;
+    released_early = core_release + longint'(SYNC_DELAY * 1000.0) < first_edge;
+
+    handshake   = read ? ar_edge : aw_edge;
+    edge_number = handshake > core_arrival ? int'((handshake - core_arrival) / AXI_PERIOD) + 1 : 0;
+    name        = read ? "read of ID" : "write of 1 to IRQ_ENABLE";
+    normal      = read ? $sformatf("OKAY 0x%08h", ID_VALUE) : "OKAY";
+    answer      = read ? $sformatf("%s 0x%08h", resp_name(resp), data) : resp_name(resp);
+    is_normal   = resp === RESP_OKAY && (!read || data === ID_VALUE);
+    is_error    = resp === RESP_SLVERR && data === 32'd0;
+    cut         = edge_number == 1 || (edge_number == 2 && !released_early) || handshake < core_release;
+    if (edge_number == 0)
+      when = "before the assertion reached the AXI side";
+    else
+      when = $sformatf("at the edge %0d after the assertion reached the AXI side (rst_n released %s the first edge)",
+                       edge_number, released_early ? "before" : "after");
+
+    irq_write  = '{TOP_IRQ_ENABLE, 1'b1};
+    irq_writes = 0;
+    foreach (top_seen[i])
+      if (top_seen[i] == irq_write)
+        irq_writes++;
+
+    // An access accepted at the first or second edge after the assertion
+    // reaches the AXI side, or before the release, is cut off. The exception
+    // is one that a ready still high at the second edge accepts after a
+    // release before the first.
+    if (accepted.size() > reads) begin
+      if (!answered)
+        fail($sformatf("%s accepted %s never answered", name, when));
+      else if (edge_number == 0 && !is_normal && !is_error)
+        fail($sformatf("%s accepted %s answered %s, expected %s or SLVERR%s",
+                       name, when, answer, normal, read ? " 0" : ""));
+      else if (edge_number != 0 && cut && !is_error)
+        fail($sformatf("%s accepted %s answered %s, expected SLVERR%s", name, when, answer, read ? " 0" : ""));
+      else if (edge_number != 0 && !cut && !is_normal)
+        fail($sformatf("%s accepted %s answered %s, expected %s", name, when, answer, normal));
+      else if (!read && is_normal && irq_writes != 1)
+        fail($sformatf("%s answered OKAY reached IRQ_ENABLE %0d times, expected once", name, irq_writes));
+      else if (!read && is_error && irq_writes != 0)
+        fail($sformatf("%s answered SLVERR reached IRQ_ENABLE %0d times, expected never", name, irq_writes));
+    end
+
+    read_expect(ADDR_ID, RESP_OKAY, ID_VALUE);
+    repeat (8) @(posedge axi_clk);
+    check_records();
+  endtask
+
+  int failed_in_case [1:8];
 
   task automatic finish_point(input int number);
     if (point_errors == 0) begin
@@ -1018,6 +1118,13 @@ module bench #(
   // neither that output nor the slave's input falls at the same time as an
   // edge, where the simulator's order of events would decide the outcome.
   longint again_offsets[$];
+
+  // Falls of rst_n in ps from the edge before the waiting access, 5 ps off
+  // the 10 ps grid for the same reason. The steps are 0.25 ns, and 0.05 ns
+  // where the fall reaches the slave or the bridge near the clk edge between
+  // two axi_clk edges or near the next axi_clk edge.
+  longint short_offsets[$];
+  longint short_widths[$] = '{500, 2500, 5000, 15000};
   string  summary;
 
   initial begin
@@ -1056,6 +1163,10 @@ module bench #(
 
     for (longint step = -655; step <= 655; step += 10)
       again_offsets.push_back(step);
+
+    for (longint step = 5; step < AXI_PERIOD; step += 50)
+      if (step % 250 == 5 || (step > 6500 && step < 7500) || step > 14000)
+        short_offsets.push_back(step);
 
     point = "start";
     full_reset();
@@ -1126,6 +1237,17 @@ module bench #(
         release_again_case(kind, again_offsets[i]);
         finish_point(7);
       end
+
+    for (int kind = 0; kind < 2; kind++)
+      for (int odd = 0; odd < 2; odd++)
+        foreach (short_widths[j])
+          foreach (short_offsets[i]) begin
+            point        = $sformatf("case 8 %s %s, fall %0.3f ns, width %0.1f ns", kind ? "read" : "write",
+                                     odd ? "odd" : "even", short_offsets[i] / 1000.0, short_widths[j] / 1000.0);
+            point_errors = 0;
+            short_reset_case(kind, odd, short_offsets[i], short_widths[j]);
+            finish_point(8);
+          end
 
     summary = "";
     foreach (failed_in_case[number])
