@@ -642,15 +642,9 @@ module bench #(
       if (edges >= 0) begin
         wait ((cut_write ? aw_edge : ar_edge) >= 0);
         wait_until((cut_write ? aw_edge : ar_edge) + edges * AXI_PERIOD + offset);
-        core_fall    = now_ps();
-        core_arrival = core_fall + longint'((SYNC_DELAY + AXI_SIDE_DELAY) * 1000.0);
-        core_edges   = 0;
-        rst_n        = 1'b0;
+        drive_rst_n(1'b0);
         repeat (6) @(posedge axi_clk);
-        #2;
-        core_release  = now_ps();
-        release_edges = 0;
-        rst_n         = 1'b1;
+        #2 drive_rst_n(1'b1);
       end
 
       if (edges >= 0) begin
