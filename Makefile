@@ -113,9 +113,9 @@ sram-model:
 	tests/unit/sram_model/run.sh $(if $(BAD),--bad)
 
 # The AXI slave, host bridge and reset synchronizers with unequal reset tree
-# delays, through a reset of either domain alone, and the slave's gate
-# netlist with its readies and state loading at different times. BAD=1 runs
-# releases 1.6 and 1.7, both of which must fail.
+# delays, through a reset of either domain alone and a short pulse of rst_n,
+# and the slave's gate netlist with its readies and state loading at
+# different times. BAD=1 runs releases 1.6 and 1.7, both of which must fail.
 host-reset:
 ifdef BAD
 	@passing=; \
@@ -406,7 +406,7 @@ mutant-proofs-test:
 # the test must fail on the copy. A mutant that passes fails the target.
 .PHONY: mutant-tests
 
-MUTANT_TESTS ?= tests/mutants/plumbago_18.patch tests/mutants/plumbago_105.patch
+MUTANT_TESTS ?= tests/mutants/plumbago_18.patch tests/mutants/plumbago_101.patch
 
 mutant-tests:
 	@status=0; \
