@@ -793,3 +793,45 @@ Memory BIST power, solver                19.48 mW
 IR at 1.25x workload: VSS, VDD_SW, VDD   0.489%, 0.245%, 0.114%
 Placed flat utilization                  51.5%
 =======================================  ==========================================
+
+17. Changes in release 1.8
+==========================
+
+Release 1.8 is release 1.7 with the reset views of the host path mended.
+The AXI slave and the host bridge read each reset through one register, so
+that an assertion in the cycle after a release can no longer leave a ready
+open in IDLE or a channel open with its ready low (specification, section
+6.2). For the chip:
+
+* Pins, port budgets, clocks and supplies are unchanged. The readies are low
+  from the second rising edge of axi_clk after rst_n asserts and rise again
+  from the third after either reset's release, as in release 1.7
+  (interface, section 3.2).
+* The slave's reset views are registers on clk, so the AXI reset now stops
+  the clk side taking an access from the first rising edge of clk after
+  axi_rst_n asserts, in place of the first edge of axi_clk.
+* An access that a ready still high at the second edge accepts is taken
+  normally when rst_n has risen again before the first edge, as the AXI
+  side's synchronizer sees it.
+* Only plumbago's logic changed. The solver partition is laid out by the
+  same flow with release 1.7's figures, and plumbago is laid out anew with
+  the same outline, pin table and grid, so its top-level masks, SPEF and
+  netlist are new.
+* Release 1.7 stays buildable and signed off from commit c80131a.
+
+The following table gives release 1.8's figures, from the clean-checkout
+sign-off run of commit 449cb41 (run record reset-views, section 6).
+
+=======================================  ==========================================
+Figure                                   Release 1.8 at 135 MHz
+=======================================  ==========================================
+Setup and hold, solver (sign-off)        +0.293 ns, +0.062 ns
+Setup and hold, plumbago (sign-off)      +0.570 ns, +0.204 ns
+Flat setup and hold, every mode          +0.300 ns, +0.117 ns
+Insertion, flat, clk and axi_clk         2.408 ns, 2.553 ns (latest register, slow)
+clk to the solver pin, inside            0.367 ns, 1.910 ns (slow)
+Workload power, solver and plumbago      44.99 mW, 47.21 mW
+Memory BIST power, solver                19.48 mW
+IR at 1.25x workload: VSS, VDD_SW, VDD   0.484%, 0.245%, 0.100%
+Placed flat utilization                  51.5%
+=======================================  ==========================================
