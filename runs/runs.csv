@@ -110,3 +110,10 @@ host-reset,solver,sign-off,0.293,0.000,0.062,,0,1038332,62293,clean checkout of 
 host-reset,plumbago,sign-off,0.562,0.000,0.226,,0,42056,2529,clean checkout of c80131a: SIGNOFF PASS (30 checks); 47.280 mW; worst setup edge_data[0] into u_solver
 host-reset,flat,flat timing,0.300,0.000,0.117,,,,,clean checkout of c80131a: every mode and corner; clk 2.409 ns latest register; solver pin 0.368 ns; inside 1.910 ns
 host-reset,plumbago,host path test,,,,,,,,make host-reset: 1950 of 1950 points pass; release 1.6's units fail 158
+reset-views,plumbago,crossings,,,,,,,,first-stage view (rst_n_next): crossings check fails; stage 1 of u_rst_axi feeds u_axi.rst_q and scan_out[0] besides stage 2
+reset-views,plumbago,testbench,,,,,,,,registered copies on axi_clk alone: test=resets and test=halt fail; ARREADY 0 at axi_clk edge 3 after axi_rst_n rose
+reset-views,solver,sign-off,0.293,0.000,0.062,,0,1038332,62293,clean checkout of 449cb41: SIGNOFF PASS (29 checks); 44.991 mW; equal to release 1.7
+reset-views,plumbago,sign-off,0.570,0.000,0.204,,0,41985,2639,clean checkout of 449cb41: SIGNOFF PASS (30 checks); 47.212 mW; worst setup edge_data[0] into u_solver
+reset-views,flat,flat timing,0.300,0.000,0.117,,,,,clean checkout of 449cb41: every mode and corner; clk 2.408 ns latest register; solver pin 0.367 ns; inside 1.910 ns
+reset-views,plumbago,host path test,,,,,,,,make host-reset: 22143 of 22143 points pass; release 1.7's units fail 2518 and release 1.6's 580
+reset-views,both,release,,,,,,,,clean checkout at 5b7aff1: signoff run --release PASS solver (30 checks) and plumbago (31 checks); signoff lock LOCK PASS
