@@ -52,6 +52,7 @@ module axi_slave
   logic        rst_q;
   logic        core_rst_q;
   logic        core_up_q;
+  logic        core_up;
   logic        cut_q;
   logic        write_ready_q;
   logic        read_ready_q;
@@ -68,12 +69,14 @@ module axi_slave
   logic        read_taken;
 
   // Reset views
-  // Both resets assert asynchronously, so the registers here read them only
-  // through rst_q and core_up_q, which sample the synchronizers' outputs on
-  // core_clk. core_clk is clk at plumbago, twice axi_clk's rate and in
-  // phase, so each view changes only at a clock edge, the cycle after a
-  // release included, and still passes a release on to the next axi_clk
-  // edge. core_rst_q is the core reset's registered copy on axi_clk.
+  // Both resets assert asynchronously, so the access sequence reads them
+  // only through registers. rst_q and core_up_q sample on core_clk, which is
+  // clk at plumbago, twice axi_clk's rate and in phase, so an assertion
+  // reaches the sequence at the next axi_clk edge. core_rst_n is the clk
+  // side's own synchronizer output, the one that the bridge reads, so both
+  // sides see its release at the same clk edge. The channels open only once
+  // core_rst_q, its copy on axi_clk, has seen the release too, which keeps
+  // them shut until the third axi_clk edge after rst_n rises.
   always_ff @(posedge core_clk) begin
     rst_q     <= rst_n;
     core_up_q <= core_rst_n;
@@ -84,6 +87,7 @@ module axi_slave
   end
 
   assign clear     = ~rst_q;
+  assign core_up   = core_up_q & core_rst_q;
   assign core_down = ~core_rst_q;
 
   // Handshakes
@@ -107,10 +111,10 @@ module axi_slave
     end else begin
       case (state_q)
         IDLE: begin
-          if (core_up_q & s_axi_awvalid & s_axi_wvalid) begin
+          if (core_up & s_axi_awvalid & s_axi_wvalid) begin
             write_ready_q <= 1'b1;
             state_q       <= TAKE_WRITE;
-          end else if (core_up_q & s_axi_arvalid) begin
+          end else if (core_up & s_axi_arvalid) begin
             read_ready_q <= 1'b1;
             state_q      <= TAKE_READ;
           end
@@ -164,15 +168,16 @@ module axi_slave
 
   // Core reset cut
   // An access that the core reset meets before its response is offered is
-  // answered SLVERR with zero data. The AXI side's own view of the core
-  // reset is sampled here by this one register, which then overrides the
-  // response that the bridge gave, so the answer never mixes a response
-  // from before the reset with one from after it.
+  // answered SLVERR with zero data, overriding the bridge's response. The
+  // cut reads the synchronizer's output for an early assertion, and
+  // core_up_q as well, which holds a pulse too short for that output to
+  // still be low at this edge until the bridge has seen it too. An access
+  // that the bridge takes after a release is therefore never cut.
   always_ff @(posedge clk) begin
     if (clear)
       cut_q <= 1'b0;
     else if (state_q == WAIT)
-      cut_q <= cut_q | ~core_rst_n;
+      cut_q <= cut_q | ~core_rst_n | ~core_up_q;
     else if (state_q != RESPOND)
       cut_q <= 1'b0;
   end

@@ -52,7 +52,6 @@ module plumbago
 
   logic core_rst_n;
   logic axi_side_rst_n;
-  logic core_rst_axi_n;
 
   reset_sync u_rst_core (
     .clk       (clk),
@@ -66,14 +65,6 @@ module plumbago
     .rst_n_in  (axi_rst_n),
     .test_mode (test_mode),
     .rst_n_out (axi_side_rst_n)
-  );
-
-  // The core reset as the AXI side sees it
-  reset_sync u_rst_core_axi (
-    .clk       (axi_clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_axi_n)
   );
 
   // ==========================================================================
@@ -119,7 +110,7 @@ module plumbago
     .clk            (axi_clk),
     .core_clk       (clk),
     .rst_n          (axi_side_rst_n),
-    .core_rst_n     (core_rst_axi_n),
+    .core_rst_n     (core_rst_n),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
