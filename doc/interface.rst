@@ -134,9 +134,11 @@ are low from the second rising edge of axi_clk after rst_n asserts, and can
 rise again from the third after its release. An access that is not yet
 answered when rst_n asserts receives SLVERR with zero data, and so does one
 that a ready still high at the second edge accepts, unless rst_n has risen
-again before the first edge, as the AXI side's synchronizer sees it; such an
-access is taken normally. Where rst_n falls less than the clear delay of the
-AXI side's synchronizer and a setup time before the edge that offers an
+again before the first edge, as the clk synchronizer sees it; such an access
+is taken normally. Whatever the width of the rst_n pulse, a write answered
+SLVERR leaves the registers as the reset left them, and one answered OKAY has
+written them once. Where rst_n falls less than the clear delay of the clk
+synchronizer to the slave and a setup time before the edge that offers an
 answer, the answer can be either. A response already offered stays until it is
 taken. An access in the first cycle after either reset ends is taken normally.
 After axi_rst_n rises, its synchronizer holds the slave for two rising edges

@@ -668,8 +668,10 @@ synchronizer. Scan shift runs at 20 MHz on both clock ports.
 
 rst_n resets the clk domain and axi_rst_n the axi_clk domain. Each is asserted
 asynchronously and released through a two-stage synchronizer in its domain.
-rst_n has a second synchronizer on axi_clk, which gives the AXI slave its view
-of the core reset.
+The AXI slave takes its view of the core reset from the clk synchronizer's
+output, which it samples on clk and on axi_clk. It and the clk side therefore
+see a release of rst_n at the same clk edge, whatever the first stage of that
+synchronizer resolves to.
 
 * rst_n alone: every clk register at plumbago is reset and the solver is held
   in reset. The power controller returns to OFF, which asserts isolation and
@@ -678,9 +680,11 @@ of the core reset.
   again from the third after its release. An access that is not yet answered
   when rst_n asserts receives SLVERR with zero data, and so does one that a
   ready still high at the second edge accepts, unless rst_n has risen again
-  before the first edge, as the AXI side's synchronizer sees it; such an
-  access is taken normally. Where rst_n falls less than the clear delay of the
-  AXI side's synchronizer and a setup time before the edge that offers an
+  before the first edge, as the clk synchronizer sees it; such an access is
+  taken normally. Whatever the width of the pulse, a write answered SLVERR
+  leaves the registers as the reset left them, and one answered OKAY has
+  written them once. Where rst_n falls less than the clear delay of the clk
+  synchronizer to the slave and a setup time before the edge that offers an
   answer, the answer can be either. A response already offered stays until it
   is taken.
 * axi_rst_n alone: the AXI slave is reset and drops every valid and ready.

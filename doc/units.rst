@@ -23,7 +23,6 @@ plumbago                  plumbago             Top level, always-on domain
  u_power                  power_ctrl           Power sequencing and fault latch
  u_sample                 sample_reg           Sample register
  u_rst_core, u_rst_axi,   reset_sync           Reset synchronizers
- u_rst_core_axi,
  u_rst_solver
  u_rail_sync              sync_2ff             rail_good synchronizer
  u_cg_solver              clock_gate           Solver clock gate
