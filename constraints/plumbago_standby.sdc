@@ -97,15 +97,13 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # rail_good, rst_n and axi_rst_n have no clock outside. In this mode they
 # reach only the reset synchronizers and the first stage of the rail_good
-# synchronizer, so the wire to them is bounded to one period of the
-# receiving clock instead of a port budget (rst_n, which also reaches the
-# AXI side's view of the core reset, to the shorter clk period). The
-# synchronizers assert their outputs asynchronously, and those outputs
-# clear asynchronously only registers that their own clock alone reads.
-# Every register read by the other clock or across the host link clears
-# synchronously, from a register on clk that samples a synchronizer's
-# output, so each such clear is timed like the other paths between the
-# clocks.
+# synchronizer, so the wire to them is bounded to one period of the receiving
+# clock instead of a port budget. The synchronizers assert their outputs
+# asynchronously, and those outputs clear asynchronously only registers that
+# their own clock alone reads. Every register read by the other clock or
+# across the host link clears synchronously, from a register that samples a
+# synchronizer's output, so each such clear is timed like the other paths
+# between the clocks.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rail_good rst_n}]
 set_max_delay $host_period -ignore_clock_latency -from [get_ports axi_rst_n]
 # Asynchronous edges have no hold relation to either clock.

@@ -76,7 +76,7 @@ reason = "the load switch's power-good pin, sampled by u_rail_sync"
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func", "standby"]
-reason = "asserted asynchronously and released by the reset synchronizers: rst_n by u_rst_core on clk and u_rst_core_axi on axi_clk, axi_rst_n by u_rst_axi. Registers read across the host link clear synchronously from registers on clk that sample the synchronizers' outputs, on paths timed between the two clocks"
+reason = "asserted asynchronously and released by the reset synchronizers: rst_n by u_rst_core on clk, axi_rst_n by u_rst_axi on axi_clk. The AXI slave reads the core reset from u_rst_core's output, and registers read across the host link clear synchronously from registers that sample the synchronizers' outputs, on paths timed between the two clocks"
 
 
 # Port budgets beyond the specification's
