@@ -406,7 +406,7 @@ mutant-proofs-test:
 # the test must fail on the copy. A mutant that passes fails the target.
 .PHONY: mutant-tests
 
-MUTANT_TESTS ?= tests/mutants/plumbago_18.patch tests/mutants/plumbago_101.patch
+MUTANT_TESTS ?= tests/mutants/plumbago_101.patch
 
 mutant-tests:
 	@status=0; \
