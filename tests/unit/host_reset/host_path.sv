@@ -5,13 +5,15 @@
 `timescale 1ns/1ps
 
 module host_path #(
-  parameter realtime SYNC_DELAY     = 0.2,
-  parameter realtime CLK_SIDE_DELAY = 0.2,
-  parameter realtime AXI_SIDE_DELAY = 0.2,
-  parameter realtime STAGING_DELAY  = 0.2,
-  parameter bit      GATES          = 1'b0,
-  parameter realtime READY_DELAY    = 0.0,
-  parameter realtime STATE_DELAY    = 0.0
+  parameter realtime SYNC_DELAY          = 0.2,
+  parameter realtime CORE_SYNC_DELAY     = 0.2,
+  parameter realtime CORE_AXI_SYNC_DELAY = 0.2,
+  parameter realtime CLK_SIDE_DELAY      = 0.2,
+  parameter realtime AXI_SIDE_DELAY      = 0.2,
+  parameter realtime STAGING_DELAY       = 0.2,
+  parameter bit      GATES               = 1'b0,
+  parameter realtime READY_DELAY         = 0.0,
+  parameter realtime STATE_DELAY         = 0.0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,8 +40,6 @@ module host_path #(
   input  logic        s_axi_rready,
 
   output logic        core_rst_n,
-  output logic [2:0]  sync_rst_n_in,
-  output logic [2:0]  sync_rst_n_out,
 
   output logic        on_write,
   output logic        on_wdata,
@@ -70,22 +70,19 @@ module host_path #(
   // ==========================================================================
 
   logic axi_side_rst_n;
-  logic core_rst_axi_n;
-
   logic core_sync_rst_n;
-  logic core_axi_sync_rst_n;
   logic axi_sync_rst_n;
   logic bridge_rst_n;
   logic slave_rst_n;
   logic slave_core_rst_n;
 
-  // Tree delay of each reset net at each unit that reads it
-  assign #(SYNC_DELAY)     core_sync_rst_n     = rst_n;
-  assign #(SYNC_DELAY)     core_axi_sync_rst_n = rst_n;
-  assign #(SYNC_DELAY)     axi_sync_rst_n      = axi_rst_n;
-  assign #(CLK_SIDE_DELAY) bridge_rst_n        = core_rst_n;
-  assign #(STAGING_DELAY)  slave_rst_n         = axi_side_rst_n;
-  assign #(AXI_SIDE_DELAY) slave_core_rst_n    = core_rst_axi_n;
+  // Tree delay of each reset net at each unit that reads it. rst_n has no
+  // synchronizer on axi_clk here, so CORE_AXI_SYNC_DELAY is not read.
+  assign #(CORE_SYNC_DELAY) core_sync_rst_n  = rst_n;
+  assign #(SYNC_DELAY)      axi_sync_rst_n   = axi_rst_n;
+  assign #(CLK_SIDE_DELAY)  bridge_rst_n     = core_rst_n;
+  assign #(STAGING_DELAY)   slave_rst_n      = axi_side_rst_n;
+  assign #(AXI_SIDE_DELAY)  slave_core_rst_n = core_rst_n;
 
   reset_sync u_rst_core (
     .clk       (clk),
@@ -100,17 +97,6 @@ module host_path #(
     .test_mode (test_mode),
     .rst_n_out (axi_side_rst_n)
   );
-
-  reset_sync u_rst_core_axi (
-    .clk       (axi_clk),
-    .rst_n_in  (core_axi_sync_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_axi_n)
-  );
-
-  // Synchronizer taps: u_rst_core, u_rst_axi, u_rst_core_axi
-  assign sync_rst_n_in  = {core_axi_sync_rst_n, axi_sync_rst_n, core_sync_rst_n};
-  assign sync_rst_n_out = {core_rst_axi_n, axi_side_rst_n, core_rst_n};
 
   // ==========================================================================
   // Host access

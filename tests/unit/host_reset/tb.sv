@@ -5,13 +5,15 @@
 `timescale 1ns/1ps
 
 module bench #(
-  parameter string   ORDER          = "equal delays",
-  parameter realtime CLK_SIDE_DELAY = 0.2,
-  parameter realtime AXI_SIDE_DELAY = 0.2,
-  parameter realtime STAGING_DELAY  = 0.2,
-  parameter bit      GATES          = 1'b0,
-  parameter realtime READY_DELAY    = 0.0,
-  parameter realtime STATE_DELAY    = 0.0
+  parameter string   ORDER               = "equal delays",
+  parameter realtime CORE_SYNC_DELAY     = 0.2,
+  parameter realtime CORE_AXI_SYNC_DELAY = 0.2,
+  parameter realtime CLK_SIDE_DELAY      = 0.2,
+  parameter realtime AXI_SIDE_DELAY      = 0.2,
+  parameter realtime STAGING_DELAY       = 0.2,
+  parameter bit      GATES               = 1'b0,
+  parameter realtime READY_DELAY         = 0.0,
+  parameter realtime STATE_DELAY         = 0.0
 ) (
   input  logic clk,
   input  logic axi_clk,
@@ -56,8 +58,6 @@ module bench #(
   logic        axi_rst_n;
   logic        test_mode;
   logic        core_rst_n;
-  logic [2:0]  sync_rst_n_in;
-  logic [2:0]  sync_rst_n_out;
 
   logic [15:0] s_axi_awaddr;
   logic        s_axi_awvalid;
@@ -82,6 +82,7 @@ module bench #(
   logic        fault_clear;
   logic        irq_enable_write;
   logic        irq_enable_wdata;
+  logic        irq_enable;
 
   logic        host_valid;
   logic        host_write;
@@ -91,13 +92,15 @@ module bench #(
   logic [31:0] host_rdata;
 
   host_path #(
-    .SYNC_DELAY     (SYNC_DELAY),
-    .CLK_SIDE_DELAY (CLK_SIDE_DELAY),
-    .AXI_SIDE_DELAY (AXI_SIDE_DELAY),
-    .STAGING_DELAY  (STAGING_DELAY),
-    .GATES          (GATES),
-    .READY_DELAY    (READY_DELAY),
-    .STATE_DELAY    (STATE_DELAY)
+    .SYNC_DELAY          (SYNC_DELAY),
+    .CORE_SYNC_DELAY     (CORE_SYNC_DELAY),
+    .CORE_AXI_SYNC_DELAY (CORE_AXI_SYNC_DELAY),
+    .CLK_SIDE_DELAY      (CLK_SIDE_DELAY),
+    .AXI_SIDE_DELAY      (AXI_SIDE_DELAY),
+    .STAGING_DELAY       (STAGING_DELAY),
+    .GATES               (GATES),
+    .READY_DELAY         (READY_DELAY),
+    .STATE_DELAY         (STATE_DELAY)
   ) u_path (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -122,8 +125,6 @@ module bench #(
     .s_axi_rvalid       (s_axi_rvalid),
     .s_axi_rready       (s_axi_rready),
     .core_rst_n         (core_rst_n),
-    .sync_rst_n_in      (sync_rst_n_in),
-    .sync_rst_n_out     (sync_rst_n_out),
     .on_write           (on_write),
     .on_wdata           (on_wdata),
     .fault_clear        (fault_clear),
@@ -131,7 +132,7 @@ module bench #(
     .irq_enable_wdata   (irq_enable_wdata),
     .power_on           (1'b1),
     .rail_lost          (1'b0),
-    .irq_enable         (1'b0),
+    .irq_enable         (irq_enable),
     .power_state        (PWR_ON),
     .rail_good_sync     (1'b1),
     .isolation          (1'b0),
@@ -233,6 +234,22 @@ module bench #(
         solver_count <= solver_count - 1;
       end
     end
+  end
+
+  // ==========================================================================
+  // IRQ_ENABLE
+  // ==========================================================================
+
+  logic irq_rst_n;
+
+  assign #(CLK_SIDE_DELAY) irq_rst_n = core_rst_n;
+
+  // As at the power controller, cleared by the core reset
+  always @(posedge clk or negedge irq_rst_n) begin
+    if (!irq_rst_n)
+      irq_enable <= 1'b0;
+    else if (irq_enable_write)
+      irq_enable <= irq_enable_wdata;
   end
 
   // ==========================================================================
@@ -345,18 +362,6 @@ module bench #(
   always @(posedge s_axi_bvalid)
     if (bvalid_rise < 0)
       bvalid_rise = axi_edge;
-
-  // With test_mode high every synchronizer output follows its input
-  localparam string SYNC_NAMES [3] = '{"u_rst_core", "u_rst_axi", "u_rst_core_axi"};
-
-  always @(test_mode or sync_rst_n_in or sync_rst_n_out) begin
-    #0.001;
-    if (armed && test_mode === 1'b1)
-      foreach (SYNC_NAMES[i])
-        if (sync_rst_n_out[i] !== sync_rst_n_in[i])
-          fail($sformatf("%s gives rst_n_out %b for rst_n_in %b with test_mode high",
-                         SYNC_NAMES[i], sync_rst_n_out[i], sync_rst_n_in[i]));
-  end
 
   always @(posedge axi_clk) begin
     if (armed) begin
@@ -581,7 +586,7 @@ module bench #(
     master_idle();
     test_mode    = 1'b0;
     core_fall    = now_ps();
-    core_arrival = core_fall + longint'((SYNC_DELAY + AXI_SIDE_DELAY) * 1000.0);
+    core_arrival = core_fall + longint'((CORE_SYNC_DELAY + AXI_SIDE_DELAY) * 1000.0);
     core_edges   = 0;
     rst_n        = 1'b0;
     axi_rst_n    = 1'b0;
@@ -898,7 +903,7 @@ module bench #(
       core_release = now_ps();
     end else begin
       core_fall    = now_ps();
-      core_arrival = core_fall + longint'((SYNC_DELAY + AXI_SIDE_DELAY) * 1000.0);
+      core_arrival = core_fall + longint'((CORE_SYNC_DELAY + AXI_SIDE_DELAY) * 1000.0);
       core_edges   = 0;
     end
     release_edges = 0;
@@ -907,7 +912,7 @@ module bench #(
 
   // Case 7: rst_n alone while a write of 1 to IRQ_ENABLE or a read of ID
   // waits. rst_n rises 3 ns after an axi_clk edge and falls again so that
-  // u_rst_core_axi's output falls `offset` ps from the third edge after that
+  // u_rst_core's output falls `offset` ps from the third edge after that
   // one, the edge at which the readies may rise again.
   task automatic release_again_case(input bit read, input longint offset);
     logic [1:0]  resp;
@@ -942,7 +947,7 @@ module bench #(
         repeat (4) @(posedge axi_clk);
         rise_edge = now_ps();
         #3 drive_rst_n(1'b1);
-        wait_until(rise_edge + 3 * AXI_PERIOD + offset - longint'(SYNC_DELAY * 1000.0));
+        wait_until(rise_edge + 3 * AXI_PERIOD + offset - longint'(CORE_SYNC_DELAY * 1000.0));
         drive_rst_n(1'b0);
         again_arrival = core_arrival;
         repeat (6) @(posedge axi_clk);
@@ -1037,9 +1042,9 @@ module bench #(
     join
 
     // The exception for a release before the first edge is judged as
-    // u_rst_core_axi sees rst_n, 0.2 ns after the pin
-    first_edge     = start + ((core_fall + longint'(SYNC_DELAY * 1000.0) - start) / AXI_PERIOD + 1) * AXI_PERIOD;
-    released_early = core_release + longint'(SYNC_DELAY * 1000.0) < first_edge;
+    // u_rst_core sees rst_n
+    first_edge     = start + ((core_fall + longint'(CORE_SYNC_DELAY * 1000.0) - start) / AXI_PERIOD + 1) * AXI_PERIOD;
+    released_early = core_release + longint'(CORE_SYNC_DELAY * 1000.0) < first_edge;
 
     handshake   = read ? ar_edge : aw_edge;
     edge_number = handshake > core_arrival ? int'((handshake - core_arrival) / AXI_PERIOD) + 1 : 0;
@@ -1086,7 +1091,94 @@ module bench #(
     check_records();
   endtask
 
-  int failed_in_case [1:8];
+  // Case 9: a write of 1 to IRQ_ENABLE is presented 1 ns after an axi_clk
+  // edge, with IRQ_ENABLE at 0 and the slave idle, and rst_n is pulsed low
+  // `width` ps so that it rises `rise` ps from the next edge, the first at
+  // which the write's ready can open. IRQ_ENABLE is read back after the
+  // write's answer.
+  task automatic skew_pulse_case(input longint rise, input longint width);
+    logic [1:0]  resp;
+    bit          answered;
+    logic [1:0]  read_resp;
+    logic [31:0] read_data;
+    bit          read_answered;
+    longint      start;
+    longint      first_edge;
+    int          edge_number;
+    bit          released_early;
+    bit          cut;
+    string       when;
+    bit          is_normal;
+    bit          is_error;
+    top_write_t  irq_write;
+    int          irq_writes;
+
+    full_reset();
+    if (irq_enable !== 1'b0)
+      fail($sformatf("IRQ_ENABLE %b after the reset, expected 0", irq_enable));
+    aw_edge = -1;
+
+    fork
+      write_access(ADDR_IRQ_ENABLE, 32'h0000_0001, resp, answered);
+
+      begin
+        @(posedge axi_clk);
+        start = now_ps();
+        wait_until(start + AXI_PERIOD + rise - width);
+        drive_rst_n(1'b0);
+        wait_until(start + AXI_PERIOD + rise);
+        drive_rst_n(1'b1);
+      end
+    join
+
+    first_edge     = start + ((core_fall + longint'(CORE_SYNC_DELAY * 1000.0) - start) / AXI_PERIOD + 1) * AXI_PERIOD;
+    released_early = core_release + longint'(CORE_SYNC_DELAY * 1000.0) < first_edge;
+    edge_number    = aw_edge > core_arrival ? int'((aw_edge - core_arrival) / AXI_PERIOD) + 1 : 0;
+    cut            = edge_number == 1 || (edge_number == 2 && !released_early) || aw_edge < core_release;
+    is_normal      = resp === RESP_OKAY;
+    is_error       = resp === RESP_SLVERR;
+    if (edge_number == 0)
+      when = "before the assertion reached the AXI side";
+    else
+      when = $sformatf("at the edge %0d after the assertion reached the AXI side (u_rst_core saw rst_n rise %s the first edge)",
+                       edge_number, released_early ? "before" : "after");
+
+    irq_write  = '{TOP_IRQ_ENABLE, 1'b1};
+    irq_writes = 0;
+    foreach (top_seen[i])
+      if (top_seen[i] == irq_write)
+        irq_writes++;
+
+    if (accepted.size() != 0) begin
+      if (!answered)
+        fail($sformatf("write of 1 to IRQ_ENABLE accepted %s never answered", when));
+      else if (!is_normal && !is_error)
+        fail($sformatf("write of 1 to IRQ_ENABLE accepted %s answered %s, expected OKAY or SLVERR",
+                       when, resp_name(resp)));
+      else if (edge_number != 0 && cut && !is_error)
+        fail($sformatf("write of 1 to IRQ_ENABLE accepted %s answered %s, expected SLVERR", when, resp_name(resp)));
+      else if (edge_number != 0 && !cut && !is_normal)
+        fail($sformatf("write of 1 to IRQ_ENABLE accepted %s answered %s, expected OKAY", when, resp_name(resp)));
+
+      if (answered && is_normal && irq_writes != 1)
+        fail($sformatf("write of 1 to IRQ_ENABLE answered OKAY reached it %0d times, expected once", irq_writes));
+      if (answered && is_error && irq_writes != 0)
+        fail($sformatf("write of 1 to IRQ_ENABLE answered SLVERR reached it %0d times, expected never", irq_writes));
+
+      read_access(ADDR_IRQ_ENABLE, read_resp, read_data, read_answered);
+      if (!read_answered)
+        fail("read of IRQ_ENABLE after the write never answered");
+      else if (answered && (is_normal || is_error)
+               && (read_resp !== RESP_OKAY || read_data !== {31'd0, is_normal}))
+        fail($sformatf("read of IRQ_ENABLE after the write answered %s answered %s 0x%08h, expected OKAY 0x%08h",
+                       resp_name(resp), resp_name(read_resp), read_data, {31'd0, is_normal}));
+    end
+
+    repeat (8) @(posedge axi_clk);
+    check_records();
+  endtask
+
+  int failed_in_case [1:9];
 
   task automatic finish_point(input int number);
     if (point_errors == 0) begin
@@ -1107,7 +1199,7 @@ module bench #(
   longint take_offsets[$];
   longint test_offsets[$] = '{100, 3700, 7300, 7500, 11000};
 
-  // Falls of u_rst_core_axi's output in ps from the third edge after the
+  // Falls of u_rst_core's output in ps from the third edge after the
   // release, in 10 ps steps. The points lie 5 ps off the 10 ps grid, so that
   // neither that output nor the slave's input falls at the same time as an
   // edge, where the simulator's order of events would decide the outcome.
@@ -1119,6 +1211,18 @@ module bench #(
   // two axi_clk edges or near the next axi_clk edge.
   longint short_offsets[$];
   longint short_widths[$] = '{500, 2500, 5000, 15000};
+
+  // Rises of rst_n in ps from the edge at which the write's ready can open,
+  // 5 ps off the 10 ps grid. The steps are 0.01 ns from 0.9 ns before to
+  // 0.4 ns after that edge and the clk edges either side of it, where the
+  // rise reaches a synchronizer near its clock edge, and 0.25 ns elsewhere.
+  // Every fall comes at least 0.5 ns after the write is presented.
+  localparam longint CLK_EDGES [3] = '{-AXI_PERIOD / 2, 0, AXI_PERIOD / 2};
+
+  longint skew_rises[$];
+  longint skew_widths[$] = '{500, 2500, 5000, 7500};
+  longint rise;
+  bit     kept;
   string  summary;
 
   initial begin
@@ -1161,6 +1265,16 @@ module bench #(
     for (longint step = 5; step < AXI_PERIOD; step += 50)
       if (step % 250 == 5 || (step > 6500 && step < 7500) || step > 14000)
         short_offsets.push_back(step);
+
+    for (longint step = 5; step < 16500; step += 10) begin
+      rise = step - 8500;
+      kept = step % 250 == 5;
+      foreach (CLK_EDGES[i])
+        if (rise > CLK_EDGES[i] - 900 && rise < CLK_EDGES[i] + 400)
+          kept = 1'b1;
+      if (kept)
+        skew_rises.push_back(rise);
+    end
 
     point = "start";
     full_reset();
@@ -1243,6 +1357,16 @@ module bench #(
             finish_point(8);
           end
 
+    foreach (skew_widths[j])
+      foreach (skew_rises[i])
+        if (AXI_PERIOD + skew_rises[i] - skew_widths[j] >= 1500) begin
+          point        = $sformatf("case 9 rise %0.3f ns, width %0.1f ns", skew_rises[i] / 1000.0,
+                                   skew_widths[j] / 1000.0);
+          point_errors = 0;
+          skew_pulse_case(skew_rises[i], skew_widths[j]);
+          finish_point(9);
+        end
+
     summary = "";
     foreach (failed_in_case[number])
       if (failed_in_case[number] != 0)
@@ -1253,9 +1377,47 @@ module bench #(
 
 endmodule
 
+// ===========================================================================
+// Synchronizer bypass
+// ===========================================================================
+
+// Bound into every reset_sync of the path, so that each synchronizer the
+// wiring has is checked under its own instance name
+module sync_bypass_check (
+  input logic rst_n_in,
+  input logic test_mode,
+  input logic rst_n_out
+);
+
+  string name;
+
+  initial begin
+    string path;
+    int    last;
+    int    first;
+
+    path = $sformatf("%m");
+    last = path.len() - 1;
+    while (path[last] != "." && last > 0)
+      last--;
+    first = last - 1;
+    while (path[first] != "." && first > 0)
+      first--;
+    name = path.substr(first + 1, last - 1);
+  end
+
+  always @(test_mode or rst_n_in or rst_n_out) begin
+    #0.001;
+    if (bench.armed && test_mode === 1'b1 && rst_n_out !== rst_n_in)
+      bench.fail($sformatf("%s gives rst_n_out %b for rst_n_in %b with test_mode high",
+                           name, rst_n_out, rst_n_in));
+  end
+
+endmodule
+
 module tb;
 
-  localparam int BENCHES = 11;
+  localparam int BENCHES = 13;
 
   logic clk;
   logic axi_clk;
@@ -1311,6 +1473,19 @@ module tb;
     .CLK_SIDE_DELAY (0.6)
   ) u_staging_first (.clk(clk), .axi_clk(axi_clk), .passed(passed[5]), .failed(failed[5]), .done(done[5]));
 
+  // rst_n reaching the core reset's synchronizers 0.1 ns apart
+  bench #(
+    .ORDER               ("rst_n at the clk synchronizer first by 0.1"),
+    .CORE_SYNC_DELAY     (0.2),
+    .CORE_AXI_SYNC_DELAY (0.3)
+  ) u_clk_sync_first (.clk(clk), .axi_clk(axi_clk), .passed(passed[11]), .failed(failed[11]), .done(done[11]));
+
+  bench #(
+    .ORDER               ("rst_n at the AXI synchronizer first by 0.1"),
+    .CORE_SYNC_DELAY     (0.3),
+    .CORE_AXI_SYNC_DELAY (0.2)
+  ) u_axi_sync_first (.clk(clk), .axi_clk(axi_clk), .passed(passed[12]), .failed(failed[12]), .done(done[12]));
+
   // Data paths inside the slave's gate netlist, with equal tree delays
   bench #(
     .ORDER ("gates, equal data"),
@@ -1340,6 +1515,8 @@ module tb;
     .GATES       (1'b1),
     .STATE_DELAY (0.2)
   ) u_state_late_2 (.clk(clk), .axi_clk(axi_clk), .passed(passed[10]), .failed(failed[10]), .done(done[10]));
+
+  bind reset_sync sync_bypass_check u_bypass_check (.*);
 
   int total_passed;
   int total_failed;

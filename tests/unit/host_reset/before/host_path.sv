@@ -5,13 +5,15 @@
 `timescale 1ns/1ps
 
 module host_path #(
-  parameter realtime SYNC_DELAY     = 0.2,
-  parameter realtime CLK_SIDE_DELAY = 0.2,
-  parameter realtime AXI_SIDE_DELAY = 0.2,
-  parameter realtime STAGING_DELAY  = 0.2,
-  parameter bit      GATES          = 1'b0,
-  parameter realtime READY_DELAY    = 0.0,
-  parameter realtime STATE_DELAY    = 0.0
+  parameter realtime SYNC_DELAY          = 0.2,
+  parameter realtime CORE_SYNC_DELAY     = 0.2,
+  parameter realtime CORE_AXI_SYNC_DELAY = 0.2,
+  parameter realtime CLK_SIDE_DELAY      = 0.2,
+  parameter realtime AXI_SIDE_DELAY      = 0.2,
+  parameter realtime STAGING_DELAY       = 0.2,
+  parameter bit      GATES               = 1'b0,
+  parameter realtime READY_DELAY         = 0.0,
+  parameter realtime STATE_DELAY         = 0.0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,8 +40,6 @@ module host_path #(
   input  logic        s_axi_rready,
 
   output logic        core_rst_n,
-  output logic [2:0]  sync_rst_n_in,
-  output logic [2:0]  sync_rst_n_out,
 
   output logic        on_write,
   output logic        on_wdata,
@@ -70,11 +70,11 @@ module host_path #(
   // ==========================================================================
 
   logic axi_side_rst_n;
-  logic link_rst_n_in;
   logic link_core_rst_n;
   logic link_axi_rst_n;
 
   logic core_sync_rst_n;
+  logic core_axi_sync_rst_n;
   logic axi_sync_rst_n;
   logic link_core_sync_rst_n;
   logic link_axi_sync_rst_n;
@@ -84,18 +84,18 @@ module host_path #(
   logic slave_rst_n;
   logic slave_link_up;
 
-  assign link_rst_n_in = rst_n & axi_rst_n;
-
-  // Tree delay of each reset net at each unit that reads it
-  assign #(SYNC_DELAY)     core_sync_rst_n      = rst_n;
-  assign #(SYNC_DELAY)     axi_sync_rst_n       = axi_rst_n;
-  assign #(SYNC_DELAY)     link_core_sync_rst_n = link_rst_n_in;
-  assign #(SYNC_DELAY)     link_axi_sync_rst_n  = link_rst_n_in;
-  assign #(CLK_SIDE_DELAY) bridge_rst_n         = core_rst_n;
-  assign #(CLK_SIDE_DELAY) bridge_link_rst_n    = link_core_rst_n;
-  assign #(AXI_SIDE_DELAY) toggle_rst_n         = link_axi_rst_n;
-  assign #(AXI_SIDE_DELAY) slave_link_up        = link_axi_rst_n;
-  assign #(STAGING_DELAY)  slave_rst_n          = axi_side_rst_n;
+  // Tree delay of each reset net at each unit that reads it. The link
+  // resets combine rst_n and axi_rst_n as each link synchronizer sees them.
+  assign #(CORE_SYNC_DELAY)     core_sync_rst_n      = rst_n;
+  assign #(CORE_AXI_SYNC_DELAY) core_axi_sync_rst_n  = rst_n;
+  assign #(SYNC_DELAY)          axi_sync_rst_n       = axi_rst_n;
+  assign                        link_core_sync_rst_n = core_sync_rst_n & axi_sync_rst_n;
+  assign                        link_axi_sync_rst_n  = core_axi_sync_rst_n & axi_sync_rst_n;
+  assign #(CLK_SIDE_DELAY)      bridge_rst_n         = core_rst_n;
+  assign #(CLK_SIDE_DELAY)      bridge_link_rst_n    = link_core_rst_n;
+  assign #(AXI_SIDE_DELAY)      toggle_rst_n         = link_axi_rst_n;
+  assign #(AXI_SIDE_DELAY)      slave_link_up        = link_axi_rst_n;
+  assign #(STAGING_DELAY)       slave_rst_n          = axi_side_rst_n;
 
   reset_sync u_rst_core (
     .clk       (clk),
@@ -124,11 +124,6 @@ module host_path #(
     .test_mode (test_mode),
     .rst_n_out (link_axi_rst_n)
   );
-
-  // Synchronizer taps: u_rst_core, u_rst_axi, and u_rst_link_axi in place
-  // of the later u_rst_core_axi, since both carry rst_n onto axi_clk
-  assign sync_rst_n_in  = {link_axi_sync_rst_n, axi_sync_rst_n, core_sync_rst_n};
-  assign sync_rst_n_out = {link_axi_rst_n, axi_side_rst_n, core_rst_n};
 
   // ==========================================================================
   // Host access
