@@ -114,12 +114,13 @@ sram-model:
 
 # The AXI slave, host bridge and reset synchronizers with unequal reset tree
 # delays, through a reset of either domain alone and a short pulse of rst_n,
-# and the slave's gate netlist with its readies and state loading at
-# different times. BAD=1 runs releases 1.6 and 1.7, both of which must fail.
+# also with rst_n reaching the synchronizers at different times, and the
+# slave's gate netlist with its readies and state loading at different times.
+# BAD=1 runs releases 1.6, 1.7 and 1.8, all of which must fail.
 host-reset:
 ifdef BAD
 	@passing=; \
-	for release in 1.6 1.7; do \
+	for release in 1.6 1.7 1.8; do \
 		tests/unit/host_reset/run.sh --before $$release || continue; \
 		passing="$$passing $$release"; \
 	done; \

@@ -2,13 +2,13 @@
 # ===========================================================================
 # run.sh : host path reset test with unequal reset tree delays
 # ===========================================================================
-# usage: run.sh [--before [1.6 | 1.7] | --tree DIR]
+# usage: run.sh [--before [1.6 | 1.7 | 1.8] | --tree DIR]
 
 set -eu
 
 cd "$(dirname "$0")/../../.."
 root=$(pwd)
-usage="usage: tests/unit/host_reset/run.sh [--before [1.6 | 1.7] | --tree DIR]"
+usage="usage: tests/unit/host_reset/run.sh [--before [1.6 | 1.7 | 1.8] | --tree DIR]"
 
 files=tests/unit/host_reset/files.f
 out=build/unit/host_reset
@@ -26,6 +26,10 @@ case ${1:-} in
       1.7)
         files=tests/unit/host_reset/before_1.7/files.f
         out=$out/before_1.7
+        ;;
+      1.8)
+        files=tests/unit/host_reset/before_1.8/files.f
+        out=$out/before_1.8
         ;;
       *) echo "$usage" >&2; exit 2 ;;
     esac
