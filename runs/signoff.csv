@@ -1,18 +1,18 @@
 name,figure,value
 plumbago,bench_sub_interval_cycles,65
-plumbago,cell_area_um2,41985.2
+plumbago,cell_area_um2,39194.7
 plumbago,core_area_um2,4.78077e+06
 plumbago,die_area_um2,4.87895e+06
-plumbago,excepted_endpoints,496
+plumbago,excepted_endpoints,480
 plumbago,exceptions,17
-plumbago,hold_slack_ns,0.203935
+plumbago,hold_slack_ns,0.222013
 plumbago,max_delays_ns,72.221
 plumbago,period_ns,7.407
-plumbago,power_mw,47.2116
-plumbago,setup_slack_ns,0.569771
-plumbago,synth_cells,1315
-plumbago,timed_endpoints,3061
-plumbago,wire_length_um,121534
+plumbago,power_mw,47.1942
+plumbago,setup_slack_ns,0.799733
+plumbago,synth_cells,1261
+plumbago,timed_endpoints,3044
+plumbago,wire_length_um,120468
 plumbago-eco,bench_sub_interval_cycles,65
 plumbago-eco,cell_area_um2,35471.5
 plumbago-eco,core_area_um2,4.78077e+06
