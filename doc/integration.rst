@@ -835,3 +835,46 @@ Memory BIST power, solver                19.48 mW
 IR at 1.25x workload: VSS, VDD_SW, VDD   0.484%, 0.245%, 0.100%
 Placed flat utilization                  51.5%
 =======================================  ==========================================
+
+18. Changes in release 1.9
+==========================
+
+Release 1.9 is release 1.8 with one view of the core reset in the host
+path. The AXI slave reads the output of the clk synchronizer of rst_n, the
+one that the host bridge reads, and the second synchronizer of rst_n on
+axi_clk is removed, so that a short pulse of rst_n can no longer make the
+bridge take a write that the slave answers SLVERR (specification, section
+6.2). For the chip:
+
+* Pins, port budgets, clocks and supplies are unchanged. rst_n now reaches
+  one synchronizer only, on clk, and its bound stays one clk period.
+* The readies are low from the second rising edge of axi_clk after rst_n
+  asserts and rise again from the third after either reset's release, as in
+  release 1.8 (interface, section 3.2).
+* An access that a ready still high at the second edge accepts is taken
+  normally when rst_n has risen again before the first edge, as the clk
+  synchronizer sees it. Whatever the width of a pulse of rst_n, a write
+  answered SLVERR leaves the registers as the reset left them and one
+  answered OKAY has written them once.
+* Only plumbago's logic changed. The solver partition is laid out by the
+  same flow with release 1.8's figures, and plumbago is laid out anew with
+  the same outline, pin table and grid, so its top-level masks, SPEF and
+  netlist are new.
+* Release 1.8 stays buildable and signed off from commit 449cb41.
+
+The following table gives release 1.9's figures, from the clean-checkout
+sign-off run of commit 85ea038 (run record core-reset-view, section 5).
+
+=======================================  ==========================================
+Figure                                   Release 1.9 at 135 MHz
+=======================================  ==========================================
+Setup and hold, solver (sign-off)        +0.293 ns, +0.062 ns
+Setup and hold, plumbago (sign-off)      +0.800 ns, +0.222 ns
+Flat setup and hold, every mode          +0.300 ns, +0.117 ns
+Insertion, flat, clk and axi_clk         2.260 ns, 2.146 ns (latest register, slow)
+clk to the solver pin, inside            0.350 ns, 1.910 ns (slow)
+Workload power, solver and plumbago      44.99 mW, 47.19 mW
+Memory BIST power, solver                19.48 mW
+IR at 1.25x workload: VSS, VDD_SW, VDD   0.546%, 0.245%, 0.120%
+Placed flat utilization                  51.5%
+=======================================  ==========================================
