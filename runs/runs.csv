@@ -117,3 +117,8 @@ reset-views,plumbago,sign-off,0.570,0.000,0.204,,0,41985,2639,clean checkout of 
 reset-views,flat,flat timing,0.300,0.000,0.117,,,,,clean checkout of 449cb41: every mode and corner; clk 2.408 ns latest register; solver pin 0.367 ns; inside 1.910 ns
 reset-views,plumbago,host path test,,,,,,,,make host-reset: 22143 of 22143 points pass; release 1.7's units fail 2518 and release 1.6's 580
 reset-views,both,release,,,,,,,,clean checkout at 5b7aff1: signoff run --release PASS solver (30 checks) and plumbago (31 checks); signoff lock LOCK PASS
+core-reset-view,solver,sign-off,0.293,0.000,0.062,,0,1038332,62293,clean checkout of 85ea038: SIGNOFF PASS (29 checks); 44.991 mW; equal to release 1.8
+core-reset-view,plumbago,sign-off,0.800,0.000,0.222,,0,39195,2409,clean checkout of 85ea038: SIGNOFF PASS (30 checks); 47.194 mW; worst setup edge_data[0] into u_solver
+core-reset-view,flat,flat timing,0.300,0.000,0.117,,,,,clean checkout of 85ea038: every mode and corner; clk 2.260 ns latest register; solver pin 0.350 ns; inside 1.910 ns
+core-reset-view,plumbago,host path test,,,,,,,,make host-reset: 47320 of 47320 points pass; release 1.8's units fail 48; release 1.7's 11066 and release 1.6's 753
+core-reset-view,both,release,,,,,,,,clean checkout at e27e975: signoff run --release PASS solver (30 checks) and plumbago (31 checks); signoff lock LOCK PASS
